@@ -1,0 +1,100 @@
+==================================
+NOUAKCHOTT-PLC Design Review Table
+==================================
+
+The plan was reviewed against the requirements by reading concrete cases
+through it: ordinary operation, limits and mode changes, and the budgets. A
+second reading of the plan added cases S1 to S6. Each finding below was
+checked against the plan, and the plan was changed where the last but one
+column says so. The last column names the testbench run or the flow step
+that covers the finding.
+
+1 Findings
+==========
+
+The findings are listed with their severity, the fix taken and the test or
+run that covers them.
+
+.. table:: Review findings
+
+   ====  ===========================================  ========  ==========================================  ==============================
+   ID    Failing case                                 Severity  Fix                                         Covered by
+   ====  ===========================================  ========  ==========================================  ==============================
+   R1    Both resets rise together. The AXI4-Lite     high      AXI4-Lite reset synchroniser of             bench ``reset`` runs; four-state
+         synchroniser never sees the reset because                asynchronously cleared flops, asserted      reset simulation
+         the core reset stops its clock, so                       from either input, released two
+         ``axil_bvalid`` and ``axil_irq`` start                   ``axil_clk`` edges after both are high;
+         unknown.                                                 AXI4-Lite outputs held low meanwhile
+   R2    Strip triangles P and P+1 hit one tile       high      each field forwarded into the stage that    bench ``gaps``; lane
+         back to back; P+1 encodes against stale                  uses it, plus write-back history            assertions
+         state and its merge overwrites P's bits.                 registers in the forwarding compare
+   R3    Tiles (0,0) and (4,0) of one lane share a    high      entries tagged with the filling tile,       model tests; bench ``gaps``
+         pair; a shared dictionary makes one list                 hits only on the tile's own entries,
+         undecodable alone.                                       literals carry their slot
+   R4    The pool is one chunk short; the lane        high      overflow link code, tile marked and its     bench ``overflow``
+         stalls for good and only ``rst_n``                       records dropped and counted until CLEAR
+         recovers.
+   R5    A chunk prefetched in frame 1 is handed      high      CLEAR empties every lane's pool and         bench ``frames``
+         out again in frame 2.                                    restarts the allocator; answers carry a
+                                                                  frame tag
+   R6    A 3-cycle core reset leaves the top with     medium    core reset stretched to at least 16         bench ``reset`` runs
+         more credits than FIFO entries.                          cycles; credit counters, arbiter and
+                                                                  allocator leave reset with the farthest
+                                                                  lane
+   R7    A code completes the word before a link      medium    the merge stage holds for extra pushes;     bench ``chunks``
+         slot; two pushes are due in one cycle.                   the input FIFO absorbs the stall
+   R8    Boundary and macro hold padding exceeds 7%   high      a station at every row, macro clock pins    own hold-cell count after each
+         of cell area.                                            on an earlier branch, HB delay cells        hold repair; flat hold at SS
+                                                                  allowed, a narrow lane boundary             and FF
+   R9    Four deep macro columns cannot escape        medium    no macro pin edge faces another macro;      lane trial global route with
+         their pins.                                              macros along the lane's north and south     no overflow
+                                                                  edges
+   R10   The spine carries far more than 1,000        medium    records broadcast once per window,          top global route with no
+         signals.                                                 counters in the top, a 60 um spine, word    overflow; Floorplan chapter
+                                                                  buses allowed on M7 over the lanes
+   R11   Eight records per cycle needs whole          medium    a workload with a strip phase and a         bench ``workload`` figures
+         windows, and collides with the write                     long-code phase, each with its goal
+         ports' rate.
+   R12   ``wrN_ready`` reaches the arbiter in the     medium    two-entry skid buffer at each write port    slow-corner timing of
+         same cycle through a 106-bit mux.                                                                    ``wrN_ready``; bench
+                                                                                                              ``random``
+   S1    A first record with ID 0x12345678 and        high      a record code may be longer than 64 bits    bench ``chunks`` and
+         vertices 0, 0x55555555 and 0xAAAAAAAA                    (up to 141); the merge stage appends it     ``workload`` (long codes)
+         cannot fit one 64-bit code.                              as two or three pieces in successive
+                                                                  cycles under the same hold rules
+   S2    A lane cannot tell an exhausted pool from    high      every request is answered by a grant or a   bench ``overflow``
+         a late grant, so it hangs or truncates                   denial; a lane overflows only after a
+         lists while chunks remain.                               denial with nothing outstanding
+   S3    FLUSH then CLEAR written at once; the        high      CLEAR waits until every lane is idle,       bench ``frames``
+         allocator restarts while a lane still                    every request answered and every word
+         flushes, and an old word overwrites a new                written, then copies the configuration
+         one at another port.                                     and restarts the allocator
+   S4    The dictionary survives CLEAR; frame 1       high      CLEAR invalidates every dictionary entry    bench ``frames``
+         refers to a slot that only frame 0 filled.               and resets the fill pointer
+   S5    A core reset alone leaves the AXI4-Lite      medium    output ``axil_aresetn`` carries the         bench ``reset`` runs
+         master waiting for a response the block                  combined reset to the master and is
+         forgot, and the AXI4-Lite reset ends                     released only after the core reset
+         before the stretched core reset.                         sequence has ended
+   S6    Port budgets counted from the ``clk`` port   medium    budgets count from the mean clock arrival   sign-off timing; Integration
+         edge miss by about 350 ps with 550 ps of                 at the registers; the binner and L2 must    Notes, section 3
+         insertion.                                               get a clock of matching latency, stated
+                                                                  as an integration condition
+   ====  ===========================================  ========  ==========================================  ==============================
+
+2 Changes to the plan
+=====================
+
+Three changes to the plan followed from the findings or from writing the
+interface, and were read against the same cases.
+
+.. table:: Plan changes
+
+   ======================================================  ===================================================
+   Change                                                  Reason
+   ======================================================  ===================================================
+   The tile state holds no run count.                      The run code is one bit that repeats the strip and
+                                                           the ID sequence, so no count is kept.
+   Output ``axil_aresetn`` added.                          Finding S5.
+   A lane port ``chunk_deny`` and ``stat_drop`` added.     Findings S2 and R4: denials and dropped records
+                                                           must reach the lane and the counters.
+   ======================================================  ===================================================
