@@ -163,7 +163,7 @@ class RandomStream:
 # smoke
 # ----------------------------------------------------------------------------
 
-def smoke(rng, seed):
+def smoke(rng):
     grid = Grid(CASE_LANES)
     home = window(grid, 0, 0)
     prims = [
@@ -221,7 +221,7 @@ def words_phase(rng, grid, count):
     return prims
 
 
-def workload(rng, seed):
+def workload(rng):
     grid = Grid(CASE_LANES)
     frames = [strip_phase(rng, grid, STRIP_PRIMS), words_phase(rng, grid, WORDS_PRIMS)]
     return Case("workload", CASE_LANES, 0x00001000000, 0x00001100000, 4, frames)
@@ -273,7 +273,7 @@ class WindowStrip:
         return primitive(self.prim_id, *self.vertices, self.rect)
 
 
-def gaps(rng, seed):
+def gaps(rng):
     grid = Grid(CASE_LANES)
     fresh = FreshVertices(rng)
     shared = []
@@ -365,7 +365,7 @@ class TileScript:
             self.run()
 
 
-def chunks(rng, seed):
+def chunks(rng):
     grid = Grid(CASE_LANES)
     chunk_log2 = 2
     chunk_bits = ((1 << chunk_log2) - 1) * WORD_BITS
@@ -432,7 +432,7 @@ def chunks(rng, seed):
 # overflow
 # ----------------------------------------------------------------------------
 
-def overflow(rng, seed):
+def overflow(rng):
     grid = Grid(CASE_LANES)
     hot = [(rng.randrange(grid.width - grid.a + 1), rng.randrange(grid.height - grid.b + 1))
            for _ in range(12)]
@@ -447,7 +447,7 @@ def overflow(rng, seed):
 # frames
 # ----------------------------------------------------------------------------
 
-def frames(rng, seed):
+def frames(rng):
     grid = Grid(CASE_LANES)
     fresh = FreshVertices(rng)
 
@@ -475,7 +475,7 @@ def frames(rng, seed):
 # random
 # ----------------------------------------------------------------------------
 
-def random_case(rng, seed):
+def random_case(rng):
     grid = Grid(CASE_LANES)
     prims = RandomStream(rng, grid).take(450)
     return Case("random", CASE_LANES, 0x3FFFFF00000, 0x00000000000, 3, [prims])
@@ -493,7 +493,7 @@ BUILDERS = {
 
 
 def build(name, seed=DEFAULT_SEED):
-    return BUILDERS[name](random.Random(f"{seed}-{name}"), seed)
+    return BUILDERS[name](random.Random(f"{seed}-{name}"))
 
 
 # ----------------------------------------------------------------------------

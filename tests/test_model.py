@@ -130,6 +130,62 @@ def test_hand_packed_stream():
     assert state.words == [value & (1 << 64) - 1, value >> 64]
 
 
+def spec_lists(records):
+    """Bit strings of one lane's lists, written afresh from the code table."""
+    def field(value, width):
+        return format(value & (1 << width) - 1, f"0{width}b")[::-1]
+
+    tiles = {}
+    entries = [None] * 32
+    fill = 0
+    for tile, prim_id, v0, v1, v2 in records:
+        state = tiles.setdefault(tile, {"bits": "", "last": MASK32, "pair": (0, 0), "base": 0})
+        following = prim_id == (state["last"] + 1) & MASK32
+        id_bits = "0" if following else "1" + field(prim_id, 32)
+
+        def vertex(value):
+            if (value - state["base"]) & MASK32 <= 255:
+                return "0" + field(value - state["base"], 8)
+            state["base"] = value - value % 256
+            return "1" + field(value, 32)
+
+        sa, sb = state["pair"]
+        if following and (v0, v1) == (sa, sb) and v2 == (sb + 1) & MASK32:
+            code = "0"
+        elif (v0, v1) == (sa, sb):
+            code = "10" + id_bits + vertex(v2)
+        elif (tile, (v0, v1)) in entries:
+            code = "110" + field(entries.index((tile, (v0, v1))), 5) + id_bits + vertex(v2)
+        else:
+            entries[fill] = (tile, (v0, v1))
+            code = "1110" + field(fill, 5) + id_bits
+            code += vertex(v0)
+            code += vertex(v1)
+            code += vertex(v2)
+            fill = (fill + 1) % 32
+        state["bits"] += code
+        state["last"] = prim_id
+        state["pair"] = (v1, v2)
+
+    lists = {}
+    for tile in range(256):
+        bits = tiles.get(tile, {"bits": ""})["bits"] + "1111"
+        padded = bits + "0" * (-len(bits) % 64)
+        lists[tile] = (len(bits), [int(padded[start:start + 64][::-1], 2)
+                                   for start in range(0, len(padded), 64)])
+    return lists
+
+
+@pytest.mark.parametrize("lanes", sorted(WINDOWS))
+def test_encoder_matches_the_code_table(lanes):
+    rng = random.Random(200 + lanes)
+    frame = Frame(gen_cases.RandomStream(rng, Grid(lanes)).take(400), lanes)
+    for lane, records in enumerate(frame.expansion.lanes):
+        lists = spec_lists(records)
+        for local, state in enumerate(frame.encoders[lane].tiles):
+            assert (state.nbits, state.words) == lists[local]
+
+
 def test_empty_tile_is_one_end_word():
     encoder = LaneEncoder()
     encoder.flush()
