@@ -297,8 +297,10 @@ exhausted pool cuts a list (section 4.8).
 --------------------------------
 
 When the stream of a tile fills a data word, the word is written at the
-tile's pointer and the pointer moves to the next slot. Before a word is
-written to a link slot (slot C-1), the lane takes a chunk from its pool,
+tile's pointer and the pointer moves to the next slot. A chunk is taken only
+when a word must go into a link slot, so a list that ends at slot C-2 needs
+no further chunk. Before a word is written to a link slot (slot C-1), the
+lane takes a chunk from its pool,
 writes the link word to that slot, and writes the data word to slot 0 of
 the new chunk.
 
@@ -323,8 +325,9 @@ one tile: a completed word, a link and the word holding the rest of END.
 
 Each request of a lane for a chunk is answered by a grant with a chunk
 address or by a denial. The allocator grants chunks in the order of the
-requests, round-robin among lanes that ask in the same cycle, and denies
-every request once the next chunk would reach ``POOL_LIMIT``. A lane that
+requests, round-robin among lanes that ask in the same cycle. A chunk at
+address a is granted only while ``a + C <= POOL_LIMIT``, and every request
+after the first denial of a frame is denied too. A lane that
 holds no chunk waits for its outstanding requests. Once it holds none, has
 none outstanding and has been denied, a tile that needs a new chunk writes a
 link word with bit 63 set into its link slot and is marked overflowed. The
@@ -333,8 +336,10 @@ data word that needed the chunk is discarded.
 A record to an overflowed tile is encoded as usual, so the dictionary and the
 tile's state change as for any record, but its bits are discarded and it is
 counted in ``CNT_DROPPED``. The record during which the overflow happens is
-counted too. An overflowed tile writes nothing at FLUSH. A decoder stops at
-an overflow link and discards the record that was cut. Which tile overflows
+counted too. An overflowed tile writes nothing at FLUSH, and an overflow
+during FLUSH counts no record. A decoder stops at an overflow link and
+discards every record whose code does not lie wholly in the words before it,
+so the discarded word may also take whole codes of earlier records with it. Which tile overflows
 first depends on timing, but every overflowed list is a prefix of the list
 that an unlimited pool would give, and every other list is unchanged.
 
