@@ -1,0 +1,96 @@
+// ============================================================================
+// plc_lane_forward.sv : read stage, tile state forwarded from newer writes
+// ============================================================================
+
+module plc_lane_forward
+  import plc_lane_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+  input  logic           advance,
+
+  input  logic           read_valid,
+  input  record_t        read_record,
+  input  record_extra_t  read_extra,
+  input  logic [4:0]     read_encoder_select,
+  input  logic [3:0]     read_offset_select,
+  input  logic [2:0]     read_merge_select,
+
+  // Sources, newest first
+  input  encoder_state_t offset_encoder,
+  input  encoder_state_t merge_encoder,
+  input  logic [5:0]     merge_offset,
+  input  tile_state_t    writeback_state,
+  input  tile_state_t    history_state,
+  input  tile_state_t    ram_state,
+
+  // Stages ahead, for the encoder's selects
+  input  logic           offset_valid,
+  input  logic [7:0]     offset_tile,
+  input  logic           merge_valid,
+  input  logic [7:0]     merge_tile,
+
+  output logic           encode_valid,
+  output record_t        encode_record,
+  output record_extra_t  encode_extra,
+  output tile_state_t    encode_state,
+  output logic           encode_loop,
+  output logic           encode_offset_fix,
+  output logic           encode_merge_fix
+);
+
+  tile_state_t state;
+
+  // ==========================================================================
+  // Forwarding
+  // ==========================================================================
+
+  always_comb begin
+    state.encoder = ({120{read_encoder_select[0]}} & offset_encoder)
+                  | ({120{read_encoder_select[1]}} & merge_encoder)
+                  | ({120{read_encoder_select[2]}} & writeback_state.encoder)
+                  | ({120{read_encoder_select[3]}} & history_state.encoder)
+                  | ({120{read_encoder_select[4]}} & ram_state.encoder);
+
+    state.offset  = ({6{read_offset_select[0]}} & merge_offset)
+                  | ({6{read_offset_select[1]}} & writeback_state.offset)
+                  | ({6{read_offset_select[2]}} & history_state.offset)
+                  | ({6{read_offset_select[3]}} & ram_state.offset);
+
+    state.merge   = ({107{read_merge_select[0]}} & writeback_state.merge)
+                  | ({107{read_merge_select[1]}} & history_state.merge)
+                  | ({107{read_merge_select[2]}} & ram_state.merge);
+  end
+
+  // ==========================================================================
+  // Encode register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      encode_valid <= 1'b0;
+    end else if (advance) begin
+      encode_valid <= read_valid;
+    end
+  end
+
+  logic encode_clk;
+
+  plc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (advance && read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (encode_clk)
+  );
+
+  always_ff @(posedge encode_clk) begin
+    encode_record     <= read_record;
+    encode_extra      <= read_extra;
+    encode_state      <= state;
+    encode_loop       <= encode_valid && encode_record.tile == read_record.tile;
+    encode_offset_fix <= offset_valid && offset_tile == read_record.tile;
+    encode_merge_fix  <= merge_valid && merge_tile == read_record.tile;
+  end
+
+endmodule
