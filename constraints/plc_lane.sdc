@@ -1,0 +1,69 @@
+# =============================================================================
+# plc_lane.sdc : lane partition constraints common to both modes
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold   8 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register files have a typical view only, so they carry 10% in place
+# of the 5% of the cells around them.
+set register_files [get_lib_cells */fakeregfile_*]
+set_timing_derate -early 0.90 -cell_delay $register_files
+set_timing_derate -late  1.10 -cell_delay $register_files
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# scan_en is held at the mode's value so that each mode times only its own
+# paths. The flow sets scan_en_free to leave it switching, so that hold repair
+# covers the shift paths as well.
+if {![info exists ::scan_en_free]} {
+    set_case_analysis $scan_enable [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Port environment
+# -----------------------------------------------------------------------------
+
+set_load 20 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# Timing views are written with lane_views set, because the view writer adds
+# the clock port's driver to every arc of the view.
+if {![info exists ::lane_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+
+# -----------------------------------------------------------------------------
+# Spine ports
+# -----------------------------------------------------------------------------
+
+# Every lane port meets a spine register at its row's station. The minimum
+# delays are negative by the full 120 ps of skew allowed between the top and
+# a lane, so that hold across the boundary is repaired inside the lane.
+source /opt/signoff/sdc.tcl
+set spine [at_mean_arrival clk]
+
+set_input_delay  {*}$spine -max $input_max  [all_inputs -no_clocks]
+set_input_delay  {*}$spine -min -120        [all_inputs -no_clocks]
+set_output_delay {*}$spine -max $output_max [all_outputs]
+set_output_delay {*}$spine -min -130        [all_outputs]
