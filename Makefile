@@ -1,0 +1,197 @@
+# =============================================================================
+# Makefile : build, test and sign-off of NOUAKCHOTT-PLC
+# =============================================================================
+
+SHELL   := /bin/bash
+LEVELS  := plc_lane plc_top
+BUILD   := build
+THREADS ?= 4
+LANES   ?= 8
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.DEFAULT_GOAL := synth
+.PHONY: all synth lane top test test-model test-bench early signoff eqcheck clean FORCE
+.SECONDEXPANSION:
+
+all: top
+
+# -----------------------------------------------------------------------------
+# Platform
+# -----------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+VT_FLAVOURS  := RVT LVT SLVT
+
+# Standard cells of one corner (SS, TT or FF) in every flavour. Flops and
+# clock gates come from the RVT sequential library alone.
+corner_libs = $(foreach vt,$(VT_FLAVOURS), \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+
+LIBS_SS := $(strip $(call corner_libs,SS))
+LIBS_TT := $(strip $(call corner_libs,TT))
+LIBS_FF := $(strip $(call corner_libs,FF))
+
+TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+REGISTER_FILES := fakeregfile_128x64 fakeregfile_64x64
+MACRO_MODELS   := $(sort $(wildcard macros/*.sv macros/*.v))
+
+# -----------------------------------------------------------------------------
+# Cell policy
+# -----------------------------------------------------------------------------
+
+# Every flop must have a scan twin, since the flow swaps DFFHQN for SDFH after
+# the floorplan. Delay cells (x1p*, xp*) are kept for hold repair, and scan
+# flops and clock gates are only placed by hand or by the flow.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+SOURCES_plc_lane := $(call json_files,designs/plc_lane.json)
+SOURCES_plc_top  := $(call json_files,design.json)
+
+MACRO_LIBS_plc_lane := $(foreach macro,$(REGISTER_FILES),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS_plc_lane := $(foreach macro,$(REGISTER_FILES),$(LEF_DIR)/$(macro).lef)
+
+# The top is built with the lane as a black box, and LANES sets its size.
+BLACKBOXES_plc_top := plc_lane
+PARAMETERS_plc_top := LANES=$(LANES)
+
+SDC_plc_lane := $(wildcard constraints/plc_lane*.sdc)
+SDC_plc_top  := $(wildcard constraints/plc_top*.sdc)
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# $(call update_stamp,STAMP,FILES,SETTINGS) rewrites STAMP only when the sum
+# over the files and the settings differs from the one it holds.
+define update_stamp
+	@mkdir -p $(dir $(1))
+	@{ md5sum $(2) && echo '$(3)'; } | md5sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+FORCE:
+
+.SECONDARY: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.stamp)
+
+# -----------------------------------------------------------------------------
+# Tools and layout flow
+# -----------------------------------------------------------------------------
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# Netlist that equivalence and sign-off take last; the layout flow may set it.
+LAST_NETLIST_plc_lane ?= $(BUILD)/plc_lane/1_synth.v
+LAST_NETLIST_plc_top  ?= $(BUILD)/plc_top/1_synth.v
+EQUIV_DIR_plc_lane    := $(realpath $(BUILD))/plc_lane/equivalence
+EQUIV_DIR_plc_top     := $(realpath $(BUILD))/plc_top/equivalence
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
+
+$(BUILD)/%/1_synth.stamp: FORCE
+	$(call update_stamp,$@,$(SOURCES_$*) $(SDC_$*) tools/synth.tcl,$(SYNTH_SETTINGS) $(PARAMETERS_$*))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
+	$(call synthesize,$*)
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+ifneq ($(wildcard flow/flow.mk),)
+lane: $(BUILD)/plc_lane/6_final.gds
+top: $(BUILD)/plc_top/6_final.gds
+EARLY_INPUT_plc_lane := $(BUILD)/plc_lane/3_place.def
+EARLY_INPUT_plc_top  := $(BUILD)/plc_top/3_place.def
+else
+lane top:
+	@echo "the layout flow (flow/flow.mk) is not in this checkout"; exit 1
+EARLY_INPUT_plc_lane := $(BUILD)/plc_lane/1_synth.v
+EARLY_INPUT_plc_top  := $(BUILD)/plc_top/1_synth.v
+endif
+
+# -----------------------------------------------------------------------------
+# Tests
+# -----------------------------------------------------------------------------
+
+BENCH_TOP       := $(shell python3 -c 'import json; print((json.load(open("design.json"))["bench"] or {}).get("top", ""))')
+BENCH_FILES     := $(shell python3 -c 'import json; print(" ".join((json.load(open("design.json"))["bench"] or {}).get("files", [])))')
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_SOURCES   := $(SOURCES_plc_top) $(MACRO_MODELS) $(BENCH_FILES)
+BENCH_RUNS      := $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"] or {}; \
+                     print(" ".join(str(index) for index, _ in enumerate(bench.get("plusargs", []))))')
+bench_plusargs   = $(shell python3 -c 'import json, sys; print(json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1])])' $(1))
+
+test: test-model test-bench
+
+test-model:
+	@[ -d model ] && [ -d tests ] || { echo "model/ or tests/ is missing: the model tests cannot run"; exit 1; }
+	python3 -m pytest -q tests
+
+test-bench: $(foreach run,$(BENCH_RUNS),$(BUILD)/bench/run$(run).log)
+	@[ -n "$(BENCH_RUNS)" ] || { echo "design.json names no bench runs: the testbench cannot run"; exit 1; }
+	@echo "$(words $(BENCH_RUNS)) bench runs passed"
+
+$(BUILD)/bench/run%.log: FORCE
+	@mkdir -p $(dir $@)
+	@echo "bench run $*: $(call bench_plusargs,$*)"
+	@$(call simulate,$*,$(call bench_plusargs,$*),$@)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Runs of the sign-off command use most of the machine's memory, so they go
+# one at a time, the lane before the top.
+.NOTPARALLEL: early signoff
+
+early: $(EARLY_INPUT_plc_lane) $(EARLY_INPUT_plc_top)
+	signoff run signoff/plc_lane.toml --early $(EARLY_INPUT_plc_lane)
+	signoff run signoff/plc_top.toml --early $(EARLY_INPUT_plc_top)
+
+# Project checks that sign-off also needs; the layout flow adds its own.
+SIGNOFF_SCRIPTS ?=
+
+signoff:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+	$(MAKE) lane top $(SIGNOFF_SCRIPTS)
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	exit $$status
+
+eqcheck: $(foreach level,$(LEVELS),eqcheck-$(level))
+
+eqcheck-%: $$(LAST_NETLIST_$$*) $(BUILD)/%/1_synth.v FORCE
+	$(call equivalence,$*)
+
+# -----------------------------------------------------------------------------
+# Cleaning
+# -----------------------------------------------------------------------------
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/bench $(BUILD)/signoff

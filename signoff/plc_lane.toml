@@ -1,0 +1,75 @@
+# =============================================================================
+# plc_lane.toml : sign-off configuration of the lane partition
+# =============================================================================
+
+include = "signoff/plc_lane.limits.toml"
+design  = "designs/plc_lane.json"
+
+[files]
+synth = "build/plc_lane/1_synth.v"
+def   = "build/plc_lane/6_final.def"
+gds   = "build/plc_lane/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Register files
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/plc_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/plc_lane_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Spine port budgets, derived in the Timing Budgets document, section 3
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [-0.120, 0.300]
+output_ns = [-0.130, 0.250]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 20
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [-0.120, 2.5]
+output_ns = [-0.130, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 20
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into four chains after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in"]
+reason = "the scan ports stand in the RTL unconnected until the chains are stitched in layout"
+
+[[allow]]
+what   = "constant_output"
+names  = ["scan_out"]
+reason = "the RTL ties the scan outputs low until the chains are stitched in layout"

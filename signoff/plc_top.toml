@@ -1,0 +1,92 @@
+# =============================================================================
+# plc_top.toml : sign-off configuration of the top level
+# =============================================================================
+
+include  = "signoff/plc_top.limits.toml"
+design   = "design.json"
+patience = 2
+
+[files]
+synth = "build/plc_top/1_synth.v"
+def   = "build/plc_top/6_final.def"
+gds   = "build/plc_top/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Lane partition and register files
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "plc_lane"
+lef  = "build/plc_lane/plc_lane.lef"
+gds  = "build/plc_lane/6_final.gds"
+lib  = { slow = "build/plc_lane/plc_lane_SS.lib", typical = "build/plc_lane/plc_lane_TT.lib", fast = "build/plc_lane/plc_lane_FF.lib" }
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/plc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/plc_top_shift.sdc"]
+
+# In shift the divider's gate passes every clk pulse, so the AXI4-Lite clocks
+# run at the shift period.
+[[timing.clock]]
+name           = "axil_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name           = "axil_aclk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["func"]
+reason = "both resets are asynchronous inputs; rst_n enters the core synchroniser and, with axil_rst_n, clears the AXI4-Lite synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["shift"]
+reason = "the resets are held high while the chains shift, and the core synchroniser flops are then links of a chain"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and the top's own four chains are stitched after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]"]
+reason = "the top's own chain inputs stand in the RTL unconnected until its chains are stitched in layout"
+
+[[allow]]
+what   = "constant_output"
+names  = ["scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
+reason = "the RTL ties the top's own chain outputs low until its chains are stitched in layout"
