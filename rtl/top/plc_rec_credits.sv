@@ -1,0 +1,53 @@
+// ============================================================================
+// plc_rec_credits.sv : record credit counters, one per lane
+// ============================================================================
+
+module plc_rec_credits
+  import plc_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [LANES-1:0] issued,
+  input  logic [LANES-1:0] returned,
+  output logic [LANES-1:0] has_credit,
+  output logic             all_home
+);
+
+  function automatic int width_of(input int value);
+    int width = 1;
+    while ((1 << width) <= value) begin
+      width++;
+    end
+    return width;
+  endfunction
+
+  localparam int COUNT_W = width_of(REC_FIFO_DEPTH);
+  localparam logic [COUNT_W-1:0] FULL = COUNT_W'(REC_FIFO_DEPTH);
+
+  logic [LANES-1:0][COUNT_W-1:0] count;
+  logic [LANES-1:0]              home;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count[lane] <= FULL;
+      end else begin
+        count[lane] <= count[lane] - COUNT_W'(issued[lane]) + COUNT_W'(returned[lane]);
+      end
+    end
+
+    assign has_credit[lane] = count[lane] != '0;
+    assign home[lane]       = count[lane] == FULL;
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) count[lane] <= FULL);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issued[lane] && !has_credit[lane]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(returned[lane] && home[lane] && !issued[lane]));
+
+  end
+
+  assign all_home = &home;
+
+endmodule

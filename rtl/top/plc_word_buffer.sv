@@ -1,0 +1,89 @@
+// ============================================================================
+// plc_word_buffer.sv : per-lane word buffer at the write arbiter
+// ============================================================================
+
+module plc_word_buffer
+  import plc_pkg::*;
+#(
+  parameter int DEPTH = WORD_CREDITS
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+  input  logic                     push,
+  input  logic [ADDR_W+WORD_W-1:0] push_word,
+  input  logic                     pop,
+  output logic                     head_valid,
+  output logic [ADDR_W+WORD_W-1:0] head_word,
+  output logic                     credit,
+  output logic                     empty
+);
+
+  localparam int WIDTH = ADDR_W + WORD_W;
+
+  function automatic int width_of(input int value);
+    int width = 1;
+    while ((1 << width) <= value) begin
+      width++;
+    end
+    return width;
+  endfunction
+
+  localparam int PTR_W   = width_of(DEPTH - 1);
+  localparam int COUNT_W = width_of(DEPTH);
+
+  logic [PTR_W-1:0]   write_ptr;
+  logic [PTR_W-1:0]   read_ptr;
+  logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] count_next;
+  logic [WIDTH-1:0]   entry [DEPTH];
+
+  assign count_next = count + COUNT_W'(push) - COUNT_W'(pop);
+
+  // --------------------------------------------------------------------------
+  // Pointers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count      <= '0;
+      head_valid <= 1'b0;
+      credit     <= 1'b0;
+    end else begin
+      if (push) begin
+        write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      count      <= count_next;
+      head_valid <= count_next != '0;
+      credit     <= pop;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entries, one clock gate each
+  // --------------------------------------------------------------------------
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    plc_gated_reg #(
+      .WIDTH (WIDTH)
+    ) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (push & (write_ptr == PTR_W'(slot))),
+      .d       (push_word),
+      .q       (entry[slot])
+    );
+  end
+
+  assign head_word  = entry[read_ptr];
+  assign empty      = count == '0;
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == COUNT_W'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && count == '0));
+
+endmodule

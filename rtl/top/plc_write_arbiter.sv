@@ -1,0 +1,131 @@
+// ============================================================================
+// plc_write_arbiter.sv : round-robin arbiter from lanes to write ports
+// ============================================================================
+
+module plc_write_arbiter
+  import plc_pkg::*;
+#(
+  parameter int LANES = 8,
+  parameter int PORTS = 4
+) (
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic [LANES-1:0]                     lane_valid,
+  input  logic [LANES-1:0][ADDR_W+WORD_W-1:0]  lane_word,
+  output logic [LANES-1:0]                     lane_pop,
+  input  logic [PORTS-1:0]                     port_room,
+  output logic [PORTS-1:0]                     port_push,
+  output logic [PORTS-1:0][ADDR_W+WORD_W-1:0] port_word
+);
+
+  // --------------------------------------------------------------------------
+  // Rank of each lane in round-robin order
+  // --------------------------------------------------------------------------
+
+  // The pointer is one-hot. The lanes ahead of each lane in the circular
+  // order from the pointer are kept in registers beside it, so the ranks
+  // start from flops.
+  logic [LANES-1:0]            pointer;
+  logic [LANES-1:0]            pointer_next;
+  logic [LANES-1:0][LANES-1:0] ahead;
+  logic [LANES-1:0][LANES-1:0] ahead_next;
+  logic [LANES-1:0][2:0]       lane_rank;
+  logic [PORTS-1:0][2:0]       port_rank;
+
+  function automatic logic [LANES-1:0][LANES-1:0] ahead_of(input logic [LANES-1:0] start_hot);
+    logic [LANES-1:0][LANES-1:0] result;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        result[lane][other] = 1'b0;
+        for (int start = 0; start < LANES; start++) begin
+          if (start_hot[start] && ((other - start + LANES) % LANES) < ((lane - start + LANES) % LANES)) begin
+            result[lane][other] = 1'b1;
+          end
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rank[lane] = '0;
+      for (int other = 0; other < LANES; other++) begin
+        lane_rank[lane] = lane_rank[lane] + 3'(lane_valid[other] & ahead[lane][other]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      port_rank[port] = '0;
+      for (int lower = 0; lower < port; lower++) begin
+        port_rank[port] = port_rank[port] + 3'(port_room[lower]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // The k-th waiting lane goes to the k-th port with room
+  // --------------------------------------------------------------------------
+
+  logic [PORTS-1:0][LANES-1:0] select;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        select[port][lane] = port_room[port] & lane_valid[lane]
+                           & (lane_rank[lane] == port_rank[port]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      port_push[port] = |select[port];
+      port_word[port] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        port_word[port] = port_word[port] | (lane_word[lane] & {(ADDR_W+WORD_W){select[port][lane]}});
+      end
+    end
+  end
+
+  always_comb begin
+    lane_pop = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      lane_pop = lane_pop | select[port];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pointer moves past the last lane served
+  // --------------------------------------------------------------------------
+
+  logic [LANES-1:0] last_served;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      last_served[lane] = lane_pop[lane] & ~|(lane_pop & ~ahead[lane] & ~(LANES'(1) << lane));
+    end
+  end
+
+  assign pointer_next = (|lane_pop) ? {last_served[LANES-2:0], last_served[LANES-1]} : pointer;
+  assign ahead_next   = ahead_of(pointer_next);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pointer <= LANES'(1);
+      ahead   <= ahead_of(LANES'(1));
+    end else begin
+      pointer <= pointer_next;
+      ahead   <= ahead_next;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot(pointer));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ahead == ahead_of(pointer));
+  for (genvar port = 0; port < PORTS; port++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(select[port]));
+  end
+
+endmodule
