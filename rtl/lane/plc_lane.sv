@@ -119,6 +119,11 @@ module plc_lane
   // Pipeline
   // ==========================================================================
 
+  logic           dictionary_hit;
+  logic [4:0]     dictionary_slot;
+  logic [4:0]     fill_slot;
+  logic           dictionary_insert;
+  logic           dictionary_clear;
   logic           clear_taken;
   logic           walk_active;
   logic           state_read;
@@ -137,13 +142,19 @@ module plc_lane
   record_t        encode_record;
   record_extra_t  encode_extra;
   tile_state_t    encode_state;
+  encoder_match_t encode_match;
+  logic           encode_dictionary_hit;
+  logic [4:0]     encode_dictionary_slot;
+  logic           encode_same_pair;
   logic           encode_loop;
   logic           encode_offset_fix;
   logic           encode_merge_fix;
 
   logic           offset_valid;
-  record_t        offset_record;
+  logic [1:0]     offset_op;
+  logic [7:0]     offset_tile;
   code_info_t     offset_code;
+  code_fields_t   offset_fields;
   encoder_state_t offset_encoder;
   logic [5:0]     offset_offset;
   merge_state_t   offset_merge;
@@ -179,7 +190,7 @@ module plc_lane
     .encode_valid        (encode_valid),
     .encode_tile         (encode_record.tile),
     .offset_valid        (offset_valid),
-    .offset_tile         (offset_record.tile),
+    .offset_tile         (offset_tile),
     .merge_valid         (merge_valid),
     .merge_tile          (merge_tile),
     .writeback_valid     (writeback_valid),
@@ -216,6 +227,8 @@ module plc_lane
     .read_encoder_select (read_encoder_select),
     .read_offset_select  (read_offset_select),
     .read_merge_select   (read_merge_select),
+    .dictionary_hit      (dictionary_hit),
+    .dictionary_slot     (dictionary_slot),
     .offset_encoder      (offset_encoder),
     .merge_encoder       (merge_encoder),
     .merge_offset        (merge_offset),
@@ -223,16 +236,37 @@ module plc_lane
     .history_state       (history_state),
     .ram_state           (ram_state),
     .offset_valid        (offset_valid),
-    .offset_tile         (offset_record.tile),
+    .offset_tile         (offset_tile),
     .merge_valid         (merge_valid),
     .merge_tile          (merge_tile),
     .encode_valid        (encode_valid),
     .encode_record       (encode_record),
     .encode_extra        (encode_extra),
     .encode_state        (encode_state),
+    .encode_match        (encode_match),
+    .encode_dictionary_hit  (encode_dictionary_hit),
+    .encode_dictionary_slot (encode_dictionary_slot),
+    .encode_same_pair    (encode_same_pair),
     .encode_loop         (encode_loop),
     .encode_offset_fix   (encode_offset_fix),
     .encode_merge_fix    (encode_merge_fix)
+  );
+
+  plc_lane_dictionary u_dictionary (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .lookup_tile (read_record.tile),
+    .lookup_vtx0 (read_record.vtx0),
+    .lookup_vtx1 (read_record.vtx1),
+    .hit         (dictionary_hit),
+    .hit_slot    (dictionary_slot),
+    .insert      (dictionary_insert),
+    .insert_tile (encode_record.tile),
+    .insert_vtx0 (encode_record.vtx0),
+    .insert_vtx1 (encode_record.vtx1),
+    .fill_slot   (fill_slot),
+    .clear       (dictionary_clear)
   );
 
   plc_lane_encoder u_encoder (
@@ -244,16 +278,25 @@ module plc_lane
     .encode_record     (encode_record),
     .encode_extra      (encode_extra),
     .encode_state      (encode_state),
+    .encode_match      (encode_match),
+    .encode_dictionary_hit  (encode_dictionary_hit),
+    .encode_dictionary_slot (encode_dictionary_slot),
+    .encode_same_pair  (encode_same_pair),
     .encode_loop       (encode_loop),
     .encode_offset_fix (encode_offset_fix),
     .encode_merge_fix  (encode_merge_fix),
+    .fill_slot         (fill_slot),
+    .dictionary_insert (dictionary_insert),
+    .dictionary_clear  (dictionary_clear),
     .merge_offset      (merge_offset),
     .writeback_merge   (writeback_state.merge),
     .merge_valid       (merge_valid),
     .merge_tile        (merge_tile),
     .offset_valid      (offset_valid),
-    .offset_record     (offset_record),
+    .offset_op         (offset_op),
+    .offset_tile       (offset_tile),
     .offset_code       (offset_code),
+    .offset_fields     (offset_fields),
     .offset_encoder    (offset_encoder),
     .offset_offset     (offset_offset),
     .offset_merge      (offset_merge),
@@ -269,8 +312,10 @@ module plc_lane
     .head_base        (head_base),
     .chunk_log2       (chunk_log2),
     .offset_valid     (offset_valid),
-    .offset_record    (offset_record),
+    .offset_op        (offset_op),
+    .offset_tile      (offset_tile),
     .offset_code      (offset_code),
+    .offset_fields    (offset_fields),
     .offset_encoder   (offset_encoder),
     .offset_offset    (offset_offset),
     .offset_merge     (offset_merge),

@@ -14,9 +14,12 @@ module plc_lane_dictionary
   input  logic [31:0] lookup_vtx1,
   output logic        hit,
   output logic [4:0]  hit_slot,
-  output logic [4:0]  fill_slot,
 
   input  logic        insert,
+  input  logic [7:0]  insert_tile,
+  input  logic [31:0] insert_vtx0,
+  input  logic [31:0] insert_vtx1,
+  output logic [4:0]  fill_slot,
   input  logic        clear
 );
 
@@ -42,9 +45,9 @@ module plc_lane_dictionary
     logic [31:0] vtx1;
 
     always_ff @(posedge entry_clk) begin
-      tag  <= lookup_tile;
-      vtx0 <= lookup_vtx0;
-      vtx1 <= lookup_vtx1;
+      tag  <= insert_tile;
+      vtx0 <= insert_vtx0;
+      vtx1 <= insert_vtx1;
     end
 
     assign match[i] = valid[i] && tag == lookup_tile
@@ -70,7 +73,9 @@ module plc_lane_dictionary
   // ==========================================================================
 
   // A pair is inserted only after a miss, so at most one entry matches and
-  // the slot is the OR of the matching indices.
+  // the slot is the OR of the matching indices. The lookup is one stage
+  // ahead of the insertion, and the encoder corrects it for the record
+  // between them.
   always_comb begin
     hit_slot = '0;
     for (int i = 0; i < DICT_ENTRIES; i++) begin

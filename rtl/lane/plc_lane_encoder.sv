@@ -15,9 +15,18 @@ module plc_lane_encoder
   input  record_t        encode_record,
   input  record_extra_t  encode_extra,
   input  tile_state_t    encode_state,
+  input  encoder_match_t encode_match,
+  input  logic           encode_dictionary_hit,
+  input  logic [4:0]     encode_dictionary_slot,
+  input  logic           encode_same_pair,
   input  logic           encode_loop,
   input  logic           encode_offset_fix,
   input  logic           encode_merge_fix,
+
+  // Dictionary insertion
+  input  logic [4:0]     fill_slot,
+  output logic           dictionary_insert,
+  output logic           dictionary_clear,
 
   // Fields that became final since the read stage
   input  logic [5:0]     merge_offset,
@@ -28,8 +37,10 @@ module plc_lane_encoder
   input  logic [7:0]     merge_tile,
 
   output logic           offset_valid,
-  output record_t        offset_record,
+  output logic [1:0]     offset_op,
+  output logic [7:0]     offset_tile,
   output code_info_t     offset_code,
+  output code_fields_t   offset_fields,
   output encoder_state_t offset_encoder,
   output logic [5:0]     offset_offset,
   output merge_state_t   offset_merge,
@@ -40,54 +51,67 @@ module plc_lane_encoder
   encoder_state_t current;
   encoder_state_t next_encoder;
   code_info_t     code;
-  logic           dictionary_hit;
-  logic [4:0]     dictionary_slot;
-  logic [4:0]     fill_slot;
+  code_fields_t   fields;
 
   // ==========================================================================
   // Encoder fields
   // ==========================================================================
 
   // The previous record of the same tile is one place ahead, in this
-  // stage's own output register.
+  // stage's own output register. Its compares are taken here, and the
+  // others came from the read stage.
+  encoder_match_t loop_match;
+  encoder_match_t match;
+
   assign current = encode_loop ? offset_encoder : encode_state.encoder;
 
+  assign loop_match.id_next      = encode_extra.prim_id_minus_one == offset_encoder.last_id;
+  assign loop_match.strip_a      = encode_record.vtx0 == offset_encoder.strip_a;
+  assign loop_match.strip_b      = encode_record.vtx1 == offset_encoder.strip_b;
+  assign loop_match.vtx2_next    = encode_extra.vtx2_minus_one == offset_encoder.strip_b;
+  assign loop_match.vtx0_in_base = encode_record.vtx0[31:8] == offset_encoder.base;
+  assign loop_match.vtx2_in_base = encode_record.vtx2[31:8] == offset_encoder.base;
+
+  assign match = encode_loop ? loop_match : encode_match;
+
   // ==========================================================================
-  // Conditions
+  // Dictionary
   // ==========================================================================
 
-  logic id_next;
-  logic strip_match;
-  logic vtx2_next;
-  logic vtx0_in_base;
-  logic vtx2_in_base;
-  logic run;
+  // The lookup ran in the read stage, before the record one place ahead
+  // could insert. That record's LITERAL either holds this pair or replaced
+  // the entry that was found, and its CLEAR empties the dictionary.
+  logic previous_literal;
+  logic previous_clear;
+  logic dictionary_hit;
+  logic [4:0] dictionary_slot;
 
-  assign id_next      = encode_extra.prim_id_minus_one == current.last_id;
-  assign strip_match  = encode_record.vtx0 == current.strip_a
-                     && encode_record.vtx1 == current.strip_b;
-  assign vtx2_next    = encode_extra.vtx2_minus_one == current.strip_b;
-  assign vtx0_in_base = encode_record.vtx0[31:8] == current.base;
-  assign vtx2_in_base = encode_record.vtx2[31:8] == current.base;
-  assign run          = id_next && strip_match && vtx2_next;
+  assign previous_literal = offset_valid && offset_code.kind == KIND_LITERAL;
+  assign previous_clear   = offset_valid && offset_op == OP_CLEAR;
 
-  plc_lane_dictionary u_dictionary (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .lookup_tile (encode_record.tile),
-    .lookup_vtx0 (encode_record.vtx0),
-    .lookup_vtx1 (encode_record.vtx1),
-    .hit         (dictionary_hit),
-    .hit_slot    (dictionary_slot),
-    .fill_slot   (fill_slot),
-    .insert      (advance && encode_valid && code.kind == KIND_LITERAL),
-    .clear       (advance && encode_valid && encode_record.op == OP_CLEAR)
-  );
+  always_comb begin
+    if (previous_literal && encode_same_pair) begin
+      dictionary_hit  = 1'b1;
+      dictionary_slot = offset_code.slot;
+    end else begin
+      dictionary_hit  = encode_dictionary_hit && !previous_clear
+                     && !(previous_literal && offset_code.slot == encode_dictionary_slot);
+      dictionary_slot = encode_dictionary_slot;
+    end
+  end
+
+  assign dictionary_insert = advance && encode_valid && code.kind == KIND_LITERAL;
+  assign dictionary_clear  = advance && encode_valid && encode_record.op == OP_CLEAR;
 
   // ==========================================================================
   // Code choice
   // ==========================================================================
+
+  logic strip_match;
+  logic run;
+
+  assign strip_match = match.strip_a && match.strip_b;
+  assign run         = match.id_next && strip_match && match.vtx2_next;
 
   always_comb begin
     code.kind = KIND_NONE;
@@ -107,12 +131,61 @@ module plc_lane_encoder
       default:  code.kind = KIND_NONE;
     endcase
 
-    code.id_full   = !id_next;
-    code.vtx0_full = !vtx0_in_base;
+    code.id_full   = !match.id_next;
+    code.vtx0_full = !match.vtx0_in_base;
     code.vtx1_full = !encode_extra.vtx1_in_vtx0_block;
-    code.vtx2_full = code.kind == KIND_LITERAL ? !encode_extra.vtx2_in_vtx1_block : !vtx2_in_base;
+    code.vtx2_full = code.kind == KIND_LITERAL ? !encode_extra.vtx2_in_vtx1_block : !match.vtx2_in_base;
     code.slot      = code.kind == KIND_DICT ? dictionary_slot : fill_slot;
   end
+
+  // ==========================================================================
+  // Field positions
+  // ==========================================================================
+
+  logic strip;
+  logic dict;
+  logic literal;
+
+  assign strip   = code.kind == KIND_STRIP;
+  assign dict    = code.kind == KIND_DICT;
+  assign literal = code.kind == KIND_LITERAL;
+
+  always_comb begin
+    code.id_at   = {literal, dict, strip} & {3{code.id_full}};
+
+    code.vtx0_at = {literal && code.id_full, literal && !code.id_full};
+
+    code.vtx1_at = {literal && code.id_full && code.vtx0_full,
+                    literal && code.id_full && !code.vtx0_full,
+                    literal && !code.id_full && code.vtx0_full,
+                    literal && !code.id_full && !code.vtx0_full};
+
+    code.vtx2_at = {literal && code.id_full && code.vtx0_full && code.vtx1_full,
+                    literal && ((code.id_full && code.vtx0_full && !code.vtx1_full)
+                             || (code.id_full && !code.vtx0_full && code.vtx1_full)),
+                    literal && !code.id_full && code.vtx0_full && code.vtx1_full,
+                    literal && code.id_full && !code.vtx0_full && !code.vtx1_full,
+                    literal && ((!code.id_full && code.vtx0_full && !code.vtx1_full)
+                             || (!code.id_full && !code.vtx0_full && code.vtx1_full)),
+                    dict && code.id_full,
+                    strip && code.id_full,
+                    literal && !code.id_full && !code.vtx0_full && !code.vtx1_full,
+                    dict && !code.id_full,
+                    strip && !code.id_full};
+  end
+
+  // ==========================================================================
+  // Fields
+  // ==========================================================================
+
+  function automatic logic [32:0] vertex_field(input logic [31:0] vertex, input logic full);
+    return full ? {vertex, 1'b1} : {24'd0, vertex[7:0], 1'b0};
+  endfunction
+
+  assign fields.id   = {encode_record.prim_id, 1'b1};
+  assign fields.vtx0 = vertex_field(encode_record.vtx0, code.vtx0_full);
+  assign fields.vtx1 = vertex_field(encode_record.vtx1, code.vtx1_full);
+  assign fields.vtx2 = vertex_field(encode_record.vtx2, code.vtx2_full);
 
   // ==========================================================================
   // Code length
@@ -176,12 +249,14 @@ module plc_lane_encoder
   );
 
   always_ff @(posedge offset_clk) begin
-    offset_record    <= encode_record;
+    offset_op        <= encode_record.op;
+    offset_tile      <= encode_record.tile;
     offset_code      <= code;
+    offset_fields    <= fields;
     offset_encoder   <= next_encoder;
     offset_offset    <= encode_offset_fix ? merge_offset : encode_state.offset;
     offset_merge     <= encode_merge_fix ? writeback_merge : encode_state.merge;
-    offset_loop      <= offset_valid && offset_record.tile == encode_record.tile;
+    offset_loop      <= offset_valid && offset_tile == encode_record.tile;
     offset_merge_fix <= merge_valid && merge_tile == encode_record.tile;
   end
 

@@ -16,6 +16,8 @@ module plc_lane_forward
   input  logic [4:0]     read_encoder_select,
   input  logic [3:0]     read_offset_select,
   input  logic [2:0]     read_merge_select,
+  input  logic           dictionary_hit,
+  input  logic [4:0]     dictionary_slot,
 
   // Sources, newest first
   input  encoder_state_t offset_encoder,
@@ -35,6 +37,10 @@ module plc_lane_forward
   output record_t        encode_record,
   output record_extra_t  encode_extra,
   output tile_state_t    encode_state,
+  output encoder_match_t encode_match,
+  output logic           encode_dictionary_hit,
+  output logic [4:0]     encode_dictionary_slot,
+  output logic           encode_same_pair,
   output logic           encode_loop,
   output logic           encode_offset_fix,
   output logic           encode_merge_fix
@@ -64,6 +70,21 @@ module plc_lane_forward
   end
 
   // ==========================================================================
+  // Encoder compares
+  // ==========================================================================
+
+  // The encoder fields are final here except for the record one place
+  // ahead, so the compares are taken now and the encoder only chooses.
+  encoder_match_t match;
+
+  assign match.id_next      = read_extra.prim_id_minus_one == state.encoder.last_id;
+  assign match.strip_a      = read_record.vtx0 == state.encoder.strip_a;
+  assign match.strip_b      = read_record.vtx1 == state.encoder.strip_b;
+  assign match.vtx2_next    = read_extra.vtx2_minus_one == state.encoder.strip_b;
+  assign match.vtx0_in_base = read_record.vtx0[31:8] == state.encoder.base;
+  assign match.vtx2_in_base = read_record.vtx2[31:8] == state.encoder.base;
+
+  // ==========================================================================
   // Encode register
   // ==========================================================================
 
@@ -88,6 +109,12 @@ module plc_lane_forward
     encode_record     <= read_record;
     encode_extra      <= read_extra;
     encode_state      <= state;
+    encode_match      <= match;
+    encode_dictionary_hit  <= dictionary_hit;
+    encode_dictionary_slot <= dictionary_slot;
+    encode_same_pair  <= encode_valid && encode_record.tile == read_record.tile
+                      && encode_record.vtx0 == read_record.vtx0
+                      && encode_record.vtx1 == read_record.vtx1;
     encode_loop       <= encode_valid && encode_record.tile == read_record.tile;
     encode_offset_fix <= offset_valid && offset_tile == read_record.tile;
     encode_merge_fix  <= merge_valid && merge_tile == read_record.tile;

@@ -96,7 +96,26 @@ module plc_lane_merge
   assign is_clear  = merge_op == OP_CLEAR;
   assign is_flush  = merge_op == OP_FLUSH;
   assign dropped   = !is_clear && current.overflowed;
-  assign at_link   = &(current.pointer[7:0] | ~slot_mask);
+
+  // The link-slot test is taken on each source before the select, because
+  // it decides the pipeline advance.
+  logic running_at_link;
+  logic writeback_at_link;
+  logic merge_at_link;
+
+  assign running_at_link   = &(running.pointer[7:0] | ~slot_mask);
+  assign writeback_at_link = &(writeback_state.merge.pointer[7:0] | ~slot_mask);
+  assign merge_at_link     = &(merge_state.pointer[7:0] | ~slot_mask);
+
+  always_comb begin
+    if (!first) begin
+      at_link = running_at_link;
+    end else if (merge_loop) begin
+      at_link = writeback_at_link;
+    end else begin
+      at_link = merge_at_link;
+    end
+  end
 
   // FLUSH writes the word holding the end of its code in place and leaves
   // the pointer on it.

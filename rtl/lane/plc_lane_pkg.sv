@@ -44,6 +44,16 @@ package plc_lane_pkg;
     logic        vtx2_in_vtx1_block;
   } record_extra_t;
 
+  // Record against the encoder fields carried from the read stage
+  typedef struct packed {
+    logic id_next;
+    logic strip_a;
+    logic strip_b;
+    logic vtx2_next;
+    logic vtx0_in_base;
+    logic vtx2_in_base;
+  } encoder_match_t;
+
   // ==========================================================================
   // Tile state
   // ==========================================================================
@@ -87,14 +97,29 @@ package plc_lane_pkg;
     KIND_END     = 3'd5
   } code_kind_t;
 
+  // Field positions in the code, one-hot: ID at 2, 8 or 9; V of v0 at 10 or
+  // 42; V of v1 at 19, 43, 51 or 75; V of v2 at 3, 9, 28, 35, 41, 52, 60,
+  // 76, 84 or 108.
   typedef struct packed {
-    code_kind_t kind;
-    logic       id_full;
-    logic       vtx0_full;
-    logic       vtx1_full;
-    logic       vtx2_full;
-    logic [4:0] slot;
-    logic [7:0] length;
+    code_kind_t  kind;
+    logic [2:0]  id_at;
+    logic [1:0]  vtx0_at;
+    logic [3:0]  vtx1_at;
+    logic [9:0]  vtx2_at;
+    logic        id_full;
+    logic        vtx0_full;
+    logic        vtx1_full;
+    logic        vtx2_full;
+    logic [4:0]  slot;
+    logic [7:0]  length;
   } code_info_t;
+
+  // Fields as they are appended: flag bit first, then the value
+  typedef struct packed {
+    logic [32:0] id;
+    logic [32:0] vtx0;
+    logic [32:0] vtx1;
+    logic [32:0] vtx2;
+  } code_fields_t;
 
 endpackage

@@ -85,7 +85,13 @@ module plc_lane_word_queue
   // ==========================================================================
 
   // fill counts the write register too, so a push is allowed while it is
-  // below the depth.
+  // below the depth. Both sums are ready before the late push arrives.
+  logic [POINTER_W:0] fill_after_push;
+  logic [POINTER_W:0] fill_without_push;
+
+  assign fill_after_push   = fill + (POINTER_W+1)'(!read);
+  assign fill_without_push = fill - (POINTER_W+1)'(read);
+
   assign space = !fill[POINTER_W];
   assign read  = stored != '0 && (credits != '0 || credit);
   assign empty = fill == '0 && !read_pending && !word_valid;
@@ -105,7 +111,7 @@ module plc_lane_word_queue
       write_pointer <= write_pointer + POINTER_W'(write_valid);
       read_pointer  <= read_pointer + POINTER_W'(read);
       stored        <= stored + (POINTER_W+1)'(write_valid) - (POINTER_W+1)'(read);
-      fill          <= fill + (POINTER_W+1)'(push) - (POINTER_W+1)'(read);
+      fill          <= push ? fill_after_push : fill_without_push;
       credits       <= credits + CREDIT_W'(credit) - CREDIT_W'(read);
       read_pending  <= read;
       word_valid    <= read_pending;
