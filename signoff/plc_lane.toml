@@ -42,7 +42,7 @@ sdc  = ["constraints/plc_lane_shift.sdc"]
 name      = "*"
 modes     = ["func"]
 input_ns  = [-0.120, 0.300]
-output_ns = [-0.130, 0.250]
+output_ns = [-0.130, 0.280]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 20
 
