@@ -174,6 +174,7 @@ module plc_lane
 
   logic           writeback_valid;
   logic [7:0]     writeback_tile;
+  logic [7:0]     writeback_address;
   tile_state_t    writeback_state;
   tile_state_t    history_state;
 
@@ -212,7 +213,7 @@ module plc_lane
     .read_tile    (state_read_tile),
     .read_state   (ram_state),
     .write_enable (advance && writeback_valid),
-    .write_tile   (writeback_tile),
+    .write_tile   (writeback_address),
     .write_state  (writeback_state)
   );
 
@@ -378,8 +379,9 @@ module plc_lane
     .push_address    (push_address),
     .push_data       (push_data),
     .writeback_valid (writeback_valid),
-    .writeback_tile  (writeback_tile),
-    .writeback_state (writeback_state),
+    .writeback_tile    (writeback_tile),
+    .writeback_address (writeback_address),
+    .writeback_state   (writeback_state),
     .history_state   (history_state),
     .overflow_event  (overflow_event),
     .drop_event      (drop_event),

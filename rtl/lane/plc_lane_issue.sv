@@ -91,8 +91,11 @@ module plc_lane_issue
     .gated_clk   (issue_clk)
   );
 
+  // The macro address has a register of its own, so that the eight address
+  // pins do not load the forward compares.
   always_ff @(posedge issue_clk) begin
-    issue_record <= load_record;
+    issue_record    <= load_record;
+    state_read_tile <= load_record.tile;
     if (walk_active) begin
       walk_tile <= walk_tile + 8'd1;
     end else begin
@@ -107,8 +110,7 @@ module plc_lane_issue
 
   // Read only on an advancing edge, so the data stays on the macro outputs
   // while the record waits in the read stage.
-  assign state_read      = advance && issue_valid && issue_record.op != OP_CLEAR;
-  assign state_read_tile = issue_record.tile;
+  assign state_read = advance && issue_valid && issue_record.op != OP_CLEAR;
 
   // ==========================================================================
   // Forward selects for the read stage

@@ -38,6 +38,7 @@ module plc_lane_merge
 
   output logic                 writeback_valid,
   output logic [7:0]           writeback_tile,
+  output logic [7:0]           writeback_address,
   output tile_state_t          writeback_state,
   output tile_state_t          history_state,
 
@@ -242,8 +243,11 @@ module plc_lane_merge
     .gated_clk   (history_clk)
   );
 
+  // The macro write address has a register of its own, so that the eight
+  // address pins do not load the forward compares.
   always_ff @(posedge writeback_clk) begin
-    writeback_tile  <= merge_tile;
+    writeback_tile    <= merge_tile;
+    writeback_address <= merge_tile;
     writeback_state <= '{encoder: merge_encoder, offset: merge_offset, merge: result};
   end
 
