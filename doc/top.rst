@@ -139,7 +139,8 @@ timing at the south end is that at the lane's port.
 
 The north end sends its own state down to the south end in the same way: an
 idle flag (no word in a buffer or write port, no chunk request waiting), the
-number of words sent in the cycle, grants and the first denial. These are
+number of words sent in the cycle, grants and the first denial. The idle flag
+also covers words between the arbiter's choice and the port. These are
 registered at the north end and reach the south end 4 edges later.
 
 4 Word path
@@ -150,21 +151,22 @@ registered at the north end and reach the south end 4 edges later.
 
 A lane's ``word_`` bus is captured at its row, then moved up one row a cycle
 to the north end, where it is written into the lane's word buffer. The
-arbiter reads the buffer heads and writes a chosen word into a write port
-slot. The slot drives ``wrN_valid``, ``wrN_addr`` and ``wrN_data``. The table
-gives the edges from the lane's word register (edge t) to the write port for
-a word without contention.
+arbiter chooses from the buffer heads and registers its choice, and the
+chosen words move into the write ports in the next cycle. The port's output
+register drives ``wrN_valid``, ``wrN_addr`` and ``wrN_data``. The table gives
+the edges from the lane's word register (edge t) to the write port for a
+word without contention.
 
 .. table:: Lane word port to write port
 
-   =====  =======  ================  ==============  ===============  ===========
-   Row    Capture  Hops to north end  Buffer write    Write port slot  Latency
-   =====  =======  ================  ==============  ===============  ===========
-   0      t + 1    3                 t + 5           t + 6            6
-   1      t + 1    2                 t + 4           t + 5            5
-   2      t + 1    1                 t + 3           t + 4            4
-   3      t + 1    0                 t + 2           t + 3            3
-   =====  =======  ================  ==============  ===============  ===========
+   =====  =======  =================  ============  ==========  ===============  =======
+   Row    Capture  Hops to north end  Buffer write  Choice      Write port       Latency
+   =====  =======  =================  ============  ==========  ===============  =======
+   0      t + 1    3                  t + 5         t + 6       t + 7            7
+   1      t + 1    2                  t + 4         t + 5       t + 6            6
+   2      t + 1    1                  t + 3         t + 4       t + 5            5
+   3      t + 1    0                  t + 2         t + 3       t + 4            4
+   =====  =======  =================  ============  ==========  ===============  =======
 
 The latencies were measured in the smoke simulation. Contention for the
 ports adds one cycle for each round that a word loses.
@@ -174,10 +176,13 @@ ports adds one cycle for each round that a word loses.
 
 Each lane has a buffer of ``WORD_CREDITS`` (8) entries at the north end, one
 clock gate per entry. A lane sends a word only while it holds a credit. When
-the arbiter takes a word from a buffer, a ``word_credit`` pulse is registered
-at the north end and moved down one row a cycle, so it reaches a lane of row
-r at edge P + 3 - r after the pop at edge P. A buffer can never overflow
-because its entries equal the lane's credits.
+the arbiter chooses a word, the buffer frees its entry at once and hands the
+word over in the next cycle, and a ``word_credit`` pulse is registered at the
+north end and moved down one row a cycle, so it reaches a lane of row r at
+edge P + 3 - r after the choice at edge P. The freed entry cannot be written
+again before the word has left, because a new word needs the credit to reach
+the lane and come back. A buffer can never overflow because its entries
+equal the lane's credits.
 
 4.3 Arbiter
 -----------
@@ -187,17 +192,20 @@ are ranked in circular order from a one-hot pointer, and the k-th such lane
 goes to the k-th write port that has room, counting ports from 0. The pointer
 then moves to the lane after the last one served, so every waiting lane is
 first in turn. Ranking masks for the pointer are kept in registers beside it,
-so the decision starts from flops.
+so the decision starts from flops. The choice is registered, and the wide
+multiplexers that move the words work from that register in the next cycle.
 
 4.4 Write ports
 ---------------
 
-Each write port has a buffer of two slots, written in turn and read in turn.
-A pushed word goes straight into a slot. ``wrN_ready`` only moves the read
-pointer and the counts, and the arbiter sees a registered room flag (fewer
-than two words after this edge), so ``wrN_ready`` never reaches the arbiter
-in the same cycle. A full port takes a word every cycle while ``wrN_ready``
-stays high.
+Each write port has an output register, which drives the port, and two
+spare slots behind it. ``wrN_ready`` only loads these registers and their
+counts. Because a word arrives a cycle after the arbiter's choice, a port
+reports room while the words it holds plus the word on its way are at most
+two, so the arbiter never reads ``wrN_ready`` in the same cycle. This is one
+entry more than a skid buffer in front of a combinational arbiter needs, and
+it keeps the rate of one word a cycle on each port while ``wrN_ready`` stays
+high.
 
 5 Credit depths
 ===============
@@ -232,8 +240,8 @@ word on the same credit.
    Step                                    Edges
    ======================================  =================
    lane word register to buffer write      5 - r
-   buffer write to pop                     1
-   pop to ``word_credit`` at the lane      3 - r
+   buffer write to choice                  1
+   choice to ``word_credit`` at the lane   3 - r
    lane credit to next word                M (lane)
    ======================================  =================
 
@@ -242,7 +250,7 @@ counter) a lane's 8 credits carry
 8 / (11 - 2r) words a cycle, 0.73 at row 0 and 1 from row 2 upwards. The
 four write ports take 4 words a cycle, half a word for each lane when all
 eight send, and the eight lanes together can offer about 7 words a cycle.
-The smoke simulation measured 3,986 words per 1,000 cycles with every
+The smoke simulation measured 3,985 words per 1,000 cycles with every
 ``wrN_ready`` high. Note that four busy lanes in rows 0 and 1 alone offer
 only 3.2 words a cycle, so the ports stay full only when the words come from
 most lanes.

@@ -518,7 +518,7 @@ module plc_top
       .push_word  (buffer_push_word[lane]),
       .pop        (buffer_pop[lane]),
       .head_valid (buffer_valid[lane]),
-      .head_word  (buffer_word[lane]),
+      .taken_word (buffer_word[lane]),
       .credit     (buffer_credit[lane]),
       .empty      (buffer_empty[lane])
     );
@@ -528,21 +528,20 @@ module plc_top
     .LANES (LANES),
     .PORTS (PORTS)
   ) u_arbiter (
-    .clk        (clk),
-    .rst        (north_rst),
-    .lane_valid (buffer_valid),
-    .lane_word  (buffer_word),
-    .lane_pop   (buffer_pop),
-    .port_room  (port_room),
-    .port_push  (port_push),
-    .port_word  (port_word)
+    .clk             (clk),
+    .rst             (north_rst),
+    .lane_valid      (buffer_valid),
+    .lane_taken_word (buffer_word),
+    .lane_pop        (buffer_pop),
+    .port_room       (port_room),
+    .port_push       (port_push),
+    .port_word       (port_word)
   );
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     plc_write_port u_port (
       .clk       (clk),
       .rst       (north_rst),
-      .scan_en   (scan_en),
       .push      (port_push[port]),
       .push_word (port_word[port]),
       .room      (port_room[port]),
@@ -613,7 +612,7 @@ module plc_top
     if (north_rst) begin
       north_state <= '0;
     end else begin
-      north_state <= {&buffer_empty & ~|buffer_push & &port_empty & alloc_idle,
+      north_state <= {&buffer_empty & ~|buffer_push & ~|port_push & &port_empty & alloc_idle,
                       words_sent, alloc_granted, alloc_first_denial};
     end
   end

@@ -14,7 +14,7 @@ module plc_word_buffer
   input  logic [ADDR_W+WORD_W-1:0] push_word,
   input  logic                     pop,
   output logic                     head_valid,
-  output logic [ADDR_W+WORD_W-1:0] head_word,
+  output logic [ADDR_W+WORD_W-1:0] taken_word,
   output logic                     credit,
   output logic                     empty
 );
@@ -34,6 +34,7 @@ module plc_word_buffer
 
   logic [PTR_W-1:0]   write_ptr;
   logic [PTR_W-1:0]   read_ptr;
+  logic [PTR_W-1:0]   taken_ptr;
   logic [COUNT_W-1:0] count;
   logic [COUNT_W-1:0] count_next;
   logic [WIDTH-1:0]   entry [DEPTH];
@@ -80,7 +81,16 @@ module plc_word_buffer
     );
   end
 
-  assign head_word  = entry[read_ptr];
+  // The arbiter moves a word in the cycle after it pops it. Its slot is
+  // reused only after the credit has gone to the lane and a new word has
+  // come back, which takes at least five cycles.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      taken_ptr <= read_ptr;
+    end
+  end
+
+  assign taken_word = entry[taken_ptr];
   assign empty      = count == '0;
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == COUNT_W'(DEPTH)));

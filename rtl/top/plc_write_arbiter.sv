@@ -11,7 +11,7 @@ module plc_write_arbiter
   input  logic                                 clk,
   input  logic                                 rst,
   input  logic [LANES-1:0]                     lane_valid,
-  input  logic [LANES-1:0][ADDR_W+WORD_W-1:0]  lane_word,
+  input  logic [LANES-1:0][ADDR_W+WORD_W-1:0]  lane_taken_word,
   output logic [LANES-1:0]                     lane_pop,
   input  logic [PORTS-1:0]                     port_room,
   output logic [PORTS-1:0]                     port_push,
@@ -80,12 +80,30 @@ module plc_write_arbiter
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Word move, one cycle after the decision
+  // --------------------------------------------------------------------------
+
+  // The choice is registered and the words move in the next cycle, so the
+  // wide multiplexers start from flops. Each port counts that word as
+  // already on its way when it reports room.
+  logic [PORTS-1:0][LANES-1:0] select_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_taken <= '0;
+    end else begin
+      select_taken <= select;
+    end
+  end
+
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      port_push[port] = |select[port];
+      port_push[port] = |select_taken[port];
       port_word[port] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        port_word[port] = port_word[port] | (lane_word[lane] & {(ADDR_W+WORD_W){select[port][lane]}});
+        port_word[port] = port_word[port]
+                        | (lane_taken_word[lane] & {(ADDR_W+WORD_W){select_taken[port][lane]}});
       end
     end
   end

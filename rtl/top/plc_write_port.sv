@@ -1,5 +1,5 @@
 // ============================================================================
-// plc_write_port.sv : write port with a two-entry skid buffer
+// plc_write_port.sv : write port output register and two spare slots
 // ============================================================================
 
 module plc_write_port
@@ -7,7 +7,6 @@ module plc_write_port
 (
   input  logic                     clk,
   input  logic                     rst,
-  input  logic                     scan_en,
   input  logic                     push,
   input  logic [ADDR_W+WORD_W-1:0] push_word,
   output logic                     room,
@@ -21,54 +20,63 @@ module plc_write_port
 
   localparam int WIDTH = ADDR_W + WORD_W;
 
-  // Two slots written in turn and read in turn. A pushed word goes straight
-  // into a slot, with no multiplexer ahead of it, and wr_ready only moves
-  // the pointers and the counts.
-  logic             write_slot;
-  logic             read_slot;
   logic [1:0]       count;
-  logic [1:0]       count_next;
-  logic [WIDTH-1:0] slot_word [2];
+  logic [1:0]       spare_count;
+  logic             spare_write;
+  logic             spare_read;
+  logic [WIDTH-1:0] spare_word [2];
+  logic             out_load;
+  logic             spare_push;
+  logic             spare_pop;
 
+  // The port is driven straight from the output register, and wr_ready only
+  // steers registers. The arbiter decides a cycle before its word arrives,
+  // so room counts the push already on its way.
   assign sent       = wr_valid & wr_ready;
-  assign count_next = count + 2'(push) - 2'(sent);
+  assign out_load   = ~wr_valid | wr_ready;
+  assign spare_pop  = out_load & (spare_count != 2'd0);
+  assign spare_push = push & ~(out_load & (spare_count == 2'd0));
+  assign room       = ~((count == 2'd3) | ((count == 2'd2) & push));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_slot <= 1'b0;
-      read_slot  <= 1'b0;
-      count      <= '0;
-      wr_valid   <= 1'b0;
-      room       <= 1'b0;
+      wr_valid    <= 1'b0;
+      count       <= '0;
+      spare_count <= '0;
+      spare_write <= 1'b0;
+      spare_read  <= 1'b0;
     end else begin
-      if (push) begin
-        write_slot <= ~write_slot;
+      if (out_load) begin
+        wr_valid <= (spare_count != 2'd0) | push;
       end
-      if (sent) begin
-        read_slot <= ~read_slot;
+      count       <= count + 2'(push) - 2'(sent);
+      spare_count <= spare_count + 2'(spare_push) - 2'(spare_pop);
+      if (spare_push) begin
+        spare_write <= ~spare_write;
       end
-      count    <= count_next;
-      wr_valid <= count_next != 2'd0;
-      room     <= count_next != 2'd2;
+      if (spare_pop) begin
+        spare_read <= ~spare_read;
+      end
     end
   end
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    plc_gated_reg #(
-      .WIDTH (WIDTH)
-    ) u_slot (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .enable  (push & (write_slot == 1'(slot))),
-      .d       (push_word),
-      .q       (slot_word[slot])
-    );
+  always_ff @(posedge clk) begin
+    if (out_load & ((spare_count != 2'd0) | push)) begin
+      {wr_addr, wr_data} <= (spare_count != 2'd0) ? spare_word[spare_read] : push_word;
+    end
   end
 
-  assign {wr_addr, wr_data} = slot_word[read_slot];
-  assign empty              = count == 2'd0;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_spare
+    always_ff @(posedge clk) begin
+      if (spare_push && spare_write == 1'(slot)) begin
+        spare_word[slot] <= push_word;
+      end
+    end
+  end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !room));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 2'd2);
+  assign empty = count == 2'd0;
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == 2'd3 && !sent));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(spare_push && spare_count == 2'd2 && !spare_pop));
 
 endmodule
