@@ -42,7 +42,7 @@
   "bench": null,
   "spec": "doc/spec.rst",
   "model": "model/",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": ["plc_lane", "fakeregfile_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/flow.mk", "sdc": ["constraints/plc_top_func.sdc"]},
   "goal": null,
