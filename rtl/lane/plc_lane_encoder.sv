@@ -52,6 +52,9 @@ module plc_lane_encoder
   encoder_state_t next_encoder;
   code_info_t     code;
   code_fields_t   fields;
+  logic           strip;
+  logic           dict;
+  logic           literal;
 
   // ==========================================================================
   // Encoder fields
@@ -100,7 +103,7 @@ module plc_lane_encoder
     end
   end
 
-  assign dictionary_insert = advance && encode_valid && code.kind == KIND_LITERAL;
+  assign dictionary_insert = advance && encode_valid && literal;
   assign dictionary_clear  = advance && encode_valid && encode_record.op == OP_CLEAR;
 
   // ==========================================================================
@@ -113,66 +116,69 @@ module plc_lane_encoder
   assign strip_match = match.strip_a && match.strip_b;
   assign run         = match.id_next && strip_match && match.vtx2_next;
 
+  code_kind_t kind;
+  logic       id_full;
+  logic       vtx0_full;
+  logic       vtx1_full;
+  logic       vtx2_full;
+
   always_comb begin
-    code.kind = KIND_NONE;
     unique case (encode_record.op)
       OP_RECORD: begin
         if (run) begin
-          code.kind = KIND_RUN;
+          kind = KIND_RUN;
         end else if (strip_match) begin
-          code.kind = KIND_STRIP;
+          kind = KIND_STRIP;
         end else if (dictionary_hit) begin
-          code.kind = KIND_DICT;
+          kind = KIND_DICT;
         end else begin
-          code.kind = KIND_LITERAL;
+          kind = KIND_LITERAL;
         end
       end
-      OP_FLUSH: code.kind = KIND_END;
-      default:  code.kind = KIND_NONE;
+      OP_FLUSH: kind = KIND_END;
+      default:  kind = KIND_NONE;
     endcase
-
-    code.id_full   = !match.id_next;
-    code.vtx0_full = !match.vtx0_in_base;
-    code.vtx1_full = !encode_extra.vtx1_in_vtx0_block;
-    code.vtx2_full = code.kind == KIND_LITERAL ? !encode_extra.vtx2_in_vtx1_block : !match.vtx2_in_base;
-    code.slot      = code.kind == KIND_DICT ? dictionary_slot : fill_slot;
   end
+
+  assign id_full   = !match.id_next;
+  assign vtx0_full = !match.vtx0_in_base;
+  assign vtx1_full = !encode_extra.vtx1_in_vtx0_block;
+  assign vtx2_full = kind == KIND_LITERAL ? !encode_extra.vtx2_in_vtx1_block : !match.vtx2_in_base;
 
   // ==========================================================================
   // Field positions
   // ==========================================================================
 
-  logic strip;
-  logic dict;
-  logic literal;
+  logic [2:0] id_at;
+  logic [1:0] vtx0_at;
+  logic [3:0] vtx1_at;
+  logic [9:0] vtx2_at;
 
-  assign strip   = code.kind == KIND_STRIP;
-  assign dict    = code.kind == KIND_DICT;
-  assign literal = code.kind == KIND_LITERAL;
+  assign strip   = kind == KIND_STRIP;
+  assign dict    = kind == KIND_DICT;
+  assign literal = kind == KIND_LITERAL;
 
-  always_comb begin
-    code.id_at   = {literal, dict, strip} & {3{code.id_full}};
+  assign id_at   = {literal, dict, strip} & {3{id_full}};
 
-    code.vtx0_at = {literal && code.id_full, literal && !code.id_full};
+  assign vtx0_at = {literal && id_full, literal && !id_full};
 
-    code.vtx1_at = {literal && code.id_full && code.vtx0_full,
-                    literal && code.id_full && !code.vtx0_full,
-                    literal && !code.id_full && code.vtx0_full,
-                    literal && !code.id_full && !code.vtx0_full};
+  assign vtx1_at = {literal && id_full && vtx0_full,
+                    literal && id_full && !vtx0_full,
+                    literal && !id_full && vtx0_full,
+                    literal && !id_full && !vtx0_full};
 
-    code.vtx2_at = {literal && code.id_full && code.vtx0_full && code.vtx1_full,
-                    literal && ((code.id_full && code.vtx0_full && !code.vtx1_full)
-                             || (code.id_full && !code.vtx0_full && code.vtx1_full)),
-                    literal && !code.id_full && code.vtx0_full && code.vtx1_full,
-                    literal && code.id_full && !code.vtx0_full && !code.vtx1_full,
-                    literal && ((!code.id_full && code.vtx0_full && !code.vtx1_full)
-                             || (!code.id_full && !code.vtx0_full && code.vtx1_full)),
-                    dict && code.id_full,
-                    strip && code.id_full,
-                    literal && !code.id_full && !code.vtx0_full && !code.vtx1_full,
-                    dict && !code.id_full,
-                    strip && !code.id_full};
-  end
+  assign vtx2_at = {literal && id_full && vtx0_full && vtx1_full,
+                    literal && ((id_full && vtx0_full && !vtx1_full)
+                             || (id_full && !vtx0_full && vtx1_full)),
+                    literal && !id_full && vtx0_full && vtx1_full,
+                    literal && id_full && !vtx0_full && !vtx1_full,
+                    literal && ((!id_full && vtx0_full && !vtx1_full)
+                             || (!id_full && !vtx0_full && vtx1_full)),
+                    dict && id_full,
+                    strip && id_full,
+                    literal && !id_full && !vtx0_full && !vtx1_full,
+                    dict && !id_full,
+                    strip && !id_full};
 
   // ==========================================================================
   // Fields
@@ -183,9 +189,9 @@ module plc_lane_encoder
   endfunction
 
   assign fields.id   = {encode_record.prim_id, 1'b1};
-  assign fields.vtx0 = vertex_field(encode_record.vtx0, code.vtx0_full);
-  assign fields.vtx1 = vertex_field(encode_record.vtx1, code.vtx1_full);
-  assign fields.vtx2 = vertex_field(encode_record.vtx2, code.vtx2_full);
+  assign fields.vtx0 = vertex_field(encode_record.vtx0, vtx0_full);
+  assign fields.vtx1 = vertex_field(encode_record.vtx1, vtx1_full);
+  assign fields.vtx2 = vertex_field(encode_record.vtx2, vtx2_full);
 
   // ==========================================================================
   // Code length
@@ -195,21 +201,26 @@ module plc_lane_encoder
   logic [7:0] id_extra;
   logic [7:0] vtx2_extra;
   logic [7:0] literal_extra;
+  logic [7:0] length;
 
-  assign id_extra      = code.id_full ? 8'd32 : 8'd0;
-  assign vtx2_extra    = code.vtx2_full ? 8'd24 : 8'd0;
-  assign literal_extra = (code.vtx0_full ? 8'd24 : 8'd0) + (code.vtx1_full ? 8'd24 : 8'd0);
+  assign id_extra      = id_full ? 8'd32 : 8'd0;
+  assign vtx2_extra    = vtx2_full ? 8'd24 : 8'd0;
+  assign literal_extra = (vtx0_full ? 8'd24 : 8'd0) + (vtx1_full ? 8'd24 : 8'd0);
 
   always_comb begin
-    unique case (code.kind)
-      KIND_RUN:     code.length = 8'd1;
-      KIND_STRIP:   code.length = 8'd12 + id_extra + vtx2_extra;
-      KIND_DICT:    code.length = 8'd18 + id_extra + vtx2_extra;
-      KIND_LITERAL: code.length = 8'd37 + id_extra + vtx2_extra + literal_extra;
-      KIND_END:     code.length = 8'd4;
-      default:      code.length = 8'd0;
+    unique case (kind)
+      KIND_RUN:     length = 8'd1;
+      KIND_STRIP:   length = 8'd12 + id_extra + vtx2_extra;
+      KIND_DICT:    length = 8'd18 + id_extra + vtx2_extra;
+      KIND_LITERAL: length = 8'd37 + id_extra + vtx2_extra + literal_extra;
+      KIND_END:     length = 8'd4;
+      default:      length = 8'd0;
     endcase
   end
+
+  assign code = '{kind: kind, id_at: id_at, vtx0_at: vtx0_at, vtx1_at: vtx1_at, vtx2_at: vtx2_at,
+                  id_full: id_full, vtx0_full: vtx0_full, vtx1_full: vtx1_full, vtx2_full: vtx2_full,
+                  slot: dict ? dictionary_slot : fill_slot, length: length};
 
   // ==========================================================================
   // Encoder-field update
@@ -219,7 +230,7 @@ module plc_lane_encoder
     next_encoder.last_id = encode_record.prim_id;
     next_encoder.strip_a = encode_record.vtx1;
     next_encoder.strip_b = encode_record.vtx2;
-    next_encoder.base    = code.kind == KIND_RUN ? current.base : encode_record.vtx2[31:8];
+    next_encoder.base    = kind == KIND_RUN ? current.base : encode_record.vtx2[31:8];
     if (encode_record.op == OP_CLEAR) begin
       next_encoder = ENCODER_CLEAR;
     end else if (encode_record.op == OP_FLUSH) begin
