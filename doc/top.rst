@@ -191,9 +191,11 @@ The arbiter moves up to four words a cycle. Lanes whose buffer holds a word
 are ranked in circular order from a one-hot pointer, and the k-th such lane
 goes to the k-th write port that has room, counting ports from 0. The pointer
 then moves to the lane after the last one served, so every waiting lane is
-first in turn. Ranking masks for the pointer are kept in registers beside it,
-so the decision starts from flops. The choice is registered, and the wide
-multiplexers that move the words work from that register in the next cycle.
+first in turn. The move takes effect one cycle late, so a lane served in one
+cycle may be served again in the next before the pointer passes it. Ranking
+masks for the pointer are kept in registers beside it, so the decision
+starts from flops. The choice is registered, and the wide multiplexers that
+move the words work from that register in the next cycle.
 
 4.4 Write ports
 ---------------

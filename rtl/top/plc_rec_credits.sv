@@ -31,11 +31,18 @@ module plc_rec_credits
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
+    // Both sums are ready early; the late issue decision only selects one
+    logic [COUNT_W-1:0] count_kept;
+    logic [COUNT_W-1:0] count_used;
+
+    assign count_kept = count[lane] + COUNT_W'(returned[lane]);
+    assign count_used = count_kept - 1'b1;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         count[lane] <= FULL;
       end else begin
-        count[lane] <= count[lane] - COUNT_W'(issued[lane]) + COUNT_W'(returned[lane]);
+        count[lane] <= issued[lane] ? count_used : count_kept;
       end
     end
 

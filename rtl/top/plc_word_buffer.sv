@@ -39,7 +39,13 @@ module plc_word_buffer
   logic [COUNT_W-1:0] count_next;
   logic [WIDTH-1:0]   entry [DEPTH];
 
-  assign count_next = count + COUNT_W'(push) - COUNT_W'(pop);
+  logic [COUNT_W-1:0] count_kept;
+  logic [COUNT_W-1:0] count_taken;
+
+  // Both sums are ready early; the late pop only selects one
+  assign count_kept  = count + COUNT_W'(push);
+  assign count_taken = count_kept - 1'b1;
+  assign count_next  = pop ? count_taken : count_kept;
 
   // --------------------------------------------------------------------------
   // Pointers
@@ -60,7 +66,7 @@ module plc_word_buffer
         read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
       count      <= count_next;
-      head_valid <= count_next != '0;
+      head_valid <= pop ? (count_taken != '0) : (count_kept != '0);
       credit     <= pop;
     end
   end

@@ -119,7 +119,12 @@ module plc_write_arbiter
   // Pointer moves past the last lane served
   // --------------------------------------------------------------------------
 
+  // The last lane served is registered first and the pointer follows a
+  // cycle later, which keeps the decision path short. A lane served in one
+  // cycle may therefore be served again in the next before the pointer
+  // passes it.
   logic [LANES-1:0] last_served;
+  logic [LANES-1:0] last_served_q;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -127,16 +132,18 @@ module plc_write_arbiter
     end
   end
 
-  assign pointer_next = (|lane_pop) ? {last_served[LANES-2:0], last_served[LANES-1]} : pointer;
+  assign pointer_next = (|last_served_q) ? {last_served_q[LANES-2:0], last_served_q[LANES-1]} : pointer;
   assign ahead_next   = ahead_of(pointer_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pointer <= LANES'(1);
-      ahead   <= ahead_of(LANES'(1));
+      last_served_q <= '0;
+      pointer       <= LANES'(1);
+      ahead         <= ahead_of(LANES'(1));
     end else begin
-      pointer <= pointer_next;
-      ahead   <= ahead_next;
+      last_served_q <= last_served;
+      pointer       <= pointer_next;
+      ahead         <= ahead_next;
     end
   end
 
