@@ -132,7 +132,7 @@ tapcell -distance $tap_distance \
 source $flow_dir/taps_short_rows.tcl
 
 exec python3 $flow_dir/pins.py $build/geometry.json $build/measure.json \
-  --tcl $build/pins.tcl --json $build/pins.json >@ stdout 2>@ stderr
+  --netlist $::env(NETLIST) --tcl $build/pins.tcl --json $build/pins.json >@ stdout 2>@ stderr
 source $build/pins.tcl
 
 source $flow_dir/scan_swap.tcl

@@ -45,7 +45,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/scan
                      flow/taps_short_rows.tcl
 FLOORPLAN_plc_lane := flow/macros_lane.tcl flow/pdn_lane.tcl $(MACRO_LEFS_plc_lane)
 FLOORPLAN_plc_top  := flow/lanes_top.tcl flow/pdn_top.tcl $(LANE_VIEWS)
-PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl
+PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/stations_top.tcl
 
 .SECONDARY: $(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_place,$(BUILD)/$(level)/$(stage).stamp))
 
@@ -104,14 +104,16 @@ $(BUILD)/%/reports/route_trial.log: $(BUILD)/%/3_place.odb flow/route_trial.tcl
 	  || { tail -20 $@; exit 1; }
 	@grep -h -A10 'Final congestion report' $@ | grep -e '^Layer' -e '^Total'
 
-FLOW_CHECK_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.def \
-                      $(BUILD)/$(level)/3_place.def $(BUILD)/$(level)/geometry.json)
+FLOW_CHECK_INPUTS := $(BUILD)/plc_lane/2_floorplan.def $(BUILD)/plc_lane/3_place.def \
+                     $(BUILD)/plc_top/3_place.def
+FLOW_CHECK = python3 flow/check_floorplan.py --build $(BUILD) --setup flow/setup.tcl \
+               --lef $(CELL_LEFS) $(MACRO_LEFS_plc_lane) $(BUILD)/plc_lane/plc_lane.lef
 
 flow-check: $(FLOW_CHECK_INPUTS)
-	python3 flow/check_floorplan.py --build $(BUILD) --settings flow/place.tcl
+	$(FLOW_CHECK)
 
-flow-check-self-test: $(BUILD)/plc_top/3_place.def
-	python3 flow/check_floorplan.py --build $(BUILD) --settings flow/place.tcl --self-test
+flow-check-self-test: $(FLOW_CHECK_INPUTS)
+	$(FLOW_CHECK) --self-test
 
 flow-images: $(foreach level,$(LEVELS),doc/images/$(level).png)
 

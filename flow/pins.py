@@ -65,13 +65,28 @@ def port_base(name):
     return bit_key(name)[0]
 
 
-def order_ports(ports, order, skip=()):
+def declared_order(netlist, module):
+    """Rank of each port in the module's declarations of the netlist."""
+    rank = {}
+    inside = False
+    with open(netlist) as handle:
+        for line in handle:
+            if re.match(rf"\s*module\s+{module}\b", line):
+                inside = True
+            elif inside and re.match(r"\s*endmodule\b", line):
+                break
+            elif inside:
+                match = re.match(r"\s*(input|output|inout)\s*(\[[^]]*\])?\s*([^;]+);", line)
+                if match:
+                    for name in match.group(3).split(","):
+                        rank.setdefault(name.strip().lstrip("\\"), len(rank))
+    return rank
+
+
+def order_ports(ports, order, declared, skip=()):
     """Ports in the order of the groups; a port that fits none is an error."""
     placed = set(skip)
     result = []
-    declared = {}
-    for index, port in enumerate(ports):
-        declared.setdefault(port_base(port["name"]), index)
     for prefix, direction in order:
         group = [p for p in ports
                  if p["name"] not in placed and p["direction"] == direction
@@ -82,7 +97,8 @@ def order_ports(ports, order, skip=()):
             group.sort(key=lambda p: (p["name"][:3], bit_key(p["name"])))
         else:
             # Buses keep their declared order, bits ascending
-            group.sort(key=lambda p: (declared[port_base(p["name"])], bit_key(p["name"])[1]))
+            group.sort(key=lambda p: (declared.get(port_base(p["name"]), len(declared)),
+                                      bit_key(p["name"])[1]))
         for port in group:
             placed.add(port["name"])
         result.extend(group)
@@ -106,11 +122,15 @@ def spread(count, centre, layers):
     return places
 
 
-def lane_pins(geometry, ports):
-    ordered, missing = order_ports(ports, LANE_ORDER, skip=("clk",))
+def lane_pins(geometry, ports, declared):
+    ordered, missing = order_ports(ports, LANE_ORDER, declared, skip=("clk",))
     if missing:
         raise ValueError("lane ports in no group: " + " ".join(missing))
-    middle = len(ordered) // 2
+
+    # The clock goes between two buses, at the boundary nearest the middle
+    bounds = [i for i in range(1, len(ordered))
+              if port_base(ordered[i]["name"]) != port_base(ordered[i - 1]["name"])]
+    middle = min(bounds, key=lambda i: abs(i - len(ordered) / 2))
     clock = [p for p in ports if p["name"] == "clk"]
     ordered = ordered[:middle] + clock + ordered[middle:]
     die = geometry["die"]
@@ -122,10 +142,10 @@ def lane_pins(geometry, ports):
     return commands
 
 
-def top_pins(geometry, ports):
-    south, missing_south = order_ports(ports, TOP_SOUTH_ORDER)
+def top_pins(geometry, ports, declared):
+    south, missing_south = order_ports(ports, TOP_SOUTH_ORDER, declared)
     north, missing = order_ports([p for p in ports if p["name"] in missing_south],
-                                 TOP_NORTH_ORDER)
+                                 TOP_NORTH_ORDER, declared)
     if missing:
         raise ValueError("top ports in no group: " + " ".join(missing))
     die = geometry["die"]
@@ -142,6 +162,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("geometry")
     parser.add_argument("measure")
+    parser.add_argument("--netlist", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -150,11 +171,12 @@ def main():
         geometry = json.load(handle)
     with open(args.measure) as handle:
         ports = json.load(handle)["ports"]
+    declared = declared_order(args.netlist, geometry["level"])
     try:
         if geometry["level"] == "plc_lane":
-            commands = lane_pins(geometry, ports)
+            commands = lane_pins(geometry, ports, declared)
         else:
-            commands = top_pins(geometry, ports)
+            commands = top_pins(geometry, ports, declared)
     except ValueError as error:
         print(f"pins.py: {error}", file=sys.stderr)
         return 1

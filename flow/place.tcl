@@ -20,6 +20,11 @@ set density [expr {$level eq "plc_lane" ? 0.60 : 0.55}]
 # First placement, then scan chains by location
 # ----------------------------------------------------------------------------
 
+if {$level eq "plc_top"} {
+  source $build/geometry.tcl
+  source $flow_dir/stations_top.tcl
+}
+
 global_placement -timing_driven -density $density
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $density

@@ -32,20 +32,48 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer M5
 }
 
-# Lanes route M2 to M6 and the top M2 to M7; M8 and M9 carry power only.
-# The top layer of each level keeps 15% of its tracks in reserve against 25%
-# below, since no pins and fewer vias need room on it.
+# ----------------------------------------------------------------------------
+# Routing layers by level
+# ----------------------------------------------------------------------------
+
+# Signal layers; M8 and M9 carry power only. The top layer of each level
+# keeps 15% of its tracks in reserve against 25% below, since no pins and
+# fewer vias need room on it.
+set routing_layers {
+  plc_lane {M2 M6}
+  plc_top  {M2 M7}
+}
+
 proc set_routing_resources {} {
-  global level
-  set top_layer [expr {$level eq "plc_lane" ? "M6" : "M7"}]
-  set below     [expr {$level eq "plc_lane" ? "M5" : "M6"}]
-  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-  set_global_routing_layer_adjustment M2-$below 0.25
-  set_global_routing_layer_adjustment $top_layer 0.15
+  global level routing_layers
+  lassign [dict get $routing_layers $level] bottom top
+  set tech  [ord::get_db_tech]
+  set below [$tech findRoutingLayer [expr {[[$tech findLayer $top] getRoutingLevel] - 1}]]
+  set_routing_layers -signal $bottom-$top -clock M4-$top
+  set_global_routing_layer_adjustment $bottom-[$below getName] 0.25
+  set_global_routing_layer_adjustment $top 0.15
 }
 
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
+}
+
+# The scan flop that drives a pin, found back through buffers and inverters
+proc driving_register {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master]} { return $inst }
+    if {![regexp {^(BUF|INV)} $master]} { return NULL }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
 }
 
 # Resizer choices follow the synthesis cell policy
