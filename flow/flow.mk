@@ -4,7 +4,10 @@
 
 # Included by the root Makefile after tools/tools.mk, whose ROUTER_EXE runs
 # the stages, and after update_stamp, which renews a stage's stamp only when
-# the content of its inputs changes.
+# the content of its inputs changes. Inputs are order-only prerequisites of
+# the stamps, so that they are made first but their dates trigger nothing.
+# Secondary expansion, which the root Makefile turns on, gives each level
+# its own inputs.
 
 .PHONY: floorplan place lane-place top-place lane-views route-trial flow-check \
         flow-check-self-test flow-images
@@ -53,11 +56,11 @@ PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl f
 # Stage 2: floorplan, macros, pins, scan flops and power grid
 # -----------------------------------------------------------------------------
 
-$(BUILD)/%/2_floorplan.stamp: FORCE
+$(BUILD)/%/2_floorplan.stamp: FORCE | $(BUILD)/%/1_synth.v $$(FLOORPLAN_$$*)
 	$(call update_stamp,$@,$(BUILD)/$*/1_synth.v $(SDC_$*) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) \
 	  $(FLOORPLAN_$*),$(FLOW_LEFS_$*) $(call flow_libs_$*,SS))
 
-$(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.stamp $(BUILD)/%/1_synth.v
+$(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.stamp
 	@echo "floorplan of $*: $(BUILD)/$*/2_floorplan.log"
 	@$(call flow_env,$*) NETLIST=$(BUILD)/$*/1_synth.v \
 	  $(call flow_run,$*) flow/floorplan.tcl > $(BUILD)/$*/2_floorplan.log 2>&1 \
@@ -67,10 +70,10 @@ $(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.st
 # Stage 3: placement, scan stitching and electrical repair
 # -----------------------------------------------------------------------------
 
-$(BUILD)/%/3_place.stamp: FORCE
+$(BUILD)/%/3_place.stamp: FORCE | $(BUILD)/%/2_floorplan.odb
 	$(call update_stamp,$@,$(BUILD)/$*/2_floorplan.odb $(SDC_$*) $(FLOW_COMMON) $(PLACE_SCRIPTS),)
 
-$(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.stamp $(BUILD)/%/2_floorplan.odb
+$(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.stamp
 	@echo "placement of $*: $(BUILD)/$*/3_place.log"
 	@$(call flow_env,$*) $(call flow_run,$*) flow/place.tcl > $(BUILD)/$*/3_place.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/3_place.log; rm -f $(BUILD)/$*/3_place.odb; exit 1; }
@@ -80,11 +83,11 @@ $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.stamp $(BUILD)
 # Lane views for the top, one corner per session
 # -----------------------------------------------------------------------------
 
-$(BUILD)/plc_lane/views.stamp: FORCE
+$(BUILD)/plc_lane/views.stamp: FORCE | $(BUILD)/plc_lane/$(LANE_VIEW_STAGE).odb
 	$(call update_stamp,$@,$(BUILD)/plc_lane/$(LANE_VIEW_STAGE).odb $(SDC_plc_lane) \
 	  $(FLOW_COMMON) flow/views.tcl,$(LANE_VIEW_STAGE))
 
-$(LANE_VIEWS) &: $(BUILD)/plc_lane/views.stamp $(BUILD)/plc_lane/$(LANE_VIEW_STAGE).odb
+$(LANE_VIEWS) &: $(BUILD)/plc_lane/views.stamp
 	@for corner in SS TT FF; do \
 	  echo "lane view $$corner: $(BUILD)/plc_lane/views_$$corner.log"; \
 	  $(call flow_env,plc_lane) CORNER=$$corner VIEW_STAGE=$(LANE_VIEW_STAGE) \
@@ -102,7 +105,7 @@ $(BUILD)/%/reports/route_trial.log: $(BUILD)/%/3_place.odb flow/route_trial.tcl
 	@rm -f $(dir $@)route_trial_congestion.rpt
 	@$(call flow_env,$*) $(call flow_run,$*) flow/route_trial.tcl > $@ 2>&1 \
 	  || { tail -20 $@; exit 1; }
-	@grep -h -A10 'Final congestion report' $@ | grep -e '^Layer' -e '^Total'
+	@grep -h -A14 'Final congestion report' $@ | grep -e '^Layer' -e '^Total'
 
 FLOW_CHECK_INPUTS := $(BUILD)/plc_lane/2_floorplan.def $(BUILD)/plc_lane/3_place.def \
                      $(BUILD)/plc_top/3_place.def

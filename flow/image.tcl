@@ -7,10 +7,19 @@ foreach lef $::env(FLOW_LEFS) {
 }
 read_def $::env(BUILD_DIR)/3_place.def
 
-# Cells, macros and blockages; supply wires, rails and tracks would hide them
-set hidden {}
-foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Tracks/Pref Tracks/Non\ Pref
-                 Instances/Physical/*} {
-  lappend hidden -display_option [list $control false]
+# Macros, blockages and cells; supply wires, tracks and taps would hide the
+# arrangement. The top's cells are too small to see, so a map of their
+# density stands in for them.
+set shown {
+  Nets/Power false  Nets/Ground false  Nets/Signal false  Nets/Clock false
+  Tracks/Pref false  Tracks/Non\ Pref false  Instances/Physical/* false
 }
-save_image -width 640 {*}$hidden $::env(IMAGE)
+if {$::env(LEVEL) eq "plc_top"} {
+  lappend shown Instances/StdCells/* false Heat\ Maps/Placement\ Density true
+}
+
+set options {}
+foreach {control visible} $shown {
+  lappend options -display_option [list $control $visible]
+}
+save_image -width 480 {*}$options $::env(IMAGE)

@@ -19,7 +19,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400  -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 21.600 -offset 2.000
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.800 -offset 2.000
 add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 21.600 -offset 4.000
 add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 21.600 -offset 4.000
 add_pdn_connect -grid top -layers {M1 M2}
