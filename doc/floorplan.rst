@@ -1,0 +1,375 @@
+===================================================
+NOUAKCHOTT-PLC Floorplan, Power and Clock Structure
+===================================================
+
+The block is a rectangle whose height is 1.4 times its width. Eight hardened
+lanes stand in four rows either side of a vertical spine that holds the top
+level's own logic, row 0 at the south end. Every lane is the same layout. The
+east lanes are placed as drawn and the west lanes mirrored about Y, so the
+pins of all eight face the spine. A 40 x 40 um TSV field sits between the
+spine and ``u_lane_4`` (row 2, west), which is moved outward to make room for
+it. Records, configuration and reset enter at the south end and climb the
+spine through one station per row; words leave each lane toward the write
+ports at the north end.
+
+.. figure:: images/plc_top.png
+
+   The placed top level: lanes as blocks, the TSV field and the density of
+   the spine's cells.
+
+The sizes below are derived from the synthesized netlists. The floorplan
+stage repeats the derivation for every new netlist (``flow/floorplan.py``)
+and writes its figures to ``build/LEVEL/geometry.json``; the tables give the
+figures of the current netlists.
+
+1 Lane
+======
+
+1.1 Area
+--------
+
+The lane's core holds its cells, taps and macros at a starting utilization of
+62%. Its flops are swapped for scan flops before placement, so the core is
+sized for the scan netlist. The lane's area is built up as follows.
+
+.. table:: Lane area at the start of placement
+
+   ==================================  ============  =====================================
+   Item                                Area (um2)    Source
+   ==================================  ============  =====================================
+   Standard cells, synthesized         3,495.9       19,191 cells, 7,524 flops
+   Scan flops over plain flops         548.5         SDFHx1 against DFFHQNx1, each flop
+   Register files                      2,715.3       8 of 8.36 x 33.6 um, 2 of 8.36 x 28.0 um
+   Taps and endcaps (estimate)         87.5          endcaps at every row end, taps at 50 um
+   Sum                                 6,847.2
+   Core at 62%                         11,043.9      rounded up to 11,069.1 by the grids
+   ==================================  ============  =====================================
+
+1.2 Outline
+-----------
+
+The lane's shape follows from the die. With lane width w, lane height h, a
+spine of S = 60 um, a TSV column of T = 50 um, channels of c = 10 um between
+rows, ends of e = 20 um and a die margin of m = 2.16 um, four rows of lanes
+fill a die of aspect 1.4 when
+
+   4 h + 3 c + 2 e + 2 m = 1.4 (2 w + S + T + 2 m)
+
+with h = A / (w - 2 m\ :sub:`L`) + 2 m\ :sub:`L`, where A is the core area and
+m\ :sub:`L` = 2.16 um the lane's own core margin. The margin is a common
+multiple of the row (0.27 um) and the M4 track (0.048 um), so a macro placed
+against the core edge has its pins on track. The core width is rounded to a
+multiple of 1.728 um (site and 0.192 um pin grid) and its height to whole
+rows.
+
+.. table:: Lane outline
+
+   ======================  =====================
+   Item                    Value
+   ======================  =====================
+   Core                    112.32 x 98.55 um
+   Lane outline            116.64 x 102.87 um
+   Starting utilization    61.8% (measured)
+   ======================  =====================
+
+1.3 Macro arrangement
+---------------------
+
+The ten macros stand upright in two rows of five, along the north and south
+core edges, with the logic band between the rows. Every macro keeps its pins
+on its west edge (orientation R0 in the master layout), and each pin edge
+opens onto a channel that leads down or up into the logic band. No pin edge
+faces another macro across less than its channel, because over a macro only
+M6 runs horizontally.
+
+A channel must carry one macro's 208 signal pins away from its edge on the
+vertical layers M3 and M5. Half of their tracks (27.8 and 20.8 per um) are
+given to the escape, the rest to the channel's own logic and the M5 straps,
+which needs 208 / (0.5 x 48.6) = 8.6 um, plus a row halo of 1.08 um on either
+side, or 10.7 um. The macro pitch is the core width over five, 22.46 um, so
+each channel is 14.1 um wide.
+
+The two word-queue macros take the west end of each row, next to the lane's
+pins, with the address half in the south row and the data half in the north
+row. The tile-state banks follow by name: bank 0 fills the rest of the south
+row and bank 1 the rest of the north row. The logic band between the rows is
+29.2 um high.
+
+Global placement keeps a 3 um strip in front of each pin edge free of cells
+(a soft blockage), so that the pins' M4 stubs and vias are not crowded.
+Rows under 14 um beside a macro may get no tap from the tap inserter, so a
+tap is added in every row piece that has none.
+
+.. figure:: images/plc_lane.png
+
+   The placed lane (master layout, spine to the west): macros in two rows,
+   their pin strips hatched, cells in the channels and the logic band.
+
+1.4 Pins
+--------
+
+All 355 signal pins sit on the west edge, centred on the lane, in the order
+in which data passes, from south to north: ``rst_n``, record inputs,
+``rec_credit``, word outputs, ``word_credit``, chunk request and grant,
+configuration, status and scan. The clock pin stands at the bus boundary
+nearest the middle (between ``word_addr`` and ``word_data``), where the row's
+clock tap arrives. Pins alternate between M4 and M6, 0.192 um apart on each
+layer, so the group spans 34.0 um (34.4 um to 68.4 um above the lane's
+south edge). Supply pins are the lane's M6 straps.
+
+2 Top
+=====
+
+2.1 Spine cross-section
+-----------------------
+
+The spine is sized from the signals that cross its busiest cut. Lane ports
+driven or captured by the south-end logic (records, configuration, status,
+scan and reset) climb to the lanes above a cut, and word and chunk ports of
+the lanes below a cut climb to the north end. A port bit that the netlist
+drives from one net for several lanes (the record payload, shared chunk
+grants) crosses each cut once. The counts per cut are these.
+
+.. table:: Signals across the spine
+
+   =============================  ============  ============  ========
+   Cut                            South logic   North logic   Total
+   =============================  ============  ============  ========
+   Below row 0                    648           0             648
+   Between rows 0 and 1           520           265           785
+   Between rows 1 and 2           392           487           879
+   Between rows 2 and 3           264           709           973
+   Above row 3                    0             931           931
+   =============================  ============  ============  ========
+
+Long routes may take a quarter of the vertical tracks of M3, M5 and M7 (64.2
+tracks per um in all); the rest serve the spine's own logic, the M5 and M7
+straps and via blockage. The worst cut of 973 signals then needs
+973 / (0.25 x 64.2) = 60.6 um, rounded to the 0.192 um grid as 60.67 um.
+Word buses may also run on M7 over the lanes, which is margin.
+
+2.2 Die outline
+---------------
+
+From west to east the die holds the margin, ``u_lane_4``, the TSV column,
+the spine, the east lanes and the margin. The height is 1.4 times that width,
+and what the four rows and three channels leave is split between the south
+and north ends of the spine.
+
+.. table:: Die and spine
+
+   ======================  ==============================
+   Item                    Value
+   ======================  ==============================
+   Die                     348.48 x 487.89 um (1.400)
+   Spine                   x = 168.96 to 229.63 um
+   Channels between rows   10.03 um (at most 12)
+   South and north ends    21.0 um each
+   ======================  ==============================
+
+2.3 Lanes
+---------
+
+Lane i stands in row i / 2, west when i is even. Each lane is placed on the
+0.192 um grid, which is common to the M4, M5, M6 and M7 tracks, so the
+mirrored copies keep their pins on track. The placements are these.
+
+.. table:: Lane placement (lower-left corner of the outline)
+
+   ============  ===  ====  ===========  ===========  ===========
+   Instance      Row  Side  x (um)       y (um)       Orientation
+   ============  ===  ====  ===========  ===========  ===========
+   ``u_lane_0``  0    west  52.320       23.040       MY
+   ``u_lane_1``  0    east  229.632      23.040       R0
+   ``u_lane_2``  1    west  52.320       135.936      MY
+   ``u_lane_3``  1    east  229.632      135.936      R0
+   ``u_lane_4``  2    west  2.304        248.832      MY
+   ``u_lane_5``  2    east  229.632      248.832      R0
+   ``u_lane_6``  3    west  52.320       361.728      MY
+   ``u_lane_7``  3    east  229.632      361.728      R0
+   ============  ===  ====  ===========  ===========  ===========
+
+The strip west of ``u_lane_0``, ``u_lane_2`` and ``u_lane_6`` that the TSV
+column leaves (50 um wide) holds rows but no planned logic.
+
+2.4 TSV field
+-------------
+
+The field is 40 x 40 um and sits 5 um from the spine and from ``u_lane_4``.
+Its north edge lies one 5 um halo below ``u_lane_6``, so it reaches into the
+channel above row 2 and faces only the top 0.6 um of ``u_lane_4``'s pin
+group; wires from those pins pass it to the south. The field blocks every
+routing layer (M1 to M9 and Pad), the power grid included, and a placement
+blockage covers the field and its halo. Rows under the halo are cut before
+taps are inserted.
+
+.. table:: TSV field
+
+   ======================  ==========================================
+   Item                    Value
+   ======================  ==========================================
+   Field                   x = 123.94 to 163.94 um, y = 316.61 to 356.61 um
+   Keep-out with halo      x = 118.94 to 168.94 um, y = 311.61 to 361.61 um
+   ======================  ==========================================
+
+2.5 Pins
+--------
+
+All top pins sit on the spine, at its south or north edge, alternating
+between M5 and M7 at 0.192 um on each layer. The south group holds, from
+west to east, ``scan_in``, the binner port, ``rst_n``, ``clk``,
+``axil_rst_n``, the AXI4-Lite port, ``scan_en`` and ``scan_out`` (347 pins
+over 33.2 um). The north group holds the four write ports in turn (432 pins
+over 41.4 um). The supply pins are the M9 straps.
+
+2.6 Stations
+------------
+
+A register that drives the ``rec_``, ``cfg_`` or ``rst_n`` pins of the lanes
+of one row alone belongs to that row's station. The stations of rows 1 to 3
+are fenced across the spine, centred on their row's lane pins, in a band
+5.4 um high (their 237 registers at half density need less). Row 0 takes its
+records from the root register, which stays with the expander at the south
+end. The placement report (``reports/place_stations.txt``) gives the distance
+from each lane input to its driving register.
+
+3 Power grid
+============
+
+3.1 Layers
+----------
+
+The lane carries rails and M5 and M6 straps and has its supply pins on M6.
+The top carries rails and M5 and M6 straps under its own logic, and M7, M8
+and M9 straps over the whole die but the TSV field; its supply pins are the
+M9 straps. The lanes' M6 straps join the top's M7 straps through V6 arrays.
+The straps of both levels are these.
+
+.. table:: Supply straps (each a VDD and VSS pair)
+
+   =====  =====  ====  ===========  =============  ===========  ===========
+   Level  Layer  Dir   Width (um)   Spacing (um)   Pitch (um)   Cut pitch
+   =====  =====  ====  ===========  =============  ===========  ===========
+   Lane   M1/M2  H     0.018        rails          0.54
+   Lane   M5     V     0.120        0.072          5.40
+   Lane   M6     H     0.160        0.096          10.80
+   Top    M5     V     0.120        0.072          5.40
+   Top    M6     H     0.288        0.096          5.40
+   Top    M7     V     0.544        0.192          10.80        0.078 (V6)
+   Top    M8     H     1.600        1.600          21.60
+   Top    M9     V     1.600        1.600          21.60        0.114 (V8)
+   =====  =====  ====  ===========  =============  ===========  ===========
+
+M6 is the lane's only horizontal layer over its macros, so its straps are
+0.16 um wide at a 10.8 um pitch, against the platform's 0.288 um at 5.4 um. The cut pitches keep the V6 and V8
+arrays to the spacing rules. The platform gives M8 and M9 no resistance, and
+the flow sets 8.4 and 8.9 mohm/um for them.
+
+3.2 IR budget
+-------------
+
+The static drop limit of 3% per rail is shared as 1.0% inside a lane and
+2.0% in the top. The estimate below takes 40 mW per lane at 0.70 V (18.4 mW
+for its register files at 2.0 and 1.2 mW each, the rest from the placed
+netlist's power with default activity and an allowance for the clock tree)
+and 86 mW for the top's logic. Each strap is treated as a line loaded
+evenly between the feeds of the layer above, whose drop is i r L\ :sup:`2` / 8.
+
+.. table:: Static drop estimate at 0.70 V
+
+   ==========================================  ==========  ========  =======
+   Segment                                     Feed pitch  Drop      Budget
+   ==========================================  ==========  ========  =======
+   Lane rails between M5 straps                5.4 um      0.13 mV
+   Lane M5 between M6 straps                   10.8 um     1.45 mV
+   Lane total (fed along its M6 pins)                      0.23%     1.0%
+   Lane M6 between top M7 straps               10.8 um     1.78 mV
+   Top M7 between M8 straps                    21.6 um     1.59 mV
+   Top M8 between M9 straps                    21.6 um     0.90 mV
+   Top total (fed along its M9 straps)                     0.61%     2.0%
+   ==========================================  ==========  ========  =======
+
+These figures are estimates. Sign-off feeds the grid at its real sources,
+and the drop along M9 between bumps comes on top of the top's share.
+
+4 Clock structure
+=================
+
+4.1 Lane tree
+-------------
+
+Each lane builds its own tree from its ``clk`` pin at the middle of its pin
+group. The 20 register-file clock pins (``rclk`` and ``wclk``) hang on the
+register tree on a branch about 60 ps earlier than the flops, which gives the
+macros' inputs hold margin at no cost to the read path. Clock wires are
+priced on M5 (19 ohm/um against the platform's 51). The planned lane
+insertion is about 300 ps.
+
+4.2 Top trunk and taps
+----------------------
+
+The core clock enters at the spine's south end and climbs a trunk up the
+spine's centre line, with one tap per row at the height of the row's lane
+pins. Each tap drives the two lanes' ``clk`` pins and that row's station
+registers. The branch to ``u_lane_4`` is longer by the TSV column, so the
+top balances each lane's pin latency against that lane's internal insertion.
+The trunk and branch lengths are these.
+
+.. table:: Clock trunk and taps
+
+   ======  ===============  ======================  ======================
+   Row     Tap height (um)  Branch, west lane (um)  Branch, east lane (um)
+   ======  ===============  ======================  ======================
+   0       75.1             30.3                    30.3
+   1       188.0            30.3                    30.3
+   2       300.9            80.4 (``u_lane_4``)     30.3
+   3       413.8            30.3                    30.3
+   ======  ===============  ======================  ======================
+
+The planned split of the 650 ps insertion limit is 250 ps for the trunk and
+taps, 300 ps inside a lane and 100 ps for balancing. Skew, with macro clock
+pins counted, is held to 120 ps across all lanes and the top.
+
+5 Scan
+======
+
+After the floorplan every DFFHQNx\ *n* becomes the SDFHx\ *n* of the same
+flavour and name, with its scan enable on ``scan_en``. The flops with an
+asynchronous clear in the AXI4-Lite reset synchroniser have no scan twin and
+stay plain. After a first global placement the flops are cut into four bands
+across the pin edge, and each chain runs out from the pin edge through one
+half of its band and back through the other, so that both ends lie near the
+scan ports. The lane's chains use ``scan_in[3:0]`` and ``scan_out[3:0]``.
+The top's own chains use bits 32 to 35, and the lanes' chains pass straight
+to bits 4i to 4i+3. SDFH has QN only, so every flop inverts; a chain whose
+inversions would be odd ends in an inverter, and every chain then shifts its
+input unchanged. No chain ends on a synchroniser's first stage. The chains
+are listed in ``build/LEVEL/scan_chains.txt`` for the scan-shift simulation.
+
+6 Floorplan checks
+==================
+
+``flow/check_floorplan.py`` (``make flow-check``) holds both placed levels
+and the flow's settings to the targets below and fails on any miss;
+``make flow-check-self-test`` plants one fault at a time and must see each
+caught.
+
+.. table:: Floorplan and scan targets
+
+   =========================================  ==========================================
+   Target                                     Rule
+   =========================================  ==========================================
+   Lane starting utilization                  62% +/- 1% (cells, taps and macros over the core)
+   Lane pins                                  every signal pin on the west edge, M6 or below
+   Lane macros                                R0, no macro within 10 um of a pin edge
+   Die aspect                                 1.40 +/- 0.01
+   West lanes                                 mirrored (MY), east lanes R0
+   Channels between lanes                     at most 12 um
+   TSV field                                  40 x 40 um, blocked on M1 to M9 and Pad, no cell
+                                              and no supply shape over it, beside ``u_lane_4``
+   Top pins                                   write ports at the spine's north end, all others
+                                              at its south end
+   Scan chains                                four per level, every scan flop on one chain,
+                                              lane chains straight through the top
+   Routing layers                             lane M2 to M6, top M2 to M7, M8 and M9 supply only
+   =========================================  ==========================================
