@@ -139,10 +139,14 @@ endif
 # Tests
 # -----------------------------------------------------------------------------
 
+# The simulator needs models of the kit cells that the RTL places by hand,
+# which sign-off supplies itself, so they stay out of design.json.
+
 BENCH_TOP       := $(shell python3 -c 'import json; print((json.load(open("design.json"))["bench"] or {}).get("top", ""))')
 BENCH_FILES     := $(shell python3 -c 'import json; print(" ".join((json.load(open("design.json"))["bench"] or {}).get("files", [])))')
 BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-BENCH_SOURCES   := $(SOURCES_plc_top) $(MACRO_MODELS) $(BENCH_FILES)
+BENCH_MODELS    := $(filter-out $(BENCH_FILES),$(sort $(wildcard tb/models/*.v)))
+BENCH_SOURCES   := $(SOURCES_plc_top) $(MACRO_MODELS) $(BENCH_MODELS) $(BENCH_FILES)
 BENCH_RUNS      := $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"] or {}; \
                      print(" ".join(str(index) for index, _ in enumerate(bench.get("plusargs", []))))')
 bench_plusargs   = $(shell python3 -c 'import json, sys; print(json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1])])' $(1))

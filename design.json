@@ -39,7 +39,25 @@
   "clocks": [{"port": "clk", "period_ns": 0.69, "target_ns": 0.69}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "plc_tb",
+    "files": ["tb/plc_tb_protocol.sv", "tb/plc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=latency",
+      "+test=gaps",
+      "+test=chunks",
+      "+test=overflow",
+      "+test=frames",
+      "+test=random",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/",
   "macros": ["plc_lane", "fakeregfile_128x64", "fakeregfile_64x64"],

@@ -23,7 +23,32 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.69, "target_ns": 0.69}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "bench": {
+    "top": "plc_tb",
+    "files": [
+      "rtl/top/plc_axil_regs.sv",
+      "rtl/top/plc_chunk_alloc.sv",
+      "rtl/top/plc_cmd_ctrl.sv",
+      "rtl/top/plc_core_reset.sv",
+      "rtl/top/plc_counters.sv",
+      "rtl/top/plc_expander.sv",
+      "rtl/top/plc_gated_reg.sv",
+      "rtl/top/plc_pipe.sv",
+      "rtl/top/plc_rec_credits.sv",
+      "rtl/top/plc_record_station.sv",
+      "rtl/top/plc_top.sv",
+      "rtl/top/plc_word_buffer.sv",
+      "rtl/top/plc_word_path.sv",
+      "rtl/top/plc_write_arbiter.sv",
+      "rtl/top/plc_write_port.sv",
+      "tb/plc_tb_protocol.sv",
+      "tb/plc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_lane_0",
+    "plusargs": ["+test=workload"]
+  },
   "spec": "doc/spec.rst",
   "model": "model/",
   "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
