@@ -54,9 +54,10 @@ MACRO_MODELS   := $(sort $(wildcard macros/*.sv macros/*.v))
 # -----------------------------------------------------------------------------
 
 # Every flop must have a scan twin, since the flow swaps DFFHQN for SDFH after
-# the floorplan. Delay cells (x1p*, xp*) are kept for hold repair, and scan
-# flops and clock gates are only placed by hand or by the flow.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+# the floorplan. Delay cells (x1p*, xp*) are kept for hold repair. Scan flops,
+# clock gates and the asynchronously cleared flops of the AXI4-Lite reset
+# synchroniser are placed only by hand or by the flow.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFASR* DFFHQx4* DFFL* DHL* DLL*
 
 # -----------------------------------------------------------------------------
 # Levels
