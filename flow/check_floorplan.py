@@ -26,6 +26,7 @@ MIN_PIN_CHANNEL = 10.0      # free room in front of a macro's pin edge
 DIE_ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
 TSV_SIZE = 40.0
+TSV_GUARD = 1.0             # obstruction past the field on each side, at most
 CHAINS_PER_LEVEL = 4
 LANES = 8
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -375,13 +376,15 @@ def check_top(report, placed, sizes, classes, settings):
         if kind != "PLACEMENT":
             routing_blocked[kind].append(box)
     for box in routing_blocked.get("M9", []):
-        if abs(box[2] - box[0] - TSV_SIZE) < 0.01 and abs(box[3] - box[1] - TSV_SIZE) < 0.01:
-            field = box
+        width, height = box[2] - box[0], box[3] - box[1]
+        if TSV_SIZE - 0.01 < width < TSV_SIZE + 2 * TSV_GUARD + 0.01 and abs(width - height) < 0.01:
+            margin = (width - TSV_SIZE) / 2
+            field = (box[0] + margin, box[1] + margin, box[2] - margin, box[3] - margin)
     missing = [layer for layer in ROUTING_LAYERS
                if not field or not any(inside(field, b) for b in routing_blocked.get(layer, []))]
     report.add(level, "TSV field blocks all layers", field and not missing,
                (f"field {field[0]:.1f},{field[1]:.1f} to {field[2]:.1f},{field[3]:.1f}" if field
-                else "no 40 x 40 um obstruction") +
+                else "no obstruction over a 40 x 40 um field") +
                (f"; open on {', '.join(missing)}" if missing and field else ""))
     placement_blocked = field and any(inside(field, b) for k, b in placed["blockages"]
                                       if k == "PLACEMENT")

@@ -31,12 +31,16 @@ foreach place $lane_places {
 
 create_blockage -region $tsv_keepout
 
+# The obstructions reach 1 um past the field on each side, because pdngen
+# stops a strap at an obstruction but lets its end and via enclosures
+# overhang it by up to 0.1 um
+set guard 1.0
 lassign $tsv_field x_min y_min x_max y_max
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
   odb::dbObstruction_create $block $layer \
-    [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
-    [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
+    [expr {round(($x_min - $guard) * $dbu)}] [expr {round(($y_min - $guard) * $dbu)}] \
+    [expr {round(($x_max + $guard) * $dbu)}] [expr {round(($y_max + $guard) * $dbu)}]
 }
 
 # Rows under the keep-out are cut, so that no tap or endcap lands there
