@@ -200,8 +200,10 @@ Its north edge lies one 5 um halo below ``u_lane_6``, so it reaches into the
 channel above row 2 and faces only the top 0.6 um of ``u_lane_4``'s pin
 group; wires from those pins pass it to the south. The field blocks every
 routing layer (M1 to M9 and Pad), the power grid included, and a placement
-blockage covers the field and its halo. Rows under the halo are cut before
-taps are inserted.
+blockage covers the field and its halo. The routing obstructions reach 1 um
+past the field, because the grid generator lets a strap's end overhang the
+obstruction that stops it. Rows under the halo are cut before taps are
+inserted.
 
 .. table:: TSV field
 
