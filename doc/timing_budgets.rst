@@ -14,34 +14,34 @@ SS, 0.63 V, 100 C unless a corner is named, in picoseconds.
 =====================
 
 The sizing parameter ``LANES`` was set from the first synthesis of both
-levels. The top was synthesized with the lane as a black box, so its count
-holds only the top's own cells. The counts below are the synthesized
-netlists (``build/LEVEL/1_synth_counts.txt``), before scan flops, clock tree,
-buffering and hold repair.
+levels from the complete RTL. The top was synthesized with the lane as a
+black box, so its count holds only the top's own cells. The counts below are
+the synthesized netlists (``build/LEVEL/1_synth_counts.txt``), before scan
+flops, clock tree, buffering and hold repair.
 
 .. table:: First synthesis, LANES = 8
 
    ==================  ==========  ==========
    Cells               plc_lane    plc_top
    ==================  ==========  ==========
-   Flops               7,508       13,163
-   Clock gates         62          100
-   Logic               8,563       10,467
-   Inverters           3,159       6,314
+   Flops               7,524       13,655
+   Clock gates         62          92
+   Logic               8,461       12,570
+   Inverters           3,116       7,625
    Buffers             4           5
    Macros              10          8 lanes
-   All                 19,306      30,057
-   SLVT share          5.6%        7.3%
+   All                 19,177      33,955
+   SLVT share          4.6%        5.0%
    ==================  ==========  ==========
 
-The total is ``LANES`` x 19,306 + 30,057, which is 184,505 cells at eight
-lanes. This is the largest total that the range of 4 to 8 allows and the
-nearest to the planned 313,000, so ``LANES`` stays at its default of 8. The
-lane has 54% of its planned 36,000 cells and the top 120% of its planned
-25,000. Layout adds scan, the clock trees, repair buffers and hold cells,
-which the placed counts in the run records show. Each level is well below the
-110,000 synthesized cells that one sign-off run of ASAP7 fits on the
-machine.
+The total is ``LANES`` x 19,177 plus the top. At eight lanes that is
+187,371 cells, and at four lanes, where the top has 20,168 cells, it is
+96,876. Eight is the count in the range of 4 to 8 that comes nearest to the
+planned 313,000, so ``LANES`` stays at its default of 8. The lane has 53% of
+its planned 36,000 cells and the top 136% of its planned 25,000. Layout
+adds scan, the clock trees, repair buffers and hold cells, which the placed
+counts in the run records show. Each level is well below the 110,000
+synthesized cells that one sign-off run of ASAP7 fits on the machine.
 
 2 Common settings
 =================
@@ -164,7 +164,7 @@ register needs about 123 ps beyond its own wire at FF, and an output about
 99 ps beyond its clock-to-output delay, so about three such cells per
 boundary bit. The lane has 237 input and 117 output bits besides ``clk``,
 which gives about 1,060 cells of 0.102 um2, or 108 um2. That is 3.1% of
-the lane's 3,490 um2 of synthesized standard cells, against the limit of 7%
+the lane's 3,494 um2 of synthesized standard cells, against the limit of 7%
 for all hold cells. At SS the three cells add 246 ps. An input path then
 needs 300 + 246 + 34 + 20 = 600 ps of its 690 ps and an output path
 65 + 246 + 40 + 280 + 20 = 651 ps, with 40 ps for the output cell that
@@ -262,23 +262,30 @@ nets of high fan-out. The worst paths of the estimate at SS with the
    ========  ===========================================================  ========
    Level     Path                                                         Slack
    ========  ===========================================================  ========
-   plc_lane  ``u_issue.read_record[39]`` to                               +0.9
-             ``u_forward.encode_dictionary_hit``
-   plc_lane  ``u_encoder.offset_tile[7]`` to                              +9.6
-             ``u_offset.merge_state[104]``
-   plc_lane  ``u_encoder.offset_encoder[17]`` to                          +9.7
+   plc_lane  ``u_forward.encode_record[93]`` to                           +2.4
              ``u_encoder.offset_code[6]``
-   plc_lane  ``rst_n`` to ``stat_flush_done``                             +48.9
-   plc_top   ``g_port[2].u_port.read_slot`` to ``wr2_data[4]``            -18.7
-   plc_top   ``g_buffer[0].u_buffer.head_valid`` to                       -5.6
-             ``g_port[3].u_port.count[1]``
-   plc_top   ``u_expander.y_edge[5]`` to ``u_expander.walk_x[2]``         -3.7
-   plc_top   ``bin_rect[9]`` to ``u_expander.y_edge[3]``                  +0.9
+   plc_lane  ``chunk_log2[1]`` to ``u_offset.merge_state[104]``           +4.7
+   plc_lane  ``u_issue.read_record[129]`` to                              +6.9
+             ``u_forward.encode_dictionary_slot[2]``
+   plc_lane  ``rst_n`` to ``u_dictionary.fill_slot[3]``                   +16.7
+   plc_lane  ``u_word_queue.word_valid`` to ``word_valid``                +143.8
+   plc_top   ``u_lane_0/scan_out[0]`` to ``scan_out[0]``                  -14.9
+   plc_top   ``g_cfg_level[2].u_cfg.q[3]`` to                             +6.4
+             ``g_lane[4].u_head_base.q[41]``
+   plc_top   ``u_expander.head[35]`` to ``u_counters.records_q[2]``       +8.2
+   plc_top   ``bin_rect[3]`` to ``u_expander.x_edge[3]``                  +22.2
+   plc_top   ``wr0_ready`` to ``g_port[0].u_port.spare_count[0]``         +22.4
    ========  ===========================================================  ========
 
-The estimate meets the lane at 690 ps with 1 ps to spare and misses the top
-by 19 ps. The top's worst path is the write port's slot select, which drives
-the 106-bit output multiplexer after its register, so ``wrN_data`` does not
-come straight from a register within its 380 ps output budget. By the
-timing report the worst slack is -194.5 ps in the lane and -27.9 ps in the
-top, on nets that the estimate buffers.
+The estimate meets the lane at 690 ps with 2 ps to spare. The top misses by
+15 ps only on the scan outputs, which pass from the lane's pins straight to
+the top's ports. Synthesis has no timing of the lane there and takes its
+outputs to arrive at 0.4 of the period. With the lane's placed view, an
+``u_lane_0`` scan output reaches its port 273 ps after the clock edge and
+meets the 380 ps output budget by 17 ps before any wire. The lanes of rows 1
+to 3 add up to about 450 um of spine to that path, so their scan ports are
+not expected to meet the ``func`` budgets of 300 ps in and 380 ps out as the
+RTL stands.
+By the timing report the worst slack is -127.1 ps in the lane, on the same
+encoder path behind an inverter that drives 37 pins unbuffered, and
+-25.6 ps in the top.
