@@ -37,12 +37,12 @@ sized for the scan netlist. The lane's area is built up as follows.
    ==================================  ============  =====================================
    Item                                Area (um2)    Source
    ==================================  ============  =====================================
-   Standard cells, synthesized         3,495.9       19,191 cells, 7,524 flops
+   Standard cells, synthesized         3,494.1       19,177 cells, 7,524 flops
    Scan flops over plain flops         548.5         SDFHx1 against DFFHQNx1, each flop
    Register files                      2,715.3       8 of 8.36 x 33.6 um, 2 of 8.36 x 28.0 um
    Taps and endcaps (estimate)         87.5          endcaps at every row end, taps at 50 um
-   Sum                                 6,847.2
-   Core at 62%                         11,043.9      rounded up to 11,069.1 by the grids
+   Sum                                 6,845.4
+   Core at 62%                         11,041.0      rounded up to 11,069.1 by the grids
    ==================================  ============  =====================================
 
 1.2 Outline
