@@ -2,13 +2,7 @@
 # ============================================================================
 # check_floorplan.py : placed levels against floorplan and scan targets
 # ============================================================================
-"""Holds the placed lane and top, and the flow's settings, to the floorplan.
-
-Reads build/LEVEL/2_floorplan.def and 3_place.def of both levels, the cell
-and macro LEFs and flow/setup.tcl. Exits 1 when any check fails, or when an
-input is missing. --self-test plants one fault at a time in copies of the
-placed DEFs, and passes only if each is caught and the clean inputs pass.
-"""
+"""Placed lane and top, and the flow's settings, against the floorplan."""
 
 import argparse
 import re
@@ -503,6 +497,8 @@ def mutate_component(text, name, change):
 
 
 def self_test(texts, sizes, classes, settings):
+    """Plants one fault at a time in copies of the placed DEFs; every fault
+    must be caught, and the clean inputs must pass."""
     clean = run(texts, sizes, classes, settings)
     if clean.failed():
         clean.show()

@@ -2,12 +2,7 @@
 # ============================================================================
 # floorplan.py : lane and die geometry from measured areas
 # ============================================================================
-"""Sizes the lane from its synthesized area and the die from the lane.
-
-Reads the measurements that the floorplan stage writes (measure.json) and
-writes geometry.json, for the pin script, the check and the documents, and
-geometry.tcl, which the floorplan stage sources.
-"""
+"""Lane outline from its synthesized area, die outline from the lane."""
 
 import argparse
 import json

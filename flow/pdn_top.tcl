@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn_top.tcl : top power grid, M8/M9 mesh down to the lanes' M6
+# pdn_top.tcl : top power grid, M9 straps to lane M6
 # ============================================================================
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -2,13 +2,7 @@
 # ============================================================================
 # pins.py : pin order and positions by data flow
 # ============================================================================
-"""Writes place_pin commands for a level from its ports and geometry.
-
-Lane pins sit on the spine-facing (west) edge of the master layout, south to
-north in the order in which the data passes: records in, words out, chunks,
-configuration, status and scan, with the clock at the middle of the group.
-Top pins sit on the south and north edges of the spine.
-"""
+"""place_pin commands for a level, in data-flow order."""
 
 import argparse
 import json
@@ -23,6 +17,8 @@ TRACKS = {                  # offset and pitch of each layer's tracks (um)
     "M7": (0.016, 0.064),
 }
 
+# Lane pins run south to north on the west edge of the master layout, in the
+# order in which data passes; top pins sit at the spine's south and north ends
 LANE_ORDER = [
     ("rst_n", "input"),
     ("rec_", "input"),
