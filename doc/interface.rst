@@ -374,13 +374,17 @@ The registers are 32 bits wide and lie at the byte addresses below.
    0x044    ``CNT_RECORDS``  RO      records issued to lanes
    0x048    ``CNT_CLIPPED``  RO      tiles outside the grid
    0x04C    ``CNT_WORDS``    RO      words transferred on the write ports
-   0x050    ``CNT_CHUNKS``   RO      chunks granted
+   0x050    ``CNT_CHUNKS``   RO      chunks granted, prefetched ones included
    0x054    ``CNT_DROPPED``  RO      records dropped by overflowed tiles
    =======  ===============  ======  =================================================================
 
 Unused bits read 0. CLEAR and FLUSH bits read 0. The counters are 32 bits,
 wrap, are cleared by the core reset and by CLEAR, and are not touched by the
 AXI4-Lite reset.
+
+Each lane prefetches ``CHUNK_POOL_DEPTH`` (4) chunks as soon as its CLEAR
+is done, so ``CNT_CHUNKS`` reads ``4 * LANES`` shortly after a CLEAR when the
+pool holds that many chunks, before any list needs one.
 
 ``STATUS.BUSY`` is high while a command is waiting or in progress, or while
 any record or word is in flight. ``STATUS.FLUSH_DONE`` is set when a FLUSH
