@@ -28,7 +28,7 @@ one is placed along the spine.
    ``plc_word_path``       one lane's word bus to the north end       spine
    ``plc_word_buffer``     word buffer for each lane                  north end
    ``plc_write_arbiter``   lanes to write ports                       north end
-   ``plc_write_port``      two-slot buffer of one write port          north end
+   ``plc_write_port``      output register and spares of a port       north end
    ``plc_chunk_alloc``     chunk allocator                            north end
    ``plc_cmd_ctrl``        CLEAR and FLUSH sequencing, status bits    south end
    ``plc_counters``        ``CNT_*`` counters                         south end
@@ -139,7 +139,8 @@ timing at the south end is that at the lane's port.
 
 The north end sends its own state down to the south end in the same way: an
 idle flag (no word in a buffer or write port, no chunk request waiting), the
-number of words sent in the cycle, grants and the first denial. The idle flag
+number of words transferred on the write ports in the cycle before, grants
+and the first denial. The idle flag
 also covers words between the arbiter's choice and the port. These are
 registered at the north end and reach the south end 4 edges later.
 
@@ -200,14 +201,19 @@ move the words work from that register in the next cycle.
 4.4 Write ports
 ---------------
 
-Each write port has an output register, which drives the port, and two
-spare slots behind it. ``wrN_ready`` only loads these registers and their
-counts. Because a word arrives a cycle after the arbiter's choice, a port
-reports room while the words it holds plus the word on its way are at most
-two, so the arbiter never reads ``wrN_ready`` in the same cycle. This is one
-entry more than a skid buffer in front of a combinational arbiter needs, and
-it keeps the rate of one word a cycle on each port while ``wrN_ready`` stays
-high.
+Each write port has an output register, which drives the port, and a ring
+of three spare slots behind it. Every arriving word is written to the next
+slot, and the output register takes the oldest waiting word, or the
+arriving word itself when none waits. ``wrN_ready`` only enables the output
+register and the ring's read pointer, and never reaches an adder or the
+arbiter in the same cycle.
+
+A transfer is registered before the port counts it, so the count of words
+held runs one high for a cycle after each transfer. A word also arrives a
+cycle after the arbiter's choice, so a port reports room while its count
+plus the word on its way is at most three. With ``wrN_ready`` high the count
+settles at two plus the arriving word, and each port still takes one word a
+cycle. The third spare slot is what the late count costs.
 
 5 Credit depths
 ===============
@@ -252,8 +258,8 @@ counter) a lane's 8 credits carry
 8 / (11 - 2r) words a cycle, 0.73 at row 0 and 1 from row 2 upwards. The
 four write ports take 4 words a cycle, half a word for each lane when all
 eight send, and the eight lanes together can offer about 7 words a cycle.
-The smoke simulation measured 3,985 words per 1,000 cycles with every
-``wrN_ready`` high. Note that four busy lanes in rows 0 and 1 alone offer
+The testbench's workload run measured 4,000 words per 1,000 cycles in its
+words phase, with every ``wrN_ready`` high. Note that four busy lanes in rows 0 and 1 alone offer
 only 3.2 words a cycle, so the ports stay full only when the words come from
 most lanes.
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// plc_write_port.sv : write port output register and two spare slots
+// plc_write_port.sv : write port output register and three spare slots
 // ============================================================================
 
 module plc_write_port
@@ -19,64 +19,110 @@ module plc_write_port
 );
 
   localparam int WIDTH = ADDR_W + WORD_W;
+  localparam int SLOTS = 3;
 
-  logic [1:0]       count;
-  logic [1:0]       spare_count;
-  logic             spare_write;
-  logic             spare_read;
-  logic [WIDTH-1:0] spare_word [2];
+  // --------------------------------------------------------------------------
+  // Slot ring
+  // --------------------------------------------------------------------------
+
+  // Every pushed word is written to the slot under the write pointer, so the
+  // slot write never depends on wr_ready. The output register takes the
+  // oldest waiting word, or the pushed word itself when none waits, and the
+  // read pointer follows it.
+  logic [SLOTS-1:0] write_slot;
+  logic [SLOTS-1:0] read_slot;
+  logic             write_lap;
+  logic             read_lap;
+  logic             waiting;
+  logic             full;
+  logic [WIDTH-1:0] slot_word [SLOTS];
+  logic [WIDTH-1:0] oldest_word;
   logic             out_load;
-  logic             spare_push;
-  logic             spare_pop;
+  logic             take;
 
-  // The port is driven straight from the output register, and wr_ready only
-  // steers registers. The arbiter decides a cycle before its word arrives,
-  // so room counts the push already on its way.
-  assign sent       = wr_valid & wr_ready;
-  assign out_load   = ~wr_valid | wr_ready;
-  assign spare_pop  = out_load & (spare_count != 2'd0);
-  assign spare_push = push & ~(out_load & (spare_count == 2'd0));
-  assign room       = ~((count == 2'd3) | ((count == 2'd2) & push));
+  assign waiting = (write_slot != read_slot) | (write_lap != read_lap);
+  assign full    = (write_slot == read_slot) & (write_lap != read_lap);
+
+  always_comb begin
+    oldest_word = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      oldest_word = oldest_word | (slot_word[slot] & {WIDTH{read_slot[slot]}});
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (push && write_slot[slot]) begin
+        slot_word[slot] <= push_word;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+
+  // wr_ready arrives late in the cycle, so it only enables the output
+  // register and the read pointer. Everything it selects between comes
+  // from registers or from the registered push.
+  assign out_load = ~wr_valid | wr_ready;
+  assign take     = out_load & (waiting | push);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_valid    <= 1'b0;
-      count       <= '0;
-      spare_count <= '0;
-      spare_write <= 1'b0;
-      spare_read  <= 1'b0;
+      wr_valid   <= 1'b0;
+      write_slot <= SLOTS'(1);
+      read_slot  <= SLOTS'(1);
+      write_lap  <= 1'b0;
+      read_lap   <= 1'b0;
     end else begin
       if (out_load) begin
-        wr_valid <= (spare_count != 2'd0) | push;
+        wr_valid <= waiting | push;
       end
-      count       <= count + 2'(push) - 2'(sent);
-      spare_count <= spare_count + 2'(spare_push) - 2'(spare_pop);
-      if (spare_push) begin
-        spare_write <= ~spare_write;
+      if (push) begin
+        write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
+        write_lap  <= write_lap ^ write_slot[SLOTS-1];
       end
-      if (spare_pop) begin
-        spare_read <= ~spare_read;
+      if (take) begin
+        read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+        read_lap  <= read_lap ^ read_slot[SLOTS-1];
       end
     end
   end
+
+  // The word register loads on out_load alone, which keeps wr_ready one
+  // gate from its enable. With nothing to take it loads the idle push bus
+  // while wr_valid falls.
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      {wr_addr, wr_data} <= waiting ? oldest_word : push_word;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Room
+  // --------------------------------------------------------------------------
+
+  // A transfer is counted one cycle late from a register, so wr_ready never
+  // reaches an adder. The count then runs one word high for a cycle after
+  // each transfer, which the third spare slot absorbs: with wr_ready high
+  // the count settles at two words plus the push, and room stays high.
+  logic [2:0] count;
 
   always_ff @(posedge clk) begin
-    if (out_load & ((spare_count != 2'd0) | push)) begin
-      {wr_addr, wr_data} <= (spare_count != 2'd0) ? spare_word[spare_read] : push_word;
+    if (rst) begin
+      sent  <= 1'b0;
+      count <= '0;
+    end else begin
+      sent  <= wr_valid & wr_ready;
+      count <= count + 3'(push) - 3'(sent);
     end
   end
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_spare
-    always_ff @(posedge clk) begin
-      if (spare_push && spare_write == 1'(slot)) begin
-        spare_word[slot] <= push_word;
-      end
-    end
-  end
+  assign room  = push ? (count < 3'(SLOTS)) : (count <= 3'(SLOTS));
+  assign empty = count == '0;
 
-  assign empty = count == 2'd0;
-
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == 2'd3 && !sent));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(spare_push && spare_count == 2'd2 && !spare_pop));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && full && !take));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 3'(SLOTS + 2));
 
 endmodule
