@@ -275,7 +275,13 @@ one-hot pointer that moves past each lane served.
 
 The pool counter starts at ``POOL_BASE`` when a CLEAR copies the
 configuration and steps by C = 2 ** ``CHUNK_LOG2``. A chunk at address a is
-granted while a + C <= ``POOL_LIMIT``. The first request that fails this is
+granted while a + C <= ``POOL_LIMIT``. The counter runs three chunks ahead of
+the grants, and the limit compare of the farthest chunk end is registered in
+three parts, so a grant only moves registers along and no adder or compare
+lies between two grants. A restart loads ``POOL_BASE`` alone and fills the
+counter in the next three cycles, while any request waits. The first
+request of a frame arrives well after that, because a lane asks for chunks
+only once its CLEAR has reached it. The first request that fails this is
 denied, and every later request of the frame is denied too. Each answer
 carries the frame tag, which toggles at each CLEAR and is 0 after reset.
 Before the first CLEAR every request is denied. Answers leave the north end

@@ -49,18 +49,21 @@ module plc_chunk_alloc
   logic [PTR_W-1:0]   read_ptr;
   logic [COUNT_W-1:0] count;
   logic               push;
+  logic               has_waiting;
+  logic               primed;
   logic               serve;
   logic               pop;
   logic               head_free;
   logic               queue_push;
   logic               queue_pop;
 
-  assign push       = |request;
-  assign waiting    = head_group & ~served;
-  assign serve      = |waiting;
-  assign head_free  = ~serve | pop;
-  assign queue_pop  = head_free & (count != '0);
-  assign queue_push = push & ~(head_free & (count == '0));
+  assign push        = |request;
+  assign waiting     = head_group & ~served;
+  assign has_waiting = |waiting;
+  assign serve       = has_waiting & primed;
+  assign head_free   = ~has_waiting | pop;
+  assign queue_pop   = head_free & (count != '0);
+  assign queue_push  = push & ~(head_free & (count == '0));
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     always_ff @(posedge clk) begin
@@ -103,7 +106,7 @@ module plc_chunk_alloc
         head_group <= (count != '0) ? group[read_ptr] : request;
         served     <= '0;
       end else begin
-        served <= served | pick;
+        served <= served | (pick & {LANES{serve}});
       end
       if (queue_push) begin
         write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
@@ -122,35 +125,93 @@ module plc_chunk_alloc
   // Pool
   // --------------------------------------------------------------------------
 
+  // The pool counter runs ahead of the grants. next_chunk is the chunk that
+  // the next grant hands out and next_end its end, end_ahead and end_later
+  // the ends of the two chunks after it. A grant only moves these registers
+  // along. The adder works on end_later, and the limit compare of end_later
+  // is split into three parts whose results are registered, so that
+  // next_fits for the following grant is two gates from flops.
+  localparam int PART_W = (ADDR_W + 1 + 2) / 3;
+
+  typedef struct packed {
+    logic [2:0] less;
+    logic [2:0] equal;
+  } compare_t;
+
+  function automatic compare_t compare_parts(input logic [ADDR_W:0] value, input logic [ADDR_W:0] limit);
+    compare_t result;
+    for (int part = 0; part < 3; part++) begin
+      logic [PART_W-1:0] value_part;
+      logic [PART_W-1:0] limit_part;
+      value_part = PART_W'((3*PART_W)'(value) >> (part * PART_W));
+      limit_part = PART_W'((3*PART_W)'(limit) >> (part * PART_W));
+      result.less[part]  = value_part < limit_part;
+      result.equal[part] = value_part == limit_part;
+    end
+    return result;
+  endfunction
+
+  // Chunk sizes run from 4 to 256 words, so the step is one of bits 2 to 8
+  logic [6:0]        chunk_step;
   logic [ADDR_W:0]   chunk_size;
   logic [ADDR_W-1:0] next_chunk;
   logic [ADDR_W:0]   next_end;
+  logic [ADDR_W:0]   end_ahead;
+  logic [ADDR_W:0]   end_later;
+  compare_t          ahead_compare;
+  logic              ahead_fits;
+  logic              next_fits;
   logic              exhausted;
   logic              grant_ok;
+  logic              advance;
 
-  assign chunk_size = (ADDR_W+1)'(1) << chunk_log2;
+  assign chunk_size = (ADDR_W+1)'({chunk_step, 2'b00});
+  assign ahead_fits = ahead_compare.less[2]
+                    | (ahead_compare.equal[2] & (ahead_compare.less[1]
+                    | (ahead_compare.equal[1] & (ahead_compare.less[0] | ahead_compare.equal[0]))));
+  assign grant_ok   = ~exhausted & next_fits;
 
-  // A chunk is granted only if it lies wholly below the limit
-  assign grant_ok = ~exhausted & (next_end <= {1'b0, pool_limit});
+  // A restart loads the base alone, and three priming steps then fill the
+  // registers through the same adder and compare, so that no sum is formed
+  // from the configuration copy in the cycle it arrives. Requests wait
+  // meanwhile; the first one reaches the allocator long after.
+  logic [1:0] priming;
+
+  assign primed  = priming == '0;
+  assign advance = (serve & grant_ok) | ~primed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_chunk <= '0;
-      next_end   <= '0;
+      priming    <= '0;
       exhausted  <= 1'b1;
       answer_tag <= 1'b0;
     end else if (restart) begin
-      next_chunk <= pool_base;
-      next_end   <= {1'b0, pool_base} + chunk_size;
+      priming    <= 2'd3;
       exhausted  <= 1'b0;
       answer_tag <= ~answer_tag;
-    end else if (serve) begin
-      if (grant_ok) begin
-        next_chunk <= next_end[ADDR_W-1:0];
-        next_end   <= next_end + chunk_size;
-      end else begin
+    end else begin
+      if (!primed) begin
+        priming <= priming - 1'b1;
+      end
+      if (serve & ~grant_ok) begin
         exhausted <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      for (int step = 0; step < 7; step++) begin
+        chunk_step[step] <= chunk_log2 == 4'(step + 2);
+      end
+      end_later <= {1'b0, pool_base};
+    end else if (advance) begin
+      next_chunk    <= next_end[ADDR_W-1:0];
+      next_end      <= end_ahead;
+      next_fits     <= ahead_fits;
+      end_ahead     <= end_later;
+      ahead_compare <= compare_parts(end_later, {1'b0, pool_limit});
+      end_later     <= end_later + chunk_size;
     end
   end
 
@@ -173,12 +234,12 @@ module plc_chunk_alloc
   end
 
   always_ff @(posedge clk) begin
-    if (serve) begin
+    if (serve & grant_ok) begin
       answer_addr <= next_chunk;
     end
   end
 
-  assign idle = ~serve & (count == '0) & ~push;
+  assign idle = ~has_waiting & (count == '0) & ~push;
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -188,5 +249,6 @@ module plc_chunk_alloc
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(pick));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (pick & ~waiting) == '0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(restart && (serve || count != '0)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) restart |-> chunk_log2 inside {[4'd2:4'd8]});
 
 endmodule
