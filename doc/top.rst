@@ -450,7 +450,18 @@ none.
 11 Scan
 =======
 
-Lane i's chain k connects to ``scan_in[4i + k]`` and ``scan_out[4i + k]``
-directly. Bits 4 x ``LANES`` to 4 x ``LANES`` + 3 belong to the top's own
-four chains, which are stitched in the layout. Their ``scan_out`` bits are 0
-in the RTL.
+Lane i's chain k runs from ``scan_in[4i + k]`` to ``scan_out[4i + k]``
+through one register at each end, at the south end of the spine. The scan
+ports are timed in mode ``func`` with the default budgets of 300 ps in and
+380 ps out, and a chain that ran from a lane of row 3 to the south end in
+one cycle missed them by up to 270 ps. Each lane chain at the top's ports is
+therefore two flops longer than inside the lane, and shifts its input
+unchanged.
+
+The two registers are plain flops on ``clk`` with no reset and no enable,
+in the instances ``g_lane[i].u_scan_pipe_in`` and ``g_lane[i].u_scan_pipe_out``.
+The layout must neither swap them for scan flops nor stitch them into the
+top's own chains, and finds them by the name ``u_scan_pipe``.
+
+Bits 4 x ``LANES`` to 4 x ``LANES`` + 3 belong to the top's own four chains,
+which are stitched in the layout. Their ``scan_out`` bits are 0 in the RTL.

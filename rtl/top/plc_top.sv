@@ -741,9 +741,31 @@ module plc_top
     assign lane_chunk_tag[lane]   = answer_tag_level[ROW];
     assign lane_chunk_addr[lane]  = answer_addr_level[ROW];
 
-    // Scan chains pass straight through
-    assign lane_scan_in[lane]          = scan_in[4*lane +: 4];
-    assign scan_out[4*lane +: 4]       = lane_scan_out[lane];
+    // One register on each lane chain at each end, at the scan ports. The
+    // chains then never cross the spine in one cycle, and each grows by two
+    // flops. These are plain flops that the layout keeps out of the top's own
+    // chains, which it finds by the instance name u_scan_pipe.
+    plc_pipe #(
+      .WIDTH     (4),
+      .STAGES    (1),
+      .HAS_RESET (1'b0)
+    ) u_scan_pipe_in (
+      .clk (clk),
+      .rst (1'b0),
+      .d   (scan_in[4*lane +: 4]),
+      .q   (lane_scan_in[lane])
+    );
+
+    plc_pipe #(
+      .WIDTH     (4),
+      .STAGES    (1),
+      .HAS_RESET (1'b0)
+    ) u_scan_pipe_out (
+      .clk (clk),
+      .rst (1'b0),
+      .d   (lane_scan_out[lane]),
+      .q   (scan_out[4*lane +: 4])
+    );
 
   end
 
