@@ -425,10 +425,17 @@ high, and was checked in the smoke simulation.
    =========  ==============================================================
 
 When ``rst_n`` falls, the first edge that samples it low is F. The
-synchronised reset is low after F + 1, the stretched reset after F + 2, row
-r's lanes after F + 3 + r and the top logic after F + 6. The stretched reset
-then stays low for at least 17 cycles after the synchronised reset is
-released, whatever the length of the ``rst_n`` pulse.
+synchronised reset is low after F + 1. Every stage of the stretcher and of
+the spine pipeline is cleared by the synchronised reset itself, so the
+stretched reset, every row's lanes and the top logic are all low after
+F + 2. The stretched reset then stays low for at least 17 cycles after the
+synchronised reset is released, whatever the length of the ``rst_n`` pulse.
+
+The synchroniser's two stages have no reset, so at power-up they are
+unknown until ``rst_n`` has been sampled low twice. Because no pipeline
+stage waits for an unknown to be shifted out, every lane's ``rst_n`` is low
+after the third edge with ``rst_n`` low, and every control output of the
+top is known after the fourth, in a four-state simulation.
 
 The AXI4-Lite reset is built from two kit flops with asynchronous set and
 reset (``DFFASRHQNx1_ASAP7_75t_R``), the only flops of the block without

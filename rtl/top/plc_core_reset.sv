@@ -51,12 +51,20 @@ module plc_core_reset #(
   // own logic uses copies delayed to match the farthest row, so it leaves
   // reset in the same cycle as those lanes. The south and north copies are
   // equal by design and must not be merged, because they are placed apart.
+  // Every stage is cleared by the synchronised reset itself, so the whole
+  // pipeline is asserted one edge after it and never shifts power-up
+  // unknowns to the lanes.
   logic [ROWS-1:0] row_chain_n;
   logic [ROWS-1:0] south_chain_n;
 
   always_ff @(posedge clk) begin
-    row_chain_n   <= {row_chain_n[ROWS-2:0], stretched_n};
-    south_chain_n <= {south_chain_n[ROWS-2:0], stretched_n};
+    if (!sync_rst_n) begin
+      row_chain_n   <= '0;
+      south_chain_n <= '0;
+    end else begin
+      row_chain_n   <= {row_chain_n[ROWS-2:0], stretched_n};
+      south_chain_n <= {south_chain_n[ROWS-2:0], stretched_n};
+    end
   end
 
   assign row_rst_n  = row_chain_n;
