@@ -441,7 +441,11 @@ The AXI4-Lite reset is built from two kit flops with asynchronous set and
 reset (``DFFASRHQNx1_ASAP7_75t_R``), the only flops of the block without
 scan. Either reset input low clears them at once, without a clock. They
 release ``axil_aresetn`` two ``axil_clk`` edges after both inputs are high and
-the top logic has left reset. While it is low, ``axil_awready``,
+the top logic has left reset. The top's ready signal must be high at both of
+these edges. If it is low at the second, the reset stays asserted and the
+two edges are counted again. This matters after a ``rst_n`` pulse of one cycle, when the
+ready signal can still be high at one ``axil_clk`` edge before the core
+reset has reached the top. While it is low, ``axil_awready``,
 ``axil_wready``, ``axil_bvalid``, ``axil_arready``, ``axil_rvalid`` and
 ``axil_irq`` are forced low by gates after their registers, because
 ``axil_clk`` is stopped during a core reset and the registers cannot clear.

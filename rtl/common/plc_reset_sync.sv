@@ -14,6 +14,7 @@ module plc_reset_sync #(
   if (ASYNC_ASSERT) begin : g_async
 
     logic stage1_n;
+    logic stage2_d;
 
     // Kit cells with asynchronous set and reset, placed by hand because no
     // scan flop has one. Stage 1 is cleared and stage 2 set, so the QN
@@ -26,9 +27,14 @@ module plc_reset_sync #(
       .QN     (stage1_n)
     );
 
+    // Release only after release_ok was seen at two edges in a row. After a
+    // short pulse on async_reset_n, release_ok can still be high at one
+    // edge before the reset that it reports has taken effect.
+    assign stage2_d = stage1_n | ~release_ok;
+
     DFFASRHQNx1_ASAP7_75t_R u_stage2 (
       .CLK    (clk),
-      .D      (stage1_n),
+      .D      (stage2_d),
       .SETN   (async_reset_n),
       .RESETN (1'b1),
       .QN     (reset_n)
