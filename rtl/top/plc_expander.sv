@@ -74,7 +74,8 @@ module plc_expander
   // so a step of one window never needs a division.
   typedef struct packed {
     logic [127:0] payload;
-    logic         empty;
+    logic         x_empty;
+    logic         y_empty;
     logic [7:0]   x_first;
     logic [7:0]   x_last;
     logic [7:0]   y_first;
@@ -100,7 +101,8 @@ module plc_expander
   logic [2:0] in_y_max_pos;
 
   assign in_prim.payload = {bin_vtx2, bin_vtx1, bin_vtx0, bin_prim_id};
-  assign in_prim.empty   = (bin_rect[7:0] > bin_rect[23:16]) | (bin_rect[15:8] > bin_rect[31:24]);
+  assign in_prim.x_empty = bin_rect[7:0] > bin_rect[23:16];
+  assign in_prim.y_empty = bin_rect[15:8] > bin_rect[31:24];
   assign in_x_first      = 8'(bin_rect[7:0] / WIN_A);
   assign in_x_last       = 8'(bin_rect[23:16] / WIN_A);
   assign in_y_first      = 8'(bin_rect[15:8] / WIN_B);
@@ -198,9 +200,12 @@ module plc_expander
   assign walk_x_next = {1'b0, walk_x} + 9'd1;
   assign walk_y_next = {1'b0, walk_y} + 9'd1;
 
-  // The next window along x or y still starts inside the rectangle
-  assign more_x = ~head.empty & (x_edge.next_below | (x_edge.next_at & head.x_wide));
-  assign more_y = ~head.empty & (y_edge.next_below | (y_edge.next_at & head.y_wide));
+  // The next window along x or y still starts inside the rectangle. An
+  // empty range along x already stops the walk along x, so each direction
+  // is gated by the other's flag alone, which keeps the OR of the two
+  // compares off the binner input path.
+  assign more_x = ~head.y_empty & (x_edge.next_below | (x_edge.next_at & head.x_wide));
+  assign more_y = ~head.x_empty & (y_edge.next_below | (y_edge.next_at & head.y_wide));
 
   assign advance = head_valid & ~stall;
   assign pop     = advance & ~more_x & ~more_y;
