@@ -140,9 +140,9 @@ timing at the south end is that at the lane's port.
 The north end sends its own state down to the south end in the same way: an
 idle flag (no word in a buffer or write port, no chunk request waiting), the
 number of words transferred on the write ports in the cycle before, grants
-and the first denial. The idle flag
-also covers words between the arbiter's choice and the port. These are
-registered at the north end and reach the south end 4 edges later.
+and the first denial. The idle flag also covers words between the arbiter's
+choice and the port. These are registered at the north end and reach the
+south end 4 edges later.
 
 4 Word path
 ===========
@@ -259,9 +259,9 @@ counter) a lane's 8 credits carry
 four write ports take 4 words a cycle, half a word for each lane when all
 eight send, and the eight lanes together can offer about 7 words a cycle.
 The testbench's workload run measured 4,000 words per 1,000 cycles in its
-words phase, with every ``wrN_ready`` high. Note that four busy lanes in rows 0 and 1 alone offer
-only 3.2 words a cycle, so the ports stay full only when the words come from
-most lanes.
+words phase, with every ``wrN_ready`` high. Note that four busy lanes in
+rows 0 and 1 alone offer only 3.2 words a cycle, so the ports stay full only
+when the words come from most lanes.
 
 6 Chunk allocator
 =================
@@ -275,13 +275,7 @@ one-hot pointer that moves past each lane served.
 
 The pool counter starts at ``POOL_BASE`` when a CLEAR copies the
 configuration and steps by C = 2 ** ``CHUNK_LOG2``. A chunk at address a is
-granted while a + C <= ``POOL_LIMIT``. The counter runs three chunks ahead of
-the grants, and the limit compare of the farthest chunk end is registered in
-three parts, so a grant only moves registers along and no adder or compare
-lies between two grants. A restart loads ``POOL_BASE`` alone and fills the
-counter in the next three cycles, while any request waits. The first
-request of a frame arrives well after that, because a lane asks for chunks
-only once its CLEAR has reached it. The first request that fails this is
+granted while a + C <= ``POOL_LIMIT``. The first request that fails this is
 denied, and every later request of the frame is denied too. Each answer
 carries the frame tag, which toggles at each CLEAR and is 0 after reset.
 Before the first CLEAR every request is denied. Answers leave the north end
@@ -301,6 +295,15 @@ answer 3 - r edges after the answer register is loaded.
 
 The queue holds ``LANES`` x ``CHUNK_POOL_DEPTH`` (32) groups, enough for
 every request that the lanes may have outstanding.
+
+The pool counter runs three chunks ahead of the grants, and the limit
+compare of the farthest chunk end is registered in three parts, so a grant
+only moves registers along while the adder and the compare prepare the
+chunks after it.
+A restart loads ``POOL_BASE`` alone and fills the counter in the next three
+cycles, while any request waits. The first request of a frame arrives well
+after that, because a lane asks for chunks only once its CLEAR has reached
+it.
 
 7 Commands
 ==========
@@ -441,11 +444,11 @@ The AXI4-Lite reset is built from two kit flops with asynchronous set and
 reset (``DFFASRHQNx1_ASAP7_75t_R``), the only flops of the block without
 scan. Either reset input low clears them at once, without a clock. They
 release ``axil_aresetn`` two ``axil_clk`` edges after both inputs are high and
-the top logic has left reset. The top's ready signal must be high at both of
-these edges. If it is low at the second, the reset stays asserted and the
-two edges are counted again. This matters after a ``rst_n`` pulse of one cycle, when the
-ready signal can still be high at one ``axil_clk`` edge before the core
-reset has reached the top. While it is low, ``axil_awready``,
+the top logic has left reset. The top's ready signal must be high at both
+of these edges. If it is low at the second, the reset stays asserted and the
+two edges are counted again. This matters after a ``rst_n`` pulse of one
+cycle, when the ready signal can still be high at one ``axil_clk`` edge
+before the core reset has reached the top. While it is low, ``axil_awready``,
 ``axil_wready``, ``axil_bvalid``, ``axil_arready``, ``axil_rvalid`` and
 ``axil_irq`` are forced low by gates after their registers, because
 ``axil_clk`` is stopped during a core reset and the registers cannot clear.
@@ -462,12 +465,12 @@ none.
 =======
 
 Lane i's chain k runs from ``scan_in[4i + k]`` to ``scan_out[4i + k]``
-through one register at each end, at the south end of the spine. The scan
-ports are timed in mode ``func`` with the default budgets of 300 ps in and
-380 ps out, and a chain that ran from a lane of row 3 to the south end in
-one cycle missed them by up to 270 ps. Each lane chain at the top's ports is
-therefore two flops longer than inside the lane, and shifts its input
-unchanged.
+through one register between the port and the lane in each direction. The
+scan ports are timed in mode ``func`` with the default budgets of 300 ps in
+and 380 ps out, and a chain that ran from a lane of row 3 to the ports at
+the south end in one cycle missed them by up to 270 ps. Each lane chain at
+the top's ports is therefore two flops longer than inside the lane, and
+shifts its input unchanged.
 
 The two registers are plain flops on ``clk`` with no reset and no enable,
 in the instances ``g_lane[i].u_scan_pipe_in`` and ``g_lane[i].u_scan_pipe_out``.
