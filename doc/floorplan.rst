@@ -342,8 +342,11 @@ stay plain. After a first global placement the flops are cut into four bands
 across the pin edge, and each chain runs out from the pin edge through one
 half of its band and back through the other, so that both ends lie near the
 scan ports. The lane's chains use ``scan_in[3:0]`` and ``scan_out[3:0]``.
-The top's own chains use bits 32 to 35, and the lanes' chains pass straight
-to bits 4i to 4i+3. SDFH has QN only, so every flop inverts; a chain whose
+The top's own chains use bits 32 to 35. Each lane chain reaches bits 4i to
+4i+3 through one plain register at each end (``u_scan_pipe_in`` and
+``u_scan_pipe_out`` at the south end of the spine), which the RTL wires. The
+layout neither swaps these 64 registers for scan flops nor stitches them into
+the top's own chains. SDFH has QN only, so every flop inverts; a chain whose
 inversions would be odd ends in an inverter, and every chain then shifts its
 input unchanged. No chain ends on a synchroniser's first stage. The chains
 are listed in ``build/LEVEL/scan_chains.txt`` for the scan-shift simulation.
@@ -372,6 +375,7 @@ caught.
    Top pins                                   write ports at the spine's north end, all others
                                               at its south end
    Scan chains                                four per level, every scan flop on one chain,
-                                              lane chains straight through the top
+                                              lane chains through a link register, the lane
+                                              and another link register
    Routing layers                             lane M2 to M6, top M2 to M7, M8 and M9 supply only
    =========================================  ==========================================

@@ -32,6 +32,9 @@ TOP_NORTH_PREFIXES = ("wr",)
 
 ORIENT_OF = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 
+# Plain registers at the top's scan ports that the RTL puts on each lane chain
+CHAIN_LINK = re.compile(r"u_scan_pipe_(in|out)")
+
 
 # ----------------------------------------------------------------------------
 # LEF and DEF reading
@@ -168,9 +171,10 @@ def trace_chains(design, bits):
     """Follows each chain from scan_in[bit] to scan_out[bit].
 
     A chain passes from a net to the SI pin of a scan flop and on from its
-    QN, through buffers and inverters, and through a lane instance from its
-    scan_in[k] to its scan_out[k]. Returns the flops of each chain, or the
-    reason a chain is broken.
+    QN, through buffers and inverters, through a plain chain link register
+    from D to QN, and through a lane instance from its scan_in[k] to its
+    scan_out[k]. Returns the flops of each chain, or the reason a chain is
+    broken.
     """
     components = design["components"]
     net_of = {}
@@ -188,6 +192,8 @@ def trace_chains(design, bits):
             master = components.get(inst, {}).get("master", "")
             if master.startswith("SDF") and pin == "SI":
                 found.append(("flop", inst))
+            elif master.startswith("DFF") and pin == "D" and CHAIN_LINK.search(inst):
+                found.append(("link", inst))
             elif master == "plc_lane" and pin.startswith("scan_in"):
                 found.append(("lane", inst, pin))
             elif re.match(r"(BUF|INV)", master) and pin == "A" and depth < 64:
@@ -218,7 +224,7 @@ def trace_chains(design, bits):
                 chains[bit] = "loops"
                 break
             seen.add(link[1])
-            if link[0] == "flop":
+            if link[0] in ("flop", "link"):
                 flops.append(link[1])
                 net = net_of.get((link[1], "QN"))
             else:
@@ -435,7 +441,7 @@ def check_top(report, placed, sizes, classes, settings):
 def check_scan(report, level, placed, bits, lanes=None):
     flops = {n for n, c in placed["components"].items() if c["master"].startswith("SDF")}
     plain = [n for n, c in placed["components"].items()
-             if re.match(r"DFF[HL]QN", c["master"])]
+             if re.match(r"DFF[HL]QN", c["master"]) and not CHAIN_LINK.search(n)]
     chains = trace_chains(placed, list(bits))
     broken = {bit: chain for bit, chain in chains.items() if isinstance(chain, str)}
     stitched = [f for chain in chains.values() if not isinstance(chain, str) for f in chain]
@@ -452,10 +458,19 @@ def check_scan(report, level, placed, bits, lanes=None):
     if lanes is not None:
         passing = trace_chains(placed, list(range(CHAINS_PER_LEVEL * LANES)))
         wrong = [bit for bit, chain in passing.items()
-                 if isinstance(chain, str) or chain != [f"u_lane_{bit // CHAINS_PER_LEVEL}"]]
+                 if isinstance(chain, str) or not lane_chain(chain, bit)]
         report.add(level, "lane chains pass through", not wrong,
                    f"{CHAINS_PER_LEVEL * LANES - len(wrong)} of {CHAINS_PER_LEVEL * LANES} "
-                   "port bits run straight through their lane")
+                   "port bits run through one link register, their lane and another")
+
+
+def lane_chain(chain, bit):
+    """A lane chain at the top: input link, the lane, output link."""
+    lane, index = divmod(bit, CHAINS_PER_LEVEL)
+    link = rf"g_lane\[{lane}\]\.u_scan_pipe_{{}}\..*\[{index}\]\$_DFF_P_$"
+    return (len(chain) == 3 and chain[1] == f"u_lane_{lane}"
+            and re.match(link.format("in"), chain[0].replace("\\", "")) is not None
+            and re.match(link.format("out"), chain[2].replace("\\", "")) is not None)
 
 
 def check_layers(report, level, placed, settings, expected_top):
@@ -531,6 +546,8 @@ def self_test(texts, sizes, classes, settings):
                           count=1, flags=re.S)),
         ("scan chain cut", "lane_placed", "scan chains",
          lambda t: re.sub(r"\( (\S+) SI \)", "", t, count=1)),
+        ("lane chain link cut", "top_placed", "lane chains pass through",
+         lambda t: re.sub(r"\( g_lane\\\[0\\\]\.u_scan_pipe_in\S* D \)", "", t, count=1)),
         ("channel widened", "top_placed", "channels between lanes",
          lambda t: mutate_component(t, "u_lane_7", lambda x, y, o: (x, y + 4 * units, o))),
     ]

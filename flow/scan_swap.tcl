@@ -15,9 +15,14 @@ if {$scan_enable eq "NULL"} {
 }
 
 set swapped    0
+set links      0
 set left_plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match $scan_chain_links [$inst getName]] && [regexp {^DFF} $master]} {
+    incr links
+    continue
+  }
   if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> edge drive flavour]} {
     if {[regexp {^(DFF|DHL|DLL)} $master]} {
       lappend left_plain "[$inst getName] ($master)"
@@ -47,7 +52,8 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan_swap: $swapped flops swapped, [llength $left_plain] sequential cells left plain"
+puts "scan_swap: $swapped flops swapped, $links lane chain links kept,\
+  [llength $left_plain] sequential cells left plain"
 foreach entry $left_plain {
   puts "scan_swap:   plain $entry"
 }

@@ -76,5 +76,9 @@ proc driving_register {iterm} {
   return NULL
 }
 
+# The top's u_scan_pipe registers are links of the lane chains that the RTL
+# already wires. They stay plain flops and join none of the top's own chains.
+set scan_chain_links {*u_scan_pipe*}
+
 # Resizer choices follow the synthesis cell policy
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL*}
