@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+# ============================================================================
+# hold_cells.py : hold repair cells as a share of cell area
+# ============================================================================
+"""Hold repair cells as a share of standard cell area."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from results import Results  # noqa: E402
+import layout_cells  # noqa: E402
+
+LIMIT_PCT = 7.0
+
+# A hold cell is named in the flow's hold lists, or named as the repair names
+# its cells, or is one of the HB delay cells that only hold repair may use
+HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_MASTER = re.compile(r"^HB\d+xp67_ASAP7_75t_\w+$")
+PLANTED_MASTER = "HB4xp67_ASAP7_75t_R"
+
+
+def hold_names(paths):
+    names = set()
+    for path in paths:
+        with open(path) as handle:
+            names.update(line.strip() for line in handle if line.strip())
+    return names
+
+
+def census(components, listed):
+    """Cell area, hold cell area and hold cell count of one level."""
+    cell_area = 0.0
+    hold_area = 0.0
+    hold_count = 0
+    for component in components:
+        if component.kind != "cell":
+            continue
+        cell_area += component.area
+        if (component.name in listed or HOLD_NAME.match(component.name)
+                or HOLD_MASTER.match(component.master)):
+            hold_area += component.area
+            hold_count += 1
+    return cell_area, hold_area, hold_count
+
+
+def judge(levels, masters):
+    results = Results("hold_cells")
+    figures = {}
+    try:
+        for name, definition, lists in levels:
+            components = layout_cells.read_components(definition, masters)
+            figures[name] = census(components, hold_names(lists)) + (components,)
+    except (layout_cells.LayoutError, OSError) as error:
+        results.error(str(error))
+        return results.finish()
+
+    for name, (cell_area, hold_area, hold_count, _) in figures.items():
+        if cell_area <= 0.0:
+            results.error(f"{name}: no standard cells")
+            continue
+        share = 100.0 * hold_area / cell_area
+        results.check(name, share < LIMIT_PCT,
+                      f"{share:.2f} % ({hold_count} cells, {hold_area:.1f} of {cell_area:.1f} um2)",
+                      f"< {LIMIT_PCT:.1f} %")
+
+    # The block: every level's own cells, each hardened level once per instance
+    if len(levels) == 1:
+        return results.finish()
+    top = levels[-1][0]
+    cell_area, hold_area, _, components = figures[top]
+    copies = {}
+    for component in components:
+        if component.kind == "block" and component.master in figures:
+            copies[component.master] = copies.get(component.master, 0) + 1
+    for level, count in copies.items():
+        cell_area += count * figures[level][0]
+        hold_area += count * figures[level][1]
+    if not copies:
+        results.error(f"{top} holds no instance of the other levels")
+    elif cell_area > 0.0:
+        share = 100.0 * hold_area / cell_area
+        counted = ", ".join(f"{count} x {level}" for level, count in sorted(copies.items()))
+        results.check("block", share < LIMIT_PCT,
+                      f"{share:.2f} % ({hold_area:.1f} of {cell_area:.1f} um2; {top} with {counted})",
+                      f"< {LIMIT_PCT:.1f} %")
+    return results.finish()
+
+
+def plant_hold_cells(definition, masters, out, share_pct):
+    """A copy of the DEF with enough delay cells added to reach the share."""
+    components = layout_cells.read_components(definition, masters)
+    cell_area, hold_area, _ = census(components, set())
+    width, height, _ = masters[PLANTED_MASTER]
+    target = share_pct / 100.0
+    count = int((target * cell_area - hold_area) / ((1.0 - target) * width * height)) + 1
+    text = Path(definition).read_text()
+    match = re.search(r"^COMPONENTS\s+(\d+)\s*;", text, re.M)
+    end = text.index("END COMPONENTS")
+    added = "".join(f"    - hold{900000 + index} {PLANTED_MASTER} + PLACED ( 0 0 ) N ;\n"
+                    for index in range(count))
+    text = (text[:match.start()] + f"COMPONENTS {int(match.group(1)) + count} ;"
+            + text[match.end():end] + added + text[end:])
+    Path(out).write_text(text)
+    return count
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", nargs="+", action="append", required=True,
+                        metavar=("NAME=DEF", "HOLD_LIST"),
+                        help="a level's DEF and the flow's hold lists; the top comes last")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--self-test", metavar="FOLDER",
+                        help="plant hold cells in a copy of the first level and expect a miss")
+    arguments = parser.parse_args()
+
+    levels = []
+    for entry in arguments.level:
+        name, _, definition = entry[0].partition("=")
+        levels.append((name, definition, entry[1:]))
+    try:
+        masters = layout_cells.read_lef_masters(arguments.lef)
+    except (layout_cells.LayoutError, OSError) as error:
+        print(f"ERROR hold_cells   {error}")
+        return 1
+
+    if not arguments.self_test:
+        return judge(levels, masters)
+
+    # Self-test: the first level with 10% of its area in planted delay cells
+    Path(arguments.self_test).mkdir(parents=True, exist_ok=True)
+    name, definition, _ = levels[0]
+    planted = Path(arguments.self_test) / f"{name}_planted.def"
+    count = plant_hold_cells(definition, masters, planted, 10.0)
+    print(f"self-test: {count} {PLANTED_MASTER} cells planted in {planted}")
+    status = judge([(name, str(planted), [])], masters)
+    if status == 0:
+        print("self-test FAILED: the check passed a level with 10 % hold cells")
+        return 1
+    print("self-test passed: the check failed on the planted hold cells, as it must")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

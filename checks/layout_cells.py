@@ -1,0 +1,90 @@
+# ============================================================================
+# layout_cells.py : placed cells of a DEF with their LEF sizes
+# ============================================================================
+"""Placed components of a DEF with their LEF sizes and classes."""
+
+import re
+
+PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP", "CORE ANTENNACELL")
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
+VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}
+
+
+class LayoutError(Exception):
+    pass
+
+
+class Component:
+    def __init__(self, name, master, width, height, kind):
+        self.name = name
+        self.master = master
+        self.area = width * height
+        self.kind = kind
+
+
+def read_lef_masters(paths):
+    """Size and class of every macro in the LEF files."""
+    masters = {}
+    for path in paths:
+        name = None
+        size = None
+        kind = "CORE"
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    name, size, kind = words[1], None, "CORE"
+                elif name and words[0] == "CLASS":
+                    kind = " ".join(words[1:]).rstrip(" ;").strip()
+                elif name and words[0] == "SIZE":
+                    size = (float(words[1]), float(words[3]))
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    if size is None:
+                        raise LayoutError(f"{path}: macro {name} has no SIZE")
+                    masters[name] = (size[0], size[1], kind)
+                    name = None
+    return masters
+
+
+def kind_of(lef_class):
+    if lef_class.startswith("BLOCK") or lef_class.startswith("PAD") or lef_class == "RING":
+        return "block"
+    if any(lef_class.startswith(physical) for physical in PHYSICAL_CLASSES):
+        return "physical"
+    if lef_class.startswith("CORE"):
+        return "cell"
+    raise LayoutError(f"LEF class '{lef_class}' is not sorted")
+
+
+def read_components(path, masters):
+    """Every component of the DEF, checked against its declared count."""
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not match:
+        raise LayoutError(f"{path} has no COMPONENTS section")
+    declared = int(match.group(1))
+    components = []
+    for statement in match.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise LayoutError(f"{path}: cannot read component '{statement.strip()[:60]}'")
+        name, master = words[1], words[2]
+        if master not in masters:
+            raise LayoutError(f"{path}: master {master} of {name} is in no LEF")
+        width, height, lef_class = masters[master]
+        components.append(Component(name, master, width, height, kind_of(lef_class)))
+    if len(components) != declared:
+        raise LayoutError(f"{path}: {len(components)} components read, {declared} declared")
+    return components
+
+
+def flavour(master):
+    match = VT_SUFFIX.search(master)
+    if not match:
+        raise LayoutError(f"cell {master} has no threshold flavour in its name")
+    return VT_NAMES[match.group(1)]
