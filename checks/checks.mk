@@ -21,7 +21,8 @@ CHECK_LEFS    := $(CELL_LEFS) $(MACRO_LEFS_plc_lane) $(BUILD)/plc_lane/plc_lane.
 
 check_run = $(ROUTER_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
-# Every check runs, and the list fails if any of them did
+# Every check runs, and the list fails if any of them did. The sub-make reads
+# the same top makefile as this one.
 CHECK_TARGETS := check-flat-timing check-clock-report check-hold-cells check-vt-mix \
                  check-reset check-scan
 SELF_TESTS    := self-test-flat-timing self-test-hold-cells self-test-vt-mix \
@@ -29,13 +30,15 @@ SELF_TESTS    := self-test-flat-timing self-test-hold-cells self-test-vt-mix \
 
 checks:
 	@status=0; \
-	for target in $(CHECK_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in $(CHECK_TARGETS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
 checks-self-test:
 	@status=0; \
-	for target in $(SELF_TESTS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in $(SELF_TESTS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; done; \
 	exit $$status
+
+SIGNOFF_SCRIPTS += checks
 
 # -----------------------------------------------------------------------------
 # Inputs by stage

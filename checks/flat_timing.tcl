@@ -115,7 +115,20 @@ foreach lane $lanes {
 if {$clock_rows} {
   unset_timing_derate
 
-  foreach pin [all_registers -clock_pins] {
+  # A register file's write clock is no register clock to the timer, so the
+  # clock pins of memories are added by hand
+  set sinks [all_registers -clock_pins]
+  foreach cell [all_registers -cells] {
+    if {![get_property $cell is_memory]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_clock] && ![get_property $pin is_register_clock]
+          && [get_property $pin direction] eq "input"} {
+        lappend sinks $pin
+      }
+    }
+  }
+
+  foreach pin $sinks {
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
     set cell [get_property $pin instance]
     puts $table [join [list sink [join $clocks ,] [get_property $cell ref_name] \

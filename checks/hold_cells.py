@@ -15,10 +15,13 @@ import layout_cells  # noqa: E402
 
 LIMIT_PCT = 7.0
 
-# A hold cell is named in the flow's hold lists, or named as the repair names
-# its cells, or is one of the HB delay cells that only hold repair may use
+# A hold cell is one of the HB delay cells that only hold repair may use, or
+# is named as the repair names its buffers, or is a buffer that the flow's
+# hold lists name. The lists also name logic that the repair remapped, which
+# replaces cells rather than adding any, so that is not counted.
 HOLD_NAME = re.compile(r"^hold\d+$")
 HOLD_MASTER = re.compile(r"^HB\d+xp67_ASAP7_75t_\w+$")
+BUFFER_MASTER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 PLANTED_MASTER = "HB4xp67_ASAP7_75t_R"
 
 
@@ -39,8 +42,8 @@ def census(components, listed):
         if component.kind != "cell":
             continue
         cell_area += component.area
-        if (component.name in listed or HOLD_NAME.match(component.name)
-                or HOLD_MASTER.match(component.master)):
+        if (HOLD_MASTER.match(component.master) or HOLD_NAME.match(component.name)
+                or (component.name in listed and BUFFER_MASTER.match(component.master))):
             hold_area += component.area
             hold_count += 1
     return cell_area, hold_area, hold_count
