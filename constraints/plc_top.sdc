@@ -59,6 +59,13 @@ if {[llength $register_files]} {
 # covers the shift paths as well.
 if {![info exists ::scan_en_free]} {
     set_case_analysis $scan_enable [get_ports scan_en]
+} else {
+    # With scan_en free, its paths are also timed at this mode's period. The
+    # enable switches only between shift and capture, around slow shift
+    # cycles, so its setup gets four cycles. Hold stays at the launch edge
+    # and keeps the port budget.
+    set_multicycle_path -setup 4 -from [get_ports scan_en]
+    set_multicycle_path -hold  3 -from [get_ports scan_en]
 }
 
 # -----------------------------------------------------------------------------
