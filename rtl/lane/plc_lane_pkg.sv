@@ -97,9 +97,8 @@ package plc_lane_pkg;
     KIND_END     = 3'd5
   } code_kind_t;
 
-  // Field positions in the code, one-hot: ID at 2, 8 or 9; V of v0 at 10 or
-  // 42; V of v1 at 19, 43, 51 or 75; V of v2 at 3, 9, 28, 35, 41, 52, 60,
-  // 76, 84 or 108.
+  // Field positions, one-hot, in the order of the position table of the
+  // lane chapter, lowest position in bit 0
   typedef struct packed {
     code_kind_t  kind;
     logic [2:0]  id_at;
