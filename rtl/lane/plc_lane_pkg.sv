@@ -97,8 +97,7 @@ package plc_lane_pkg;
     KIND_END     = 3'd5
   } code_kind_t;
 
-  // Field positions, one-hot, in the order of the position table of the
-  // lane chapter, lowest position in bit 0
+  // Field positions, one-hot, lowest position in bit 0
   typedef struct packed {
     code_kind_t  kind;
     logic [2:0]  id_at;
