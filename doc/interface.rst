@@ -270,10 +270,10 @@ in the order v0, v1, v2, each against the base left by the one before.
 After each record, the last ID becomes ``id`` and the strip pair becomes
 ``(v1, v2)``.
 
-Codes are 1 (RUN) to 141 bits (LITERAL with every field in full) long. The
-merge stage appends at most 64 bits in one cycle, so a code longer than 64
-bits is appended as two or three pieces in successive cycles. The stream does
-not show the pieces.
+Codes are 1 (RUN) to 141 bits (LITERAL with every field in full) long. A
+lane writes at most one word or link in a cycle, so a code that completes two
+or three words takes two or three cycles of its merge stage, and a word that
+needs a link takes one more. The stream does not show these cycles.
 
 4.6 Dictionary
 --------------
@@ -382,8 +382,8 @@ Unused bits read 0. CLEAR and FLUSH bits read 0. The counters are 32 bits,
 wrap, are cleared by the core reset and by CLEAR, and are not touched by the
 AXI4-Lite reset.
 
-Each lane prefetches ``CHUNK_POOL_DEPTH`` (4) chunks as soon as its CLEAR
-is done, so ``CNT_CHUNKS`` reads ``4 * LANES`` shortly after a CLEAR when the
+A lane makes no chunk request before its first CLEAR. It prefetches
+``CHUNK_POOL_DEPTH`` (4) chunks while its CLEAR walks its tiles, so ``CNT_CHUNKS`` reads ``4 * LANES`` shortly after a CLEAR when the
 pool holds that many chunks, before any list needs one.
 
 ``STATUS.BUSY`` is high while a command is waiting or in progress, or while
