@@ -53,13 +53,13 @@ check_netlist     = $(BUILD)/$(1)/6_final.v
 check_spef        = $(firstword $(wildcard $(BUILD)/$(1)/6_final_$(2).spef \
                                            $(BUILD)/signoff/$(1)/parasitics/$(2).spef))
 check_spef_places = $(BUILD)/$(1)/6_final_$(2).spef or $(BUILD)/signoff/$(1)/parasitics/$(2).spef
-CHECK_PARASITICS  := extracted
+CHECK_PARASITICS  ?= extracted
 CHECK_CLOCK_TREE  := 1
 else
 check_netlist     = $(CHECK_DIR)/$(1).v
 check_spef        = $(CHECK_DIR)/$(1).spef
 check_spef_places = $(CHECK_DIR)/$(1).spef
-CHECK_PARASITICS  := $(if $(filter 5_route,$(CHECK_STAGE)),extracted,estimated)
+CHECK_PARASITICS  ?= $(if $(filter 5_route,$(CHECK_STAGE)),extracted,estimated)
 CHECK_CLOCK_TREE  := $(if $(filter 3_place,$(CHECK_STAGE)),0,1)
 CHECK_EXPORTS     := $(foreach level,$(LEVELS),$(CHECK_DIR)/$(level).v)
 

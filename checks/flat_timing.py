@@ -60,12 +60,15 @@ def judge_table(results, rows, mode, corner, lanes, parasitics):
             results.check(item, passed, f"{float(value):.1f} ps", ">= 0.0 ps",
                           detail=None if passed else [f"worst path {start} -> {end}"])
 
-    unannotated = int(rows["annotation"][0][0])
+    unannotated, partial = (int(value) for value in rows["annotation"][0][:2])
+    examples = rows["annotation"][0][2:]
     if parasitics == "extracted":
-        results.check(f"{prefix}/unannotated_drivers", unannotated == 0, str(unannotated), "0")
+        results.check(f"{prefix}/unannotated_drivers", unannotated + partial == 0,
+                      f"{unannotated} without parasitics, {partial} in part", "0",
+                      detail=[f"first ones: {' '.join(examples)}"] if examples else None)
     else:
-        results.note(f"{prefix}: {unannotated} drivers without parasitics, not judged "
-                     "because the parasitics are placement estimates")
+        results.note(f"{prefix}: {unannotated} drivers without parasitics and {partial} in part, "
+                     "not judged because the parasitics are placement estimates")
 
 
 def main():

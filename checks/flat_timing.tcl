@@ -60,11 +60,31 @@ if {$tree_built} {
 }
 read_sdc $::env(FLAT_SDC)
 
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# A driver without loads, such as an unused register file output, has no
+# wire to extract and is left out of the count
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found (\d+) partially} $annotation \
+        -> listed names partial]} {
   error "flat_timing: the parasitic annotation report could not be read"
 }
-puts $table [join [list annotation $unannotated] \t]
+proc has_loads {name} {
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} { set driver [get_ports -quiet $name] }
+  if {$driver eq ""} { return 1 }
+  set net [get_nets -quiet -of_objects $driver]
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} { return 1 }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} { return 1 }
+  }
+  return 0
+}
+
+set unannotated [lmap name [regexp -all -inline {\S+} $names] {
+  if {[has_loads $name]} { set name } else { continue }
+}]
+puts $table [join [list annotation [llength $unannotated] $partial {*}[lrange $unannotated 0 9]] \t]
 
 # ----------------------------------------------------------------------------
 # Worst slack overall and across each lane boundary
