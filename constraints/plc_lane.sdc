@@ -42,9 +42,10 @@ if {![info exists ::scan_en_free]} {
     # With scan_en free, its paths are also timed at this mode's period. The
     # enable switches only between shift and capture, around slow shift
     # cycles, so its setup gets four cycles. Hold stays at the launch edge
-    # and keeps the port budget.
+    # and keeps the port budget. Both count capture cycles (-end), so that
+    # registers on the divided clock get the same edges.
     set_multicycle_path -setup 4 -from [get_ports scan_en]
-    set_multicycle_path -hold  3 -from [get_ports scan_en]
+    set_multicycle_path -hold  3 -end -from [get_ports scan_en]
 }
 
 # -----------------------------------------------------------------------------
