@@ -36,14 +36,36 @@
     "rtl/top/plc_write_port.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.69, "target_ns": 0.69}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.69,
+      "target_ns": 0.69
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "plc_tb",
-    "files": ["tb/plc_tb_protocol.sv", "tb/plc_tb.sv"],
+    "files": [
+      "tb/plc_tb_lists.sv",
+      "tb/plc_tb_protocol.sv",
+      "tb/plc_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=smoke",
       "+test=workload",
@@ -60,9 +82,21 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/",
-  "macros": ["plc_lane", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "plc_lane",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/plc_top_func.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/plc_top_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -21,8 +21,18 @@
     "rtl/lane/plc_lane_word_queue.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.69, "target_ns": 0.69}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.69,
+      "target_ns": 0.69
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "plc_tb",
     "files": [
@@ -41,19 +51,35 @@
       "rtl/top/plc_word_path.sv",
       "rtl/top/plc_write_arbiter.sv",
       "rtl/top/plc_write_port.sv",
+      "tb/plc_tb_lists.sv",
       "tb/plc_tb_protocol.sv",
       "tb/plc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_lane_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/plc_lane_func.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/plc_lane_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
