@@ -126,23 +126,33 @@ check-flat-timing: $(FLAT_TABLES)
 check-clock-report: $(CHECK_DIR)/flat_func_SS.tsv
 	@python3 checks/clock_report.py --lanes $(CHECK_LANES) --table $<
 
-# Self-test: lane parasitics scaled by 20 slow the lanes' trees and paths, so
-# that both checks must miss on the lanes
+# Self-test: lane parasitics scaled by 20 slow the lanes' trees and paths.
+# Some lane item that passes on the real parasitics must then miss, in flat
+# timing and in the clock report, and a missing table must be an error.
 SELF_TEST_DIR := $(BUILD)/checks/self_test
 
-self-test-flat-timing: $(CHECK_EXPORTS)
-	$(call require,$(call check_netlist,plc_lane) $(call check_netlist,plc_top),flat_timing)
+# $(call newly_failed,CHECK,PATTERN,NORMAL,BAD): items that pass in one and miss in the other
+newly_failed = comm -12 <(grep -E '^PASS +$(1) +$(2)' $(3) | awk '{print $$3}' | sort) \
+                        <(grep -E '^FAIL +$(1) +$(2)' $(4) | awk '{print $$3}' | sort)
+
+self-test-flat-timing: $(CHECK_DIR)/flat_func_SS.tsv
 	$(call require_spef,plc_lane,SS,flat_timing)
-	$(call require_spef,plc_top,SS,flat_timing)
 	@mkdir -p $(SELF_TEST_DIR)
+	@python3 checks/flat_timing.py --lanes $(CHECK_LANES) --parasitics $(CHECK_PARASITICS) \
+	  --table func:SS=$(CHECK_DIR)/flat_func_SS.tsv > $(SELF_TEST_DIR)/flat_timing_normal.out || true
+	@python3 checks/clock_report.py --lanes $(CHECK_LANES) --table $(CHECK_DIR)/flat_func_SS.tsv \
+	  > $(SELF_TEST_DIR)/clock_report_normal.out || true
 	@python3 checks/scale_spef.py $(call check_spef,plc_lane,SS) $(SELF_TEST_DIR)/plc_lane_scaled.spef 20
 	$(call flat_time,func,SS,$(SELF_TEST_DIR)/plc_lane_scaled.spef,$(SELF_TEST_DIR)/flat_func_SS.tsv)
 	@! python3 checks/flat_timing.py --lanes $(CHECK_LANES) --parasitics $(CHECK_PARASITICS) \
 	  --table func:SS=$(SELF_TEST_DIR)/flat_func_SS.tsv > $(SELF_TEST_DIR)/flat_timing.out \
 	  || { echo "self-test-flat-timing FAILED: flat timing passed with scaled lane parasitics"; exit 1; }
-	@grep -E '^FAIL +flat_timing +func/SS/(setup|hold)/u_lane_' $(SELF_TEST_DIR)/flat_timing.out | head -4
-	@grep -qE '^FAIL +flat_timing +func/SS/(setup|hold)/u_lane_' $(SELF_TEST_DIR)/flat_timing.out \
-	  || { echo "self-test-flat-timing FAILED: no lane boundary item missed"; exit 1; }
+	@$(call newly_failed,flat_timing,func/SS/(setup|hold)/u_lane_,$(SELF_TEST_DIR)/flat_timing_normal.out,$(SELF_TEST_DIR)/flat_timing.out) \
+	  > $(SELF_TEST_DIR)/flat_timing.new
+	@[ -s $(SELF_TEST_DIR)/flat_timing.new ] \
+	  || { echo "self-test-flat-timing FAILED: no lane boundary item went from a pass to a miss"; exit 1; }
+	@echo "flat timing items that pass on the real parasitics and miss on the scaled ones:" \
+	  "$$(wc -l < $(SELF_TEST_DIR)/flat_timing.new), such as $$(head -3 $(SELF_TEST_DIR)/flat_timing.new | tr '\n' ' ')"
 	@! python3 checks/flat_timing.py --lanes $(CHECK_LANES) \
 	  --table func:SS=$(SELF_TEST_DIR)/absent.tsv > $(SELF_TEST_DIR)/flat_timing_absent.out \
 	  || { echo "self-test-flat-timing FAILED: a missing table passed"; exit 1; }
@@ -150,7 +160,12 @@ self-test-flat-timing: $(CHECK_EXPORTS)
 	@! python3 checks/clock_report.py --lanes $(CHECK_LANES) --table $(SELF_TEST_DIR)/flat_func_SS.tsv \
 	  > $(SELF_TEST_DIR)/clock_report.out \
 	  || { echo "self-test-flat-timing FAILED: the clock report passed with scaled lane parasitics"; exit 1; }
-	@grep -E '^(FAIL|ERROR) +clock_report' $(SELF_TEST_DIR)/clock_report.out | head -4
+	@$(call newly_failed,clock_report,,$(SELF_TEST_DIR)/clock_report_normal.out,$(SELF_TEST_DIR)/clock_report.out) \
+	  > $(SELF_TEST_DIR)/clock_report.new
+	@[ -s $(SELF_TEST_DIR)/clock_report.new ] \
+	  || { echo "self-test-flat-timing FAILED: no clock report item went from a pass to a miss"; exit 1; }
+	@echo "clock report items that pass on the real parasitics and miss on the scaled ones:" \
+	  "$$(wc -l < $(SELF_TEST_DIR)/clock_report.new), such as $$(head -3 $(SELF_TEST_DIR)/clock_report.new | tr '\n' ' ')"
 	@echo "self-test-flat-timing passed: flat timing and the clock report failed on the bad inputs"
 
 # -----------------------------------------------------------------------------

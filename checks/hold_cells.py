@@ -33,6 +33,11 @@ def hold_names(paths):
     return names
 
 
+def is_hold(component, listed):
+    return bool(HOLD_MASTER.match(component.master) or HOLD_NAME.match(component.name)
+                or (component.name in listed and BUFFER_MASTER.match(component.master)))
+
+
 def census(components, listed):
     """Cell area, hold cell area and hold cell count of one level."""
     cell_area = 0.0
@@ -42,8 +47,7 @@ def census(components, listed):
         if component.kind != "cell":
             continue
         cell_area += component.area
-        if (HOLD_MASTER.match(component.master) or HOLD_NAME.match(component.name)
-                or (component.name in listed and BUFFER_MASTER.match(component.master))):
+        if is_hold(component, listed):
             hold_area += component.area
             hold_count += 1
     return cell_area, hold_area, hold_count
@@ -58,7 +62,7 @@ def judge(levels, masters):
             figures[name] = census(components, hold_names(lists)) + (components,)
     except (layout_cells.LayoutError, OSError) as error:
         results.error(str(error))
-        return results.finish()
+        return results
 
     for name, (cell_area, hold_area, hold_count, _) in figures.items():
         if cell_area <= 0.0:
@@ -71,7 +75,7 @@ def judge(levels, masters):
 
     # The block: every level's own cells, each hardened level once per instance
     if len(levels) == 1:
-        return results.finish()
+        return results
     top = levels[-1][0]
     cell_area, hold_area, _, components = figures[top]
     copies = {}
@@ -89,25 +93,38 @@ def judge(levels, masters):
         results.check("block", share < LIMIT_PCT,
                       f"{share:.2f} % ({hold_area:.1f} of {cell_area:.1f} um2; {top} with {counted})",
                       f"< {LIMIT_PCT:.1f} %")
-    return results.finish()
+    return results
 
 
-def plant_hold_cells(definition, masters, out, share_pct):
-    """A copy of the DEF with enough delay cells added to reach the share."""
+def self_test(name, definition, masters, folder):
+    """The level with its hold cells taken out must pass, and with delay cells
+    planted to 10% of its cell area it must miss."""
     components = layout_cells.read_components(definition, masters)
-    cell_area, hold_area, _ = census(components, set())
+    hold = {component.name for component in components
+            if component.kind == "cell" and is_hold(component, set())}
+    clean = Path(folder) / f"{name}_without_hold_cells.def"
+    layout_cells.write_variant(definition, clean, drop=hold)
+    cell_area = census(layout_cells.read_components(clean, masters), set())[0]
     width, height, _ = masters[PLANTED_MASTER]
-    target = share_pct / 100.0
-    count = int((target * cell_area - hold_area) / ((1.0 - target) * width * height)) + 1
-    text = Path(definition).read_text()
-    match = re.search(r"^COMPONENTS\s+(\d+)\s*;", text, re.M)
-    end = text.index("END COMPONENTS")
-    added = "".join(f"    - hold{900000 + index} {PLANTED_MASTER} + PLACED ( 0 0 ) N ;\n"
-                    for index in range(count))
-    text = (text[:match.start()] + f"COMPONENTS {int(match.group(1)) + count} ;"
-            + text[match.end():end] + added + text[end:])
-    Path(out).write_text(text)
-    return count
+    count = int(0.10 * cell_area / (0.90 * width * height)) + 1
+    planted = Path(folder) / f"{name}_planted.def"
+    layout_cells.write_variant(definition, planted, drop=hold,
+                               add=[(f"hold{900000 + index}", PLANTED_MASTER) for index in range(count)])
+
+    print(f"self-test: {len(hold)} hold cells taken out of {name} in {clean}")
+    good = judge([(name, str(clean), [])], masters)
+    good.finish()
+    print(f"self-test: {count} {PLANTED_MASTER} cells planted in {planted}")
+    bad = judge([(name, str(planted), [])], masters)
+    bad.finish()
+    if good.failed or good.errors or not good.items:
+        print("self-test FAILED: the check missed a level without hold cells")
+        return 1
+    if bad.errors or not bad.failed:
+        print("self-test FAILED: the check did not miss a level with 10 % hold cells")
+        return 1
+    print("self-test passed: the check failed on the planted hold cells, as it must")
+    return 0
 
 
 def main():
@@ -131,20 +148,15 @@ def main():
         return 1
 
     if not arguments.self_test:
-        return judge(levels, masters)
+        return judge(levels, masters).finish()
 
-    # Self-test: the first level with 10% of its area in planted delay cells
     Path(arguments.self_test).mkdir(parents=True, exist_ok=True)
     name, definition, _ = levels[0]
-    planted = Path(arguments.self_test) / f"{name}_planted.def"
-    count = plant_hold_cells(definition, masters, planted, 10.0)
-    print(f"self-test: {count} {PLANTED_MASTER} cells planted in {planted}")
-    status = judge([(name, str(planted), [])], masters)
-    if status == 0:
-        print("self-test FAILED: the check passed a level with 10 % hold cells")
+    try:
+        return self_test(name, definition, masters, arguments.self_test)
+    except (layout_cells.LayoutError, OSError) as error:
+        print(f"ERROR hold_cells   self-test: {error}")
         return 1
-    print("self-test passed: the check failed on the planted hold cells, as it must")
-    return 0
 
 
 if __name__ == "__main__":

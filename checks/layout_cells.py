@@ -88,3 +88,28 @@ def flavour(master):
     if not match:
         raise LayoutError(f"cell {master} has no threshold flavour in its name")
     return VT_NAMES[match.group(1)]
+
+
+def write_variant(definition, out, drop=(), masters_of=None, add=()):
+    """A copy of the DEF with components dropped, given new masters or added."""
+    masters_of = masters_of or {}
+    text = open(definition).read()
+    match = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not match:
+        raise LayoutError(f"{definition} has no COMPONENTS section")
+    kept = []
+    for statement in match.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[1] in drop:
+            continue
+        if words[1] in masters_of:
+            statement = re.sub(r"^(\s*-\s+\S+\s+)\S+", lambda head: head.group(1) + masters_of[words[1]],
+                               statement, count=1)
+        kept.append(statement.strip("\n"))
+    kept += [f"    - {name} {master} + PLACED ( 0 0 ) N" for name, master in add]
+    body = f"COMPONENTS {len(kept)} ;\n" + "".join(f"{statement} ;\n" for statement in kept)
+    with open(out, "w") as handle:
+        handle.write(text[:match.start()] + body + text[match.end(2):])
+    return len(kept)

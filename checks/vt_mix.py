@@ -41,7 +41,7 @@ def judge(levels, masters):
             figures[name] = (census(components), components)
     except (layout_cells.LayoutError, OSError) as error:
         results.error(str(error))
-        return results.finish()
+        return results
 
     for name, (counts, _) in figures.items():
         if not counts:
@@ -51,7 +51,7 @@ def judge(levels, masters):
         results.check(name, share <= LIMIT_PCT, text, f"<= {LIMIT_PCT:.1f} %")
 
     if len(levels) == 1:
-        return results.finish()
+        return results
     top = levels[-1][0]
     counts, components = figures[top]
     counts = Counter(counts)
@@ -59,7 +59,7 @@ def judge(levels, masters):
                      if component.kind == "block" and component.master in figures)
     if not copies:
         results.error(f"{top} holds no instance of the other levels")
-        return results.finish()
+        return results
     for level, count in copies.items():
         for flavour, number in figures[level][0].items():
             counts[flavour] += count * number
@@ -67,33 +67,58 @@ def judge(levels, masters):
     counted = ", ".join(f"{count} x {level}" for level, count in sorted(copies.items()))
     results.check("block", share <= LIMIT_PCT, f"{text}; {top} with {counted}",
                   f"<= {LIMIT_PCT:.1f} %")
-    return results.finish()
+    return results
 
 
-def plant_slvt(definition, masters, out, share_pct):
-    """A copy of the DEF with RVT and LVT cells turned SLVT up to the share."""
-    components = layout_cells.read_components(definition, masters)
-    cells = [component for component in components if component.kind == "cell"]
-    wanted = int(share_pct / 100.0 * len(cells)) + 1
-    have = sum(1 for component in cells if layout_cells.flavour(component.master) == "SLVT")
-    swaps = {}
+def twin(master, flavours, masters):
+    """The same cell in the first of the flavours that the kit has."""
+    for flavour in flavours:
+        candidate = re.sub(r"_ASAP7_75t_(SL|L|R)$", f"_ASAP7_75t_{flavour}", master)
+        if candidate in masters:
+            return candidate
+    return None
+
+
+def self_test(name, definition, masters, folder):
+    """The level with no SLVT cell must pass, and with 40% of its cells
+    turned SLVT it must miss."""
+    cells = [component for component in layout_cells.read_components(definition, masters)
+             if component.kind == "cell"]
+    clean_masters = {}
     for component in cells:
-        if have >= wanted:
+        if layout_cells.flavour(component.master) == "SLVT":
+            clean_masters[component.name] = twin(component.master, ("L", "R"), masters)
+    if None in clean_masters.values():
+        raise layout_cells.LayoutError("an SLVT cell has no LVT or RVT twin")
+    clean = Path(folder) / f"{name}_without_slvt.def"
+    layout_cells.write_variant(definition, clean, masters_of=clean_masters)
+
+    bad_masters = dict(clean_masters)
+    wanted = int(0.40 * len(cells)) + 1
+    for component in cells:
+        if len(bad_masters) - len(clean_masters) >= wanted:
             break
-        slvt = re.sub(r"_ASAP7_75t_(R|L)$", "_ASAP7_75t_SL", component.master)
-        if slvt != component.master and slvt in masters:
-            swaps[component.name] = (component.master, slvt)
-            have += 1
-    text = Path(definition).read_text()
-    pattern = re.compile(r"^(\s*-\s+)(\S+)(\s+)(\S+)", re.M)
+        slvt = twin(component.master, ("SL",), masters)
+        if component.name not in clean_masters and slvt:
+            bad_masters[component.name] = slvt
+    swapped = sum(1 for master in bad_masters.values() if master.endswith("_SL"))
+    bad = Path(folder) / f"{name}_slvt.def"
+    layout_cells.write_variant(definition, bad, masters_of=bad_masters)
 
-    def swap(match):
-        if match.group(2) in swaps and swaps[match.group(2)][0] == match.group(4):
-            return match.group(1) + match.group(2) + match.group(3) + swaps[match.group(2)][1]
-        return match.group(0)
-
-    Path(out).write_text(pattern.sub(swap, text))
-    return len(swaps)
+    print(f"self-test: {len(clean_masters)} SLVT cells of {name} turned LVT or RVT in {clean}")
+    good_results = judge([(name, str(clean))], masters)
+    good_results.finish()
+    print(f"self-test: {swapped} cells turned SLVT in {bad}")
+    bad_results = judge([(name, str(bad))], masters)
+    bad_results.finish()
+    if good_results.failed or good_results.errors or not good_results.items:
+        print("self-test FAILED: the check missed a level without SLVT cells")
+        return 1
+    if bad_results.errors or not bad_results.failed:
+        print("self-test FAILED: the check did not miss a level with 40 % SLVT cells")
+        return 1
+    print("self-test passed: the check failed on the SLVT cells, as it must")
+    return 0
 
 
 def main():
@@ -113,20 +138,15 @@ def main():
         return 1
 
     if not arguments.self_test:
-        return judge(levels, masters)
+        return judge(levels, masters).finish()
 
-    # Self-test: the first level with 40% of its cells turned SLVT
     Path(arguments.self_test).mkdir(parents=True, exist_ok=True)
     name, definition = levels[0]
-    planted = Path(arguments.self_test) / f"{name}_slvt.def"
-    count = plant_slvt(definition, masters, planted, 40.0)
-    print(f"self-test: {count} cells turned SLVT in {planted}")
-    status = judge([(name, str(planted))], masters)
-    if status == 0:
-        print("self-test FAILED: the check passed a level with 40 % SLVT cells")
+    try:
+        return self_test(name, definition, masters, arguments.self_test)
+    except (layout_cells.LayoutError, OSError) as error:
+        print(f"ERROR vt_mix       self-test: {error}")
         return 1
-    print("self-test passed: the check failed on the SLVT cells, as it must")
-    return 0
 
 
 if __name__ == "__main__":
