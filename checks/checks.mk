@@ -17,7 +17,7 @@ CHECK_DIR     := $(BUILD)/checks/$(CHECK_STAGE)
 CHECK_LANES   := $(foreach lane,$(shell seq 0 $$(($(LANES) - 1))),u_lane_$(lane))
 CHECK_MODES   := func shift
 CHECK_CORNERS := SS FF
-CHECK_LEFS    := $(CELL_LEFS) $(MACRO_LEFS_plc_lane) $(BUILD)/plc_lane/plc_lane.lef
+CHECK_LEFS     = $(CELL_LEFS) $(MACRO_LEFS_plc_lane) $(BUILD)/plc_lane/plc_lane.lef
 
 check_run = $(ROUTER_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
@@ -200,7 +200,7 @@ self-test-vt-mix:
 # -----------------------------------------------------------------------------
 
 RESET_DIR     := $(BUILD)/checks/reset
-RESET_SOURCES := $(SOURCES_plc_top) $(MACRO_MODELS) $(BENCH_MODELS) checks/reset_tb.sv
+RESET_SOURCES  = $(SOURCES_plc_top) $(MACRO_MODELS) $(BENCH_MODELS) checks/reset_tb.sv
 
 # The simulate recipe ends the shell on a failure, so it runs in a subshell
 # and the result lines are printed from its log either way.
