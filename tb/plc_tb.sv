@@ -442,6 +442,7 @@ module plc_tb;
   logic [31:0] read_data;
   logic [1:0]  read_resp;
   int          read_accepted;
+  int          read_accepted_cycle;
 
   // lag > 0 sends the data lag cycles after the address, lag < 0 the reverse
   task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
@@ -560,8 +561,10 @@ module plc_tb;
       if (axil_aresetn !== 1'b1)
         break;
       edges++;
-      if (axil_arready === 1'b1)
+      if (axil_arready === 1'b1) begin
         read_accepted = axil_cycle;
+        read_accepted_cycle = cycle;
+      end
       if (edges > AXIL_TIMEOUT) begin
         fail($sformatf("read of %h not accepted", read_addr));
         break;
@@ -739,12 +742,14 @@ module plc_tb;
     logic [31:0] status;
     logic [31:0] irq_status;
     logic [31:0] counter [6];
+    int          done_cycle;
     if (use_irq)
       reg_write(REG_IRQ_ENABLE, 32'h1);
     reg_write(REG_CTRL, CTRL_ENABLE | CTRL_FLUSH);
     if (use_irq)
       wait_irq(100000, "FLUSH");
     wait_status(ST_FLUSH_DONE | ST_BUSY | ST_FRAME_OPEN, ST_FLUSH_DONE, 100000, "FLUSH", status);
+    done_cycle = read_accepted_cycle;
     frame_allowed = 0;
     if (use_irq)
       reg_write(REG_IRQ_ENABLE, 32'h0);
@@ -779,7 +784,9 @@ module plc_tb;
     if (!overflow_expected && counter[5] !== 0)
       fail($sformatf("CNT_DROPPED %0d in a frame whose pool is large enough", counter[5]));
 
-    // lists
+    // lists, every word of which must have left before FLUSH_DONE was read
+    if (lists.l2_last_cycle > done_cycle)
+      fail($sformatf("a word was written %0d cycles after STATUS.FLUSH_DONE was read", lists.l2_last_cycle - done_cycle));
     lists.walk(frame_head_base, frame_pool_base, frame_pool_limit, chunk_words(), overflow_expected);
     if (counter[4] < lists.walk_links)
       fail($sformatf("CNT_CHUNKS %0d, but the lists link %0d pool chunks", counter[4], lists.walk_links));
@@ -912,7 +919,7 @@ module plc_tb;
     wait_part_sent(part);
   endtask
 
-  // R6 and the core reset alone
+  // Core resets in mid-traffic, and a restart with every write port stalled
   task automatic run_reset_core();
     int          stalled;
     logic [31:0] data;
@@ -1021,8 +1028,10 @@ module plc_tb;
   // Latency
   // ==========================================================================
 
-  // Downstream latency from a lane's input register to its first write-port
-  // word, by row, from the lane and top chapters. Negative until given.
+  // Edges from a lane's input register to the write-port transfer of its
+  // first word, by row: 10 in the lane, 7 to 4 on the top's word path and
+  // the transfer edge. A change to either microarchitecture chapter must be
+  // carried here.
   localparam int LANE_TO_PORT [4] = '{18, 17, 16, 15};
 
   task automatic run_latency();
@@ -1066,10 +1075,6 @@ module plc_tb;
     // input-register latency of each lane
     farthest = -1;
     for (int lane = 0; lane < 8; lane++) begin
-      if (LANE_TO_PORT[lane / 2] < 0) begin
-        fail("the downstream latencies are not given by the lane and top chapters, so the figure cannot be derived");
-        return;
-      end
       latency[lane] = end_to_end[lane] - LANE_TO_PORT[lane / 2];
       if (lane >= 6 && latency[lane] > farthest)
         farthest = latency[lane];
@@ -1078,6 +1083,71 @@ module plc_tb;
       fail($sformatf("row 3 lanes reach their input register %0d and %0d cycles after row 0, 3 expected",
                      latency[6] - latency[0], latency[7] - latency[1]));
     $display("FIGURE farthest_lane_latency %0d", farthest);
+    expander_rate();
+  endtask
+
+  // Rectangles wholly right of the grid issue no record, so only the
+  // expander holds the binner back. Each primitive takes one cycle for each
+  // window, and one for an empty rectangle.
+  task automatic expander_rate();
+    int          windows [$];
+    int          x;
+    int          y;
+    int          width;
+    int          height;
+    int          clipped;
+    int          expected;
+    int          lowest;
+    int          highest;
+    int          measured;
+    int          first;
+    int          last;
+    logic [31:0] rect;
+    lists.expect_empty_frame();
+    clipped = 0;
+    for (int index = 0; index < 96; index++) begin
+      x      = 64 + rand_below(185);
+      y      = rand_below(249);
+      width  = 1 + rand_below(7);
+      height = 1 + rand_below(7);
+      rect   = {8'(y + height - 1), 8'(x + width - 1), 8'(y), 8'(x)};
+      if (index % 8 == 7)
+        rect = {8'(y), 8'(x), 8'(y), 8'(x + 1)};
+      lists.add_prim(rand32(), rand32(), rand32(), rand32(), rect);
+      clipped += lists.rect_area(rect);
+      if (lists.rect_area(rect) == 0)
+        windows.push_back(1);
+      else
+        windows.push_back(((width + lists.window_x - 1) / lists.window_x) *
+                          ((height + lists.window_y - 1) / lists.window_y));
+    end
+    lists.expect_prims   = 96;
+    lists.expect_records = 0;
+    lists.expect_clipped = clipped;
+    open_frame(1, 1);
+    stream_prims(0, lists.prim_id.size());
+    first = 8;
+    last  = lists.prim_id.size() - 1;
+    measured = lists.xfer_cycle[last] - lists.xfer_cycle[first];
+
+    // the binner port holds up to two primitives ahead of the expander, so
+    // the transfers may trail the windows by up to two primitives
+    lowest  = 0;
+    highest = 0;
+    for (int shift = 0; shift <= 2; shift++) begin
+      expected = 0;
+      for (int index = first - shift; index < last - shift; index++)
+        expected += windows[index];
+      if (shift == 0 || expected < lowest)
+        lowest = expected;
+      if (shift == 0 || expected > highest)
+        highest = expected;
+    end
+    $display("expander: primitives %0d to %0d taken in %0d cycles, their windows %0d to %0d", first, last, measured,
+             lowest, highest);
+    if (measured < lowest || measured > highest)
+      fail($sformatf("the expander took %0d cycles for %0d to %0d windows", measured, lowest, highest));
+    close_frame(0, 0);
   endtask
 
   // ==========================================================================
@@ -1162,7 +1232,7 @@ module plc_tb;
     lists.l2_new_frame();
   endtask
 
-  // R5, S3 and S4: commands that meet, and frames on one pool
+  // Commands that meet, and frames on one pool
   task automatic run_frames();
     logic [31:0] status;
     logic [31:0] irq_status;
@@ -1204,7 +1274,8 @@ module plc_tb;
       run_frame(frame, 0, 0);
   endtask
 
-  // R12: the case in three passes, with random gaps on the binner port
+  // The case in three passes of write-port readiness, with random gaps on
+  // the binner port
   task automatic run_random();
     int held;
     lists.load_config("random");
@@ -1393,6 +1464,15 @@ module plc_tb;
     reg_expect(REG_HEAD_BASE_LO, 32'h5522_7744, "strobes 0000");
     reg_write(REG_CTRL, 32'h0, 4'b0000);
     reg_expect(REG_CTRL, 32'h1, "CTRL written with no strobe");
+    reg_write(REG_POOL_LIMIT_HI, 32'h0000_03ff);
+    reg_write(REG_POOL_LIMIT_HI, 32'h0, 4'b0010);
+    reg_expect(REG_POOL_LIMIT_HI, 32'h0000_00ff, "strobe 0010 on a high half");
+    reg_write(REG_POOL_LIMIT_HI, 32'h0, 4'b0001);
+    reg_expect(REG_POOL_LIMIT_HI, 32'h0, "strobe 0001 on a high half");
+    reg_write(REG_CHUNK_LOG2, 32'h7, 4'b1110);
+    reg_expect(REG_CHUNK_LOG2, 32'h4, "CHUNK_LOG2 written without byte 0");
+    reg_write(REG_IRQ_ENABLE, 32'h7, 4'b1110);
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE written without byte 0");
 
     // address and data in either order
     axil_write(REG_POOL_BASE_LO, 32'h0001_2340, 4'hf, 3, write_resp, write_cycle);
@@ -1475,6 +1555,7 @@ module plc_tb;
     stream_last      = 0;
     write_busy       = 0;
     read_busy        = 0;
+    read_accepted_cycle = 0;
     gap_percent      = 0;
     junk_on_stall    = 0;
     ready_mode       = READY_HIGH;

@@ -54,6 +54,7 @@ package plc_tb_lists_pkg;
     logic [63:0] l2_mem   [logic [41:0]];
     int          l2_cycle [logic [41:0]];
     int          l2_frame_words;
+    int          l2_last_cycle;
 
     // result of the last walk
     int          walk_links;
@@ -72,6 +73,7 @@ package plc_tb_lists_pkg;
       expect_records  = 0;
       expect_clipped  = 0;
       l2_frame_words  = 0;
+      l2_last_cycle   = -1;
       walk_links      = 0;
       walk_cut        = 0;
       set_lanes(8);
@@ -322,6 +324,7 @@ package plc_tb_lists_pkg;
       l2_mem.delete();
       l2_cycle.delete();
       l2_frame_words = 0;
+      l2_last_cycle  = -1;
     endfunction
 
     function void l2_write(int port, logic [41:0] addr, logic [63:0] data, int cycle);
@@ -333,6 +336,7 @@ package plc_tb_lists_pkg;
         l2_cycle[addr] = cycle;
       end
       l2_frame_words++;
+      l2_last_cycle = cycle;
     endfunction
 
     function bit l2_written(logic [41:0] addr);
