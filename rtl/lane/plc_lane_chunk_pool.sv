@@ -116,13 +116,13 @@ module plc_lane_chunk_pool
   // Assertions
   // ==========================================================================
 
-  a_pool_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pool_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     held + outstanding <= COUNT_W'(CHUNK_POOL_DEPTH));
 
-  a_answer_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_answer_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     answer |-> outstanding != '0);
 
-  a_pop_has_chunk: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pop_has_chunk: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> has_chunk);
 
 endmodule

@@ -85,7 +85,7 @@ module plc_lane_dictionary
 
   assign hit = |match;
 
-  a_one_match: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(match));
 
 endmodule

@@ -75,10 +75,10 @@ module plc_lane_fifo
   // Assertions
   // ==========================================================================
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> count < (POINTER_W+1)'(REC_FIFO_DEPTH));
 
-  a_no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> count != '0);
 
 endmodule

@@ -259,10 +259,10 @@ module plc_lane_merge
   // Assertions
   // ==========================================================================
 
-  a_push_has_space: assert property (@(posedge clk) disable iff (!rst_n)
+  a_push_has_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> queue_space);
 
-  a_step_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  a_step_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     merge_valid && !first |-> step < merge_writes || at_link || dropped);
 
 endmodule

@@ -140,13 +140,13 @@ module plc_lane_word_queue
   // Assertions
   // ==========================================================================
 
-  a_push_has_space: assert property (@(posedge clk) disable iff (!rst_n)
+  a_push_has_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> space);
 
-  a_credits_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  a_credits_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credits <= CREDIT_W'(WORD_CREDITS));
 
-  a_fill_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fill <= (POINTER_W+1)'(WORD_QUEUE) && stored <= fill);
 
 endmodule
