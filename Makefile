@@ -101,6 +101,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 # Netlist that equivalence and sign-off take last; the layout flow may set it.
 LAST_NETLIST_plc_lane ?= $(BUILD)/plc_lane/1_synth.v
