@@ -35,8 +35,8 @@ module plc_tb_protocol (
 );
 
   // Edges after rst_n is sampled low before bin_ready and the write ports
-  // must be quiet. The core reset passes a two-flop synchroniser and a
-  // registered stretcher before it clears the output registers.
+  // must be quiet. No figure is specified, so the bench allows for a
+  // two-flop synchroniser and a registered stretcher ahead of the outputs.
   localparam int RESET_GRACE = 5;
 
   // Shortest core reset seen at the ports, from the stretch alone
@@ -51,7 +51,6 @@ module plc_tb_protocol (
   logic [3:0]  held;
   logic [41:0] held_addr [4];
   logic [63:0] held_data [4];
-  int          axil_high_edges;
   int          writes_open;
   int          reads_open;
   logic        b_held;
@@ -69,7 +68,6 @@ module plc_tb_protocol (
     reset_done      = 0;
     aresetn_prev    = 0;
     held            = '0;
-    axil_high_edges = 0;
     writes_open     = 0;
     reads_open      = 0;
     b_held          = 0;
@@ -129,7 +127,7 @@ module plc_tb_protocol (
 
     // no frame open, so no primitive may be taken
     if (!frame_allowed && !core_reset_seen && reset_done && bin_ready !== 1'b0)
-      report("bin_ready is high although no CLEAR was written since the core reset");
+      report("bin_ready is high while no frame is open");
 
     // known control outputs once the first reset has ended
     if ($isunknown(axil_aresetn))
@@ -177,10 +175,7 @@ module plc_tb_protocol (
       reads_open      = 0;
       b_held          = 0;
       r_held          = 0;
-      axil_high_edges = 0;
     end else begin
-      axil_high_edges++;
-
       // known outputs
       if ($isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid, axil_irq}))
         report("an AXI4-Lite valid, ready or irq output is unknown");
