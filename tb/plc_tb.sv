@@ -231,7 +231,7 @@ module plc_tb;
     $finish;
   endtask
 
-  // xorshift, so that both simulators draw the same sequence
+  // xorshift, so that a run does not depend on the simulator's seed
   function automatic int unsigned rand32();
     rand_state = rand_state ^ (rand_state << 13);
     rand_state = rand_state ^ (rand_state >> 17);
