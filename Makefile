@@ -13,7 +13,7 @@ empty :=
 space := $(empty) $(empty)
 
 .DEFAULT_GOAL := synth
-.PHONY: all synth lane top test test-model test-bench early signoff eqcheck handoff clean FORCE
+.PHONY: all synth lane top test test-model test-bench early signoff eqcheck handoff ci clean FORCE
 .SECONDEXPANSION:
 
 all: top
@@ -194,6 +194,22 @@ eqcheck: $(foreach level,$(LEVELS),eqcheck-$(level))
 
 eqcheck-%: $$(LAST_NETLIST_$$*) $(BUILD)/%/1_synth.v FORCE
 	$(call equivalence,$*)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Each partial sign-off run gets its own folder, since a run empties it.
+CI_DIR := $(BUILD)/ci
+
+ci:
+	$(MAKE) test
+	signoff run signoff/plc_lane.toml --only lock,design,bench,mutants --out $(CI_DIR)/plc_lane_function
+	signoff run signoff/plc_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/plc_top_function
+	$(MAKE) lane top
+	$(MAKE) early
+	$(MAKE) flow-check
+	$(MAKE) eqcheck
 
 # -----------------------------------------------------------------------------
 # Hand-off views
