@@ -7,7 +7,9 @@
 # the content of its inputs changes. Inputs are order-only prerequisites of
 # the stamps, so that they are made first but their dates trigger nothing.
 # Secondary expansion, which the root Makefile turns on, gives each level
-# its own inputs.
+# its own inputs. A stamp holds the stage's scripts and the level's thread
+# count but not this file, so that a new rule here restarts no stage; after
+# a change to a stage's recipe, delete that stage's stamp.
 
 .PHONY: floorplan place lane-place top-place lane-views route-trial flow-check \
         flow-check-self-test flow-images
@@ -29,8 +31,8 @@ FLOW_LEFS_plc_top      := $(TECH_LEF) $(CELL_LEFS) $(BUILD)/plc_lane/plc_lane.le
 flow_libs_plc_lane      = $(LIBS_$(1)) $(MACRO_LIBS_plc_lane)
 flow_libs_plc_top       = $(LIBS_$(1)) $(BUILD)/plc_lane/plc_lane_$(1).lib
 
-# Stage that the lane's views are written from, until the lane is routed
-LANE_VIEW_STAGE ?= 3_place
+# Stage that the lane's views are written from
+LANE_VIEW_STAGE ?= 6_final
 
 flow_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
            SDC_FILE=constraints/$(1)_func.sdc \
@@ -43,14 +45,22 @@ flow_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 # Stage inputs
 # -----------------------------------------------------------------------------
 
-FLOW_COMMON       := flow/flow.mk flow/setup.tcl
+FLOW_COMMON       := flow/setup.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/scan_swap.tcl \
                      flow/taps_short_rows.tcl
 FLOORPLAN_plc_lane := flow/macros_lane.tcl flow/pdn_lane.tcl $(MACRO_LEFS_plc_lane)
 FLOORPLAN_plc_top  := flow/lanes_top.tcl flow/pdn_top.tcl $(LANE_VIEWS)
 PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/stations_top.tcl
+CTS_SCRIPTS       := flow/cts.tcl flow/timing.tcl flow/early_clocks_off.tcl flow/early_tree.tcl \
+                     flow/clock_top.tcl flow/lane_branches.tcl
+GRT_SCRIPTS       := flow/global_route.tcl flow/timing.tcl
+DRT_SCRIPTS       := flow/detail_route.tcl flow/timing.tcl
+FINAL_SCRIPTS     := flow/final.tcl flow/timing.tcl flow/gds.py
 
-.SECONDARY: $(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_place,$(BUILD)/$(level)/$(stage).stamp))
+FLOW_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
+.SECONDARY: $(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(BUILD)/$(level)/$(stage).stamp))
+.PRECIOUS: $(foreach stage,$(FLOW_STAGES),$(foreach kind,odb def,$(BUILD)/%/$(stage).$(kind))) \
+           $(BUILD)/%/6_final.v
 
 # -----------------------------------------------------------------------------
 # Stage 2: floorplan, macros, pins, scan flops and power grid
@@ -58,7 +68,7 @@ PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl f
 
 $(BUILD)/%/2_floorplan.stamp: FORCE | $(BUILD)/%/1_synth.v $$(FLOORPLAN_$$*)
 	$(call update_stamp,$@,$(BUILD)/$*/1_synth.v $(SDC_$*) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) \
-	  $(FLOORPLAN_$*),$(FLOW_LEFS_$*) $(call flow_libs_$*,SS))
+	  $(FLOORPLAN_$*),$(FLOW_LEFS_$*) $(call flow_libs_$*,SS) $(FLOW_THREADS_$*))
 
 $(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.stamp
 	@echo "floorplan of $*: $(BUILD)/$*/2_floorplan.log"
@@ -71,7 +81,7 @@ $(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.st
 # -----------------------------------------------------------------------------
 
 $(BUILD)/%/3_place.stamp: FORCE | $(BUILD)/%/2_floorplan.odb
-	$(call update_stamp,$@,$(BUILD)/$*/2_floorplan.odb $(SDC_$*) $(FLOW_COMMON) $(PLACE_SCRIPTS),)
+	$(call update_stamp,$@,$(BUILD)/$*/2_floorplan.odb $(SDC_$*) $(FLOW_COMMON) $(PLACE_SCRIPTS),$(FLOW_THREADS_$*))
 
 $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.stamp
 	@echo "placement of $*: $(BUILD)/$*/3_place.log"
@@ -80,12 +90,83 @@ $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.stamp
 	@grep -h -e '^worst slack' -e '^tns' -e '^Design area' $(BUILD)/$*/3_place.log
 
 # -----------------------------------------------------------------------------
+# Stage 4: clock trees, setup and hold repair at SS and FF
+# -----------------------------------------------------------------------------
+
+$(BUILD)/%/4_cts.stamp: FORCE | $(BUILD)/%/3_place.odb
+	$(call update_stamp,$@,$(BUILD)/$*/3_place.odb $(SDC_$*) $(FLOW_COMMON) $(CTS_SCRIPTS),$(FLOW_THREADS_$*))
+
+$(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def: $(BUILD)/%/4_cts.stamp
+	@echo "clock tree of $*: $(BUILD)/$*/4_cts.log"
+	@$(call flow_env,$*) $(call flow_run,$*) flow/cts.tcl > $(BUILD)/$*/4_cts.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/4_cts.log; rm -f $(BUILD)/$*/4_cts.odb; exit 1; }
+	@sed -n 's/^summary: //p' $(BUILD)/$*/4_cts.log
+
+# -----------------------------------------------------------------------------
+# Stage 5: global route and repair, then detailed route
+# -----------------------------------------------------------------------------
+
+# The detailed route starts only from a global route without overflow.
+global_overflow = awk '/Final congestion report/ {final = 1} final && /^Total/ {total = $$NF} \
+                    END {print (total == "" ? "none" : total)}' $(1)
+
+$(BUILD)/%/5_1_grt.stamp: FORCE | $(BUILD)/%/4_cts.odb
+	$(call update_stamp,$@,$(BUILD)/$*/4_cts.odb $(SDC_$*) $(FLOW_COMMON) $(GRT_SCRIPTS),$(FLOW_THREADS_$*))
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
+	@echo "global route of $*: $(BUILD)/$*/5_1_grt.log"
+	@$(call flow_env,$*) $(call flow_run,$*) flow/global_route.tcl > $(BUILD)/$*/5_1_grt.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/5_1_grt.log; rm -f $@; exit 1; }
+	@sed -n 's/^summary: //p' $(BUILD)/$*/5_1_grt.log
+	@overflow=$$($(call global_overflow,$(BUILD)/$*/5_1_grt.log)); \
+	  echo "global route overflow: $$overflow"; \
+	  [ "$$overflow" = 0 ] || { rm -f $@; exit 1; }
+
+$(BUILD)/%/5_route.stamp: FORCE | $(BUILD)/%/5_1_grt.odb
+	$(call update_stamp,$@,$(BUILD)/$*/5_1_grt.odb $(SDC_$*) $(FLOW_COMMON) $(DRT_SCRIPTS),$(FLOW_THREADS_$*))
+
+$(BUILD)/%/5_route.odb $(BUILD)/%/5_route.def: $(BUILD)/%/5_route.stamp
+	@echo "detailed route of $*: $(BUILD)/$*/5_route.log"
+	@$(call flow_env,$*) $(call flow_run,$*) flow/detail_route.tcl > $(BUILD)/$*/5_route.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/5_route.log; rm -f $(BUILD)/$*/5_route.odb; exit 1; }
+	@violations=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(BUILD)/$*/5_route.log | tail -1); \
+	  echo "detailed route violations: $${violations:-none}"; \
+	  [ "$$violations" = 0 ] || { rm -f $(BUILD)/$*/5_route.odb; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Stage 6: fillers, final views, extraction and GDS
+# -----------------------------------------------------------------------------
+
+# The register files have no layout in the kit and stay empty cells. The
+# top takes the lane's own GDS.
+GDS_FILES_plc_lane := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_FILES_plc_top  := $(GDS_FILES_plc_lane) $(BUILD)/plc_lane/6_final.gds
+GDS_EMPTY          := fakeregfile_.*
+
+$(BUILD)/%/6_final.stamp: FORCE | $(BUILD)/%/5_route.odb
+	$(call update_stamp,$@,$(BUILD)/$*/5_route.odb $(SDC_$*) $(FLOW_COMMON) $(FINAL_SCRIPTS),$(FLOW_THREADS_$*))
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.stamp
+	@echo "final stage of $*: $(BUILD)/$*/6_final.log"
+	@$(call flow_env,$*) $(call flow_run,$*) flow/final.tcl > $(BUILD)/$*/6_final.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/6_final.log; rm -f $(BUILD)/$*/6_final.odb; exit 1; }
+	@sed -n 's/^summary: //p' $(BUILD)/$*/6_final.log
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/gds.py $$(filter $(BUILD)/%,$$(GDS_FILES_$$*))
+	@echo "GDS of $*: $(BUILD)/$*/6_final_gds.log"
+	@klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$*/6_final.def -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(FLOW_LEFS_$*)" \
+	  -rd gds_files="$(GDS_FILES_$*)" -rd empty="$(GDS_EMPTY)" > $(BUILD)/$*/6_final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/6_final_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(BUILD)/$*/6_final_gds.log
+
+# -----------------------------------------------------------------------------
 # Lane views for the top, one corner per session
 # -----------------------------------------------------------------------------
 
 $(BUILD)/plc_lane/views.stamp: FORCE | $(BUILD)/plc_lane/$(LANE_VIEW_STAGE).odb
 	$(call update_stamp,$@,$(BUILD)/plc_lane/$(LANE_VIEW_STAGE).odb $(SDC_plc_lane) \
-	  $(FLOW_COMMON) flow/views.tcl,$(LANE_VIEW_STAGE))
+	  $(FLOW_COMMON) flow/views.tcl $(wildcard $(BUILD)/plc_lane/$(LANE_VIEW_STAGE)_SS.spef),$(LANE_VIEW_STAGE))
 
 $(LANE_VIEWS) &: $(BUILD)/plc_lane/views.stamp
 	@for corner in SS TT FF; do \
@@ -120,9 +201,12 @@ flow-check-self-test: $(FLOW_CHECK_INPUTS)
 
 flow-images: $(foreach level,$(LEVELS),doc/images/$(level).png)
 
-doc/images/%.png: $(BUILD)/%/3_place.def flow/image.tcl
+# The routed level where there is one, else the placed one
+image_stage = $(if $(wildcard $(BUILD)/$(1)/6_final.def),6_final,3_place)
+
+doc/images/%.png: $$(BUILD)/%/$$(call image_stage,$$*).def flow/image.tcl
 	@mkdir -p $(dir $@)
-	$(call flow_env,$*) QT_QPA_PLATFORM=offscreen IMAGE=$@ \
+	$(call flow_env,$*) QT_QPA_PLATFORM=offscreen IMAGE=$@ IMAGE_STAGE=$(call image_stage,$*) \
 	  openroad -no_init -no_splash -threads 1 -exit flow/image.tcl > $(BUILD)/$*/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/image.log; exit 1; }
 

@@ -1,17 +1,17 @@
 # ============================================================================
-# image.tcl : picture of a placed level for the documents
+# image.tcl : picture of a placed or routed level for the documents
 # ============================================================================
 
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-read_def $::env(BUILD_DIR)/3_place.def
+read_def $::env(BUILD_DIR)/$::env(IMAGE_STAGE).def
 
-# Macros, blockages and cells; supply wires, tracks and taps would hide the
-# arrangement. The top's cells are too small to see, so a map of their
-# density stands in for them.
+# Macros, blockages, cells and signal wires; supply wires, tracks, fillers
+# and taps would hide the arrangement. The top's cells are too small to
+# see, so a map of their density stands in for them.
 set shown {
-  Nets/Power false  Nets/Ground false  Nets/Signal false  Nets/Clock false
+  Nets/Power false  Nets/Ground false  Nets/Signal true  Nets/Clock true
   Tracks/Pref false  Tracks/Non\ Pref false  Instances/Physical/* false
 }
 if {$::env(LEVEL) eq "plc_top"} {

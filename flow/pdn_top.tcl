@@ -35,7 +35,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Lanes: their M6 supply pins under the M7 straps
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name lanes -macro -cells {plc_lane} -voltage_domains CORE
+# The halo stops the top's rails and M5/M6 straps at the lanes' placement
+# halo. Straps that ended at the lane edge left the router no room to reach
+# the lanes' M6 pins past their ends.
+define_pdn_grid -name lanes -macro -cells {plc_lane} -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

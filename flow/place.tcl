@@ -27,6 +27,10 @@ if {$level eq "plc_top"} {
 
 global_placement -timing_driven -density $density
 source $flow_dir/scan_stitch.tcl
+
+# Every switching input meets a buffer before any logic; the clock and the
+# inputs under case analysis are left out
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 global_placement -incremental -timing_driven -density $density
 
 # ----------------------------------------------------------------------------

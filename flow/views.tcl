@@ -5,18 +5,28 @@
 # Run once for each corner. With one corner loaded the view gets that
 # corner's clock-to-output. lane_views leaves the clock port's driving cell
 # out of the SDC, since the view writer would add its delay to every arc.
+# A view of the routed lane times its built tree on extracted wires, so
+# that its clock paths carry the lane's own insertion to the top.
 
 source [file join [file dirname [info script]] setup.tcl]
 
 set corner $::env(CORNER)
+set stage  $::env(VIEW_STAGE)
 
 read_libraries $corner
-read_db $build/$::env(VIEW_STAGE).odb
+read_db $build/$stage.odb
 
 set ::lane_views 1
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+}
 read_constraints
 set_wire_values
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  read_spef $build/6_final_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name plc_lane_$corner -cell_name plc_lane $build/plc_lane_$corner.lib
 if {$corner eq "SS"} {

@@ -1,0 +1,70 @@
+# ============================================================================
+# detail_route.tcl : stage 5, detailed route and a last hold repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/timing.tcl
+
+read_corner_libraries
+read_db $build/5_1_grt.odb
+read_built_constraints
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_resources
+
+lassign [dict get $routing_layers $level] bottom top
+detailed_route -output_drc $build/reports/route_drc.rpt \
+  -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+
+# ----------------------------------------------------------------------------
+# Hold on extracted wires
+# ----------------------------------------------------------------------------
+
+# The global route's estimate leaves a few ends some ps short of hold once
+# the wires are extracted. Each gets one delay cell just ahead of it, sized
+# to its miss at FF; hold repair itself would drop the extraction of every
+# net that it splits and pad far more ends. The router then routes the new
+# cells' nets around the wires that stand.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set misses {}
+foreach corner {SS FF} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set slack [get_property $path slack]
+    if {![dict exists $misses $name] || $slack < [lindex [dict get $misses $name] 1]} {
+      dict set misses $name [list $pin $slack]
+    }
+  }
+}
+puts "detail_route: [dict size $misses] ends miss hold on extracted wires"
+
+if {[dict size $misses]} {
+  global_route -start_incremental
+  set index 0
+  set handle [open $build/5_route_hold_cells.txt w]
+  dict for {name entry} $misses {
+    lassign $entry pin slack
+    set master [expr {$slack > -8.0 ? "HB2xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L"}]
+    # At an output the cell goes ahead of the port's driver, which keeps
+    # driving the port's load
+    if {[get_property $pin is_port]} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    }
+    set inst [insert_buffer -buffer_cell $master -load_pins [list $pin] \
+      -buffer_name hold_route_$index -net_name hold_route_net_$index]
+    puts $handle [get_full_name $inst]
+    puts [format "detail_route:   %s at %.1f ps, %s" $name $slack $master]
+    incr index
+  }
+  close $handle
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/route_drc.rpt \
+    -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+}
+
+write_db  $build/5_route.odb
+write_def $build/5_route.def

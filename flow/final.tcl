@@ -1,0 +1,61 @@
+# ============================================================================
+# final.tcl : stage 6, fillers, extraction, final views and reports
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/timing.tcl
+
+read_corner_libraries
+read_db $build/5_route.odb
+read_built_constraints
+set_wire_values
+
+# ----------------------------------------------------------------------------
+# Fillers
+# ----------------------------------------------------------------------------
+
+# Plain fillers only: they carry no metal but the rails, so they go in after
+# the detailed route without touching its wires. Each flavour has its own,
+# to keep the implants of a row continuous.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Router checks
+# ----------------------------------------------------------------------------
+
+detailed_route -check_only -output_drc $build/reports/final_drc.rpt
+check_antennas
+
+# ----------------------------------------------------------------------------
+# Database and netlist, written before extraction
+# ----------------------------------------------------------------------------
+
+write_db  $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so the SPEF of every corner
+# holds the same wires. Each corner reads it for itself, since one read
+# leaves the fast corner's hold a few ps off.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final_SS.spef
+foreach corner {TT FF} {
+  file copy -force $build/6_final_SS.spef $build/6_final_$corner.spef
+}
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_final_$corner.spef
+}
+
+write_stage_summary 6_final
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner SS -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > $build/reports/final_setup_paths.rpt
+report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > $build/reports/final_hold_paths.rpt

@@ -1,0 +1,66 @@
+# ============================================================================
+# global_route.tcl : stage 5, global route and repair on its wires
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/timing.tcl
+
+read_corner_libraries
+read_db $build/4_cts.odb
+read_built_constraints
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_resources
+
+file mkdir $build/reports
+
+# ----------------------------------------------------------------------------
+# Register file pin edges
+# ----------------------------------------------------------------------------
+
+# A register file's M4 pins sit 0.024 um from the ends of its M4 supply
+# stripes, so a via dropped onto a pin from M3 or M5 spreads its M4
+# enclosure into them. Thin strips on M3 and M5 along each pin edge make
+# the router leave every pin westward on M4 and turn further out.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set edge_strips 0
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile_* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach layer {M3 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] - round(0.072 * $dbu)}] [$box yMin] \
+      [expr {[$box xMin] + round(0.100 * $dbu)}] [$box yMax]
+    incr edge_strips
+  }
+}
+puts "global_route: $edge_strips routing blockages along register file pin edges"
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Overflow is allowed here only so that the congestion report is written.
+# Make stops the flow before the detailed route if any remains.
+global_route -congestion_report_file $build/reports/route_congestion.rpt \
+  -allow_congestion -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_hold 5_grt 5
+repair_timing -setup -setup_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+write_stage_summary 5_grt
+
+write_db $build/5_1_grt.odb

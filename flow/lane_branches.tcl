@@ -1,0 +1,199 @@
+# ============================================================================
+# lane_branches.tcl : clock trunk up the spine and one branch a lane
+# ============================================================================
+
+# The trunk climbs the spine's centre line from the clk port with one
+# buffer at the height of each row's lane clock pins. Each lane's branch
+# leaves its row's trunk buffer through a chain of delay buffers and ends
+# in a driver beside the lane's clk pin. The chains and the delay at the
+# root of the top's own tree are set so that every lane's registers (pin
+# arrival plus the insertion that its timing view gives) and the top's
+# registers meet at one mean arrival at SS.
+
+set trunk_master  BUFx12f_ASAP7_75t_L
+set driver_master BUFx8_ASAP7_75t_L
+set delay_master  BUFx4_ASAP7_75t_L
+set balance_step  8.0
+set driver_sizes  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set pin_offset    3.0
+
+set db  [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm clk]
+set port_net   [$clock_port getNet]
+
+proc new_buffer {master name x y input} {
+  global block db dbu
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk, one buffer a row
+# ----------------------------------------------------------------------------
+
+set port_box [$clock_port getBBox]
+set trunk_x  [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+
+set rows {}
+foreach iterm $lane_clock_pins {
+  set name [[$iterm getInst] getName]
+  regexp {u_lane_([0-9]+)} $name -> index
+  dict lappend rows [expr {$index / 2}] $iterm
+}
+
+set trunk_input $port_net
+set trunk_of_row {}
+foreach row [lsort -integer [dict keys $rows]] {
+  set ys {}
+  foreach iterm [dict get $rows $row] {
+    set box [$iterm getBBox]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set tap_y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+  set trunk [new_buffer $trunk_master clock_trunk_$row $trunk_x $tap_y $trunk_input]
+  dict set trunk_of_row $row $trunk
+  set trunk_input [output_net $trunk]
+  puts [format "lane_branches: trunk buffer of row %d at (%.1f, %.1f)" $row $trunk_x $tap_y]
+}
+
+# ----------------------------------------------------------------------------
+# One branch a lane, ending beside its pin
+# ----------------------------------------------------------------------------
+
+# The driver stands in the spine, pin_offset from its edge, at the pin's
+# height; u_lane_4's pin lies across the TSV field and is reached from the
+# spine's west edge too.
+source $build/geometry.tcl
+lassign $spine spine_west spine_east
+set branches {}
+dict for {row members} $rows {
+  foreach iterm $members {
+    set lane [$iterm getInst]
+    set box  [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set driver_x [expr {$pin_x < $trunk_x ? $spine_west + $pin_offset : $spine_east - $pin_offset}]
+    set name [$lane getName]
+    set driver [new_buffer $driver_master clock_branch_$name $driver_x $pin_y \
+      [output_net [dict get $trunk_of_row $row]]]
+    $iterm connect [output_net $driver]
+    dict set branches $name [list $driver {} [dict get $trunk_of_row $row] $driver_x $pin_y]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+proc lane_mean {name} {
+  estimate_parasitics -placement
+  set pin [get_pins $name/clk]
+  return [expr {[clock_arrival $pin SS] + [lane_insertion SS [pin_slew $pin]]}]
+}
+
+# One delay buffer more or less in a lane's branch, just ahead of its driver
+proc lengthen_branch {name} {
+  global branches delay_master
+  lassign [dict get $branches $name] driver chain trunk x y
+  set input [[$driver findITerm A] getNet]
+  set delay [new_buffer $delay_master clock_delay_${name}_[llength $chain] $x $y $input]
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect [output_net $delay]
+  dict set branches $name [list $driver [concat $chain $delay] $trunk $x $y]
+}
+
+proc shorten_branch {name} {
+  global branches
+  lassign [dict get $branches $name] driver chain trunk x y
+  set delay [lindex $chain end]
+  set input [[$delay findITerm A] getNet]
+  set output [output_net $delay]
+  [$driver findITerm A] disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  [$driver findITerm A] connect $input
+  dict set branches $name [list $driver [lrange $chain 0 end-1] $trunk $x $y]
+}
+
+estimate_parasitics -placement
+lassign [arrival_spread [register_clock_pins] SS] - top_mean -
+set lane_means {}
+dict for {name branch} $branches {
+  dict set lane_means $name [lane_mean $name]
+}
+set goal [tcl::mathfunc::max $top_mean {*}[dict values $lane_means]]
+puts [format "lane_branches: top registers %.1f ps, goal %.1f ps" $top_mean $goal]
+
+# The top's own tree is delayed at its root, ahead of the tree's first
+# buffer, until its registers meet the goal
+set root_input NULL
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && ![string match clock_trunk_* [$inst getName]]} {
+    set root_input $iterm
+  }
+}
+set root_delays 0
+while {$top_mean < $goal - $balance_step && $root_input ne "NULL"} {
+  set root_inst [$root_input getInst]
+  set box [$root_inst getBBox]
+  set delay [new_buffer $delay_master clock_root_delay_$root_delays \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $port_net]
+  $root_input disconnect
+  $root_input connect [output_net $delay]
+  set root_input [$delay findITerm A]
+  incr root_delays
+  estimate_parasitics -placement
+  lassign [arrival_spread [register_clock_pins] SS] - top_mean -
+}
+puts [format "lane_branches: %d delay buffers at the top's root, top registers %.1f ps" \
+  $root_delays $top_mean]
+set goal [expr {max($goal, $top_mean)}]
+
+# Each branch grows until its lane reaches the goal, and then keeps the
+# chain length and driver size that come nearest to it
+proc branch_misses {name label} {
+  global branches driver_sizes db goal
+  set found {}
+  foreach master $driver_sizes {
+    [lindex [dict get $branches $name] 0] swapMaster [$db findMaster $master]
+    lappend found [list [expr {abs([lane_mean $name] - $goal)}] $label $master]
+  }
+  return $found
+}
+
+dict for {name branch} $branches {
+  while {[lane_mean $name] < $goal} {
+    lengthen_branch $name
+  }
+  set options [branch_misses $name long]
+  if {[llength [lindex [dict get $branches $name] 1]]} {
+    shorten_branch $name
+    set options [concat $options [branch_misses $name short]]
+  }
+  lassign [lindex [lsort -real -index 0 $options] 0] miss length master
+  if {$length eq "long" && [llength $options] > [llength $driver_sizes]} {
+    lengthen_branch $name
+  }
+  set driver [lindex [dict get $branches $name] 0]
+  $driver swapMaster [$db findMaster $master]
+  puts [format "lane_branches: %s, %d delay buffers, driver %s, registers' mean %.1f ps (goal %.1f)" \
+    $name [llength [lindex [dict get $branches $name] 1]] $master [lane_mean $name] $goal]
+}
+
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|branch|delay|root_delay)_} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
