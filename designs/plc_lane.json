@@ -61,7 +61,17 @@
     ],
     "instance": "dut.u_lane_0",
     "plusargs": [
-      "+test=workload"
+      "+test=smoke",
+      "+test=workload",
+      "+test=latency",
+      "+test=gaps",
+      "+test=chunks",
+      "+test=overflow",
+      "+test=frames",
+      "+test=random",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

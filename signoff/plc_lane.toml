@@ -63,13 +63,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into four chains after global placement"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in"]
-reason = "the scan ports stand in the RTL unconnected until the chains are stitched in layout"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out"]
-reason = "the RTL ties the scan outputs low until the chains are stitched in layout"
