@@ -116,13 +116,24 @@ module plc_lane_chunk_pool
   // Assertions
   // ==========================================================================
 
-  a_pool_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for the first edge with rst_n asserted. The flag takes its
+  // start value from the declaration, which a random start state does not
+  // overwrite, and synthesis removes it because only the checks read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_pool_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     held + outstanding <= COUNT_W'(CHUNK_POOL_DEPTH));
 
-  a_answer_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_answer_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     answer |-> outstanding != '0);
 
-  a_pop_has_chunk: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_pop_has_chunk: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     pop |-> has_chunk);
 
 endmodule

@@ -85,7 +85,18 @@ module plc_lane_dictionary
 
   assign hit = |match;
 
-  a_one_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for the first edge with rst_n asserted. The flag takes its
+  // start value from the declaration, which a random start state does not
+  // overwrite, and synthesis removes it because only the checks read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0(match));
 
 endmodule

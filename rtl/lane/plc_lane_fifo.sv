@@ -75,10 +75,21 @@ module plc_lane_fifo
   // Assertions
   // ==========================================================================
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for the first edge with rst_n asserted. The flag takes its
+  // start value from the declaration, which a random start state does not
+  // overwrite, and synthesis removes it because only the checks read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     push |-> count < (POINTER_W+1)'(REC_FIFO_DEPTH));
 
-  a_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     pop |-> count != '0);
 
 endmodule

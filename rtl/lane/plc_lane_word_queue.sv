@@ -140,13 +140,24 @@ module plc_lane_word_queue
   // Assertions
   // ==========================================================================
 
-  a_push_has_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for the first edge with rst_n asserted. The flag takes its
+  // start value from the declaration, which a random start state does not
+  // overwrite, and synthesis removes it because only the checks read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_push_has_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     push |-> space);
 
-  a_credits_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_credits_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     credits <= CREDIT_W'(WORD_CREDITS));
 
-  a_fill_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_fill_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     fill <= (POINTER_W+1)'(WORD_QUEUE) && stored <= fill);
 
 endmodule

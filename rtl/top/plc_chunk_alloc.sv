@@ -245,10 +245,21 @@ module plc_chunk_alloc
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(queue_push && count == COUNT_W'(DEPTH) && !queue_pop));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(pick));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (pick & ~waiting) == '0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(restart && (serve || count != '0)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) restart |-> chunk_log2 inside {[4'd2:4'd8]});
+  // The checks wait for the first edge with rst asserted. The flag takes its
+  // start value from the declaration, which a random start state does not
+  // overwrite, and synthesis removes it because only the checks read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(queue_push && count == COUNT_W'(DEPTH) && !queue_pop));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(pick));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (pick & ~waiting) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(restart && (serve || count != '0)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) restart |-> chunk_log2 inside {[4'd2:4'd8]});
 
 endmodule

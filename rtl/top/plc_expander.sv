@@ -313,7 +313,18 @@ module plc_expander
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cmd_issue && head_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(transfer && head_valid && spare_valid));
+  // The checks wait for the first edge with rst asserted. The flag takes its
+  // start value from the declaration, which a random start state does not
+  // overwrite, and synthesis removes it because only the checks read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(cmd_issue && head_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(transfer && head_valid && spare_valid));
 
 endmodule

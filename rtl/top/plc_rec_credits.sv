@@ -29,6 +29,17 @@ module plc_rec_credits
   logic [LANES-1:0][COUNT_W-1:0] count;
   logic [LANES-1:0]              home;
 
+  // The checks wait for the first edge with rst asserted. The flag takes its
+  // start value from the declaration, which a random start state does not
+  // overwrite, and synthesis removes it because only the checks read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
     // Both sums are ready early; the late issue decision only selects one
@@ -49,9 +60,9 @@ module plc_rec_credits
     assign has_credit[lane] = count[lane] != '0;
     assign home[lane]       = count[lane] == FULL;
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) count[lane] <= FULL);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issued[lane] && !has_credit[lane]));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(returned[lane] && home[lane] && !issued[lane]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) count[lane] <= FULL);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(issued[lane] && !has_credit[lane]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(returned[lane] && home[lane] && !issued[lane]));
 
   end
 

@@ -99,7 +99,18 @@ module plc_word_buffer
   assign taken_word = entry[taken_ptr];
   assign empty      = count == '0;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == COUNT_W'(DEPTH)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && count == '0));
+  // The checks wait for the first edge with rst asserted. The flag takes its
+  // start value from the declaration, which a random start state does not
+  // overwrite, and synthesis removes it because only the checks read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(push && count == COUNT_W'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(pop && count == '0));
 
 endmodule

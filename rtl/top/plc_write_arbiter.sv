@@ -147,10 +147,21 @@ module plc_write_arbiter
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot(pointer));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ahead == ahead_of(pointer));
+  // The checks wait for the first edge with rst asserted. The flag takes its
+  // start value from the declaration, which a random start state does not
+  // overwrite, and synthesis removes it because only the checks read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot(pointer));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) ahead == ahead_of(pointer));
   for (genvar port = 0; port < PORTS; port++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(select[port]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(select[port]));
   end
 
 endmodule

@@ -122,7 +122,18 @@ module plc_write_port
   assign room  = push ? (count < 3'(SLOTS)) : (count <= 3'(SLOTS));
   assign empty = count == '0;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && full && !take));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 3'(SLOTS + 2));
+  // The checks wait for the first edge with rst asserted. The flag takes its
+  // start value from the declaration, which a random start state does not
+  // overwrite, and synthesis removes it because only the checks read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(push && full && !take));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) count <= 3'(SLOTS + 2));
 
 endmodule
