@@ -17,3 +17,24 @@ foreach inst [$block getInsts] {
   lappend lane_clock_pins $iterm
 }
 puts "clock_top: [llength $lane_clock_pins] lane clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Forwarded AXI4-Lite clock
+# ----------------------------------------------------------------------------
+
+# The divider's gate drove the axil_aclk port straight, and sign-off wants a
+# buffer at every switching port. The buffer stands at the port and drives
+# it alone, so that the tree of axil_clk stays on the gate's net.
+set port     [$block findBTerm axil_aclk]
+set gate_net [$port getNet]
+set port_box [$port getBBox]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] axil_aclk_port_buffer]
+$buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + 1000}]
+$buffer setPlacementStatus PLACED
+set port_net [odb::dbNet_create $block axil_aclk_port]
+$port_net setSigType CLOCK
+$port disconnect
+$port connect $port_net
+[$buffer findITerm A] connect $gate_net
+[$buffer findITerm Y] connect $port_net
+set_dont_touch [get_cells axil_aclk_port_buffer]

@@ -36,8 +36,9 @@ if {$level eq "plc_lane"} {
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_skew    25
 
-# The tree gets no non-default rule here, since timing repair on ruled
-# tree nets stops with ODB-0445.
+# Timing repair on tree nets with a non-default rule can stop with
+# ODB-0445, so the tree is built without one; its trunk gets the rule at
+# global route.
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -max_skew $tree_skew -no_inverters -apply_ndr none
 

@@ -21,15 +21,18 @@ detailed_route -output_drc $build/reports/route_drc.rpt \
 # ----------------------------------------------------------------------------
 
 # The global route's estimate leaves a few ends some ps short of hold once
-# the wires are extracted. Each gets one delay cell just ahead of it, sized
-# to its miss at FF; hold repair itself would drop the extraction of every
-# net that it splits and pad far more ends. The router then routes the new
-# cells' nets around the wires that stand.
+# the wires are extracted. Each end under hold_floor gets one delay cell
+# just ahead of it, sized to its miss; hold repair itself would drop the
+# extraction of every net that it splits and pad far more ends. The floor
+# covers sign-off's own extraction, which read hold 1.3 ps lower than this
+# one on the lane. The router then routes the new cells' nets around the
+# wires that stand.
+set hold_floor 3.0
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set misses {}
 foreach corner {SS FF} {
   foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max 0] {
+                  -endpoint_path_count 1 -slack_max $hold_floor] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
     set slack [get_property $path slack]
@@ -38,7 +41,7 @@ foreach corner {SS FF} {
     }
   }
 }
-puts "detail_route: [dict size $misses] ends miss hold on extracted wires"
+puts "detail_route: [dict size $misses] ends under $hold_floor ps of hold on extracted wires"
 
 if {[dict size $misses]} {
   global_route -start_incremental
@@ -46,7 +49,9 @@ if {[dict size $misses]} {
   set handle [open $build/5_route_hold_cells.txt w]
   dict for {name entry} $misses {
     lassign $entry pin slack
-    set master [expr {$slack > -8.0 ? "HB2xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L"}]
+    set need [expr {$hold_floor - $slack}]
+    set master [expr {$need < 9.0 ? "HB1xp67_ASAP7_75t_L" :
+                      $need < 15.0 ? "HB2xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L"}]
     # At an output the cell goes ahead of the port's driver, which keeps
     # driving the port's load
     if {[get_property $pin is_port]} {

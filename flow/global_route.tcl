@@ -38,6 +38,32 @@ foreach inst [$block getInsts] {
 puts "global_route: $edge_strips routing blockages along register file pin edges"
 
 # ----------------------------------------------------------------------------
+# Clock trunk rule
+# ----------------------------------------------------------------------------
+
+# Tree nets that drive only buffers (the trunk and branches above the
+# leaves) route at twice the spacing from M4 up, which keeps coupling off
+# the long nets of the tree. Leaf nets keep the default rule, since they
+# are short and many.
+lassign [dict get $routing_layers $level] bottom top
+create_ndr -name clock_trunk -spacing [list M4:$top *2]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunk_nets
+}
+puts "global_route: clock_trunk rule on $trunk_nets tree nets"
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 

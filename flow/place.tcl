@@ -29,8 +29,14 @@ global_placement -timing_driven -density $density
 source $flow_dir/scan_stitch.tcl
 
 # Every switching input meets a buffer before any logic; the clock and the
-# inputs under case analysis are left out
+# inputs under case analysis are left out. Timing repair would otherwise
+# remove some of them again.
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^input[0-9]+$} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 global_placement -incremental -timing_driven -density $density
 
 # ----------------------------------------------------------------------------
