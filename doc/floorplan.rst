@@ -14,8 +14,8 @@ ports at the north end.
 
 .. figure:: images/plc_top.png
 
-   The placed top level: lanes as blocks, the TSV field and the density of
-   the spine's cells.
+   The routed top level: lanes as blocks, the TSV field, the density of the
+   spine's cells and the top's wires.
 
 The sizes below are derived from the synthesized netlists. The floorplan
 stage repeats the derivation for every new netlist (``flow/floorplan.py``)
@@ -102,8 +102,8 @@ tap is added in every row piece that has none.
 
 .. figure:: images/plc_lane.png
 
-   The placed lane (master layout, spine to the west): macros in two rows,
-   their pin strips hatched, cells in the channels and the logic band.
+   The routed lane (master layout, spine to the west): macros in two rows,
+   cells and signal wires in the channels and the logic band.
 
 1.4 Pins
 --------
@@ -294,45 +294,174 @@ evenly between the feeds of the layer above, whose drop is i r L\ :sup:`2` / 8.
 These figures are estimates. Sign-off feeds the grid at its real sources,
 and the drop along M9 between bumps comes on top of the top's share.
 
-4 Clock structure
-=================
+4 Clock trees
+=============
 
 4.1 Lane tree
 -------------
 
-Each lane builds its own tree from its ``clk`` pin at the middle of its pin
-group. The 20 register-file clock pins (``rclk`` and ``wclk``) hang on the
-register tree on a branch about 60 ps earlier than the flops, which gives the
-macros' inputs hold margin at no cost to the read path. Clock wires are
-priced on M5 (19 ohm/um against the platform's 51). The planned lane
-insertion is about 300 ps.
+The lane's register tree is built by the tree builder from the ``clk`` pin
+at the middle of the pin group, with LVT buffers alone (``BUFx4`` to
+``BUFx12f``, a ``BUFx16f`` root) so that every net of the tree carries the
+clock in its own sense. Its skew bound is 25 ps, which keeps the builder
+from spending skew on data paths. Clock wires are priced on M5 (19 ohm/um
+against the platform's 51). The tree has eight levels and 477 buffers over
+7,301 sinks (the flops and the 62 clock gates).
 
-4.2 Top trunk and taps
+Two kinds of sink are taken off the clock net before the tree is built
+and get small trees of their own, which leave the register tree at the net
+of its root buffer:
+
+- the 20 register file clock pins (``rclk`` and ``wclk``), whose inputs
+  need 50 ps of hold. Their tree is set 60 ps ahead of the flops and ends
+  about 52 ps ahead once routed.
+- the 224 flops that capture the lane's input ports, whose hold budget is
+  120 ps before the clock. Their tree is set 25 ps ahead and ends about
+  18 ps ahead, which saves a delay cell a bit and stays inside sign-off's
+  limit of 34.5 ps (5% of the period) on the skew of port registers.
+
+Each early tree is set to its lead by delay buffers ahead of its root, the
+size of its root, and a feed from either side of the register tree's root
+buffer. Both add one load to the register tree, so it keeps its own
+balance. The arrivals of the routed lane, timed alone with its ``clk`` pin
+driven by ``BUFx4``, are these.
+
+.. table:: Lane clock arrivals, routed, extracted (ps)
+
+   ============================  ==================  ==================
+   Sinks                         SS (min/mean/max)   FF (min/mean/max)
+   ============================  ==================  ==================
+   Flops and clock gates         239 / 247 / 260     132 / 140 / 151
+   Input capture flops           226 / 229 / 230     132 / 134 / 136
+   Register file clock pins      192 / 195 / 199     107 / 111 / 115
+   ============================  ==================  ==================
+
+The lane's timing views are written from the routed lane with its tree
+propagated on extracted wires, so their clock arcs carry this insertion,
+and ``max_clock_tree_path`` on ``clk`` gives it to the top (227 ps at SS and
+137 ps at FF for a 20 ps slew at the pin).
+
+4.2 Top tree, trunk and lane branches
+-------------------------------------
+
+The top's own registers (14,270 sinks, with 92 clock gates and the
+divider's gate) get a tree from the tree builder with the same buffers and
+bound, eleven levels and 965 buffers. The eight lane ``clk`` pins are taken
+off the clock net first and are reached by a trunk of their own. It climbs
+the spine's centre line from the ``clk`` port (x = 201.8 um) with one
+``BUFx12f`` at the height of each row's lane clock pins. Each lane's branch
+leaves its row's trunk buffer through a chain of ``BUFx4`` delay buffers and
+ends in a driver 3 um inside the spine at the pin's height. The branch to ``u_lane_4`` crosses the TSV
+column from the spine's west edge.
+
+The branches are balanced on the sum of each lane's pin arrival and the
+insertion that the lane's SS view gives at that pin's slew, against the
+mean arrival of the top's registers. A chain of delay buffers at the root
+of the top's tree brings the top to the latest lane, and each lane's chain
+length and driver size are then chosen to come nearest to it. The
+``axil_clk`` registers hang behind the divider's gate in the top's tree, and
+a buffer of its own drives the forwarded port ``axil_aclk`` from the gate's
+output. The branches are these.
+
+.. table:: Lane branches (balanced on placement, figures after routing)
+
+   ============  ============  ==========  ============  ==================
+   Lane          Delay chain   Driver      Pin SS (ps)   Registers SS (ps)
+   ============  ============  ==========  ============  ==================
+   ``u_lane_0``  6             BUFx8       257.7         485.3
+   ``u_lane_1``  6             BUFx4       264.1         494.3
+   ``u_lane_2``  4             BUFx8       253.6         481.4
+   ``u_lane_3``  4             BUFx8       251.6         479.2
+   ``u_lane_4``  1             BUFx6f      231.4         463.8
+   ``u_lane_5``  2             BUFx8       250.3         477.9
+   ``u_lane_6``  0             BUFx4       243.9         474.4
+   ``u_lane_7``  0             BUFx4       243.1         473.5
+   ============  ============  ==========  ============  ==================
+
+4.3 Insertion and skew
 ----------------------
 
-The core clock enters at the spine's south end and climbs a trunk up the
-spine's centre line, with one tap per row at the height of the row's lane
-pins. Each tap drives the two lanes' ``clk`` pins and that row's station
-registers. The branch to ``u_lane_4`` is longer by the TSV column, so the
-top balances each lane's pin latency against that lane's internal insertion.
-The trunk and branch lengths are these.
+The insertion and skew below are the flow's own estimate from the trees,
+not a flat measurement: the top's registers and lane pins are timed on the
+top's extracted wires, and each lane's sinks are placed around its pin
+arrival plus view insertion by their spread in the lane's own run. Skew
+counts every sink, register file clock pins included.
 
-.. table:: Clock trunk and taps
+.. table:: Insertion and skew estimate, routed
 
-   ======  ===============  ======================  ======================
-   Row     Tap height (um)  Branch, west lane (um)  Branch, east lane (um)
-   ======  ===============  ======================  ======================
-   0       75.1             30.3                    30.3
-   1       188.0            30.3                    30.3
-   2       300.9            80.4 (``u_lane_4``)     30.3
-   3       413.8            30.3                    30.3
-   ======  ===============  ======================  ======================
+   =============================  =========  =========  ==========
+   Figure                         SS         FF         Limit
+   =============================  =========  =========  ==========
+   Insertion, latest sink         507 ps     300 ps     650 ps
+   Insertion, ``axil_clk``        491 ps     293 ps     765 ps
+   Top registers                  469-491    276-293
+   Lane registers                 456-507    271-300
+   Lane input capture flops       443-478    262-283
+   Register file clock pins       409-447    246-265
+   Skew, all sinks                98 ps      55 ps      120 ps
+   =============================  =========  =========  ==========
 
-The planned split of the 650 ps insertion limit is 250 ps for the trunk and
-taps, 300 ps inside a lane and 100 ps for balancing. Skew, with macro clock
-pins counted, is held to 120 ps across all lanes and the top.
+The split differs from the planned 250 ps of trunk and 300 ps in a lane. The
+lane's tree takes about 240 ps and the top's own tree about 330 ps, so the
+top's root gets five delay buffers and the lane branches up to six. The
+``axil_clk`` figure bounds its registers by the top's latest register.
 
-5 Scan
+4.4 Non-default rules
+---------------------
+
+Timing repair on tree nets with a non-default rule can stop with
+ODB-0445, so the trees are built without one. At global route every clock
+net that drives only buffers (the trunk, the lane branches and the upper
+levels of each tree) gets the rule ``clock_trunk``, twice the spacing on
+M4 and above: 166 nets in the lane and 327 in the top. Leaf nets keep the
+default rule. Clock nets route on M4 and above.
+
+5 Routing
+=========
+
+5.1 Layers and settings
+-----------------------
+
+Each level routes signals from M2 up to its top layer, and clocks from M4.
+M8 and M9 carry power only.
+
+.. table:: Routing layers
+
+   =====  ===========  ==========  ==================================
+   Level  Signals      Clocks      Global-route capacity kept back
+   =====  ===========  ==========  ==================================
+   Lane   M2 to M6     M4 to M6    25% on M2 to M5, 15% on M6
+   Top    M2 to M7     M4 to M7    25% on M2 to M6, 15% on M7
+   =====  ===========  ==========  ==================================
+
+A register file's M4 pins sit 0.024 um from the ends of its M4 supply
+stripes, and a via dropped onto such a pin from M3 or M5 spreads its M4
+enclosure into them. Thin routing blockages on M3 and M5 (0.072 um outside
+to 0.1 um inside each pin edge) make the router leave every pin westward
+on M4. In the top, the grid stops 1.08 um from each lane (the lanes'
+placement halo), which leaves the router room to reach the lanes' M6 pins.
+
+5.2 Stages
+----------
+
+The global route must end without overflow, or the flow stops before the
+detailed route. Setup and hold are repaired again on the global route's
+wires, hold with a margin of 5 ps. The detailed route must end with no
+violation. Ends left with less than 3 ps of hold on extracted wires get
+one LVT delay cell each, and the router routes their nets around the wires
+that stand. The router's repair never buffered against crosstalk in
+these runs.
+
+.. table:: Routing results
+
+   =====  ============  ========  ==========  ===========
+   Level  Wire (um)     Vias      Overflow    Violations
+   =====  ============  ========  ==========  ===========
+   Lane   218,217       282,002   0           0
+   Top    588,433       530,292   0           0
+   =====  ============  ========  ==========  ===========
+
+6 Scan
 ======
 
 After the floorplan every DFFHQNx\ *n* becomes the SDFHx\ *n* of the same
@@ -351,7 +480,7 @@ inversions would be odd ends in an inverter, and every chain then shifts its
 input unchanged. No chain ends on a synchroniser's first stage. The chains
 are listed in ``build/LEVEL/scan_chains.txt`` for the scan-shift simulation.
 
-6 Floorplan checks
+7 Floorplan checks
 ==================
 
 ``flow/check_floorplan.py`` (``make flow-check``) holds both placed levels

@@ -1,0 +1,49 @@
+==================
+Layout runs
+==================
+
+The table lists every layout run that decided something, in order. Figures
+are the flow's own, at the last stage reached: WNS and TNS are setup at SS,
+hold is the worse of SS and FF, and cell area is the standard cells' (macros
+and lanes apart). Runs after routing are timed on extracted wires. S runs
+are sign-off subsets (``--only slack,electrical,clocks``) on the run named.
+A record of each decision stands beside this table.
+
+.. table:: Layout runs
+
+   =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
+   Run    Level  Stage reached    WNS (ps)    TNS (ps)        Hold (ps)    Overflow  DRC        Area (um2)    Record
+   =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
+   L1     lane   clock tree       +0.3        0               -106.5       -         -          4,533.9       ``scan_enable_multicycle.rst``
+   L2     lane   clock tree       -0.0        0               -99.4        -         -          4,499.9       ``lane_early_sinks.rst``
+   L3     lane   clock tree       -111.3      -32,098         +0.1         -         -          4,641.2       ``lane_port_hold.rst``
+   L4     lane   global route     -80.3       -17,969         0.0          3         -          4,660.0       ``lane_port_hold.rst``
+   L5     lane   clock tree       -151.1      -28,490         +0.1         -         -          4,673.3       ``lane_port_hold.rst``
+   L6     lane   detailed route   -109.2      -18,466         -0.1         0         1,817      4,798.2       ``lane_macro_pins.rst``
+   L7     lane   final            -56.6       -4,911          -7.0         0         0          4,828.8       ``lane_macro_pins.rst``
+   L8     lane   final            -121.1      -32,968         -0.2         0         0          4,825.7       ``lane_early_sinks.rst``
+   S1     lane   sign-off subset  -120.2      -                +1.2         -         -          -             ``lane_signoff_timing.rst``
+   L9     lane   final            -125.1      -16,468         -5.4         0         0          4,814.2       ``lane_signoff_timing.rst``
+   L10    lane   final            -92.6       -16,386         +1.5         0         0          -             ``lane_signoff_timing.rst``
+   L11    lane   final            -125.1      -16,969         +0.5         0         0          4,815.0       ``lane_signoff_timing.rst``
+   S2     lane   sign-off subset  -121.0      -                -1.3         -         -          -             ``lane_signoff_timing.rst``
+   L12    lane   final            -85.5       -9,412          +3.0         0         0          4,829.4       ``lane_signoff_timing.rst``
+   S4     lane   sign-off subset  -79.3       -                +0.8         -         -          -             ``lane_signoff_timing.rst``
+   T1     top    clock tree       -3,257.8    -2,243,386      +5.4         -         -          8,422.3       ``scan_enable_multicycle.rst``
+   T2     top    detailed route   -12.1       -27             +5.7         0         103        8,971.4       ``top_lane_pins.rst``
+   T3     top    final            -8.6        -173            +0.8         0         0          8,800.1       ``top_gds_merge.rst``
+   T5     top    final            +5.2        0               +6.1         0         0          8,979.2       ``top_signoff_timing.rst``
+   S3     top    sign-off subset  +12.7       -                +7.0         -         -          -             ``top_signoff_timing.rst``
+   T6     top    final            +6.3        0               +3.2         0         0          8,944.8       ``top_signoff_timing.rst``
+   =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
+
+L4 stopped at its global route (three overflows), L6 at its detailed route,
+T2 at extraction, which refused the shorts. L10 raised the global route's
+hold margin from 5 to 10 ps and reached 7.25% of hold cells, so it was
+dropped for the delay cells after the detailed route (L11). T4 streamed T3's
+database again. L12 and T6 added the clock trunk's spacing rule, the 3 ps
+floor after the detailed route and the port buffers that S2 and S3 asked
+for. They were also the first runs on the working tree's lane RTL, which
+registers ``rst_n`` at the lane's edge (the setup misses from ``rst_n`` in
+S1 and S2 are gone in S4). Hold cells stand at 6.07% of the lane's cell
+area (L12) and 4.77% of the top's (T6), 5.83% over the block.
