@@ -22,7 +22,7 @@ The lane is built from the modules below, one module a file under
    =========================  ==================================================================
    Module                     Function
    =========================  ==================================================================
-   ``plc_lane``               port registers, configuration, status, instances
+   ``plc_lane``               reset and port registers, configuration, status, instances
    ``plc_lane_fifo``          16-entry input FIFO and ``rec_credit``
    ``plc_lane_issue``         CLEAR and FLUSH walk, issue and read registers, forward selects
    ``plc_lane_state``         tile-state store, two banks of four ``plc_sram_128x64``
@@ -313,9 +313,11 @@ Microarchitecture, section 5, and from the lane's own bursts.
 =========
 
 The table below gives the cycles at the lane ports. Cycle 0 is the cycle in
-which the input is high at the port, and the figure is the cycle in which
-the result is high at the port. These figures were measured in a simulation
-of the lane alone with an idle pipeline, credits in hand and no stall.
+which the input first has the level named at the port, and the figure is
+the cycle in which the result is seen at the port. These figures were
+measured in a simulation of the lane alone with an idle pipeline, credits
+in hand and no stall, except that the lane was busy with a CLEAR walk when
+``rst_n`` fell.
 
 .. table:: Lane latency
 
@@ -326,6 +328,8 @@ of the lane alone with an idle pipeline, credits in hand and no stall.
    ``rec_valid`` to ``rec_credit`` for that entry                    3
    ``rec_valid`` to the first word of its code on ``word_valid``     11
    ``word_credit`` to the next waiting word on ``word_valid``        3
+   ``rst_n`` low to every output at its reset value                  2
+   ``rst_n`` high to the first ``rec_valid`` that the lane takes     1
    ================================================================  ========
 
 The record to word path counts 1 cycle in the input register, 1 in the FIFO,
@@ -337,10 +341,18 @@ one cycle for each.
 10 Reset, clocks and test
 =========================
 
-``rst_n`` is synchronous. Every register that steers control has a
-synchronous reset: valid bits, pointers and counters, the walk, the merge
-step, the dictionary valid bits and fill pointer, the chunk pool counters,
-the frame tag and the status outputs. Data registers have no reset. After
+``rst_n`` is synchronous. Like every other input it is captured in a
+register at the lane edge, and the lane's logic is reset from that register
+and not from the port. The port's input budget leaves too little of the
+cycle to reach every reset pin in the lane, while a net driven by a register
+can be buffered in the layout. The lane therefore enters and leaves reset a
+cycle later than its port shows (section 9), and the top feeds each row one
+edge earlier to make up for it (Top-Level Microarchitecture, section 10).
+
+Every register that steers control has a synchronous reset: valid bits,
+pointers and counters, the walk, the merge step, the dictionary valid bits
+and fill pointer, the chunk pool counters, the frame tag and the status
+outputs. Data registers and the reset register itself have no reset. After
 reset the lane holds 8 word credits and no chunk, and its tile state is
 undefined until the first CLEAR.
 

@@ -407,11 +407,15 @@ enable.
 
 ``rst_n`` passes a two-stage synchroniser of scan flops, is stretched by a
 counter and then travels up the spine one row a cycle to each row's lanes.
-The top's own logic takes a copy delayed as far as row 3, one at the south
-end and one at the north end, so it leaves reset at the same edge as the
-farthest lanes and no credit, word or request from before the reset survives.
-The table counts edges from E, the first ``clk`` edge that samples ``rst_n``
-high, and was checked in the smoke simulation.
+A lane captures its ``rst_n`` in a register and resets its logic from there
+(Lane Microarchitecture, section 10). Each row's lanes therefore take their
+``rst_n`` one stage earlier than their logic leaves reset, and row 0 takes
+the stretched reset itself. The top's own logic takes a copy delayed as far
+as the logic of row 3, one at the south end and one at the north end, so it
+leaves reset at the same edge as the farthest lanes and no credit, word or
+request from before the reset survives. The table counts edges from E, the
+first ``clk`` edge that samples ``rst_n`` high, and was checked in a
+simulation of the top.
 
 .. table:: Release of the core reset
 
@@ -419,10 +423,10 @@ high, and was checked in the smoke simulation.
    Edge       Event
    =========  ==============================================================
    E + 1      synchronised reset released
-   E + 18     stretched reset released
-   E + 19     row 0 lanes' ``rst_n`` high (row r at E + 19 + r)
-   E + 22     row 3 lanes' ``rst_n`` high, top logic leaves reset,
-              divider starts
+   E + 18     stretched reset released, row 0 lanes' ``rst_n`` high (row r
+              at E + 18 + r)
+   E + 19     row 0 lanes' logic leaves reset (row r at E + 19 + r)
+   E + 22     row 3 lanes' logic and top logic leave reset, divider starts
    E + 24     first ``axil_clk`` edge
    E + 26     ``axil_aresetn`` high (second ``axil_clk`` edge)
    =========  ==============================================================
@@ -430,15 +434,20 @@ high, and was checked in the smoke simulation.
 When ``rst_n`` falls, the first edge that samples it low is F. The
 synchronised reset is low after F + 1. Every stage of the stretcher and of
 the spine pipeline is cleared by the synchronised reset itself, so the
-stretched reset, every row's lanes and the top logic are all low after
-F + 2. The stretched reset then stays low for at least 17 cycles after the
-synchronised reset is released, whatever the length of the ``rst_n`` pulse.
+stretched reset, every row's ``rst_n`` and the top logic are all low after
+F + 2, and the logic of every lane after F + 3. In the cycle between, a lane
+can still return a credit, send a word or ask for a chunk. Each of these
+reaches a top register that is held in reset and is dropped, and the lane
+clears its own state at the next edge. The stretched reset then stays low
+for at least 17 cycles after the synchronised reset is released, whatever
+the length of the ``rst_n`` pulse.
 
 The synchroniser's two stages have no reset, so at power-up they are
 unknown until ``rst_n`` has been sampled low twice. Because no pipeline
 stage waits for an unknown to be shifted out, every lane's ``rst_n`` is low
-after the third edge with ``rst_n`` low, and every control output of the
-top is known after the fourth, in a four-state simulation.
+after the third edge with ``rst_n`` low, every control output of the top is
+known after the fourth and every lane output after the fifth, in a
+four-state simulation.
 
 The AXI4-Lite reset is built from two kit flops with asynchronous set and
 reset (``DFFASRHQNx1_ASAP7_75t_R``), the only flops of the block without

@@ -46,6 +46,19 @@ module plc_lane
   assign scan_out = 4'd0;
 
   // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  // rst_n loads this register alone and the lane resets from its copy, so the
+  // wide reset net starts at a register that the layout can buffer. The top
+  // sends each row its rst_n one edge early to make up for the extra stage.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // ==========================================================================
   // Port registers
   // ==========================================================================
 
@@ -61,7 +74,7 @@ module plc_lane
   logic [7:0]  slot_mask;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_valid  <= 1'b0;
       credit_in <= 1'b0;
       grant_in  <= 1'b0;
@@ -105,7 +118,7 @@ module plc_lane
 
   plc_lane_fifo u_fifo (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .push        (in_valid),
     .push_record (in_record),
@@ -180,7 +193,7 @@ module plc_lane
 
   plc_lane_issue u_issue (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .advance             (advance),
     .fifo_not_empty      (fifo_not_empty),
@@ -219,7 +232,7 @@ module plc_lane
 
   plc_lane_forward u_forward (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .advance             (advance),
     .read_valid          (read_valid),
@@ -255,7 +268,7 @@ module plc_lane
 
   plc_lane_dictionary u_dictionary (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .lookup_tile (read_record.tile),
     .lookup_vtx0 (read_record.vtx0),
@@ -272,7 +285,7 @@ module plc_lane
 
   plc_lane_encoder u_encoder (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .advance           (advance),
     .encode_valid      (encode_valid),
@@ -307,7 +320,7 @@ module plc_lane
 
   plc_lane_offset u_offset (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .advance          (advance),
     .head_base        (head_base),
@@ -356,7 +369,7 @@ module plc_lane
 
   plc_lane_merge u_merge (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .advance         (advance),
     .slot_mask       (slot_mask),
@@ -391,7 +404,7 @@ module plc_lane
 
   plc_lane_chunk_pool u_chunk_pool (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .grant           (grant_in),
     .deny            (deny_in),
@@ -408,7 +421,7 @@ module plc_lane
 
   plc_lane_word_queue u_word_queue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .push         (push),
     .push_address (push_address),
@@ -428,7 +441,7 @@ module plc_lane
   logic flush_wait;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       clear_pending   <= 1'b0;
       flush_wait      <= 1'b0;
       stat_flush_done <= 1'b0;

@@ -47,12 +47,13 @@ module plc_core_reset #(
   // Pipeline up the spine
   // --------------------------------------------------------------------------
 
-  // Row k's lanes leave reset k+1 cycles after the stretched reset. The top's
-  // own logic uses copies delayed to match the farthest row, so it leaves
-  // reset in the same cycle as those lanes. The south and north copies are
-  // equal by design and must not be merged, because they are placed apart.
-  // Every stage is cleared by the synchronised reset itself, so the whole
-  // pipeline is asserted one edge after it and never shifts power-up
+  // Row k's lanes take rst_n k cycles after the stretched reset and register
+  // it once more inside, so their logic leaves reset k+1 cycles after it. The
+  // top's own logic uses copies delayed to match the farthest row, so it
+  // leaves reset in the same cycle as those lanes. The south and north copies
+  // are equal by design and must not be merged, because they are placed
+  // apart. Every stage is cleared by the synchronised reset itself, so the
+  // whole pipeline is asserted one edge after it and never shifts power-up
   // unknowns to the lanes.
   logic [ROWS-1:0] row_chain_n;
   logic [ROWS-1:0] south_chain_n;
@@ -67,7 +68,7 @@ module plc_core_reset #(
     end
   end
 
-  assign row_rst_n  = row_chain_n;
+  assign row_rst_n  = {row_chain_n[ROWS-2:0], stretched_n};
   assign north_rst  = ~row_chain_n[ROWS-1];
   assign south_rst  = ~south_chain_n[ROWS-1];
   assign core_ready = south_chain_n[ROWS-1];
