@@ -81,12 +81,11 @@ ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and the top's own four chains are stitched after global placement"
 
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]"]
-reason = "the top's own chain inputs stand in the RTL unconnected until its chains are stitched in layout"
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
 
 [[allow]]
-what   = "constant_output"
-names  = ["scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
-reason = "the RTL ties the top's own chain outputs low until its chains are stitched in layout"
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words and the interface ignores the low two address bits"
