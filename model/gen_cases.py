@@ -365,6 +365,9 @@ class TileScript:
             self.run()
 
 
+BURST_PRIMS = 96
+
+
 def chunks(rng):
     grid = Grid(CASE_LANES)
     chunk_log2 = 2
@@ -416,7 +419,18 @@ def chunks(rng):
                 prims.append(item.prims[cursors[index]])
                 cursors[index] += 1
 
-    case = Case("chunks", CASE_LANES, 0x00000000000, 0x00000002000, chunk_log2, [prims])
+    # Frame 1: full LITERALs to two windows, one primitive a cycle, so that
+    # every lane links faster than the allocator answers and waits at link
+    # slots once its prefetched chunks are used up
+    burst = []
+    prim_id = rng.randrange(1 << 30)
+    corners = [(rng.randrange(29), 4), (32 + rng.randrange(29), 20)]
+    for index in range(BURST_PRIMS):
+        prim_id += rng.randrange(2, 1 << 12)
+        burst.append(primitive(prim_id, fresh.vertex(), fresh.vertex(), fresh.vertex(),
+                               window(grid, *corners[index % 2])))
+
+    case = Case("chunks", CASE_LANES, 0x00000000000, 0x00000002000, chunk_log2, [prims, burst])
     frame = case.results[0]
     for index, item in enumerate(scripts):
         state = frame.tile(tiles[index])

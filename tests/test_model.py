@@ -518,6 +518,21 @@ def test_chunks_case_meets_chunk_ends():
     assert sum(1 for _, state in frame.tile_streams() if not state.records) > 1000
 
 
+def test_chunks_case_outruns_the_prefetched_chunks():
+    case = gen_cases.build("chunks")
+    burst = case.results[1]
+    counts, bits = burst.code_counts()
+    assert counts[LITERAL] == burst.expansion.records == bits[LITERAL] // 141
+    assert all(len(records) == gen_cases.BURST_PRIMS for records in burst.expansion.lanes)
+
+    # Every lane needs far more pool chunks than the four it prefetches
+    data_slots = (1 << case.chunk_log2) - 1
+    for lane in range(case.lanes):
+        chunks = sum((state.nwords + data_slots - 1) // data_slots - 1
+                     for number, state in burst.tile_streams() if number // 256 == lane)
+        assert chunks > 40, lane
+
+
 def test_frames_case_depends_on_clear():
     case = gen_cases.build("frames")
     first, second = case.results
