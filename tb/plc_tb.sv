@@ -969,6 +969,80 @@ module plc_tb;
     ready_mode = READY_HIGH;
     first_access(1, "core reset alone");
     short_frame("after the core reset alone");
+
+    sweep_reset_against_refill();
+  endtask
+
+  // Pool of 256 chunks above the head chunks, written after every reset
+  task automatic refill_pool();
+    frame_allowed = 1;
+    reg_write(REG_POOL_BASE_LO, 32'h8000);
+    reg_write(REG_POOL_LIMIT_LO, 32'h9000);
+  endtask
+
+  // Writes CLEAR and polls CNT_CHUNKS, which the CLEAR clears, until it
+  // reads 4 x LANES. Returns the cycles from the CLEAR's response to the
+  // first read above 0 and to the read of the full count, or -1 for a count
+  // never seen, and the last count read.
+  task automatic clear_and_refill(output int first, output int full, output logic [31:0] data);
+    int          start;
+    bit          cleared;
+    first   = -1;
+    full    = -1;
+    cleared = 0;
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR);
+    start = cycle;
+    while (cycle - start < 1000) begin
+      reg_read(REG_CNT_CHUNKS, data);
+      if (data == 0)
+        cleared = 1;
+      if (!cleared)
+        continue;
+      if (data != 0 && first < 0)
+        first = read_accepted_cycle - start;
+      if (data == 32'(4 * LANES_DEFAULT)) begin
+        full = read_accepted_cycle - start;
+        return;
+      end
+    end
+  endtask
+
+  // One-cycle core resets swept in steps of one cycle across the first
+  // chunk answers after a CLEAR, which go to the row 0 lanes. A lane leaves
+  // reset a few cycles before the top's north end, so an answer caught in
+  // the spine by the reset would reach it then. Each reset is followed by a
+  // CLEAR whose prefetch must bring CNT_CHUNKS to 4 x LANES.
+  task automatic sweep_reset_against_refill();
+    logic [31:0] status;
+    logic [31:0] count;
+    int          calibrated;
+    int          first;
+    int          full;
+    int          start;
+    refill_pool();
+    clear_and_refill(first, full, count);
+    if (full < 0) begin
+      fail("CNT_CHUNKS never reached 4 x LANES after a CLEAR");
+      return;
+    end
+    $display("refill: CNT_CHUNKS first above 0 %0d cycles and full %0d cycles after the CLEAR", first, full);
+    calibrated = first < 12 ? 12 : first;
+    for (int offset = calibrated - 12; offset <= calibrated + 12; offset++) begin
+      wait_status(ST_FRAME_OPEN | ST_BUSY, ST_FRAME_OPEN, 20000, "CLEAR before the reset", status);
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR);
+      start = cycle;
+      while (cycle - start < offset)
+        @(posedge clk);
+      pulse_resets(1, 0, 1);
+      wait_reset_end("core reset in the refill");
+      refill_pool();
+      clear_and_refill(first, full, count);
+      if (full < 0)
+        fail($sformatf("CNT_CHUNKS reads %0d, not %0d, after a CLEAR that follows a core reset %0d cycles into a refill",
+                       count, 4 * LANES_DEFAULT, offset));
+    end
+    $display("one-cycle core resets swept from %0d to %0d cycles after a CLEAR", calibrated - 12, calibrated + 12);
+    wait_status(ST_FRAME_OPEN | ST_BUSY, ST_FRAME_OPEN, 20000, "last CLEAR of the sweep", status);
   endtask
 
   // The AXI4-Lite reset alone, both together and one inside the other
