@@ -344,9 +344,22 @@ module plc_tb;
     end
   end
 
+  // Write ports are judged once the first core reset has held for eight
+  // edges, since a netlist may start from any state. Both counters start
+  // from their declared values, which a random start leaves alone.
+  int unsigned reset_low_edges = 0;
+  bit          ports_judged    = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && reset_low_edges < 8)
+      reset_low_edges++;
+    if (reset_low_edges >= 8)
+      ports_judged = 1'b1;
+  end
+
   always @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
-      if (wr_valid[port] === 1'b1 && wr_ready[port] === 1'b1) begin
+      if (ports_judged && wr_valid[port] === 1'b1 && wr_ready[port] === 1'b1) begin
         lists.l2_write(port, wr_addr[port], wr_data[port], cycle);
         words_total++;
       end
