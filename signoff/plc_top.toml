@@ -60,10 +60,11 @@ uncertainty_ns = [0.008, 0.020]
 # -----------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n", "axil_rst_n"]
-modes  = ["func"]
-reason = "both resets are asynchronous inputs; rst_n enters the core synchroniser and, with axil_rst_n, clears the AXI4-Lite synchroniser"
+scheme   = "reset"
+from     = ["rst_n", "axil_rst_n"]
+modes    = ["func"]
+gated_by = ["u_core_reset.south_chain_n[3]"]
+reason   = "both resets are asynchronous inputs; rst_n enters the core synchroniser and, with axil_rst_n, clears the AXI4-Lite synchroniser, whose release also waits for the core reset to reach the top (a register of the core reset pipeline)"
 
 [[crossing]]
 scheme = "other"
