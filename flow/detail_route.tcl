@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl : stage 5, detailed route and a last hold repair
+# detail_route.tcl : stage 5, detailed route and trims on extracted wires
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -17,6 +17,35 @@ detailed_route -output_drc $build/reports/route_drc.rpt \
   -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 
 # ----------------------------------------------------------------------------
+# Trims on extracted wires, routed in one incremental pass
+# ----------------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+global_route -start_incremental
+set edits 0
+
+# ----------------------------------------------------------------------------
+# Lane branches on extracted wires (top)
+# ----------------------------------------------------------------------------
+
+# The branches were balanced on placement estimates, and on extracted wires
+# the lanes came out up to 27 ps apart, u_lane_4 the earliest. Each branch
+# takes the chain length and driver size that bring its lane nearest to the
+# top's registers again.
+if {$level eq "plc_top"} {
+  source $flow_dir/branches.tcl
+  read_branches
+  lassign [arrival_spread [register_clock_pins] SS] - goal -
+  dict for {name branch} $::branches {
+    set before [lane_mean $name 0]
+    lassign [trim_branch $name $goal 0] step master mean
+    puts [format "detail_route: %s %+d delay buffers, driver %s, registers' mean %.1f to %.1f ps\
+      (top %.1f)" $name $step $master $before $mean $goal]
+    incr edits
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Hold on extracted wires
 # ----------------------------------------------------------------------------
 
@@ -24,11 +53,10 @@ detailed_route -output_drc $build/reports/route_drc.rpt \
 # the wires are extracted. Each end under hold_floor gets one delay cell
 # just ahead of it, sized to its miss; hold repair itself would drop the
 # extraction of every net that it splits and pad far more ends. The floor
-# covers sign-off's own extraction, which read hold 1.3 ps lower than this
-# one on the lane. The router then routes the new cells' nets around the
-# wires that stand.
-set hold_floor 3.0
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# covers sign-off's own extraction, which read hold up to 3.4 ps lower than
+# this one. The router then routes the new cells' nets around the wires
+# that stand.
+set hold_floor 5.0
 set misses {}
 foreach corner {SS FF} {
   foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
@@ -44,7 +72,6 @@ foreach corner {SS FF} {
 puts "detail_route: [dict size $misses] ends under $hold_floor ps of hold on extracted wires"
 
 if {[dict size $misses]} {
-  global_route -start_incremental
   set index 0
   set handle [open $build/5_route_hold_cells.txt w]
   dict for {name entry} $misses {
@@ -65,10 +92,16 @@ if {[dict size $misses]} {
     incr index
   }
   close $handle
+  incr edits $index
+}
+
+if {$edits} {
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/reports/route_drc.rpt \
     -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+} else {
+  global_route -end_incremental
 }
 
 write_db  $build/5_route.odb

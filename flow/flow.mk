@@ -11,7 +11,7 @@
 # count but not this file, so that a new rule here restarts no stage; after
 # a change to a stage's recipe, delete that stage's stamp.
 
-.PHONY: floorplan place lane-place top-place lane-views route-trial flow-check \
+.PHONY: floorplan place lane-place top-place lane-views top-views route-trial flow-check \
         flow-check-self-test flow-images
 
 FLOW_THREADS_plc_lane := 4
@@ -139,9 +139,11 @@ $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.def: $(BUILD)/%/5_route.stamp
 
 # The register files have no layout in the kit and stay empty cells. The
 # top takes the lane's own GDS.
-GDS_FILES_plc_lane := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_FILES_plc_top  := $(GDS_FILES_plc_lane) $(BUILD)/plc_lane/6_final.gds
-GDS_EMPTY          := fakeregfile_.*
+GDS_BLOCKS_plc_lane :=
+GDS_BLOCKS_plc_top  := $(BUILD)/plc_lane/6_final.gds
+GDS_FILES_plc_lane  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_FILES_plc_top   := $(GDS_FILES_plc_lane) $(GDS_BLOCKS_plc_top)
+GDS_EMPTY           := fakeregfile_.*
 
 $(BUILD)/%/6_final.stamp: FORCE | $(BUILD)/%/5_route.odb
 	$(call update_stamp,$@,$(BUILD)/$*/5_route.odb $(SDC_$*) $(FLOW_COMMON) $(FINAL_SCRIPTS),$(FLOW_THREADS_$*))
@@ -152,7 +154,7 @@ $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6
 	  || { tail -20 $(BUILD)/$*/6_final.log; rm -f $(BUILD)/$*/6_final.odb; exit 1; }
 	@sed -n 's/^summary: //p' $(BUILD)/$*/6_final.log
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/gds.py $$(filter $(BUILD)/%,$$(GDS_FILES_$$*))
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/gds.py $$(GDS_BLOCKS_$$*)
 	@echo "GDS of $*: $(BUILD)/$*/6_final_gds.log"
 	@klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$*/6_final.def -rd out_file=$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(FLOW_LEFS_$*)" \
@@ -175,6 +177,31 @@ $(LANE_VIEWS) &: $(BUILD)/plc_lane/views.stamp
 	    $(call flow_run,plc_lane) flow/views.tcl > $(BUILD)/plc_lane/views_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/plc_lane/views_$$corner.log; rm -f $(LANE_VIEWS); exit 1; }; \
 	done
+
+# -----------------------------------------------------------------------------
+# Top views and netlists for hand-off and equivalence
+# -----------------------------------------------------------------------------
+
+TOP_VIEWS := $(BUILD)/plc_top/plc_top.lef \
+             $(foreach corner,SS TT FF,$(BUILD)/plc_top/plc_top_$(corner).lib)
+
+$(BUILD)/plc_top/views.stamp: FORCE | $(BUILD)/plc_top/6_final.odb
+	$(call update_stamp,$@,$(BUILD)/plc_top/6_final.odb $(SDC_plc_top) $(FLOW_COMMON) flow/views.tcl \
+	  $(wildcard $(BUILD)/plc_top/6_final_SS.spef),6_final)
+
+$(TOP_VIEWS) &: $(BUILD)/plc_top/views.stamp
+	@for corner in SS TT FF; do \
+	  echo "top view $$corner: $(BUILD)/plc_top/views_$$corner.log"; \
+	  $(call flow_env,plc_top) CORNER=$$corner VIEW_STAGE=6_final \
+	    $(call flow_run,plc_top) flow/views.tcl > $(BUILD)/plc_top/views_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/plc_top/views_$$corner.log; rm -f $(TOP_VIEWS); exit 1; }; \
+	done
+
+top-views: $(TOP_VIEWS)
+
+# Equivalence takes each level's routed netlist
+LAST_NETLIST_plc_lane := $(BUILD)/plc_lane/6_final.v
+LAST_NETLIST_plc_top  := $(BUILD)/plc_top/6_final.v
 
 # -----------------------------------------------------------------------------
 # Trial global route, floorplan check and pictures

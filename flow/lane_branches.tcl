@@ -12,9 +12,7 @@
 
 set trunk_master  BUFx12f_ASAP7_75t_L
 set driver_master BUFx8_ASAP7_75t_L
-set delay_master  BUFx4_ASAP7_75t_L
 set balance_step  8.0
-set driver_sizes  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set pin_offset    3.0
 
 set db  [ord::get_db]
@@ -22,21 +20,7 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm clk]
 set port_net   [$clock_port getNet]
 
-proc new_buffer {master name x y input} {
-  global block db dbu
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  return $inst
-}
-
-proc output_net {inst} {
-  return [[$inst findITerm Y] getNet]
-}
+source $flow_dir/branches.tcl
 
 # ----------------------------------------------------------------------------
 # Trunk, one buffer a row
@@ -76,7 +60,7 @@ foreach row [lsort -integer [dict keys $rows]] {
 # spine's west edge too.
 source $build/geometry.tcl
 lassign $spine spine_west spine_east
-set branches {}
+set ::branches {}
 dict for {row members} $rows {
   foreach iterm $members {
     set lane [$iterm getInst]
@@ -88,7 +72,7 @@ dict for {row members} $rows {
     set driver [new_buffer $driver_master clock_branch_$name $driver_x $pin_y \
       [output_net [dict get $trunk_of_row $row]]]
     $iterm connect [output_net $driver]
-    dict set branches $name [list $driver {} [dict get $trunk_of_row $row] $driver_x $pin_y]
+    dict set ::branches $name [list $driver {}]
   }
 }
 
@@ -96,40 +80,10 @@ dict for {row members} $rows {
 # Balance
 # ----------------------------------------------------------------------------
 
-proc lane_mean {name} {
-  estimate_parasitics -placement
-  set pin [get_pins $name/clk]
-  return [expr {[clock_arrival $pin SS] + [lane_insertion SS [pin_slew $pin]]}]
-}
-
-# One delay buffer more or less in a lane's branch, just ahead of its driver
-proc lengthen_branch {name} {
-  global branches delay_master
-  lassign [dict get $branches $name] driver chain trunk x y
-  set input [[$driver findITerm A] getNet]
-  set delay [new_buffer $delay_master clock_delay_${name}_[llength $chain] $x $y $input]
-  [$driver findITerm A] disconnect
-  [$driver findITerm A] connect [output_net $delay]
-  dict set branches $name [list $driver [concat $chain $delay] $trunk $x $y]
-}
-
-proc shorten_branch {name} {
-  global branches
-  lassign [dict get $branches $name] driver chain trunk x y
-  set delay [lindex $chain end]
-  set input [[$delay findITerm A] getNet]
-  set output [output_net $delay]
-  [$driver findITerm A] disconnect
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy $output
-  [$driver findITerm A] connect $input
-  dict set branches $name [list $driver [lrange $chain 0 end-1] $trunk $x $y]
-}
-
 estimate_parasitics -placement
 lassign [arrival_spread [register_clock_pins] SS] - top_mean -
 set lane_means {}
-dict for {name branch} $branches {
+dict for {name branch} $::branches {
   dict set lane_means $name [lane_mean $name]
 }
 set goal [tcl::mathfunc::max $top_mean {*}[dict values $lane_means]]
@@ -163,33 +117,13 @@ set goal [expr {max($goal, $top_mean)}]
 
 # Each branch grows until its lane reaches the goal, and then keeps the
 # chain length and driver size that come nearest to it
-proc branch_misses {name label} {
-  global branches driver_sizes db goal
-  set found {}
-  foreach master $driver_sizes {
-    [lindex [dict get $branches $name] 0] swapMaster [$db findMaster $master]
-    lappend found [list [expr {abs([lane_mean $name] - $goal)}] $label $master]
-  }
-  return $found
-}
-
-dict for {name branch} $branches {
+dict for {name branch} $::branches {
   while {[lane_mean $name] < $goal} {
     lengthen_branch $name
   }
-  set options [branch_misses $name long]
-  if {[llength [lindex [dict get $branches $name] 1]]} {
-    shorten_branch $name
-    set options [concat $options [branch_misses $name short]]
-  }
-  lassign [lindex [lsort -real -index 0 $options] 0] miss length master
-  if {$length eq "long" && [llength $options] > [llength $driver_sizes]} {
-    lengthen_branch $name
-  }
-  set driver [lindex [dict get $branches $name] 0]
-  $driver swapMaster [$db findMaster $master]
+  lassign [trim_branch $name $goal] step master mean
   puts [format "lane_branches: %s, %d delay buffers, driver %s, registers' mean %.1f ps (goal %.1f)" \
-    $name [llength [lindex [dict get $branches $name] 1]] $master [lane_mean $name] $goal]
+    $name [llength [lindex [dict get $::branches $name] 1]] $master $mean $goal]
 }
 
 foreach inst [$block getInsts] {

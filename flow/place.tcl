@@ -28,15 +28,27 @@ if {$level eq "plc_top"} {
 global_placement -timing_driven -density $density
 source $flow_dir/scan_stitch.tcl
 
-# Every switching input meets a buffer before any logic; the clock and the
-# inputs under case analysis are left out. Timing repair would otherwise
-# remove some of them again.
-buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^input[0-9]+$} [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
+# Every input but the clock meets a buffer before any logic. buffer_ports
+# passed over some inputs that drove logic, so each is buffered here, and
+# the buffers are kept from timing repair, which removed some of them again.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {![llength $loads]} continue
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[$first getMaster] getName]]} {
+    set_dont_touch [get_cells [$first getName]]
+    continue
   }
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -buffer_name port_buffer -net_name port_buffer_net]
+  set_dont_touch $buffer
+  incr port_buffers
 }
+puts "place: $port_buffers input ports buffered"
 global_placement -incremental -timing_driven -density $density
 
 # ----------------------------------------------------------------------------

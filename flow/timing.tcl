@@ -173,7 +173,8 @@ proc instance_names {} {
 # Hold repair with the kit's two largest HB delay cells in LVT, and no other
 # buffer, allowed for this repair alone. They give the most delay for their
 # area, and LVT delay spreads least between SS and FF (1.8 against 2.0).
-# The names of the cells that it adds go to STAGE_hold_cells.txt, started
+# Setup repair afterwards may size some of them into plain buffers. The
+# names of the cells that it adds go to STAGE_hold_cells.txt, started
 # afresh by the stage's first repair.
 #
 # Hold may take setup slack. The lane's port window (300 ps late, 120 ps

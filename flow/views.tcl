@@ -1,12 +1,12 @@
 # ============================================================================
-# views.tcl : lane abstract and one timing view per session
+# views.tcl : a level's abstract and one timing view per session
 # ============================================================================
 
 # Run once for each corner. With one corner loaded the view gets that
-# corner's clock-to-output. lane_views leaves the clock port's driving cell
-# out of the SDC, since the view writer would add its delay to every arc.
-# A view of the routed lane times its built tree on extracted wires, so
-# that its clock paths carry the lane's own insertion to the top.
+# corner's clock-to-output. lane_views leaves the lane's clock port driving
+# cell out of the SDC, since the view writer would add its delay to every
+# arc. A view of a routed level times its built tree on extracted wires, so
+# that its clock paths carry the level's own insertion.
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -28,7 +28,7 @@ if {$stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name plc_lane_$corner -cell_name plc_lane $build/plc_lane_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/plc_lane.lef
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
 }
