@@ -305,7 +305,7 @@ at the middle of the pin group, with LVT buffers alone (``BUFx4`` to
 ``BUFx12f``, a ``BUFx16f`` root) so that every net of the tree carries the
 clock in its own sense. Its skew bound is 25 ps, which keeps the builder
 from spending skew on data paths. Clock wires are priced on M5 (19 ohm/um
-against the platform's 51). The tree has eight levels and 477 buffers over
+against the platform's 51). The tree has seven levels and 449 buffers over
 7,301 sinks (the flops and the 62 clock gates).
 
 Two kinds of sink are taken off the clock net before the tree is built
@@ -313,11 +313,11 @@ and get small trees of their own, which leave the register tree at the net
 of its root buffer:
 
 - the 20 register file clock pins (``rclk`` and ``wclk``), whose inputs
-  need 50 ps of hold. Their tree is set 60 ps ahead of the flops and ends
-  about 52 ps ahead once routed.
+  need 50 ps of hold. Their tree is set 60 ps ahead of the flops, and
+  stays about 60 ps ahead once routed.
 - the 224 flops that capture the lane's input ports, whose hold budget is
   120 ps before the clock. Their tree is set 25 ps ahead and ends about
-  18 ps ahead, which saves a delay cell a bit and stays inside sign-off's
+  24 ps ahead, which saves a delay cell a bit and stays inside sign-off's
   limit of 34.5 ps (5% of the period) on the skew of port registers.
 
 Each early tree is set to its lead by delay buffers ahead of its root, the
@@ -331,51 +331,53 @@ driven by ``BUFx4``, are these.
    ============================  ==================  ==================
    Sinks                         SS (min/mean/max)   FF (min/mean/max)
    ============================  ==================  ==================
-   Flops and clock gates         239 / 247 / 260     132 / 140 / 151
-   Input capture flops           226 / 229 / 230     132 / 134 / 136
-   Register file clock pins      192 / 195 / 199     107 / 111 / 115
+   Flops and clock gates         220 / 230 / 244     122 / 130 / 140
+   Input capture flops           203 / 206 / 208     117 / 120 / 122
+   Register file clock pins      165 / 170 / 174     92 / 96 / 100
    ============================  ==================  ==================
 
 The lane's timing views are written from the routed lane with its tree
 propagated on extracted wires, so their clock arcs carry this insertion,
-and ``max_clock_tree_path`` on ``clk`` gives it to the top (227 ps at SS and
-137 ps at FF for a 20 ps slew at the pin).
+and ``max_clock_tree_path`` on ``clk`` gives it to the top (213 ps at SS and
+127 ps at FF for a 20 ps slew at the pin).
 
 4.2 Top tree, trunk and lane branches
 -------------------------------------
 
 The top's own registers (14,270 sinks, with 92 clock gates and the
 divider's gate) get a tree from the tree builder with the same buffers and
-bound, eleven levels and 965 buffers. The eight lane ``clk`` pins are taken
+bound, ten levels and 1,240 buffers. The eight lane ``clk`` pins are taken
 off the clock net first and are reached by a trunk of their own. It climbs
 the spine's centre line from the ``clk`` port (x = 201.8 um) with one
 ``BUFx12f`` at the height of each row's lane clock pins. Each lane's branch
 leaves its row's trunk buffer through a chain of ``BUFx4`` delay buffers and
-ends in a driver 3 um inside the spine at the pin's height. The branch to ``u_lane_4`` crosses the TSV
-column from the spine's west edge.
+ends in a driver 3 um inside the spine at the pin's height. The branch to
+``u_lane_4`` crosses the TSV column from the spine's west edge.
 
 The branches are balanced on the sum of each lane's pin arrival and the
 insertion that the lane's SS view gives at that pin's slew, against the
 mean arrival of the top's registers. A chain of delay buffers at the root
 of the top's tree brings the top to the latest lane, and each lane's chain
-length and driver size are then chosen to come nearest to it. The
-``axil_clk`` registers hang behind the divider's gate in the top's tree, and
-a buffer of its own drives the forwarded port ``axil_aclk`` from the gate's
-output. The branches are these.
+length and driver size are then chosen to come nearest to it. After the
+detailed route the same choice is made once more on extracted wires,
+allowing the chain one buffer more or less, since placement estimates left
+the lanes 27 ps apart. The ``axil_clk`` registers hang behind the divider's
+gate in the top's tree, and a buffer of its own drives the forwarded port
+``axil_aclk`` from the gate's output. The branches are these.
 
-.. table:: Lane branches (balanced on placement, figures after routing)
+.. table:: Lane branches after the trim on extracted wires
 
    ============  ============  ==========  ============  ==================
    Lane          Delay chain   Driver      Pin SS (ps)   Registers SS (ps)
    ============  ============  ==========  ============  ==================
-   ``u_lane_0``  6             BUFx8       257.7         485.3
-   ``u_lane_1``  6             BUFx4       264.1         494.3
-   ``u_lane_2``  4             BUFx8       253.6         481.4
-   ``u_lane_3``  4             BUFx8       251.6         479.2
-   ``u_lane_4``  1             BUFx6f      231.4         463.8
-   ``u_lane_5``  2             BUFx8       250.3         477.9
-   ``u_lane_6``  0             BUFx4       243.9         474.4
-   ``u_lane_7``  0             BUFx4       243.1         473.5
+   ``u_lane_0``  5             BUFx4       238.1         454.1
+   ``u_lane_1``  5             BUFx4       237.2         453.2
+   ``u_lane_2``  3             BUFx4       234.5         450.8
+   ``u_lane_3``  3             BUFx4       233.4         449.7
+   ``u_lane_4``  1             BUFx6f      230.3         448.8
+   ``u_lane_5``  1             BUFx4       230.5         446.6
+   ``u_lane_6``  0             BUFx8       235.1         448.7
+   ``u_lane_7``  0             BUFx8       234.4         447.9
    ============  ============  ==========  ============  ==================
 
 4.3 Insertion and skew
@@ -392,18 +394,18 @@ counts every sink, register file clock pins included.
    =============================  =========  =========  ==========
    Figure                         SS         FF         Limit
    =============================  =========  =========  ==========
-   Insertion, latest sink         507 ps     300 ps     650 ps
-   Insertion, ``axil_clk``        491 ps     293 ps     765 ps
-   Top registers                  469-491    276-293
-   Lane registers                 456-507    271-300
-   Lane input capture flops       443-478    262-283
-   Register file clock pins       409-447    246-265
-   Skew, all sinks                98 ps      55 ps      120 ps
+   Insertion, latest sink         468 ps     284 ps     650 ps
+   Insertion, ``axil_clk``        460 ps     275 ps     765 ps
+   Top registers                  437-460    259-275
+   Lane registers                 437-468    253-284
+   Lane input capture flops       419-432    248-266
+   Register file clock pins       382-398    224-244
+   Skew, all sinks                86 ps      60 ps      120 ps
    =============================  =========  =========  ==========
 
 The split differs from the planned 250 ps of trunk and 300 ps in a lane. The
-lane's tree takes about 240 ps and the top's own tree about 330 ps, so the
-top's root gets five delay buffers and the lane branches up to six. The
+lane's tree takes about 230 ps and the top's own tree about 390 ps, so the
+top's root gets three delay buffers and the lane branches up to five. The
 ``axil_clk`` figure bounds its registers by the top's latest register.
 
 4.4 Non-default rules
@@ -413,7 +415,7 @@ Timing repair on tree nets with a non-default rule can stop with
 ODB-0445, so the trees are built without one. At global route every clock
 net that drives only buffers (the trunk, the lane branches and the upper
 levels of each tree) gets the rule ``clock_trunk``, twice the spacing on
-M4 and above: 166 nets in the lane and 327 in the top. Leaf nets keep the
+M4 and above: 147 nets in the lane and 301 in the top. Leaf nets keep the
 default rule. Clock nets route on M4 and above.
 
 5 Routing
@@ -457,8 +459,8 @@ these runs.
    =====  ============  ========  ==========  ===========
    Level  Wire (um)     Vias      Overflow    Violations
    =====  ============  ========  ==========  ===========
-   Lane   218,217       282,002   0           0
-   Top    588,433       530,292   0           0
+   Lane   219,648       282,333   0           0
+   Top    590,631       521,428   0           0
    =====  ============  ========  ==========  ===========
 
 6 Scan

@@ -2,8 +2,8 @@
 Run record: the lane's timing sign-off subset
 ============================================
 
-Runs S1, S2 and S4: ``signoff run signoff/plc_lane.toml --only slack,electrical,clocks``
-on the routed lane of L8, L11 and L12. The whole sign-off was not run.
+Runs S1, S2, S4 and S6: ``signoff run signoff/plc_lane.toml --only slack,electrical,clocks``
+on the routed lane of L8, L11, L12 and L13. The whole sign-off was not run.
 
 1 First subset (S1, on L8)
 ==========================
@@ -50,6 +50,7 @@ detailed route (L11 padded 11 ends that missed by up to 5.4 ps).
    S1    -120.2 ps     +1.2 ps       39.4 ps     50.8 ps      215.7 ps    32.1 ps
    S2    -121.0 ps     -1.3 ps       15.5 ps     25.7 ps      218.6 ps    30.2 ps
    S4    -79.3 ps      +0.8 ps       13.9 ps     25.7 ps      226.8 ps    30.4 ps
+   S6    -95.7 ps      +6.3 ps       20.2 ps     33.4 ps      209.4 ps    32.4 ps
    ====  ============  ============  ==========  ===========  ==========  ==========
 
 The setup misses are on port paths alone (see the record on port hold).
@@ -70,3 +71,18 @@ The hold miss of 1.3 ps on four ``cfg_head_base`` inputs, where the flow read
 Hold passes at every corner, by 0.8 ps at FF where the flow read 3.0 ps.
 The floor of 3 ps is thus only just enough. The setup misses remain on
 input and output port paths alone.
+
+4 Fourth subset (S6, on L13)
+============================
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        34 of 36 items passed
+           fail setup/func/SS: -0.095706 ns, chunk_addr[33] to grant_address_in[33]$_DFF_P_/D; 236 of 15839 endpoints miss
+           fail output_setup/func/SS: -0.020252 ns, stat_busy$_DFF_P_/QN to stat_busy; 3 of 117 endpoints miss
+   PASS  clocks       10 of 10 items passed
+
+With the floor at 5 ps, hold passes by 6.3 ps at FF. The input capture
+flops came out 24 ps ahead, and port register skew read 20.2 ps against the
+limit of 34.5 ps.

@@ -29,12 +29,17 @@ A record of each decision stands beside this table.
    S2     lane   sign-off subset  -121.0      -                -1.3         -         -          -             ``lane_signoff_timing.rst``
    L12    lane   final            -85.5       -9,412          +3.0         0         0          4,829.4       ``lane_signoff_timing.rst``
    S4     lane   sign-off subset  -79.3       -                +0.8         -         -          -             ``lane_signoff_timing.rst``
+   L13    lane   final            -92.8       -8,563          +5.0         0         0          4,823.6       ``lane_signoff_timing.rst``
+   S6     lane   sign-off subset  -95.7       -                +6.3         -         -          -             ``lane_signoff_timing.rst``
    T1     top    clock tree       -3,257.8    -2,243,386      +5.4         -         -          8,422.3       ``scan_enable_multicycle.rst``
    T2     top    detailed route   -12.1       -27             +5.7         0         103        8,971.4       ``top_lane_pins.rst``
    T3     top    final            -8.6        -173            +0.8         0         0          8,800.1       ``top_gds_merge.rst``
    T5     top    final            +5.2        0               +6.1         0         0          8,979.2       ``top_signoff_timing.rst``
    S3     top    sign-off subset  +12.7       -                +7.0         -         -          -             ``top_signoff_timing.rst``
    T6     top    final            +6.3        0               +3.2         0         0          8,944.8       ``top_signoff_timing.rst``
+   S5     top    sign-off subset  +9.8        -                -0.2         -         -          -             ``top_signoff_timing.rst``
+   T7     top    final            +1.0        0               +5.9         0         0          8,801.3       ``top_branch_trim.rst``
+   T8     top    final            +1.0        0               +5.9         0         0          8,800.6       ``top_branch_trim.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -46,4 +51,8 @@ floor after the detailed route and the port buffers that S2 and S3 asked
 for. They were also the first runs on the working tree's lane RTL, which
 registers ``rst_n`` at the lane's edge (the setup misses from ``rst_n`` in
 S1 and S2 are gone in S4). Hold cells stand at 6.07% of the lane's cell
-area (L12) and 4.77% of the top's (T6), 5.83% over the block.
+area (L12) and 4.77% of the top's (T6), 5.83% over the block. L13 and T7
+buffer every input at placement and raise the post-route hold floor to
+5 ps. T8 ran T7's global-route database through the detailed route with
+the branch trim, and the final stage, in a scratch folder. The lane's L13
+holds 6.06% of hold cells and the top's T8 2.89%, 5.47% over the block.

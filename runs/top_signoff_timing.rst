@@ -2,10 +2,13 @@
 Run record: the top's timing sign-off subset
 ==========================================
 
-Run S3: ``signoff run signoff/plc_top.toml --only slack,electrical,clocks`` on
-the routed top of T5, with the lanes timed by the views of L11. The whole
-sign-off was not run. The subset took 33 minutes, most of it in six timing
-sessions of about four minutes each.
+Runs S3 and S5: ``signoff run signoff/plc_top.toml --only slack,electrical,clocks``
+on the routed top of T5 (lanes timed by the views of L11) and of T6 (views
+of L12). The whole sign-off was not run. Each subset took 33 to 34
+minutes, most of it in six timing sessions of about four minutes each.
+
+1 First subset (S3, on T5)
+==========================
 
 .. code-block:: text
 
@@ -35,3 +38,31 @@ straight, and the buffer that placement had put on ``axil_wdata[15]`` was
 taken out again by timing repair. The fixes: a buffer of its own between
 the gate and ``axil_aclk``, and ``dont_touch`` on the placement's input
 buffers.
+
+2 Second subset (S5, on T6)
+===========================
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 1319 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: wr0_ready
+   FAIL  slack        40 of 42 items passed, 1320 s
+           fail hold/func/FF: -0.000173 ns (at least 0), wr2_ready to g_port[2].u_port.wr_data[3]$_DFFE_PP_/D;
+           1 of 30443 endpoints miss
+   PASS  clocks       16 of 16 items passed
+   figures: period_ns=0.69 setup_slack_ns=0.009807 hold_slack_ns=-0.000173
+
+The placement had left ``wr0_ready`` unbuffered: ``buffer_ports`` put buffers
+on 201 inputs and passed over some that drove logic. The flow now buffers
+every input that drives anything but a single buffer itself. The one hold
+miss of 0.2 ps sat where the flow read +3.2 ps at FF, so the floor of the
+delay cells after the detailed route rose from 3 to 5 ps.
+
+.. table:: Sign-off figures of the top (mode func)
+
+   ====  =============  =============  ==========  ==========  ===========
+   Run   Setup SS       Hold FF        Clock skew  Port skew   Latency SS
+   ====  =============  =============  ==========  ==========  ===========
+   S3    +12.7 ps       +7.0 ps        33.0 ps     17.2 ps     439.2 ps
+   S5    +9.8 ps        -0.2 ps        19.4 ps     9.5 ps      453.1 ps
+   ====  =============  =============  ==========  ==========  ===========
