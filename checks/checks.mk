@@ -25,7 +25,7 @@ check_run = $(ROUTER_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 # the same top makefile as this one.
 CHECK_TARGETS := check-flat-timing check-clock-report check-hold-cells check-vt-mix \
                  check-reset check-scan
-SELF_TESTS    := self-test-flat-timing self-test-hold-cells self-test-vt-mix \
+SELF_TESTS    := self-test-flat-timing self-test-hold-cells self-test-vt-mix self-test-flow-gate \
                  self-test-reset self-test-scan
 
 checks:
@@ -296,3 +296,15 @@ self-test-scan: $(SCAN_MODELS) $(SCAN_DIR)/plc_lane_expect.sv
 	@grep -E '^FAIL +scan_shift +plc_lane/chain_$(SCAN_BROKEN_CHAIN) ' $(SELF_TEST_DIR)/scan.log \
 	  || { echo "self-test-scan FAILED: chain $(SCAN_BROKEN_CHAIN) did not miss"; exit 1; }
 	@echo "self-test-scan passed: the check failed on the broken chain, as it must"
+
+# -----------------------------------------------------------------------------
+# CI gate on the flow's final reports
+# -----------------------------------------------------------------------------
+
+.PHONY: flow-gate self-test-flow-gate
+
+flow-gate:
+	python3 checks/flow_gate.py --build $(BUILD) --pending signoff/pending
+
+self-test-flow-gate:
+	python3 checks/flow_gate.py --build $(BUILD) --self-test
