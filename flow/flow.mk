@@ -52,9 +52,9 @@ FLOORPLAN_plc_lane := flow/macros_lane.tcl flow/pdn_lane.tcl $(MACRO_LEFS_plc_la
 FLOORPLAN_plc_top  := flow/lanes_top.tcl flow/pdn_top.tcl $(LANE_VIEWS)
 PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/stations_top.tcl
 CTS_SCRIPTS       := flow/cts.tcl flow/timing.tcl flow/early_clocks_off.tcl flow/early_tree.tcl \
-                     flow/clock_top.tcl flow/lane_branches.tcl
+                     flow/clock_top.tcl flow/lane_branches.tcl flow/branches.tcl
 GRT_SCRIPTS       := flow/global_route.tcl flow/timing.tcl
-DRT_SCRIPTS       := flow/detail_route.tcl flow/timing.tcl
+DRT_SCRIPTS       := flow/detail_route.tcl flow/timing.tcl flow/branches.tcl
 FINAL_SCRIPTS     := flow/final.tcl flow/timing.tcl flow/gds.py
 
 FLOW_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final

@@ -15,7 +15,6 @@ set driver_master BUFx8_ASAP7_75t_L
 set balance_step  8.0
 set pin_offset    3.0
 
-set db  [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm clk]
 set port_net   [$clock_port getNet]
@@ -56,7 +55,7 @@ foreach row [lsort -integer [dict keys $rows]] {
 # ----------------------------------------------------------------------------
 
 # The driver stands in the spine, pin_offset from its edge, at the pin's
-# height; u_lane_4's pin lies across the TSV field and is reached from the
+# height. u_lane_4's pin lies across the TSV field and is reached from the
 # spine's west edge too.
 source $build/geometry.tcl
 lassign $spine spine_west spine_east

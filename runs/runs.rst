@@ -40,6 +40,8 @@ A record of each decision stands beside this table.
    S5     top    sign-off subset  +9.8        -                -0.2         -         -          -             ``top_signoff_timing.rst``
    T7     top    final            +1.0        0               +5.9         0         0          8,801.3       ``top_branch_trim.rst``
    T8     top    final            +1.0        0               +5.9         0         0          8,800.6       ``top_branch_trim.rst``
+   S7     top    sign-off subset  +5.1        -                +3.4         -         -          -             ``top_signoff_timing.rst``
+   T9     top    final            +1.0        0               +5.9         0         0          8,800.6       ``top_branch_trim.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -54,5 +56,6 @@ S1 and S2 are gone in S4). Hold cells stand at 6.07% of the lane's cell
 area (L12) and 4.77% of the top's (T6), 5.83% over the block. L13 and T7
 buffer every input at placement and raise the post-route hold floor to
 5 ps. T8 ran T7's global-route database through the detailed route with
-the branch trim, and the final stage, in a scratch folder. The lane's L13
-holds 6.06% of hold cells and the top's T8 2.89%, 5.47% over the block.
+the branch trim, and the final stage, in a scratch folder, and T9 built the
+top again with make and matched T8. The lane's L13 holds 6.06% of hold
+cells and the top's T9 2.89%, 5.47% over the block.

@@ -21,7 +21,8 @@ wires, gives each branch the chain length (one buffer more or less) and
 driver size that bring its lane nearest to the top's registers, and routes
 the changes with the hold cells in one incremental pass. T8 ran T7's
 global-route database through that stage and the final stage in a scratch
-folder; the build folder keeps T7 until the top is built again.
+folder. T9, the top built again by make from its floorplan, gave the same
+figures to the last digit.
 
 .. table:: Before and after (SS, extracted)
 

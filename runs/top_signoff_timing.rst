@@ -2,10 +2,11 @@
 Run record: the top's timing sign-off subset
 ==========================================
 
-Runs S3 and S5: ``signoff run signoff/plc_top.toml --only slack,electrical,clocks``
-on the routed top of T5 (lanes timed by the views of L11) and of T6 (views
-of L12). The whole sign-off was not run. Each subset took 33 to 34
-minutes, most of it in six timing sessions of about four minutes each.
+Runs S3, S5 and S7: ``signoff run signoff/plc_top.toml --only slack,electrical,clocks``
+on the routed top of T5 (lanes timed by the views of L11), T6 (views of
+L12) and T7 (views of L13). The whole sign-off was not run. Each subset
+took 33 to 34 minutes, most of it in six timing sessions of about four
+minutes each.
 
 1 First subset (S3, on T5)
 ==========================
@@ -65,4 +66,20 @@ delay cells after the detailed route rose from 3 to 5 ps.
    ====  =============  =============  ==========  ==========  ===========
    S3    +12.7 ps       +7.0 ps        33.0 ps     17.2 ps     439.2 ps
    S5    +9.8 ps        -0.2 ps        19.4 ps     9.5 ps      453.1 ps
+   S7    +5.1 ps        +3.4 ps        16.9 ps     8.7 ps      425.1 ps
    ====  =============  =============  ==========  ==========  ===========
+
+3 Third subset (S7, on T7)
+==========================
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1230 s
+   PASS  slack        42 of 42 items passed, 1231 s
+           note: timed by the project's Liberty views as given, not flat: plc_lane
+   PASS  clocks       16 of 16 items passed
+   figures: period_ns=0.69 setup_slack_ns=0.005055 hold_slack_ns=0.003438
+   SIGNOFF PARTIAL plc_top (not signed off): 3 passed
+
+Every group of the subset passes. Setup at TT and FF keeps 104.9 and
+150.2 ps, hold at TT and SS 12.0 and 27.7 ps.
