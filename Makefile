@@ -209,6 +209,7 @@ ci:
 	$(MAKE) lane top
 	$(MAKE) early
 	$(MAKE) flow-check
+	$(MAKE) flow-gate
 	$(MAKE) eqcheck
 
 # -----------------------------------------------------------------------------

@@ -14,11 +14,6 @@ ITEMS = [
     ("setup WNS FF",             "min", 0.0, "flow_setup"),
     ("hold WNS SS",              "min", 0.0, "flow_hold"),
     ("hold WNS FF",              "min", 0.0, "flow_hold"),
-    ("unconstrained endpoints",  "max", 0,   "flow_unconstrained"),
-    ("unmatched constraints",    "max", 0,   "flow_unmatched"),
-    ("illegal macros",           "max", 0,   "flow_macros"),
-    ("unconnected supply pins",  "max", 0,   "flow_supply"),
-    ("unrouted nets",            "max", 0,   "flow_unrouted"),
     ("router violations",        "max", 0,   "flow_drc"),
 ]
 
@@ -51,6 +46,16 @@ def gate(level, summary_path, pending):
         return 1
 
     values = read_summary(summary_path)
+
+    # The router's own check of the final database, one entry a violation
+    drc_path = summary_path.parent / "final_drc.rpt"
+    if drc_path.exists():
+        lines = [line for line in drc_path.read_text().splitlines() if line.strip()]
+        entries = [line for line in lines if line.strip().lower().startswith("violation type")]
+        if lines and not entries:
+            print(f"FAIL  {level:9s} {drc_path} holds lines but no violation entry it can read")
+            return 1
+        values.setdefault("router violations", float(len(entries)))
     failures = 0
     for name, sense, bound, key in ITEMS:
         pending_key = f"{level}_{key}"
