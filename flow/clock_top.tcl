@@ -25,13 +25,17 @@ puts "clock_top: [llength $lane_clock_pins] lane clock pins taken off the tree"
 # The divider's gate drove the axil_aclk port straight, and sign-off wants a
 # buffer at every switching port. The buffer stands at the port and drives
 # it alone, so that the tree of axil_clk stays on the gate's net.
+# The gate's net is renamed first, so that the port and its own net share
+# the name axil_aclk. A netlist written from the DEF otherwise joins the
+# two nets through the port's name, which closes a loop through the buffer.
 set port     [$block findBTerm axil_aclk]
 set gate_net [$port getNet]
+$gate_net rename axil_clk_root
 set port_box [$port getBBox]
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] axil_aclk_port_buffer]
 $buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + 1000}]
 $buffer setPlacementStatus PLACED
-set port_net [odb::dbNet_create $block axil_aclk_port]
+set port_net [odb::dbNet_create $block axil_aclk]
 $port_net setSigType CLOCK
 $port disconnect
 $port connect $port_net
