@@ -20,7 +20,7 @@ run that covers them.
    ====  ===========================================  ========  ==========================================  ==============================
    ID    Failing case                                 Severity  Fix                                         Covered by
    ====  ===========================================  ========  ==========================================  ==============================
-   R1    Both resets rise together. The AXI4-Lite     high      AXI4-Lite reset synchroniser of             bench ``reset`` runs; four-state
+   R1    Both resets rise together. The AXI4-Lite     high      AXI4-Lite reset synchroniser of             bench ``reset_core`` and ``reset_axil``; four-state
          synchroniser never sees the reset because                asynchronously cleared flops, asserted      reset simulation
          the core reset stops its clock, so                       from either input, released two
          ``axil_bvalid`` and ``axil_irq`` start                   ``axil_clk`` edges after both are high;
