@@ -20,7 +20,7 @@ run that covers them.
    ====  ===========================================  ========  ==========================================  ==============================
    ID    Failing case                                 Severity  Fix                                         Covered by
    ====  ===========================================  ========  ==========================================  ==============================
-   R1    Both resets rise together. The AXI4-Lite     high      AXI4-Lite reset synchroniser of             bench ``reset_core`` and ``reset_axil``; four-state
+   R1    Both resets rise together. The AXI4-Lite     high      AXI4-Lite reset synchroniser of             bench ``reset_axil``; four-state
          synchroniser never sees the reset because                asynchronously cleared flops, asserted      reset simulation
          the core reset stops its clock, so                       from either input, released two
          ``axil_bvalid`` and ``axil_irq`` start                   ``axil_clk`` edges after both are high;
@@ -37,7 +37,7 @@ run that covers them.
    R5    A chunk prefetched in frame 1 is handed      high      CLEAR empties every lane's pool and         bench ``frames``
          out again in frame 2.                                    restarts the allocator; answers carry a
                                                                   frame tag
-   R6    A 3-cycle core reset leaves the top with     medium    core reset stretched to at least 16         bench ``reset`` runs
+   R6    A 3-cycle core reset leaves the top with     medium    core reset stretched to at least 16         bench ``reset_core``  
          more credits than FIFO entries.                          cycles; credit counters, arbiter and
                                                                   allocator leave reset with the farthest
                                                                   lane
@@ -71,7 +71,7 @@ run that covers them.
          one at another port.                                     and restarts the allocator
    S4    The dictionary survives CLEAR; frame 1       high      CLEAR invalidates every dictionary entry    bench ``frames``
          refers to a slot that only frame 0 filled.               and resets the fill pointer
-   S5    A core reset alone leaves the AXI4-Lite      medium    output ``axil_aresetn`` carries the         bench ``reset`` runs
+   S5    A core reset alone leaves the AXI4-Lite      medium    output ``axil_aresetn`` carries the         bench ``reset_core``  
          master waiting for a response the block                  combined reset to the master and is
          forgot, and the AXI4-Lite reset ends                     released only after the core reset
          before the stretched core reset.                         sequence has ended

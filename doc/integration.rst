@@ -1,6 +1,6 @@
-===============================
+================================
 NOUAKCHOTT-PLC Integration Notes
-===============================
+================================
 
 These notes give chip integration what it must do around NOUAKCHOTT-PLC
 beyond the ports and registers of the Interface Specification. The hand-off

@@ -137,6 +137,9 @@ given below.
    both                          As ``rst_n``.
    ============================  ===================================================================
 
+Every control output takes its reset value by the fourth rising edge of
+``clk`` after ``rst_n`` falls, and is unknown before that at power-up.
+
 No port accepts a transfer while the logic behind it is in reset. ``bin_ready``
 is low until the core reset has ended in the top and every lane. An access on
 the AXI4-Lite port in the first cycle after ``axil_aresetn`` rises is
@@ -354,29 +357,29 @@ The registers are 32 bits wide and lie at the byte addresses below.
 
 .. table:: Register map
 
-   =======  ===============  ======  =================================================================
-   Offset   Name             Access  Fields
-   =======  ===============  ======  =================================================================
-   0x000    ``ID``           RO      [31:8] 0x504C43, [7:4] version 1, [3:0] LANES
-   0x004    ``CTRL``         RW/W1   [0] ENABLE (RW, reset 1), [1] CLEAR (write 1), [2] FLUSH (write 1)
-   0x008    ``STATUS``       RO      [0] FRAME_OPEN, [1] BUSY, [2] FLUSH_DONE, [3] POOL_EMPTY,
-                                     [4] OVERFLOW, [15:8] lane busy, one bit a lane
-   0x00C    ``IRQ_ENABLE``   RW      [2:0], reset 0
-   0x010    ``IRQ_STATUS``   W1C     [0] flush done, [1] pool empty, [2] overflow
-   0x014    ``HEAD_BASE_LO`` RW      word address bits 31:0, reset 0
-   0x018    ``HEAD_BASE_HI`` RW      [9:0] word address bits 41:32, reset 0
-   0x01C    ``POOL_BASE_LO`` RW      word address bits 31:0, reset 0
-   0x020    ``POOL_BASE_HI`` RW      [9:0] word address bits 41:32, reset 0
-   0x024    ``POOL_LIMIT_LO`` RW     word address bits 31:0, reset 0
-   0x028    ``POOL_LIMIT_HI`` RW     [9:0] word address bits 41:32, reset 0
-   0x02C    ``CHUNK_LOG2``   RW      [3:0], reset 4; values below 2 act as 2 and above 8 as 8
-   0x040    ``CNT_PRIMS``    RO      primitives accepted
-   0x044    ``CNT_RECORDS``  RO      records issued to lanes
-   0x048    ``CNT_CLIPPED``  RO      tiles outside the grid
-   0x04C    ``CNT_WORDS``    RO      words transferred on the write ports
-   0x050    ``CNT_CHUNKS``   RO      chunks granted, prefetched ones included
-   0x054    ``CNT_DROPPED``  RO      records dropped by overflowed tiles
-   =======  ===============  ======  =================================================================
+   =======  =================  ======  =================================================================
+   Offset   Name               Access  Fields
+   =======  =================  ======  =================================================================
+   0x000    ``ID``             RO      [31:8] 0x504C43, [7:4] version 1, [3:0] LANES
+   0x004    ``CTRL``           RW/W1   [0] ENABLE (RW, reset 1), [1] CLEAR (write 1), [2] FLUSH (write 1)
+   0x008    ``STATUS``         RO      [0] FRAME_OPEN, [1] BUSY, [2] FLUSH_DONE, [3] POOL_EMPTY,
+                                       [4] OVERFLOW, [15:8] lane busy, one bit a lane
+   0x00C    ``IRQ_ENABLE``     RW      [2:0], reset 0
+   0x010    ``IRQ_STATUS``     W1C     [0] flush done, [1] pool empty, [2] overflow
+   0x014    ``HEAD_BASE_LO``   RW      word address bits 31:0, reset 0
+   0x018    ``HEAD_BASE_HI``   RW      [9:0] word address bits 41:32, reset 0
+   0x01C    ``POOL_BASE_LO``   RW      word address bits 31:0, reset 0
+   0x020    ``POOL_BASE_HI``   RW      [9:0] word address bits 41:32, reset 0
+   0x024    ``POOL_LIMIT_LO``  RW      word address bits 31:0, reset 0
+   0x028    ``POOL_LIMIT_HI``  RW      [9:0] word address bits 41:32, reset 0
+   0x02C    ``CHUNK_LOG2``     RW      [3:0], reset 4; values below 2 act as 2 and above 8 as 8
+   0x040    ``CNT_PRIMS``      RO      primitives accepted
+   0x044    ``CNT_RECORDS``    RO      records issued to lanes
+   0x048    ``CNT_CLIPPED``    RO      tiles outside the grid
+   0x04C    ``CNT_WORDS``      RO      words transferred on the write ports
+   0x050    ``CNT_CHUNKS``     RO      chunks granted, prefetched ones included
+   0x054    ``CNT_DROPPED``    RO      records dropped by overflowed tiles
+   =======  =================  ======  =================================================================
 
 Unused bits read 0. CLEAR and FLUSH bits read 0. The counters are 32 bits,
 wrap, are cleared by the core reset and by CLEAR, and are not touched by the

@@ -19,12 +19,12 @@ layout scripts and the sign-off limits.
 
 .. table:: Levels
 
-   =========  ===========  ====================================  ==============
-   Level      Module       Instances                             Planned cells
-   =========  ===========  ====================================  ==============
-   Partition  ``plc_lane``  ``u_lane_0`` to ``u_lane_7`` in top   36,000 each
-   Top        ``plc_top``   one                                   25,000 own
-   =========  ===========  ====================================  ==============
+   =========  ============  =====================================  ==============
+   Level      Module        Instances                              Planned cells
+   =========  ============  =====================================  ==============
+   Partition  ``plc_lane``  ``u_lane_0`` to ``u_lane_7`` in top    36,000 each
+   Top        ``plc_top``   one                                    25,000 own
+   =========  ============  =====================================  ==============
 
 The sizing parameter ``LANES`` (4 to 8, default 8) sets the number of lanes.
 It was chosen after the first synthesis as described in the Timing Budgets
