@@ -42,6 +42,8 @@ A record of each decision stands beside this table.
    T8     top    final            +1.0        0               +5.9         0         0          8,800.6       ``top_branch_trim.rst``
    S7     top    sign-off subset  +5.1        -                +3.4         -         -          -             ``top_signoff_timing.rst``
    T9     top    final            +1.0        0               +5.9         0         0          8,800.6       ``top_branch_trim.rst``
+   S8     lane   sign-off subset  -95.7       -                +6.3         -         -          -             ``lane_signoff_timing.rst``
+   S9     top    sign-off subset  +5.1        -                +3.4         -         -          -             ``top_signoff_timing.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -57,5 +59,7 @@ area (L12) and 4.77% of the top's (T6), 5.83% over the block. L13 and T7
 buffer every input at placement and raise the post-route hold floor to
 5 ps. T8 ran T7's global-route database through the detailed route with
 the branch trim, and the final stage, in a scratch folder, and T9 built the
-top again with make and matched T8. The lane's L13 holds 6.06% of hold
+top again with make and matched T8. S8 (lane L13) and S9 (top T9) repeat
+S6 and S7 on the final builds with the same figures: the top's subset
+passes, and the lane's fails setup on port paths alone. The lane's L13 holds 6.06% of hold
 cells and the top's T9 2.89%, 5.47% over the block.

@@ -83,3 +83,7 @@ delay cells after the detailed route rose from 3 to 5 ps.
 
 Every group of the subset passes. Setup at TT and FF keeps 104.9 and
 150.2 ps, hold at TT and SS 12.0 and 27.7 ps.
+
+S9 ran the same subset on T9, whose lane branches were trimmed on extracted
+wires, with the same figures to the last digit: the top's own registers
+and ports set its worst paths, and the lanes enter as their views.
