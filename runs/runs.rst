@@ -44,6 +44,7 @@ A record of each decision stands beside this table.
    T9     top    final            +1.0        0               +5.9         0         0          8,800.6       ``top_branch_trim.rst``
    S8     lane   sign-off subset  -95.7       -                +6.3         -         -          -             ``lane_signoff_timing.rst``
    S9     top    sign-off subset  +5.1        -                +3.4         -         -          -             ``top_signoff_timing.rst``
+   T10    top    final            +1.0        0               +5.9         0         0          8,800.6       ``top_signoff_timing.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -61,5 +62,8 @@ buffer every input at placement and raise the post-route hold floor to
 the branch trim, and the final stage, in a scratch folder, and T9 built the
 top again with make and matched T8. S8 (lane L13) and S9 (top T9) repeat
 S6 and S7 on the final builds with the same figures: the top's subset
-passes, and the lane's fails setup on port paths alone. The lane's L13 holds 6.06% of hold
+passes, and the lane's fails setup on port paths alone. T10 built the top
+again after the divider gate's net was renamed, so that the ``axil_aclk``
+port and its own net share the name, and matched T9. The timing subset was
+not run again on T10. The lane's L13 holds 6.06% of hold
 cells and the top's T9 2.89%, 5.47% over the block.

@@ -87,3 +87,10 @@ Every group of the subset passes. Setup at TT and FF keeps 104.9 and
 S9 ran the same subset on T9, whose lane branches were trimmed on extracted
 wires, with the same figures to the last digit: the top's own registers
 and ports set its worst paths, and the lanes enter as their views.
+
+A whole sign-off of the top found that a netlist written from the DEF of
+these builds joined the divider gate's net (still named ``axil_aclk``) to
+the port's net through the port's name, a loop through the port buffer.
+The gate's net is now renamed first. T10, built with that change, matched
+T9's figures and is proved equal to the RTL. The subset was not run again
+on it.
