@@ -204,8 +204,8 @@ CI_DIR := $(BUILD)/ci
 
 ci:
 	$(MAKE) test
-	signoff run signoff/plc_lane.toml --only lock,design,bench,mutants --out $(CI_DIR)/plc_lane_function
-	signoff run signoff/plc_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/plc_top_function
+	signoff run signoff/plc_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/plc_lane_function
+	signoff run signoff/plc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/plc_top_function
 	$(MAKE) lane top
 	$(MAKE) early
 	$(MAKE) flow-check

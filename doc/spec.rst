@@ -179,3 +179,11 @@ scripts.
    Farthest lane latency               at most 7 cycles                        sign-off goal
    Test                                full scan, clock gating everywhere      own scan-shift simulation
    ==================================  ======================================  ============
+
+8 RTL freeze
+============
+
+The RTL was frozen at commit ``f773a89``, after the testbench reached 99.5%
+of lines and 99.4% of branches and caught 90% of the drawn mutants and 95%
+of those in control logic. Any later change to ``rtl/`` or ``macros/`` needs
+a reason from a report, a review or a failing test, recorded with the change.

@@ -10,7 +10,7 @@ register-file macros in each lane (80 in all).
 
 ![plc_top, routed](doc/images/plc_top.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The lane's
+**Status: not signed off; RTL frozen at commit `f773a89`.** Both levels are routed to GDS. The lane's
 sign-off fails on setup at its input ports and on static IR drop; the top's
 result is given below. Every open item stands in `signoff/pending` with its
 figure. The figures below come from commit `80e88f0`, rebuilt from a clean
