@@ -1,6 +1,6 @@
-====================================================
+=========================================================
 Run record: early clock sinks on the lane's register tree
-====================================================
+=========================================================
 
 Runs L2, L5, L6 and L8 (lane clock tree stage). The register files' clock
 pins (and, from L5, the input capture flops) are taken off the clock net

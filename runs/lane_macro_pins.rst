@@ -1,6 +1,6 @@
-====================================================
+=========================================================
 Run record: router violations at the register files' pins
-====================================================
+=========================================================
 
 Run L6 (lane detailed route), the lane's first detailed route. It stopped
 after its rounds with violations that no longer fell:

@@ -1,6 +1,6 @@
-===================================
+====================================
 Run record: hold at the lane's ports
-===================================
+====================================
 
 Runs L2 to L5, L9 and L11 (lane). Every lane
 input has a budget of 300 ps late and 120 ps early against the mean clock

@@ -1,6 +1,6 @@
-============================================
+=============================================
 Run record: the lane's timing sign-off subset
-============================================
+=============================================
 
 Runs S1, S2, S4 and S6: ``signoff run signoff/plc_lane.toml --only slack,electrical,clocks``
 on the routed lane of L8, L11, L12 and L13. The whole sign-off was not run.

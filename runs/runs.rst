@@ -1,6 +1,6 @@
-==================
+===========
 Layout runs
-==================
+===========
 
 The table lists every layout run that decided something, in order. Figures
 are the flow's own, at the last stage reached: WNS and TNS are setup at SS,
@@ -44,6 +44,9 @@ A record of each decision stands beside this table.
    T9     top    final            +1.0        0               +5.9         0         0          8,800.6       ``top_branch_trim.rst``
    S8     lane   sign-off subset  -95.7       -                +6.3         -         -          -             ``lane_signoff_timing.rst``
    S9     top    sign-off subset  +5.1        -                +3.4         -         -          -             ``top_signoff_timing.rst``
+   F1     lane   whole sign-off   -95.7       -                +6.3         -         0          4,854.6       ``final_signoff.rst``
+   F2     top    whole sign-off   +5.1        -                +3.4         -         32         8,801.0       ``final_signoff.rst``
+   C1     both   own checks       -32.9       -                -0.1         -         -          -             ``final_signoff.rst``
    T10    top    final            +1.0        0               +5.9         0         0          8,800.6       ``top_signoff_timing.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
@@ -67,3 +70,8 @@ again after the divider gate's net was renamed, so that the ``axil_aclk``
 port and its own net share the name, and matched T9. The timing subset was
 not run again on T10. The lane's L13 holds 6.06% of hold
 cells and the top's T9 2.89%, 5.47% over the block.
+
+F1 and F2 are whole sign-off runs of commit ``80e88f0`` in a clean checkout,
+one after the other, and C1 is ``make checks`` on the same build; C1's
+slacks are the flat run's overall figures. F2's DRC count is the markers of
+the one rule that stock blocks do not break.

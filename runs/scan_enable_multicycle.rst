@@ -47,14 +47,14 @@ hold multicycle both count capture cycles.
 
 .. table:: Before and after
 
-   =====  =============================  ============  ============  ==========
-   Run    Change                         Setup WNS SS  Hold WNS FF   Hold cells
-   =====  =============================  ============  ============  ==========
-   L1     scan_en free, no multicycle    +0.3 ps       -106.5 ps     4.78%
-   L2     four-cycle setup on scan_en    -0.0 ps       -99.4 ps      4.85%
-   T1     hold multicycle on launch      TNS -2,243 ns +5.4 ps       5.07%
-   T2     hold multicycle with -end      -38.2 ps      +0.5 ps       1.90%
-   =====  =============================  ============  ============  ==========
+   =====  =============================  =============  ============  ==========
+   Run    Change                         Setup WNS SS   Hold WNS FF   Hold cells
+   =====  =============================  =============  ============  ==========
+   L1     scan_en free, no multicycle    +0.3 ps        -106.5 ps     4.78%
+   L2     four-cycle setup on scan_en    -0.0 ps        -99.4 ps      4.85%
+   T1     hold multicycle on launch      TNS -2,243 ns  +5.4 ps       5.07%
+   T2     hold multicycle with -end      -38.2 ps       +0.5 ps       1.90%
+   =====  =============================  =============  ============  ==========
 
 L2 still missed hold at the lane's ports, which the record on port hold
 takes up.

@@ -1,6 +1,6 @@
-===================================================
+======================================================
 Run record: the top's lane branches on extracted wires
-===================================================
+======================================================
 
 Runs T7 and T8 (top, final stage). The lane branches were balanced in the
 clock tree stage on placement estimates of the wires. On T7's extracted

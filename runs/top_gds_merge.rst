@@ -1,6 +1,6 @@
-======================================
+=======================================
 Run record: the lane's GDS in the top's
-======================================
+=======================================
 
 Run T3 (top final stage). The stream-out reported success, but the
 ``plc_lane`` cell of the top's GDS held no shape and no instance:

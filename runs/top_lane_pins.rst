@@ -1,6 +1,6 @@
-=============================================
+================================================
 Run record: router violations at the lanes' pins
-=============================================
+================================================
 
 Run T2 (top detailed route). The route stopped with 103 violations, all on
 M6 and V6 at x = 229.47 to 229.54 um, just west of the east lanes' edge

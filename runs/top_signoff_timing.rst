@@ -1,6 +1,6 @@
-==========================================
+============================================
 Run record: the top's timing sign-off subset
-==========================================
+============================================
 
 Runs S3, S5 and S7: ``signoff run signoff/plc_top.toml --only slack,electrical,clocks``
 on the routed top of T5 (lanes timed by the views of L11), T6 (views of

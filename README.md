@@ -11,8 +11,9 @@ register-file macros in each lane (80 in all).
 ![plc_top, routed](doc/images/plc_top.png)
 
 **Status: not signed off; RTL frozen at commit `f773a89`.** Both levels are routed to GDS. The lane's
-sign-off fails on setup at its input ports and on static IR drop; the top's
-result is given below. Every open item stands in `signoff/pending` with its
+sign-off fails on setup at its input ports and on static IR drop. The top's
+passes every check but DRC (32 markers of one M4 spacing rule), static IR
+drop and the record of its figures. Every open item stands in `signoff/pending` with its
 figure. The figures below come from commit `80e88f0`, rebuilt from a clean
 checkout with `make lane top` and judged by one whole sign-off run of each
 level (runs F1 and F2 in `runs/runs.rst`) and by `make checks` (run C1).
@@ -24,8 +25,8 @@ are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner, lane | 690 ps, setup slack >= 0 | -95.7 ps (236 input-port ends) | F1 |
-| Core clock, slow corner, top | 690 ps, setup slack >= 0 | TOP_SETUP | F2 |
-| Hold, fast corner, lane / top | >= 0 | +6.3 ps / TOP_HOLD | F1, F2 |
+| Core clock, slow corner, top | 690 ps, setup slack >= 0 | +5.1 ps | F2 |
+| Hold, fast corner, lane / top | >= 0 | +6.3 ps / +3.4 ps | F1, F2 |
 | Setup and hold between spine and every lane, flat | >= 0 | setup +13.4 ps (SS); hold +157.5 ps (SS), +75.5 ps (FF) | C1 |
 | Flat timing across both levels | >= 0 | setup -32.9 ps (wr0_data output), hold -0.1 ps (bin_rect input) | C1 |
 | Insertion delay, clk | <= 650 ps | 441.9 ps | C1 |
@@ -34,7 +35,7 @@ are estimates.
 | Hold cells, share of cell area | < 7% | lane 10.84%, block 9.38% | C1 |
 | SLVT share of cells | <= 35% | block 17.9% (lane 18.4%, top 15.4%) | C1 |
 | Static IR drop, lane | <= 1.0% | 3.23% (estimate, see Open) | F1 |
-| Static IR drop, top | <= 2.0% | TOP_IR | F2 |
+| Static IR drop, top | <= 2.0% | 16.2% (estimate, see Open) | F2 |
 | Records per 1,000 cycles | >= 7,600 | 8,000 | F1 (bench) |
 | Words per 1,000 cycles | >= 3,800 | 4,000 | F1 (bench) |
 | Farthest lane latency | <= 7 cycles | 5 | F1 (bench) |
@@ -56,6 +57,9 @@ placed, with scan, clock trees, repair and hold cells, the block holds
   (which absorbs the full skew) costs about 380 ps of hold delay at the slow
   corner, more than the 370 ps that the 300 ps maximum budget leaves. The
   budgets must be derived again from the measured port skew (at most 22 ps).
+- Top DRC: 32 markers of M4.S.2 beside `u_lane_2`, not yet traced.
+- Top static IR drop: 16.2% against 2.0%. The lanes count at 105 mW each, and
+  the top's grid is fed over its M9 pins with no bump sources.
 - Lane static IR drop: the lane is fed over its ten M6 pin shapes only. The
   sign-off's macro power is the register files' Liberty power (about 9.8 mW
   each) plus the 2.0 and 1.2 mW that the limits add, about five times the
