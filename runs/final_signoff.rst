@@ -45,8 +45,10 @@ about 0.8%. That scaling is an estimate, not a measurement.
 2 Top (F2)
 ==========
 
-The top passed every check but three. Its timing is judged with the routed
-lane's views, and flat timing is C1's.
+The top passed 26 checks and failed four: DRC, IR drop, the record of its
+figures, and levels, which fails because the lane's run F1 ended in FAIL.
+The run took 70 minutes. Its timing is judged with the routed lane's views,
+and flat timing is C1's.
 
 .. code-block:: text
 
@@ -56,7 +58,10 @@ lane's views, and flat timing is C1's.
    FAIL  ir           0 of 2 items passed
            fail drop/VDD: 15.795 % (at most 2), 111 mV at u_lane_5 (287.952, 300.361)
            fail drop/VSS: 16.219 % (at most 2), 114 mV at u_lane_3 (287.952, 187.209)
+   FAIL  levels       0 of 1 items passed
+           fail plc_lane: build/signoff/plc_lane/report.json says FAIL
    PASS  slack        42 of 42 items passed
+   PASS  goals        3 of 3 items passed
    PASS  gatesim      22 of 22 items passed
    PASS  crossings    4 of 4 items passed
    PASS  equiv        6 of 6 items passed

@@ -12,8 +12,9 @@ register-file macros in each lane (80 in all).
 
 **Status: not signed off; RTL frozen at commit `f773a89`.** Both levels are routed to GDS. The lane's
 sign-off fails on setup at its input ports and on static IR drop. The top's
-passes every check but DRC (32 markers of one M4 spacing rule), static IR
-drop and the record of its figures. Every open item stands in `signoff/pending` with its
+passes 26 checks, goals included, and fails DRC (32 markers of one M4
+spacing rule), static IR drop, the record of its figures and the levels
+check, which inherits the lane's result. Every open item stands in `signoff/pending` with its
 figure. The figures below come from commit `80e88f0`, rebuilt from a clean
 checkout with `make lane top` and judged by one whole sign-off run of each
 level (runs F1 and F2 in `runs/runs.rst`) and by `make checks` (run C1).
