@@ -10,10 +10,6 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeregfile_64x64 = 1.2
-
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
@@ -25,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at the lane's starting utilization of 62%
+[[goal]]
+figure = "die_area_um2"
+max = 12100

@@ -5,10 +5,14 @@
 include = "signoff/plc_lane.limits.toml"
 design  = "designs/plc_lane.json"
 
+# Build folder of the layouts that are judged
+[vars]
+build = "build"
+
 [files]
-synth = "build/plc_lane/1_synth.v"
-def   = "build/plc_lane/6_final.def"
-gds   = "build/plc_lane/6_final.gds"
+synth = "$build/plc_lane/1_synth.v"
+def   = "$build/plc_lane/6_final.def"
+gds   = "$build/plc_lane/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Register files

@@ -89,3 +89,14 @@ max = 7
 [[goal]]
 figure = "bench_words_per_kcycle"
 min = 3800
+
+# Outline: four rows of lane pairs at 62% lane utilization, height 1.4 x width
+[[goal]]
+figure = "die_area_um2"
+max = 171700
+
+[[goal]]
+figure = "die_aspect"
+value = "height_um / width_um"
+min = 1.39
+max = 1.41

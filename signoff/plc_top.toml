@@ -6,10 +6,14 @@ include  = "signoff/plc_top.limits.toml"
 design   = "design.json"
 patience = 2
 
+# Build folder of the layouts that are judged
+[vars]
+build = "build"
+
 [files]
-synth = "build/plc_top/1_synth.v"
-def   = "build/plc_top/6_final.def"
-gds   = "build/plc_top/6_final.gds"
+synth = "$build/plc_top/1_synth.v"
+def   = "$build/plc_top/6_final.def"
+gds   = "$build/plc_top/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Lane partition and register files
@@ -17,9 +21,9 @@ gds   = "build/plc_top/6_final.gds"
 
 [[macro]]
 name = "plc_lane"
-lef  = "build/plc_lane/plc_lane.lef"
-gds  = "build/plc_lane/6_final.gds"
-lib  = { slow = "build/plc_lane/plc_lane_SS.lib", typical = "build/plc_lane/plc_lane_TT.lib", fast = "build/plc_lane/plc_lane_FF.lib" }
+lef  = "$build/plc_lane/plc_lane.lef"
+gds  = "$build/plc_lane/6_final.gds"
+lib  = { slow = "$build/plc_lane/plc_lane_SS.lib", typical = "$build/plc_lane/plc_lane_TT.lib", fast = "$build/plc_lane/plc_lane_FF.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
