@@ -13,7 +13,7 @@ empty :=
 space := $(empty) $(empty)
 
 .DEFAULT_GOAL := synth
-.PHONY: all synth lane top test test-model test-bench early signoff eqcheck handoff ci clean FORCE
+.PHONY: all synth lane top test test-model test-bench early signoff equivalence handoff ci clean FORCE
 .SECONDEXPANSION:
 
 all: top
@@ -190,9 +190,9 @@ signoff:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
 	exit $$status
 
-eqcheck: $(foreach level,$(LEVELS),eqcheck-$(level))
+equivalence: $(foreach level,$(LEVELS),equivalence-$(level))
 
-eqcheck-%: $$(LAST_NETLIST_$$*) $(BUILD)/%/1_synth.v FORCE
+equivalence-%: $$(LAST_NETLIST_$$*) $(BUILD)/%/1_synth.v FORCE
 	$(call equivalence,$*)
 
 # -----------------------------------------------------------------------------
@@ -210,7 +210,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) flow-check
 	$(MAKE) flow-gate
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 # -----------------------------------------------------------------------------
 # Hand-off views

@@ -89,7 +89,7 @@ equivalence tools, their versions and the step that each runs are given in
 | `make early` | early sign-off of each level's constraints and taps |
 | `make checks` | the project's own checks (flat timing, clocks, hold cells, Vt mix, reset, scan) |
 | `make flow-check`, `make flow-gate` | floorplan and scan targets; the flow's final reports against `signoff/pending` |
-| `make eqcheck` | equivalence of each level's final netlist with the RTL |
+| `make equivalence` | equivalence of each level's final netlist with the RTL |
 | `make signoff` | every level from a clean build to GDS, then sign-off and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
 | `make ci` | what CI runs on every landing (about 15 minutes) |
