@@ -177,8 +177,7 @@ CENSUS_INPUTS = $(foreach level,$(LEVELS),$(call check_def,$(level)))
 check-hold-cells:
 	$(call require,$(CENSUS_INPUTS) $(CHECK_LEFS),hold_cells)
 	@python3 checks/hold_cells.py --lef $(CHECK_LEFS) \
-	  $(foreach level,$(LEVELS),--level $(level)=$(call check_def,$(level)) \
-	    $(wildcard $(BUILD)/$(level)/*_hold_cells.txt))
+	  $(foreach level,$(LEVELS),--level $(level)=$(call check_def,$(level)))
 
 check-vt-mix:
 	$(call require,$(CENSUS_INPUTS) $(CHECK_LEFS),vt_mix)

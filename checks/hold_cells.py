@@ -15,30 +15,19 @@ import layout_cells  # noqa: E402
 
 LIMIT_PCT = 7.0
 
-# A hold cell is one of the HB delay cells that only hold repair may use, or
-# is named as the repair names its buffers, or is a buffer that the flow's
-# hold lists name. The lists also name logic that the repair remapped, which
-# replaces cells rather than adding any, so that is not counted.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# A hold cell is a cell that hold repair inserted: an HB delay cell, or a
+# cell under the repair's own names (holdN, hold_route_N), whatever master
+# later sizing gave it. The flow's stage summaries count the same cells.
+HOLD_NAME = re.compile(r"^hold(_route_)?\d+$")
 HOLD_MASTER = re.compile(r"^HB\d+xp67_ASAP7_75t_\w+$")
-BUFFER_MASTER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 PLANTED_MASTER = "HB4xp67_ASAP7_75t_R"
 
 
-def hold_names(paths):
-    names = set()
-    for path in paths:
-        with open(path) as handle:
-            names.update(line.strip() for line in handle if line.strip())
-    return names
+def is_hold(component):
+    return bool(HOLD_MASTER.match(component.master) or HOLD_NAME.match(component.name))
 
 
-def is_hold(component, listed):
-    return bool(HOLD_MASTER.match(component.master) or HOLD_NAME.match(component.name)
-                or (component.name in listed and BUFFER_MASTER.match(component.master)))
-
-
-def census(components, listed):
+def census(components):
     """Cell area, hold cell area and hold cell count of one level."""
     cell_area = 0.0
     hold_area = 0.0
@@ -47,7 +36,7 @@ def census(components, listed):
         if component.kind != "cell":
             continue
         cell_area += component.area
-        if is_hold(component, listed):
+        if is_hold(component):
             hold_area += component.area
             hold_count += 1
     return cell_area, hold_area, hold_count
@@ -57,9 +46,9 @@ def judge(levels, masters):
     results = Results("hold_cells")
     figures = {}
     try:
-        for name, definition, lists in levels:
+        for name, definition in levels:
             components = layout_cells.read_components(definition, masters)
-            figures[name] = census(components, hold_names(lists)) + (components,)
+            figures[name] = census(components) + (components,)
     except (layout_cells.LayoutError, OSError) as error:
         results.error(str(error))
         return results
@@ -101,10 +90,10 @@ def self_test(name, definition, masters, folder):
     planted to 10% of its cell area it must miss."""
     components = layout_cells.read_components(definition, masters)
     hold = {component.name for component in components
-            if component.kind == "cell" and is_hold(component, set())}
+            if component.kind == "cell" and is_hold(component)}
     clean = Path(folder) / f"{name}_without_hold_cells.def"
     layout_cells.write_variant(definition, clean, drop=hold)
-    cell_area = census(layout_cells.read_components(clean, masters), set())[0]
+    cell_area = census(layout_cells.read_components(clean, masters))[0]
     width, height, _ = masters[PLANTED_MASTER]
     count = int(0.10 * cell_area / (0.90 * width * height)) + 1
     planted = Path(folder) / f"{name}_planted.def"
@@ -112,10 +101,10 @@ def self_test(name, definition, masters, folder):
                                add=[(f"hold{900000 + index}", PLANTED_MASTER) for index in range(count)])
 
     print(f"self-test: {len(hold)} hold cells taken out of {name} in {clean}")
-    good = judge([(name, str(clean), [])], masters)
+    good = judge([(name, str(clean))], masters)
     good.finish()
     print(f"self-test: {count} {PLANTED_MASTER} cells planted in {planted}")
-    bad = judge([(name, str(planted), [])], masters)
+    bad = judge([(name, str(planted))], masters)
     bad.finish()
     if good.failed or good.errors or not good.items:
         print("self-test FAILED: the check missed a level without hold cells")
@@ -129,9 +118,8 @@ def self_test(name, definition, masters, folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", nargs="+", action="append", required=True,
-                        metavar=("NAME=DEF", "HOLD_LIST"),
-                        help="a level's DEF and the flow's hold lists; the top comes last")
+    parser.add_argument("--level", action="append", required=True, metavar="NAME=DEF",
+                        help="a level's DEF; the top comes last")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--self-test", metavar="FOLDER",
                         help="plant hold cells in a copy of the first level and expect a miss")
@@ -139,8 +127,8 @@ def main():
 
     levels = []
     for entry in arguments.level:
-        name, _, definition = entry[0].partition("=")
-        levels.append((name, definition, entry[1:]))
+        name, _, definition = entry.partition("=")
+        levels.append((name, definition))
     try:
         masters = layout_cells.read_lef_masters(arguments.lef)
     except (layout_cells.LayoutError, OSError) as error:
@@ -151,7 +139,7 @@ def main():
         return judge(levels, masters).finish()
 
     Path(arguments.self_test).mkdir(parents=True, exist_ok=True)
-    name, definition, _ = levels[0]
+    name, definition = levels[0]
     try:
         return self_test(name, definition, masters, arguments.self_test)
     except (layout_cells.LayoutError, OSError) as error:
