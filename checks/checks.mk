@@ -305,5 +305,14 @@ self-test-scan: $(SCAN_MODELS) $(SCAN_DIR)/plc_lane_expect.sv
 flow-gate:
 	python3 checks/flow_gate.py --build $(BUILD) --pending signoff/pending
 
+# Self-test: written summaries and reports with one fault each, then the
+# final stage run again on copies of the lane's routed DEF, one without a
+# net's wiring and one with a macro cut off its supply. The copies and
+# their databases are made afresh in the self-test folder on each run.
+FLOW_GATE_DEF = $(BUILD)/plc_lane/5_route.def
+
 self-test-flow-gate:
-	python3 checks/flow_gate.py --build $(BUILD) --self-test
+	$(call require,$(FLOW_GATE_DEF),flow_gate)
+	@$(call flow_env,plc_lane) python3 checks/flow_gate.py --build $(BUILD) --self-test \
+	  --routed-def $(FLOW_GATE_DEF) --level plc_lane \
+	  --lef $(FLOW_LEFS_plc_lane) --router "$(check_run)" --final flow/final.tcl

@@ -29,6 +29,51 @@ detailed_route -check_only -output_drc $build/reports/final_drc.rpt
 check_antennas
 
 # ----------------------------------------------------------------------------
+# Supply and signal connectivity
+# ----------------------------------------------------------------------------
+
+# A fault here stops nothing, so the database and views are still written
+# for diagnosis. The CI gate fails on the report instead.
+set block [ord::get_db_block]
+file mkdir $build/reports
+set connectivity [open $build/reports/final_connectivity.rpt w]
+
+# Every supply net, with its faults in a file of its own
+foreach net [$block getNets] {
+  set type [string tolower [$net getSigType]]
+  if {$type ni {power ground}} continue
+  set name [$net getName]
+  set faults $build/reports/final_supply_$name.rpt
+  file delete -force $faults
+  set state connected
+  if {[catch {check_power_grid -net $name -error_file $faults}]} {
+    set state [expr {[file exists $faults] ? "unconnected" : "unchecked"}]
+  }
+  puts $connectivity [format "%-24s %-8s %s" "supply $name" $type $state]
+}
+
+# Signal nets with two pins or more and no wire, then opens as the
+# database sees them, where touching pins count as joined
+set routable 0
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr routable
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set complete [expr {[design_is_routed -verbose] ? "yes" : "no"}]
+puts $connectivity [format "%-24s %d" "routable nets" $routable]
+puts $connectivity [format "%-24s %d" "unrouted nets" [llength $unrouted]]
+puts $connectivity [format "%-24s %s" "routing complete" $complete]
+foreach name [lrange $unrouted 0 19] {
+  puts $connectivity [format "%-24s %s" "unrouted net" $name]
+}
+close $connectivity
+
+# ----------------------------------------------------------------------------
 # Database and netlist, written before extraction
 # ----------------------------------------------------------------------------
 
