@@ -116,14 +116,18 @@ def connectivity(level, path):
         print(f"FAIL  {level:9s} {'unrouted nets':26s} not in {path}")
         failed.append("unrouted nets")
     elif count or unrouted:
-        print(f"FAIL  {level:9s} {'unrouted nets':26s} {count}, such as {' '.join(unrouted[:3])}")
+        names = f", such as {' '.join(unrouted[:3])}" if unrouted else ""
+        print(f"FAIL  {level:9s} {'unrouted nets':26s} {count}{names}")
         failed.append("unrouted nets")
     else:
         print(f"PASS  {level:9s} {'unrouted nets':26s} 0")
     if complete == "yes":
         print(f"PASS  {level:9s} {'routing complete':26s} yes")
+    elif complete == "no":
+        print(f"FAIL  {level:9s} {'routing complete':26s} no, the final stage's log names the open nets")
+        failed.append("routing complete")
     else:
-        print(f"FAIL  {level:9s} {'routing complete':26s} {complete or 'not in ' + str(path)}, the final log names the open nets")
+        print(f"FAIL  {level:9s} {'routing complete':26s} not in {path}")
         failed.append("routing complete")
     return failed
 
