@@ -24,11 +24,14 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Read data holds while ren_in is low. A read on the edge that writes
-  // the same row returns the old word.
+  // Read data is defined for the one cycle after a read and unknown after
+  // any edge without one, because the macro's views promise no more. A read
+  // on the edge that writes the same row returns the old word.
   always @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in === 1'b1) begin
       read_data <= memory[raddr_in];
+    end else begin
+      read_data <= {64{1'bx}};
     end
   end
 

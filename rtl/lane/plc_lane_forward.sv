@@ -49,6 +49,40 @@ module plc_lane_forward
   tile_state_t state;
 
   // ==========================================================================
+  // Read hold
+  // ==========================================================================
+
+  // The macros drive read data for the one cycle after a read only. When the
+  // record stalls in this stage the state is copied at the end of that cycle,
+  // and the copy stands in for the macros until the record moves on.
+  logic        advanced;
+  tile_state_t held_state;
+  tile_state_t stored_state;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advanced <= 1'b0;
+    end else begin
+      advanced <= advance;
+    end
+  end
+
+  logic hold_clk;
+
+  plc_clock_gate u_clock_gate_hold (
+    .clk         (clk),
+    .enable      (advanced && read_valid && !advance),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held_state <= ram_state;
+  end
+
+  assign stored_state = advanced ? ram_state : held_state;
+
+  // ==========================================================================
   // Forwarding
   // ==========================================================================
 
@@ -57,16 +91,16 @@ module plc_lane_forward
                   | ({120{read_encoder_select[1]}} & merge_encoder)
                   | ({120{read_encoder_select[2]}} & writeback_state.encoder)
                   | ({120{read_encoder_select[3]}} & history_state.encoder)
-                  | ({120{read_encoder_select[4]}} & ram_state.encoder);
+                  | ({120{read_encoder_select[4]}} & stored_state.encoder);
 
     state.offset  = ({6{read_offset_select[0]}} & merge_offset)
                   | ({6{read_offset_select[1]}} & writeback_state.offset)
                   | ({6{read_offset_select[2]}} & history_state.offset)
-                  | ({6{read_offset_select[3]}} & ram_state.offset);
+                  | ({6{read_offset_select[3]}} & stored_state.offset);
 
     state.merge   = ({107{read_merge_select[0]}} & writeback_state.merge)
                   | ({107{read_merge_select[1]}} & history_state.merge)
-                  | ({107{read_merge_select[2]}} & ram_state.merge);
+                  | ({107{read_merge_select[2]}} & stored_state.merge);
   end
 
   // ==========================================================================
