@@ -209,6 +209,10 @@ module plc_tb;
   bit          reset_was_low;
   int          reset_first_edge;
 
+  // latency run, by lane
+  int          lane_latency [8];
+  bit          latency_measured;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -807,8 +811,8 @@ module plc_tb;
       fail($sformatf("CNT_CHUNKS %0d exceeds the pool", counter[4]));
     if (overflow_expected && lists.walk_cut == 0)
       fail("overflow frame: no list ends in an overflow link");
-    $display("cycle %0d: frame checked, %0d words, %0d pool chunks linked of %0d granted, %0d lists cut, %0d records dropped",
-             cycle, lists.l2_frame_words, lists.walk_links, counter[4], lists.walk_cut, counter[5]);
+    $display("cycle %0d: frame checked, %0d words, %0d records decoded, %0d pool chunks linked of %0d granted, %0d lists cut, %0d records dropped",
+             cycle, lists.l2_frame_words, lists.walk_records, lists.walk_links, counter[4], lists.walk_cut, counter[5]);
   endtask
 
   task automatic run_frame(input int frame, input bit overflow_expected, input bit use_irq);
@@ -1163,12 +1167,15 @@ module plc_tb;
     farthest = -1;
     for (int lane = 0; lane < 8; lane++) begin
       latency[lane] = end_to_end[lane] - LANE_TO_PORT[lane / 2];
-      if (lane >= 6 && latency[lane] > farthest)
+      lane_latency[lane] = latency[lane];
+      if (latency[lane] > farthest)
         farthest = latency[lane];
     end
     if (latency[6] - latency[0] != 3 || latency[7] - latency[1] != 3)
       fail($sformatf("row 3 lanes reach their input register %0d and %0d cycles after row 0, 3 expected",
                      latency[6] - latency[0], latency[7] - latency[1]));
+    latency_measured = 1;
+    $display("u_lane_4 input register latency %0d", latency[4]);
     $display("FIGURE farthest_lane_latency %0d", farthest);
     expander_rate();
   endtask
@@ -1653,6 +1660,7 @@ module plc_tb;
     irq_first_high   = -1;
     reset_was_low    = 1;
     reset_first_edge = -1;
+    latency_measured = 0;
     frame_head_base  = '0;
     frame_pool_base  = '0;
     frame_pool_limit = '0;
@@ -1685,6 +1693,7 @@ module plc_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "smoke";
+    void'($value$plusargs("plant=%s", lists.plant));
     if ($value$plusargs("seed=%d", seed))
       rand_state = seed * 32'h9e37_79b9 + 32'h1;
     if (rand_state == 0)

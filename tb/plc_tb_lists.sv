@@ -59,6 +59,24 @@ package plc_tb_lists_pkg;
     // result of the last walk
     int          walk_links;
     int          walk_cut;
+    int          walk_records;
+
+    // primitives sent to each tile, by index, in the order sent
+    int          sent_prims [][$];
+
+    // list decoder
+    logic [41:0]  decode_address;
+    int           decode_size;
+    logic [127:0] decode_buffer;
+    int           decode_count;
+    bit           decode_cut;
+    string        decode_fault;
+    logic [31:0]  decode_last;
+    logic [31:0]  decode_base;
+
+    // fault planted by +plant=NAME, for the bench's own failure test
+    string       plant;
+    bit          planted;
 
     function new();
       errors          = 0;
@@ -76,6 +94,9 @@ package plc_tb_lists_pkg;
       l2_last_cycle   = -1;
       walk_links      = 0;
       walk_cut        = 0;
+      walk_records    = 0;
+      plant           = "";
+      planted         = 0;
       set_lanes(8);
     endfunction
 
@@ -372,6 +393,7 @@ package plc_tb_lists_pkg;
       walk_cut   = 0;
       visited    = 0;
       faults     = 0;
+      plant_fault(head_base, size);
       for (int tile = 0; tile < tiles && faults < 5; tile++) begin
         chunk = head_base + 42'(tile) * 42'(size);
         slot  = 0;
@@ -435,6 +457,247 @@ package plc_tb_lists_pkg;
       end
       if (faults == 0 && visited != l2_frame_words)
         report($sformatf("%0d words written in the frame, but the lists hold %0d", l2_frame_words, visited));
+
+      // every list decoded and compared with the records sent to its tile
+      collect_sent();
+      walk_records = 0;
+      faults       = 0;
+      for (int tile = 0; tile < tiles && faults < 5; tile++)
+        if (!decode_tile(tile, head_base + 42'(tile) * 42'(size), size, overflow_allowed))
+          faults++;
+    endfunction
+
+    // ========================================================================
+    // List decoder
+    // ========================================================================
+
+    // Records that the expander sends to each tile, from the rectangles of
+    // the frame's primitives, clipped to the grid
+    function void collect_sent();
+      logic [31:0] rect;
+      sent_prims = new[tiles];
+      for (int index = 0; index < prim_rect.size(); index++) begin
+        rect = prim_rect[index];
+        if (rect[7:0] > rect[23:16] || rect[15:8] > rect[31:24])
+          continue;
+        for (int y = int'(rect[15:8]); y <= int'(rect[31:24]) && y < grid_height; y++)
+          for (int x = int'(rect[7:0]); x <= int'(rect[23:16]) && x < grid_width; x++)
+            sent_prims[tile_number(x, y)].push_back(index);
+      end
+    endfunction
+
+    // Next data word of the list, across links. Returns 0 at an overflow link
+    // or an unwritten word.
+    function bit decode_word(output logic [63:0] word);
+      logic [63:0] link;
+      word = '0;
+      if (decode_address % 42'(decode_size) == 42'(decode_size - 1)) begin
+        if (!l2_mem.exists(decode_address)) begin
+          decode_fault = $sformatf("link slot %h never written", decode_address);
+          return 0;
+        end
+        link = l2_mem[decode_address];
+        if (link[63] !== 1'b0) begin
+          decode_cut = 1;
+          return 0;
+        end
+        decode_address = link[41:0];
+      end
+      if (!l2_mem.exists(decode_address)) begin
+        decode_fault = $sformatf("word %h never written", decode_address);
+        return 0;
+      end
+      word = l2_mem[decode_address];
+      decode_address++;
+      return 1;
+    endfunction
+
+    // Fields are packed from bit 0 of each word upwards
+    function bit decode_bits(int width, output logic [31:0] value);
+      logic [63:0] word;
+      value = '0;
+      while (decode_count < width) begin
+        if (!decode_word(word))
+          return 0;
+        decode_buffer |= {64'h0, word} << decode_count;
+        decode_count += 64;
+      end
+      for (int index = 0; index < width; index++)
+        value[index] = decode_buffer[index];
+      decode_buffer >>= width;
+      decode_count -= width;
+      return 1;
+    endfunction
+
+    // An ID is explicit, or one above the last
+    function bit decode_id(output logic [31:0] id);
+      logic [31:0] flag;
+      id = decode_last + 32'h1;
+      if (!decode_bits(1, flag))
+        return 0;
+      if (flag[0] === 1'b1)
+        return decode_bits(32, id);
+      return 1;
+    endfunction
+
+    // A vertex is explicit and sets the block base, or a delta on the base
+    function bit decode_vertex(output logic [31:0] vertex);
+      logic [31:0] flag;
+      logic [31:0] delta;
+      vertex = '0;
+      if (!decode_bits(1, flag))
+        return 0;
+      if (flag[0] === 1'b1) begin
+        if (!decode_bits(32, vertex))
+          return 0;
+        decode_base = {vertex[31:8], 8'h0};
+        return 1;
+      end
+      if (!decode_bits(8, delta))
+        return 0;
+      vertex = decode_base + delta;
+      return 1;
+    endfunction
+
+    // Decodes one list from the L2 image and compares its records with those
+    // sent to the tile. A list cut by an overflow link must hold exactly the
+    // first records sent, and any other must end in END with zero padding.
+    function bit decode_tile(int tile, logic [41:0] head, int size, bit overflow_allowed);
+      logic [31:0] strip_a;
+      logic [31:0] strip_b;
+      logic [31:0] kind;
+      logic [31:0] slot;
+      logic [31:0] id;
+      logic [31:0] vertex [3];
+      logic [63:0] pair [32];
+      bit          filled [32];
+      bit          ended;
+      int          count;
+      int          index;
+      string       code;
+
+      decode_address = head;
+      decode_size    = size;
+      decode_buffer  = '0;
+      decode_count   = 0;
+      decode_cut     = 0;
+      decode_fault   = "";
+      decode_last    = 32'hffff_ffff;
+      decode_base    = '0;
+      strip_a        = '0;
+      strip_b        = '0;
+      ended          = 0;
+      count          = 0;
+      for (int entry = 0; entry < 32; entry++)
+        filled[entry] = 0;
+
+      forever begin
+
+        // code kind: 0 RUN, 10 STRIP, 110 DICT, 1110 LITERAL, 1111 END
+        if (!decode_bits(1, kind))
+          break;
+        if (kind[0] === 1'b0) begin
+          code      = "RUN";
+          id        = decode_last + 32'h1;
+          vertex[0] = strip_a;
+          vertex[1] = strip_b;
+          vertex[2] = strip_b + 32'h1;
+        end else begin
+          if (!decode_bits(1, kind))
+            break;
+          if (kind[0] === 1'b0) begin
+            code      = "STRIP";
+            vertex[0] = strip_a;
+            vertex[1] = strip_b;
+            if (!decode_id(id) || !decode_vertex(vertex[2]))
+              break;
+          end else begin
+            if (!decode_bits(1, kind))
+              break;
+            if (kind[0] === 1'b0) begin
+              code = "DICT";
+              if (!decode_bits(5, slot))
+                break;
+              if (!filled[slot[4:0]]) begin
+                decode_fault = $sformatf("DICT names slot %0d, which the tile never filled", slot);
+                break;
+              end
+              vertex[0] = pair[slot[4:0]][31:0];
+              vertex[1] = pair[slot[4:0]][63:32];
+              if (!decode_id(id) || !decode_vertex(vertex[2]))
+                break;
+            end else begin
+              if (!decode_bits(1, kind))
+                break;
+              if (kind[0] === 1'b1) begin
+                ended = 1;
+                break;
+              end
+              code = "LITERAL";
+              if (!decode_bits(5, slot) || !decode_id(id) || !decode_vertex(vertex[0]) ||
+                  !decode_vertex(vertex[1]) || !decode_vertex(vertex[2]))
+                break;
+              pair[slot[4:0]]   = {vertex[1], vertex[0]};
+              filled[slot[4:0]] = 1;
+            end
+          end
+        end
+
+        // the record against the one sent
+        if (count >= sent_prims[tile].size()) begin
+          decode_fault = $sformatf("%s record %0d decodes, but only %0d were sent", code, count,
+                                   sent_prims[tile].size());
+          break;
+        end
+        index = sent_prims[tile][count];
+        if ({id, vertex[0], vertex[1], vertex[2]} !==
+            {prim_id[index], prim_vtx0[index], prim_vtx1[index], prim_vtx2[index]}) begin
+          decode_fault = $sformatf("record %0d decodes as %s %h %h %h %h, primitive %0d sent %h %h %h %h", count,
+                                   code, id, vertex[0], vertex[1], vertex[2], index, prim_id[index],
+                                   prim_vtx0[index], prim_vtx1[index], prim_vtx2[index]);
+          break;
+        end
+        count++;
+        decode_last = id;
+        strip_a     = vertex[1];
+        strip_b     = vertex[2];
+      end
+
+      // how the list ends
+      if (decode_fault == "" && decode_cut && !overflow_allowed)
+        decode_fault = $sformatf("cut by an overflow link after %0d of %0d records", count, sent_prims[tile].size());
+      if (decode_fault == "" && !decode_cut && !ended)
+        decode_fault = "ends without END";
+      if (decode_fault == "" && ended && count != sent_prims[tile].size())
+        decode_fault = $sformatf("END after %0d of %0d records", count, sent_prims[tile].size());
+      if (decode_fault == "" && ended && decode_buffer !== '0)
+        decode_fault = "padding above END is not zero";
+      walk_records += count;
+      if (decode_fault != "") begin
+        report($sformatf("tile %0d: the list does not decode to the records sent: %s", tile, decode_fault));
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // +plant=shared_code_bit flips the first code bit of the first list
+    // that holds a record, in the L2 image and in the expected words alike,
+    // as an encoder fault shared by the model and the RTL would. The word
+    // compare then passes and only the decoder can fail.
+    function void plant_fault(logic [41:0] head_base, int size);
+      logic [41:0] addr;
+      if (plant != "shared_code_bit" || planted)
+        return;
+      for (int tile = 0; tile < tiles; tile++) begin
+        addr = head_base + 42'(tile) * 42'(size);
+        if (list_bits[tile] > 4 && l2_mem.exists(addr)) begin
+          l2_mem[addr][0] = ~l2_mem[addr][0];
+          list_data[list_first[tile]][0] = ~list_data[list_first[tile]][0];
+          planted = 1;
+          $display("planted: bit 0 of tile %0d's first word flipped in the L2 image and in its expected list", tile);
+          return;
+        end
+      end
     endfunction
 
   endclass

@@ -2,7 +2,7 @@
 # bench.mk : top-level testbench runs in Verilator and the simulator
 # ============================================================================
 
-# make -f tests/bench.mk [verilator | simulator] [RUNS="smoke frames"]
+# make -f tests/bench.mk [verilator | simulator | checks] [RUNS="smoke frames"]
 
 include tools/tools.mk
 
@@ -16,9 +16,9 @@ RUNS            ?= smoke workload latency gaps chunks overflow frames random res
 
 VERILATOR_BIN   := $(BENCH_DIR)/verilator/plc_tb
 
-.PHONY: bench verilator simulator FORCE
+.PHONY: bench verilator simulator checks FORCE
 
-bench: verilator simulator
+bench: verilator simulator checks
 
 # ----------------------------------------------------------------------------
 # Verilator, built as sign-off builds it
@@ -59,5 +59,47 @@ $(BENCH_DIR)/simulator/%.log: FORCE
 	@start=$$(date +%s.%N); \
 	 $(call simulate,$*,+test=$*,$@); \
 	 printf 'simulator %-11s BENCH PASS in %.2f s\n' $* $$(echo "$$(date +%s.%N) - $$start" | bc)
+
+# ----------------------------------------------------------------------------
+# Checks of the bench itself, in the simulator
+# ----------------------------------------------------------------------------
+
+# The latency run inside a wrapper that watches every lane's input register,
+# which sign-off's bench may not reach. It must agree with the bench.
+PROBE_SOURCES := $(BENCH_SOURCES) tb/plc_tb_probe.sv
+
+$(BENCH_DIR)/checks/probe.log: BENCH_TOP := plc_tb_probe
+$(BENCH_DIR)/checks/probe.log: BENCH_SOURCES := $(PROBE_SOURCES)
+$(BENCH_DIR)/checks/probe.log: FORCE
+	@mkdir -p $(BENCH_DIR)/checks
+	@$(call simulate,probe,+test=latency,$@)
+	@grep -h '^probe: farthest' $@
+
+# Planted faults, each of which must fail its run with its own message
+PLANTS := shared_code_bit probe_skew
+
+PLANT_ARGS_shared_code_bit    := +test=smoke +plant=shared_code_bit
+PLANT_MESSAGE_shared_code_bit := does not decode to the records sent
+PLANT_ARGS_probe_skew         := +test=latency +probe_skew=1
+PLANT_MESSAGE_probe_skew      := but the bench derived
+
+$(BENCH_DIR)/checks/plant_probe_skew.log: BENCH_TOP := plc_tb_probe
+$(BENCH_DIR)/checks/plant_probe_skew.log: BENCH_SOURCES := $(PROBE_SOURCES)
+
+# The shared code fault leaves the expected words equal to the written
+# ones, so the word compare must not be what fails.
+$(BENCH_DIR)/checks/plant_%.log: FORCE
+	@mkdir -p $(BENCH_DIR)/checks
+	@if ( $(call simulate,$*,$(PLANT_ARGS_$*),$@) ) > /dev/null 2>&1; then \
+	   echo "planted fault $* passed the bench: $@"; exit 1; \
+	 fi
+	@grep -q '$(PLANT_MESSAGE_$*)' $@ \
+	 || { tail -20 $@; echo "planted fault $* failed without '$(PLANT_MESSAGE_$*)': $@"; exit 1; }
+	@! grep -q ' is [0-9a-fx]*, expected ' $@ \
+	 || { grep -m 3 ' is [0-9a-fx]*, expected ' $@; echo "planted fault $* failed the word compare: $@"; exit 1; }
+	@echo "planted fault $* caught: $$(grep -m 1 '$(PLANT_MESSAGE_$*)' $@ | cut -c1-160)"
+
+checks: $(BENCH_DIR)/checks/probe.log $(foreach plant,$(PLANTS),$(BENCH_DIR)/checks/plant_$(plant).log)
+	@echo "bench checks passed: probe and $(words $(PLANTS)) planted faults"
 
 FORCE:
