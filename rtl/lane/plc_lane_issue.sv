@@ -108,8 +108,9 @@ module plc_lane_issue
   // Tile-state read
   // ==========================================================================
 
-  // Read only on an advancing edge, so the data stays on the macro outputs
-  // while the record waits in the read stage.
+  // Read only on an advancing edge. The read stage keeps its own copy of the
+  // row while the record waits there, because the macros hold read data for
+  // one cycle only.
   assign state_read = advance && issue_valid && issue_record.op != OP_CLEAR;
 
   // ==========================================================================
