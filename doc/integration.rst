@@ -2,9 +2,18 @@
 NOUAKCHOTT-PLC Integration Notes
 ================================
 
-These notes give chip integration what it must do around NOUAKCHOTT-PLC
-beyond the ports and registers of the Interface Specification. The hand-off
-views are built by ``make handoff`` (section 6).
+NOUAKCHOTT-PLC is delivered to the chip as one hard block, ``plc_top``, which
+holds eight instances of the hard partition ``plc_lane``. It is clocked by
+``clk`` at 1.45 GHz, forwards its own AXI4-Lite clock and reset, and draws
+its supply from straps on M9. These notes give what the chip must provide
+around it beyond the ports and registers of the Interface Specification, and
+list the views that are handed off. The block is not signed off
+(section 8).
+
+The figures below come from the builds that the final sign-off runs judged:
+the lane of run L13 (judged in F1) and the top of run T10 (judged in F2).
+Figures that rest on the register files' typical-only timing view are
+estimates.
 
 1 Memory layout
 ===============
@@ -39,42 +48,326 @@ A frame is run as follows.
 #. If ``STATUS.OVERFLOW`` is set, some lists end in an overflow link and the
    frame should be run again with a larger pool.
 
-3 Clocks and timing conditions
-==============================
+3 Clocks
+========
 
-``clk`` enters at the south end of the spine. The block forwards its
-AXI4-Lite clock as ``axil_aclk``, and the AXI4-Lite master must run on that
+3.1 Core clock and latency condition
+------------------------------------
+
+``clk`` enters on M7 at the south edge of the spine (x = 201.808 um) and
+feeds every register of the block, the lanes included, through the block's
+own trees. The block's port budgets are not counted from the ``clk`` pin.
+They count from the mean clock arrival at the top's registers, midway
+between early and late arrival with the 5% derate applied, with ``clk``
+driven by a ``BUFx4_ASAP7_75t_R``. The binner's and the L2's registers on
+these paths must therefore be clocked with a latency from the chip's clock
+source that matches the block's pin latency plus the mean arrival below, at
+every corner. Whatever differs is skew that the chip's own timing of these
+paths must absorb. The hand-off SDC names one register clock pin of the top
+as the reference of every port delay (section 9), so chip-level timing with
+that SDC checks the condition directly.
+
+The mean arrivals were measured on the top of run T10 with its extracted
+wires and its hand-off SDC of mode ``func``, one corner at a time.
+
+.. table:: Mean clock arrival after the clock pin (ps)
+
+   ===================================  ======  ======  ======
+   Point                                SS      TT      FF
+   ===================================  ======  ======  ======
+   Top registers on ``clk``             418.4   310.2   248.9
+   Top registers on ``axil_clk``        414.5   308.5   248.7
+   ``axil_aclk`` output pin             461.5   343.5   276.7
+   ===================================  ======  ======  ======
+
+The top's timing view gives the clock insertion to the chip's timer as
+``max_clock_tree_path`` on ``clk`` (412.6 ps at SS for the smallest slew of
+its table), so a chip timed with the Liberty views sees the same latency.
+
+3.2 AXI4-Lite clock and reset outputs
+-------------------------------------
+
+The block divides ``clk`` by two with a clock gate and forwards the result
+on ``axil_aclk``. The clock rises with every second rising edge of ``clk``
+and is high for one high phase of ``clk``, so in mode ``func`` its period is
+1,380 ps and it is high for 345 ps, a duty cycle of 25%. The AXI4-Lite
+master must run on ``axil_aclk`` and use its rising edge only. The clock
+stops low for as long as the core reset lasts, and in mode ``shift`` the
+gate passes every ``clk`` pulse, so ``axil_aclk`` then runs at the shift
 clock.
 
-All port budgets count from the mean arrival of ``clk`` at the block's
-registers, not from the ``clk`` port. The binner and the L2 write interface
-must therefore be clocked with a latency equal to the block's mean insertion
-delay at each corner, within the skew budget of the chip. Chip-level timing
-must check this condition. The block's figures are in the README's table of
-results.
+``axil_aresetn`` is the block's AXI4-Lite reset, driven from a register on
+``axil_clk``. The master must be held in reset while it is low, so that no
+transfer is left outstanding when the block resets its side of the interface.
 
-4 Reset
-=======
+The AXI4-Lite port budgets of 690 ps each way count from the mean arrival of
+the ``axil_clk`` registers, which leads the ``axil_aclk`` pin by 47.0 ps at
+SS, 35.0 ps at TT and 28.0 ps at FF (table above). The chip's clock tree from
+``axil_aclk`` to the master's registers adds to that offset, and the chip
+must time the master's paths with it.
 
-``rst_n`` and ``axil_rst_n`` may be asserted at any time. The AXI4-Lite
-master must be held in reset while ``axil_aresetn`` is low, so that no
-transfer is left outstanding when the block resets its side of the
-interface.
+4 Reset sequence
+================
+
+Both reset inputs are asynchronous and active low, and either may be
+asserted or released at any time. Each enters a synchroniser in the block,
+so the chip need not align them with any clock. The block's constraints
+bound the wire from each reset pin to its synchroniser to one core period
+and check no hold on it. What each reset does alone is given in the
+Interface Specification, section 3, and the release of the core reset
+edge by edge in the Top-Level Microarchitecture, section 10.
+
+The chip must meet the following conditions.
+
+#. ``clk`` must run while ``rst_n`` is low. At power-up ``rst_n`` must be
+   held low for at least four rising edges of ``clk``, by which every
+   control output holds its reset value.
+#. A later ``rst_n`` pulse acts if one rising edge of ``clk`` samples it low.
+   The block stretches it internally, whatever its length.
+#. ``bin_ready`` stays low until the logic of every lane has left reset, so
+   the binner needs no reset sequence of its own beyond the valid/ready
+   handshake.
+#. The AXI4-Lite master must stay in reset while ``axil_aresetn`` is low
+   (section 3.2). ``axil_aresetn`` rises two ``axil_aclk`` edges after both
+   reset inputs are high and the core reset has ended.
+#. Both reset inputs must be held high while the scan chains shift
+   (section 7).
 
 5 Physical
 ==========
 
-The block's supply pins are its M9 straps. M8 and M9 carry power only, and
-signal routing of the block ends at M7. A 40 x 40 um field for the
-through-silicon vias of the stacked cache die lies inside the block between
-the spine and lane ``u_lane_4``, blocked on every layer. Its position is
-given in the Floorplan chapter. The binner port, AXI4-Lite port, clock,
-resets and scan ports are at the south end of the spine, and the write ports
-at its north end.
+5.1 Outline and layers
+----------------------
 
-6 Hand-off views
+The block is 348.48 x 487.89 um (run T10). Its signal routing ends at M7,
+and M8 and M9 carry only the power grid. The LEF view obstructs every layer
+over the whole outline, Pad included, because it is written with every
+occupied layer blocked. The chip can therefore route over the block on no
+layer, and the abstract leaves no room for a supply connection from Pad down
+to the M9 straps. That connection must be made against the GDS until the
+abstract opens Pad over the straps (section 8).
+
+5.2 Pin sides and pin map
+-------------------------
+
+Every signal pin sits on the spine, on the block's south or north edge. Pins
+alternate between M5 and M7, 0.192 um apart on each layer. The binner port,
+the AXI4-Lite port, the clock, both resets and the scan ports enter at the
+south edge (347 pins over 33.2 um), and the four write ports leave at the
+north edge toward the L2 (432 pins over 41.4 um). The groups are listed from
+west to east below, with the pin centres of run T10. The LEF view gives the
+exact shape of every pin.
+
+.. table:: Pin map
+
+   =====  ==============================================================  ===================  ========
+   Edge   Pins                                                            x (um)               Layers
+   =====  ==============================================================  ===================  ========
+   south  ``scan_in[35:0]``                                               182.700 to 186.064   M5, M7
+   south  ``bin_valid``, ``bin_prim_id``, ``bin_vtx0`` to ``bin_vtx2``,   186.156 to 201.516   M5, M7
+          ``bin_rect``
+   south  ``bin_ready``                                                   201.616              M7
+   south  ``rst_n``                                                       201.708              M5
+   south  ``clk``                                                         201.808              M7
+   south  ``axil_rst_n``                                                  201.900              M5
+   south  ``axil_aclk``, ``axil_aresetn``                                 202.000 to 202.092   M7, M5
+   south  AXI4-Lite outputs (``awready``, ``wready``, ``b*``,             202.192 to 206.124   M5, M7
+          ``arready``, ``rvalid``, ``rdata``, ``rresp``, ``irq``)
+   south  AXI4-Lite write inputs (``awvalid``, ``awaddr``, ``wvalid``,    206.224 to 211.024   M5, M7
+          ``wdata``, ``wstrb``, ``bready``)
+   south  AXI4-Lite read inputs (``arvalid``, ``araddr``, ``rready``)     211.116 to 212.368   M5, M7
+   south  ``scan_en``                                                     212.460              M5
+   south  ``scan_out[35:0]``                                              212.560 to 215.916   M5, M7
+   north  ``wr0_addr``, ``wr0_data``, ``wr0_valid``                       178.620 to 188.796   M5, M7
+   north  ``wr1_addr``, ``wr1_data``, ``wr1_valid``                       188.880 to 199.056   M5, M7
+   north  ``wr2_addr``, ``wr2_data``, ``wr2_valid``                       199.164 to 209.340   M5, M7
+   north  ``wr3_addr``, ``wr3_data``, ``wr3_valid``                       209.424 to 219.600   M5, M7
+   north  ``wr0_ready`` to ``wr3_ready``                                  219.708 to 219.984   M5, M7
+   =====  ==============================================================  ===================  ========
+
+5.3 TSV field
+-------------
+
+A 40 x 40 um field for the through-silicon vias of the stacked cache die
+lies inside the block, between the spine and lane ``u_lane_4`` in the third
+row. The block keeps every layer clear over it, M1 to M9 and Pad, its power
+grid included, and places no cell within a 5 um halo around it. The chip
+must keep its own shapes off the field on every layer, bumps and supply
+connections included. Its coordinates in the block of run T10 are these.
+
+.. table:: TSV field (block coordinates)
+
+   ============================  ===================  ===================
+   Area                          x (um)               y (um)
+   ============================  ===================  ===================
+   Field                         123.944 to 163.944   316.608 to 356.608
+   Metal keep-out, every layer   122.944 to 164.944   315.608 to 357.608
+   Placement keep-out            118.944 to 168.944   311.608 to 361.608
+   ============================  ===================  ===================
+
+5.4 Supply pins
+---------------
+
+The supply pins are the top's M9 straps, vertical, 1.6 um wide and 21.6 um
+apart for each net. There are 16 ``VDD`` straps, whose west edges lie at
+x = 8.56 + 21.6 k um, and 16 ``VSS`` straps at x = 5.36 + 21.6 k um. They
+run from y = 2.151 um to y = 485.739 um, and those that cross the TSV field
+stop at its metal keep-out (run T10). The lanes are fed from these straps
+through the top's M8 and M7 straps.
+
+5.5 Supply condition of the current grid
+----------------------------------------
+
+The top's power grid is to be redesigned (section 8). This subsection states
+the condition under which the current grid's drop figures were computed,
+and will be replaced with the grid.
+
+The static drop was computed at the typical corner in mode ``func``, with
+each lane drawing the power of its own sign-off run (105 mW in F1), and with
+every M9 strap held at the supply along its whole length, since the sign-off
+configuration names no bump or other feed point. The chip's connection must
+therefore meet every M9 strap, and the drop will be larger wherever the
+straps are fed only at bumps. Under this condition the drop was 15.8% on
+``VDD`` and 16.2% on ``VSS`` in the top (F2), against the top's share of
+2.0%, and 2.9% and 3.2% inside the lane (F1), against its share of 1.0%.
+Both figures are estimates, because the register files' power comes from
+their typical view.
+
+6 Write ports and binner port
+=============================
+
+The write ports and the binner port are registered at the block's edge. The
+L2 must accept each write port's words independently of the others, and
+``wrN_ready`` may stay low for any number of cycles. The port budgets are
+those of the Interface Specification, section 2, against the reference of
+section 3.1. In flat timing across both levels (run C1) the write data
+outputs missed their 380 ps output budget by up to 32.9 ps at SS, and one
+binner input missed hold by 0.1 ps at FF, while the top's own sign-off (F2)
+met both. The chip should treat these ports' margins as unproven until the
+misses are closed.
+
+7 Scan
+======
+
+The block has full scan in every partition. Lane i's chain k runs from
+``scan_in[4i + k]`` to ``scan_out[4i + k]``, and bits 32 to 35 belong to the
+top's own four chains. Every chain shifts its input unchanged. The chain
+lengths below are those of runs L13 and T10. A lane chain seen at the top's
+ports is two flops longer than inside the lane, because one plain register
+links it to the ports at each end. The chains may be rebalanced, which will
+change these lengths.
+
+.. table:: Scan chains at the top's ports
+
+   ================================  ==============  ==================
+   Chains                            Ports (bits)    Flops per chain
+   ================================  ==============  ==================
+   Lane i, chains 0 to 2             4i to 4i + 2    1,883
+   Lane i, chain 3                   4i + 3          1,884
+   Top, chain 32                     32              3,550
+   Top, chains 33 to 35              33 to 35        3,551
+   ================================  ==============  ==================
+
+A full load therefore takes 3,551 shift cycles, 35.5 us at the 100 MHz shift
+clock. The chip must meet these conditions:
+
+#. ``scan_en`` is 1 for shift and 0 for functional operation and capture.
+   It drives the test enable of every clock gate, so every clock, the
+   AXI4-Lite clock included, runs while it is 1.
+#. ``scan_en`` changes only between shift and capture. The layout times its
+   paths with four ``clk`` periods of setup at the applied clock, so it must
+   settle at every flop within four periods, and no ``clk`` edge among the
+   first three after a change may rely on its new value.
+#. In mode ``shift`` every port but the clocks and resets is timed against
+   ``clk`` with 2.5 ns each way at 10 ns. In ``func`` the scan ports keep the
+   default budgets of 300 ps in and 380 ps out.
+#. ``rst_n`` and ``axil_rst_n`` are held high while the chains shift, since
+   the core reset synchroniser's flops are links of a chain. The two
+   AXI4-Lite reset flops are the only flops of the block without scan.
+
+8 Open items
+============
+
+The block is not signed off. The items below stand open with their figures
+and concern the chip.
+
+.. table:: Open items
+
+   ================================  ===================================  ========  =====================================
+   Item                              Figure                               Run       Effect on the chip
+   ================================  ===================================  ========  =====================================
+   Lane setup at its input ports     -95.7 ps, 236 ends                   F1        none at the block's ports, since
+                                                                                      flat timing meets every
+                                                                                      spine-to-lane path (C1)
+   Top DRC                           32 markers of M4.S.2 beside          F2        the top's GDS is not clean
+                                     ``u_lane_2``
+   Static IR drop, top               16.2% against 2.0%                   F2        grid to be redesigned (section 5.5)
+   Static IR drop, lane              3.23% against 1.0% (estimate)        F1        as above
+   Hold cells                        10.84% of the lane's cell area       C1        none
+                                     against 7%
+   Flat timing across both levels    setup -32.9 ps, hold -0.1 ps         C1        write and binner ports (section 6)
+   Record of sign-off figures        no recorded row                      F1, F2    none
+   LEF view of the top               Pad obstructed over the outline      T10       supply connection made against
+                                                                                      the GDS (section 5.1)
+   ================================  ===================================  ========  =====================================
+
+The register files of the kit have no layout, so they stay empty cells in
+both GDS views, and their timing and power come from a typical view only.
+Every timing and drop figure that involves them is an estimate.
+
+9 Hand-off views
 ================
 
-``make handoff`` writes the GDS, LEF, Liberty for each corner, the netlist,
-the SPEF for each corner and the SDC of each mode for ``plc_top`` and for
-``plc_lane`` into ``build/handoff/``.
+``make handoff`` collects the views of both levels into
+``build/handoff/plc_lane/`` and ``build/handoff/plc_top/`` from the final
+databases of the layout flow, and writes a ``manifest.tsv`` beside them that
+gives each file's size, SHA-256 sum and the file it was made from. It does
+not run any layout stage, and it fails if a final file is missing or if the
+lane's views are older than the lane's final database. The views are listed
+below.
+
+The names are those of the level (``plc_lane`` or ``plc_top``), the corner
+(SS, TT or FF) and the mode (``func`` or ``shift``).
+
+.. table:: Hand-off views of each level
+
+   ==========================  ==========================================  ==================================================
+   File                        Use                                         Made from
+   ==========================  ==========================================  ==================================================
+   ``LEVEL.gds``               layout for the chip's GDS merge, DRC and    the level's final GDS, the top's with the lane's
+                               LVS                                         merged in
+   ``LEVEL.lef``               abstract for placement and routing          for the lane the view that the top was built
+                                                                           with, for the top the final database
+   ``LEVEL_CORNER.lib``        timing view of mode ``func``, with clock    the final database and that corner's SPEF, one
+                               arcs through the built tree                 corner a session, with the hand-off SDC less the
+                                                                           driving cell on ``clk`` (for the lane, the views
+                                                                           that the top was built with)
+   ``LEVEL.v``                 final netlist, fillers and taps left out    the level's final netlist
+   ``LEVEL_CORNER.spef``       extracted wires for chip-level timing       the final extraction, the same wires at every
+                                                                           corner because the kit has one set of rules
+   ``LEVEL_MODE.sdc``          constraints of the mode                     the level's constraints, read on the final
+                                                                           database with its SPEF at all three corners
+   ``manifest.tsv``            list of the files above                     the files above
+   ==========================  ==========================================  ==================================================
+
+The hand-off SDC is written by the timer from the project's constraints, so
+every variable is resolved and no project script is needed to read it. Each
+port delay names one register clock pin of the level as its reference,
+chosen with all three corners loaded as the register whose clock arrival
+lies nearest the mean at every corner. The committed constraints choose it
+again at each corner, so the hand-off SDC times the ports slightly
+differently. On the top of run T10 at SS, its worst setup slack was 2.5 ps
+better than with the project's constraints in mode ``func`` and equal in
+mode ``shift``, and on the lane of run L13 it was 1.0 ps better in both
+modes. The written SDC keeps the exceptions but not their reasons, which
+are these: ``scan_en`` is held by case analysis at each mode's value, and
+each reset input has a maximum delay of 690 ps that ignores clock latency
+and no hold check, because it enters a synchroniser.
+
+The top's timing views are written from the hand-off SDC with the driving
+cell on ``clk`` removed, because a view writer can add that cell's delay to
+every arc. Those of run T10 came out identical to views written from the
+project's constraints, and the lane's views written the same way were
+identical to those the top was built with. The timing views cover mode
+``func`` only. Scan shift is timed at chip level from the netlists, the
+SPEF and the ``shift`` SDC.
