@@ -216,23 +216,7 @@ ci:
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-CORNERS := SS TT FF
-
-# The layout flow may rename any of these.
-HANDOFF_plc_lane ?= $(BUILD)/plc_lane/6_final.gds $(BUILD)/plc_lane/6_final.v \
-                    $(BUILD)/plc_lane/plc_lane.lef \
-                    $(foreach corner,$(CORNERS),$(BUILD)/plc_lane/plc_lane_$(corner).lib \
-                                                $(BUILD)/plc_lane/6_final_$(corner).spef)
-HANDOFF_plc_top  ?= $(BUILD)/plc_top/6_final.gds $(BUILD)/plc_top/6_final.v \
-                    $(BUILD)/plc_top/plc_top.lef \
-                    $(foreach corner,$(CORNERS),$(BUILD)/plc_top/plc_top_$(corner).lib \
-                                                $(BUILD)/plc_top/6_final_$(corner).spef)
-
-handoff: $(HANDOFF_plc_lane) $(HANDOFF_plc_top)
-	rm -rf $(BUILD)/handoff
-	mkdir -p $(foreach level,$(LEVELS),$(BUILD)/handoff/$(level))
-	cp $(HANDOFF_plc_lane) $(SDC_plc_lane) $(BUILD)/handoff/plc_lane/
-	cp $(HANDOFF_plc_top) $(SDC_plc_top) $(BUILD)/handoff/plc_top/
+-include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Cleaning
