@@ -75,6 +75,15 @@ $(BENCH_DIR)/checks/probe.log: FORCE
 	@$(call simulate,probe,+test=latency,$@)
 	@grep -h '^probe: farthest' $@
 
+# The lane alone, through its own ports, which sign-off can take as an extra
+# bench of the lane level
+$(BENCH_DIR)/checks/lane.log: BENCH_TOP := plc_lane_tb
+$(BENCH_DIR)/checks/lane.log: BENCH_SOURCES := $(BENCH_SOURCES) tb/plc_lane_tb.sv
+$(BENCH_DIR)/checks/lane.log: FORCE
+	@mkdir -p $(BENCH_DIR)/checks
+	@$(call simulate,lane,+test=status,$@)
+	@grep -h 'frame checked' $@
+
 # Planted faults, each of which must fail its run with its own message
 PLANTS := shared_code_bit probe_skew
 
@@ -99,7 +108,8 @@ $(BENCH_DIR)/checks/plant_%.log: FORCE
 	 || { grep -m 3 ' is [0-9a-fx]*, expected ' $@; echo "planted fault $* failed the word compare: $@"; exit 1; }
 	@echo "planted fault $* caught: $$(grep -m 1 '$(PLANT_MESSAGE_$*)' $@ | cut -c1-160)"
 
-checks: $(BENCH_DIR)/checks/probe.log $(foreach plant,$(PLANTS),$(BENCH_DIR)/checks/plant_$(plant).log)
-	@echo "bench checks passed: probe and $(words $(PLANTS)) planted faults"
+checks: $(BENCH_DIR)/checks/probe.log $(BENCH_DIR)/checks/lane.log \
+        $(foreach plant,$(PLANTS),$(BENCH_DIR)/checks/plant_$(plant).log)
+	@echo "bench checks passed: probe, lane alone and $(words $(PLANTS)) planted faults"
 
 FORCE:
