@@ -12,6 +12,77 @@ set_wire_values
 set_dont_use $dont_use_cells
 set_routing_resources
 
+# ----------------------------------------------------------------------------
+# Supply vias beside macro pins
+# ----------------------------------------------------------------------------
+
+# Where an M5 strap crosses a register file's pin edge, the grid drops a
+# single via onto the very end of the macro's M4 supply stripe, 25 nm from
+# the signal pin beside it. The wire that the router brings onto that pin
+# then breaks the deck's 40 nm M4 line-end spacing (M4.S.2), which neither
+# the router's rules nor the macro's abstract show. Each such via is removed;
+# the stripe keeps its full via arrays under the next strap.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set line_end_spacing [expr {round(0.040 * $dbu)}]
+
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set shapes {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    foreach {layer rect} [join [$iterm getGeometries]] {
+      lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  set box [$inst getBBox]
+  lappend macro_pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $shapes]
+}
+
+set removed_vias 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      lassign [$sbox getViaXY] x y
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+      set clash 0
+      foreach macro $macro_pins {
+        lassign $macro left bottom right top shapes
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
+        foreach enclosure [$via getBoxes] {
+          set layer [$enclosure getTechLayer]
+          if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} continue
+          set layer [$layer getName]
+          set x0 [expr {$x + [$enclosure xMin]}]
+          set x1 [expr {$x + [$enclosure xMax]}]
+          set y0 [expr {$y + [$enclosure yMin]}]
+          set y1 [expr {$y + [$enclosure yMax]}]
+          foreach shape $shapes {
+            lassign $shape pin_layer pin_x0 pin_y0 pin_x1 pin_y1
+            if {$pin_layer ne $layer || $pin_y1 <= $y0 || $pin_y0 >= $y1} continue
+            if {max($pin_x0 - $x1, $x0 - $pin_x1) < $line_end_spacing} { set clash 1 }
+          }
+        }
+      }
+      if {$clash} {
+        puts [format "detail_route: supply via %s of %s at (%.3f, %.3f) removed" \
+          [$via getName] [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        odb::dbSBox_destroy $sbox
+        incr removed_vias
+      }
+    }
+  }
+}
+puts "detail_route: $removed_vias supply vias removed beside macro signal pins"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
 lassign [dict get $routing_layers $level] bottom top
 detailed_route -output_drc $build/reports/route_drc.rpt \
   -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
