@@ -6,7 +6,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/timing.tcl
 
 read_corner_libraries
-read_db $build/5_route.odb
+# The flow names the ECO's database; a routed database alone is read where
+# none is named
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build/5_route.odb"}]
 read_built_constraints
 set_wire_values
 

@@ -55,9 +55,10 @@ CTS_SCRIPTS       := flow/cts.tcl flow/timing.tcl flow/early_clocks_off.tcl flow
                      flow/clock_top.tcl flow/lane_branches.tcl flow/branches.tcl
 GRT_SCRIPTS       := flow/global_route.tcl flow/timing.tcl
 DRT_SCRIPTS       := flow/detail_route.tcl flow/timing.tcl flow/branches.tcl
+ECO_SCRIPTS       := flow/eco.tcl flow/timing.tcl
 FINAL_SCRIPTS     := flow/final.tcl flow/timing.tcl flow/gds.py
 
-FLOW_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
+FLOW_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 5_3_eco 6_final
 .SECONDARY: $(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(BUILD)/$(level)/$(stage).stamp))
 .PRECIOUS: $(foreach stage,$(FLOW_STAGES),$(foreach kind,odb def,$(BUILD)/%/$(stage).$(kind))) \
            $(BUILD)/%/6_final.v
@@ -131,7 +132,26 @@ $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.def: $(BUILD)/%/5_route.stamp
 	  || { tail -20 $(BUILD)/$*/5_route.log; rm -f $(BUILD)/$*/5_route.odb; exit 1; }
 	@violations=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(BUILD)/$*/5_route.log | tail -1); \
 	  echo "detailed route violations: $${violations:-none}"; \
-	  [ "$$violations" = 0 ] || { rm -f $(BUILD)/$*/5_route.odb; exit 1; }
+	  [ -n "$$violations" ] || { rm -f $(BUILD)/$*/5_route.odb; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Stage 5_3: ECO on extracted wires
+# -----------------------------------------------------------------------------
+
+# Router violations that the detailed route leaves pass to the ECO, which
+# routes their nets again. The flow stops here if any remain.
+$(BUILD)/%/5_3_eco.stamp: FORCE | $(BUILD)/%/5_route.odb
+	$(call update_stamp,$@,$(BUILD)/$*/5_route.odb $(SDC_$*) $(FLOW_COMMON) $(ECO_SCRIPTS),$(FLOW_THREADS_$*))
+
+$(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_3_eco.def: $(BUILD)/%/5_3_eco.stamp
+	@echo "ECO of $*: $(BUILD)/$*/5_3_eco.log, $(BUILD)/$*/reports/5_3_eco.rpt"
+	@$(call flow_env,$*) $(call flow_run,$*) flow/eco.tcl > $(BUILD)/$*/5_3_eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/5_3_eco.log; rm -f $(BUILD)/$*/5_3_eco.odb; exit 1; }
+	@sed -n 's/^summary: //p' $(BUILD)/$*/5_3_eco.log
+	@violations=$$(awk '/^router violations/ {print $$NF} /^ECO of .*unchanged/ {print 0}' \
+	    $(BUILD)/$*/reports/5_3_eco.rpt | tail -1); \
+	  echo "router violations after the ECO: $${violations:-none}"; \
+	  [ "$$violations" = 0 ] || { rm -f $(BUILD)/$*/5_3_eco.odb; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Stage 6: fillers, final views, extraction and GDS
@@ -145,12 +165,12 @@ GDS_FILES_plc_lane  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
 GDS_FILES_plc_top   := $(GDS_FILES_plc_lane) $(GDS_BLOCKS_plc_top)
 GDS_EMPTY           := fakeregfile_.*
 
-$(BUILD)/%/6_final.stamp: FORCE | $(BUILD)/%/5_route.odb
-	$(call update_stamp,$@,$(BUILD)/$*/5_route.odb $(SDC_$*) $(FLOW_COMMON) $(FINAL_SCRIPTS),$(FLOW_THREADS_$*))
+$(BUILD)/%/6_final.stamp: FORCE | $(BUILD)/%/5_3_eco.odb
+	$(call update_stamp,$@,$(BUILD)/$*/5_3_eco.odb $(SDC_$*) $(FLOW_COMMON) $(FINAL_SCRIPTS),$(FLOW_THREADS_$*))
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.stamp
 	@echo "final stage of $*: $(BUILD)/$*/6_final.log"
-	@$(call flow_env,$*) $(call flow_run,$*) flow/final.tcl > $(BUILD)/$*/6_final.log 2>&1 \
+	@$(call flow_env,$*) ROUTED_DB=$(BUILD)/$*/5_3_eco.odb $(call flow_run,$*) flow/final.tcl > $(BUILD)/$*/6_final.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/6_final.log; rm -f $(BUILD)/$*/6_final.odb; exit 1; }
 	@sed -n 's/^summary: //p' $(BUILD)/$*/6_final.log
 
