@@ -238,61 +238,92 @@ from each lane input to its driving register.
 3 Power grid
 ============
 
-3.1 Layers
-----------
+3.1 Lane grid
+-------------
 
-The lane carries rails and M5 and M6 straps and has its supply pins on M6.
-The top carries rails and M5 and M6 straps under its own logic, and M7, M8
-and M9 straps over the whole die but the TSV field; its supply pins are the
-M9 straps. The lanes' M6 straps join the top's M7 straps through V6 arrays.
-The straps of both levels are these.
+The lane's current is set by its register files. On the sign-off workload
+the lane draws 87.0 mW at 0.70 V (run P1), of which 79.4 mW is the ten
+register files' Liberty power, about 7.9 mW or 11.3 mA each. The logic's
+7.6 mW is spread over the core. The grid therefore carries most of its
+current from ten points, the macros' M4 stripes (44 a net, 0.096 um wide,
+across the whole macro).
 
-.. table:: Supply straps (each a VDD and VSS pair)
+Each macro gets a grid of its own on M5, four straps a net over its
+8.36 um width. A single 0.12 um core strap over a macro would carry its
+11.3 mA along up to 5.4 um to the next M6 strap, a drop of
+i r L / 8 = 3.6 mA x 41.7 ohm / 8, about 19 mV, against 7 mV for the whole
+lane budget. With four 0.216 um straps (2.14 ohm/um) between M6 straps
+5.4 um apart, each piece carries 0.45 mA and drops under 1 mV. The macro straps stay 0.29 um clear
+of the pin edge, where the signal pins leave on M4.
 
-   =====  =====  ====  ===========  =============  ===========  ===========
-   Level  Layer  Dir   Width (um)   Spacing (um)   Pitch (um)   Cut pitch
-   =====  =====  ====  ===========  =============  ===========  ===========
-   Lane   M1/M2  H     0.018        rails          0.54
-   Lane   M5     V     0.120        0.072          5.40
-   Lane   M6     H     0.160        0.096          10.80
-   Top    M5     V     0.120        0.072          5.40
-   Top    M6     H     0.288        0.096          5.40
-   Top    M7     V     0.544        0.192          10.80        0.078 (V6)
-   Top    M8     H     1.600        1.600          21.60
-   Top    M9     V     1.600        1.600          21.60        0.114 (V8)
-   =====  =====  ====  ===========  =============  ===========  ===========
+The M6 straps are the platform's 0.288 um at 5.4 um. At 0.16 um and
+10.8 um, which kept M6 tracks over the macros, every V5 array over a macro
+fed a quarter of its current and the M6 straps gave the top half as many
+landing points. The lane's M6 signal wiring (34,100 um, 20% of the layer)
+leaves room for 13.6% of the tracks in straps, and the lane routed with no
+violation (run P1).
 
-M6 is the lane's only horizontal layer over its macros, so its straps are
-0.16 um wide at a 10.8 um pitch, against the platform's 0.288 um at 5.4 um. The cut pitches keep the V6 and V8
-arrays to the spacing rules. The platform gives M8 and M9 no resistance, and
-the flow sets 8.4 and 8.9 mohm/um for them.
+.. table:: Lane straps (each a VDD and VSS pair)
 
-3.2 IR budget
+   ===============  ====  ==========  ============  ==========
+   Layer            Dir   Width (um)  Spacing (um)  Pitch (um)
+   ===============  ====  ==========  ============  ==========
+   M1/M2 rails      H     0.018       rows          0.54
+   M5, core         V     0.120       0.072         5.40
+   M5, macros       V     0.216       0.096         2.40
+   M6, pins         H     0.288       0.096         5.40
+   ===============  ====  ==========  ============  ==========
+
+3.2 Top grid
+------------
+
+The top carries rails and M5 and M6 straps under its own logic, M7 over
+the whole die but the TSV field, and M8 and M9, which carry supply only.
+Its supply pins are the M9 straps. The lanes' M6 pins join the top's M7
+straps through V6 arrays at every crossing. The cut pitches keep the V6
+and V8 arrays to the spacing rules. The platform gives M8 and M9 no
+resistance, and the flow sets 8.4 and 8.9 mohm/um for them.
+
+.. table:: Top straps (each a VDD and VSS pair)
+
+   =====  ====  ==========  ============  ==========  =========
+   Layer  Dir   Width (um)  Spacing (um)  Pitch (um)  Cut pitch
+   =====  ====  ==========  ============  ==========  =========
+   M5     V     0.120       0.072         5.40
+   M6     H     0.288       0.096         5.40
+   M7     V     0.544       0.192         10.80       0.078 (V6)
+   M8     H     1.600       1.600         21.60
+   M9     V     1.600       1.600         21.60       0.114 (V8)
+   =====  ====  ==========  ============  ==========  =========
+
+This grid is not sized for the lanes' current. Eight lanes at 87 mW and
+the top's logic make about 0.78 W over 0.17 mm2, 4.6 W/mm2. The solver
+of sign-off injects a hardened block's current at the centre of each of
+its pin shapes, so the lanes' current runs along their M6 pins from the
+V6 arrays to the pin centres, and the top's share depends on the number
+of V6 arrays as much as on the straps above. Estimates of the top grid
+are given in the run record of the power grid.
+
+3.3 IR budget
 -------------
 
 The static drop limit of 3% per rail is shared as 1.0% inside a lane and
-2.0% in the top. The estimate below takes 40 mW per lane at 0.70 V (18.4 mW
-for its register files at 2.0 and 1.2 mW each, the rest from the placed
-netlist's power with default activity and an allowance for the clock tree)
-and 86 mW for the top's logic. Each strap is treated as a line loaded
-evenly between the feeds of the layer above, whose drop is i r L\ :sup:`2` / 8.
+2.0% in the top. Sign-off judges a lane fed along its M6 pins, and the
+top fed at its own sources with each lane drawing its own run's power.
+The lane's measured drop is below.
 
-.. table:: Static drop estimate at 0.70 V
+.. table:: Lane static drop, sign-off workload (run P1)
 
-   ==========================================  ==========  ========  =======
-   Segment                                     Feed pitch  Drop      Budget
-   ==========================================  ==========  ========  =======
-   Lane rails between M5 straps                5.4 um      0.13 mV
-   Lane M5 between M6 straps                   10.8 um     1.45 mV
-   Lane total (fed along its M6 pins)                      0.23%     1.0%
-   Lane M6 between top M7 straps               10.8 um     1.78 mV
-   Top M7 between M8 straps                    21.6 um     1.59 mV
-   Top M8 between M9 straps                    21.6 um     0.90 mV
-   Top total (fed along its M9 straps)                     0.61%     2.0%
-   ==========================================  ==========  ========  =======
+   =====  ==========  ======  ======  =================================
+   Rail   Power (mW)  mV      %       Worst point
+   =====  ==========  ======  ======  =================================
+   VDD    87.0        3.77    0.54    clock buffer at (59.0, 98.6) um
+   VSS    87.0        3.31    0.47    cell at (59.0, 98.3) um
+   =====  ==========  ======  ======  =================================
 
-These figures are estimates. Sign-off feeds the grid at its real sources,
-and the drop along M9 between bumps comes on top of the top's share.
+The register files read 3.1 mV at worst. Sign-off takes their power from
+Liberty (7.9 mW each), so the drop is conservative against the
+specification's 2.0 and 1.2 mW per macro.
 
 4 Clock trees
 =============
