@@ -43,12 +43,12 @@ proc read_branches {} {
   }
 }
 
-# A lane's registers: its pin arrival plus the insertion of its SS view.
-# With estimate set the wires are estimated from placement first.
-proc lane_mean {name {estimate 1}} {
+# A lane's registers: its pin arrival plus the insertion of its view of the
+# corner. With estimate set the wires are estimated from placement first.
+proc lane_mean {name {estimate 1} {corner SS}} {
   if {$estimate} { estimate_parasitics -placement }
   set pin [get_pins $name/clk]
-  return [expr {[clock_arrival $pin SS] + [lane_insertion SS [pin_slew $pin]]}]
+  return [expr {[clock_arrival $pin $corner] + [lane_insertion $corner [pin_slew $pin]]}]
 }
 
 # One delay buffer more or less, just ahead of the driver
@@ -79,9 +79,15 @@ proc shorten_branch {name} {
 }
 
 # The chain length (one less, as it stands, or one more) and the driver
-# size that bring a lane nearest to the goal
+# size that bring a lane nearest to the goal at SS and to the top's
+# registers at FF, whichever is further off. The top's tree runs on long
+# wires, whose delay holds from SS to FF while cell delays shrink, so a
+# balance at SS alone left the top's registers later than the lanes' at
+# FF and cost the binner inputs that much hold in flat timing.
 proc trim_branch {name goal {estimate 1}} {
   global driver_sizes
+  if {$estimate} { estimate_parasitics -placement }
+  lassign [arrival_spread [register_clock_pins] FF] - fast_goal -
   lassign [dict get $::branches $name] driver
   $driver setDoNotTouch 0
   set options {}
@@ -92,7 +98,9 @@ proc trim_branch {name goal {estimate 1}} {
     if {$step == -1} { shorten_branch $name }
     foreach master $driver_sizes {
       $driver swapMaster [[ord::get_db] findMaster $master]
-      lappend options [list [expr {abs([lane_mean $name $estimate] - $goal)}] $step $master]
+      set slow_miss [expr {abs([lane_mean $name $estimate] - $goal)}]
+      set fast_miss [expr {abs([lane_mean $name 0 FF] - $fast_goal)}]
+      lappend options [list [expr {max($slow_miss, $fast_miss)}] $step $master]
     }
     if {$step == -1} { lengthen_branch $name } elseif {$step == 1} { shorten_branch $name }
   }

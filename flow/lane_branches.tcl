@@ -88,8 +88,12 @@ dict for {name branch} $::branches {
 set goal [tcl::mathfunc::max $top_mean {*}[dict values $lane_means]]
 puts [format "lane_branches: top registers %.1f ps, goal %.1f ps" $top_mean $goal]
 
-# The top's own tree is delayed at its root, ahead of the tree's first
-# buffer, until its registers meet the goal
+# The top's own tree hangs on the trunk, at the highest row whose tap still
+# leaves its registers within one balance step of the goal, with its root
+# buffer moved beside that tap. Lanes above that row then share the trunk's buffers with
+# the top's registers, so that in flat timing the OCV of the shared part
+# cancels between a lane register that sets the port budgets and the
+# top's port registers.
 set root_input NULL
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
@@ -97,12 +101,40 @@ foreach iterm [$port_net getITerms] {
     set root_input $iterm
   }
 }
+set root_net $port_net
+set root_tap port
+if {$root_input ne "NULL"} {
+  set root_inst [$root_input getInst]
+  foreach row [lsort -integer [dict keys $trunk_of_row]] {
+    set trunk [dict get $trunk_of_row $row]
+    set place [$root_inst getLocation]
+    $root_input disconnect
+    $root_input connect [output_net $trunk]
+    lassign [$trunk getLocation] trunk_x trunk_y
+    $root_inst setLocation [expr {$trunk_x + [[$trunk getMaster] getWidth]}] $trunk_y
+    estimate_parasitics -placement
+    lassign [arrival_spread [register_clock_pins] SS] - tapped_mean -
+    if {$tapped_mean > $goal + $balance_step} {
+      $root_input disconnect
+      $root_input connect $root_net
+      $root_inst setLocation {*}$place
+      break
+    }
+    set root_net [output_net $trunk]
+    set root_tap "row $row"
+    set top_mean $tapped_mean
+  }
+}
+puts [format "lane_branches: top's tree on the trunk at %s, top registers %.1f ps" $root_tap $top_mean]
+
+# The rest of the way to the goal is made up by delay buffers ahead of the
+# tree's root buffer
 set root_delays 0
 while {$top_mean < $goal - $balance_step && $root_input ne "NULL"} {
   set root_inst [$root_input getInst]
   set box [$root_inst getBBox]
   set delay [new_buffer $delay_master clock_root_delay_$root_delays \
-    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $port_net]
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $root_net]
   $root_input disconnect
   $root_input connect [output_net $delay]
   set root_input [$delay findITerm A]

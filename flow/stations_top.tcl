@@ -64,3 +64,57 @@ foreach row [lsort -integer [dict keys $members]] {
   puts [format "stations_top: row %d, %d registers (%.1f um2) in %.1f x %.1f um at y %.1f" \
     $row [llength $names] $area $spine_width $height $centre]
 }
+
+# ----------------------------------------------------------------------------
+# Write-port registers near the north edge
+# ----------------------------------------------------------------------------
+
+# The write ports' 380 ps output budget is counted from the block's mean
+# clock, which a lane register sets in flat timing, so the ports get little
+# credit for a clock path shared with their registers. Each register that
+# drives a wr*_ port, with the inverter behind its QN, is therefore fenced
+# across the spine near the north edge, and the rest of the wire falls on
+# the register's input. The fence stands port_fence_inset inside the edge:
+# right at the pins, the wr*_ready inputs reach the same registers over so
+# little wire that hold repair pads them past their setup.
+set port_fence_inset 20.0
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^wr[0-9]+_} [$bterm getName]]} continue
+  set chain {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} break
+    set master [[$driver getMaster] getName]
+    if {[regexp {^SDF} $master]} {
+      foreach inst [concat $chain $driver] { dict set port_cells [$inst getName] 1 }
+      break
+    }
+    if {![regexp {^(BUF|INV)} $master]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set area 0.0
+foreach name [dict keys $port_cells] {
+  set master [[$block findInst $name] getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+lassign $core_area - - - core_north
+set height [expr {max($fence_min_height, $area / $fence_density / $spine_width)}]
+set region [odb::dbRegion_create $block write_ports]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region \
+  [expr {round($spine_west * $dbu)}] [expr {round(($core_north - $port_fence_inset - $height) * $dbu)}] \
+  [expr {round($spine_east * $dbu)}] [expr {round(($core_north - $port_fence_inset) * $dbu)}]
+set group [odb::dbGroup_create $region write_ports]
+foreach name [dict keys $port_cells] {
+  $group addInst [$block findInst $name]
+}
+puts [format "stations_top: write ports, %d cells (%.1f um2) in %.1f x %.1f um, %.1f um inside the north edge" \
+  [dict size $port_cells] $area $spine_width $height $port_fence_inset]
