@@ -9,7 +9,7 @@
 .PHONY: checks checks-self-test check-flat-timing check-clock-report check-hold-cells \
         check-vt-mix check-reset check-scan check-scan-lane check-scan-top \
         self-test-flat-timing self-test-hold-cells self-test-vt-mix self-test-reset \
-        self-test-scan
+        self-test-scan self-test-scan-top self-test-scan-enable
 
 CHECK_STAGE   ?= 6_final
 CHECK_THREADS ?= 4
@@ -119,8 +119,15 @@ $(CHECK_DIR)/flat_%.tsv: FORCE $(CHECK_EXPORTS)
 	$(call require_spef,plc_top,$(lastword $(subst _, ,$*)),flat_timing)
 	$(call flat_time,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(call check_spef,plc_lane,$(lastword $(subst _, ,$*))),$@)
 
+# The lane's budgets are read when the check runs, from its sign-off
+# configuration, and held against its SDC of each mode
+LANE_BUDGETS      := signoff/plc_lane.toml
+LANE_BUDGET_SDC   := constraints/plc_lane_MODE.sdc
+flat_budget_flags  = --budgets $(LANE_BUDGETS) --budget-sdc $(LANE_BUDGET_SDC)
+
 check-flat-timing: $(FLAT_TABLES)
 	@python3 checks/flat_timing.py --lanes $(CHECK_LANES) --parasitics $(CHECK_PARASITICS) \
+	  $(flat_budget_flags) --budget-report $(CHECK_DIR)/lane_budgets.txt \
 	  --table $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode):$(corner)=$(CHECK_DIR)/flat_$(mode)_$(corner).tsv))
 
 check-clock-report: $(CHECK_DIR)/flat_func_SS.tsv
@@ -128,7 +135,9 @@ check-clock-report: $(CHECK_DIR)/flat_func_SS.tsv
 
 # Self-test: lane parasitics scaled by 20 slow the lanes' trees and paths.
 # Some lane item that passes on the real parasitics must then miss, in flat
-# timing and in the clock report, and a missing table must be an error.
+# timing, in the lane budgets and in the clock report's register file
+# groups, and a missing table must be an error, as must lane budgets that
+# disagree with the lane's SDC.
 SELF_TEST_DIR := $(BUILD)/checks/self_test
 
 # $(call newly_failed,CHECK,PATTERN,NORMAL,BAD): items that pass in one and miss in the other
@@ -138,13 +147,13 @@ newly_failed = comm -12 <(grep -E '^PASS +$(1) +$(2)' $(3) | awk '{print $$3}' |
 self-test-flat-timing: $(CHECK_DIR)/flat_func_SS.tsv
 	$(call require_spef,plc_lane,SS,flat_timing)
 	@mkdir -p $(SELF_TEST_DIR)
-	@python3 checks/flat_timing.py --lanes $(CHECK_LANES) --parasitics $(CHECK_PARASITICS) \
+	@python3 checks/flat_timing.py --lanes $(CHECK_LANES) --parasitics $(CHECK_PARASITICS) $(flat_budget_flags) \
 	  --table func:SS=$(CHECK_DIR)/flat_func_SS.tsv > $(SELF_TEST_DIR)/flat_timing_normal.out || true
 	@python3 checks/clock_report.py --lanes $(CHECK_LANES) --table $(CHECK_DIR)/flat_func_SS.tsv \
 	  > $(SELF_TEST_DIR)/clock_report_normal.out || true
 	@python3 checks/scale_spef.py $(call check_spef,plc_lane,SS) $(SELF_TEST_DIR)/plc_lane_scaled.spef 20
 	$(call flat_time,func,SS,$(SELF_TEST_DIR)/plc_lane_scaled.spef,$(SELF_TEST_DIR)/flat_func_SS.tsv)
-	@! python3 checks/flat_timing.py --lanes $(CHECK_LANES) --parasitics $(CHECK_PARASITICS) \
+	@! python3 checks/flat_timing.py --lanes $(CHECK_LANES) --parasitics $(CHECK_PARASITICS) $(flat_budget_flags) \
 	  --table func:SS=$(SELF_TEST_DIR)/flat_func_SS.tsv > $(SELF_TEST_DIR)/flat_timing.out \
 	  || { echo "self-test-flat-timing FAILED: flat timing passed with scaled lane parasitics"; exit 1; }
 	@$(call newly_failed,flat_timing,func/SS/(setup|hold)/u_lane_,$(SELF_TEST_DIR)/flat_timing_normal.out,$(SELF_TEST_DIR)/flat_timing.out) \
@@ -153,6 +162,20 @@ self-test-flat-timing: $(CHECK_DIR)/flat_func_SS.tsv
 	  || { echo "self-test-flat-timing FAILED: no lane boundary item went from a pass to a miss"; exit 1; }
 	@echo "flat timing items that pass on the real parasitics and miss on the scaled ones:" \
 	  "$$(wc -l < $(SELF_TEST_DIR)/flat_timing.new), such as $$(head -3 $(SELF_TEST_DIR)/flat_timing.new | tr '\n' ' ')"
+	@$(call newly_failed,flat_timing,func/SS/budget/u_lane_,$(SELF_TEST_DIR)/flat_timing_normal.out,$(SELF_TEST_DIR)/flat_timing.out) \
+	  > $(SELF_TEST_DIR)/lane_budgets.new
+	@[ -s $(SELF_TEST_DIR)/lane_budgets.new ] \
+	  || { echo "self-test-flat-timing FAILED: no lane budget item went from a pass to a miss"; exit 1; }
+	@echo "lane budget items that pass on the real parasitics and miss on the scaled ones:" \
+	  "$$(wc -l < $(SELF_TEST_DIR)/lane_budgets.new), such as $$(head -3 $(SELF_TEST_DIR)/lane_budgets.new | tr '\n' ' ')"
+	@sed 's/^input_ns *= *\[\(.*\), *0\.300\]/input_ns  = [\1, 0.250]/' $(LANE_BUDGETS) > $(SELF_TEST_DIR)/plc_lane_budgets.toml
+	@! cmp -s $(LANE_BUDGETS) $(SELF_TEST_DIR)/plc_lane_budgets.toml \
+	  || { echo "self-test-flat-timing FAILED: the lane's input budget could not be altered"; exit 1; }
+	@! python3 checks/flat_timing.py --lanes $(CHECK_LANES) --budgets $(SELF_TEST_DIR)/plc_lane_budgets.toml \
+	  --budget-sdc $(LANE_BUDGET_SDC) --table func:SS=$(CHECK_DIR)/flat_func_SS.tsv \
+	  > $(SELF_TEST_DIR)/flat_timing_budgets.out \
+	  || { echo "self-test-flat-timing FAILED: budgets that disagree with the lane's SDC passed"; exit 1; }
+	@grep '^ERROR.*input_max' $(SELF_TEST_DIR)/flat_timing_budgets.out
 	@! python3 checks/flat_timing.py --lanes $(CHECK_LANES) \
 	  --table func:SS=$(SELF_TEST_DIR)/absent.tsv > $(SELF_TEST_DIR)/flat_timing_absent.out \
 	  || { echo "self-test-flat-timing FAILED: a missing table passed"; exit 1; }
@@ -166,7 +189,13 @@ self-test-flat-timing: $(CHECK_DIR)/flat_func_SS.tsv
 	  || { echo "self-test-flat-timing FAILED: no clock report item went from a pass to a miss"; exit 1; }
 	@echo "clock report items that pass on the real parasitics and miss on the scaled ones:" \
 	  "$$(wc -l < $(SELF_TEST_DIR)/clock_report.new), such as $$(head -3 $(SELF_TEST_DIR)/clock_report.new | tr '\n' ' ')"
-	@echo "self-test-flat-timing passed: flat timing and the clock report failed on the bad inputs"
+	@grep -E '^insertion/u_lane_[0-9]+/(tile_state_bank_[01]|word_queue)$$' $(SELF_TEST_DIR)/clock_report.new \
+	  > $(SELF_TEST_DIR)/clock_report_groups.new || true
+	@[ -s $(SELF_TEST_DIR)/clock_report_groups.new ] \
+	  || { echo "self-test-flat-timing FAILED: no register file group of a lane went from a pass to a miss"; exit 1; }
+	@echo "register file groups that pass on the real parasitics and miss on the scaled ones:" \
+	  "$$(wc -l < $(SELF_TEST_DIR)/clock_report_groups.new), such as $$(head -3 $(SELF_TEST_DIR)/clock_report_groups.new | tr '\n' ' ')"
+	@echo "self-test-flat-timing passed: flat timing, the lane budgets and the clock report failed on the bad inputs"
 
 # -----------------------------------------------------------------------------
 # Hold cells and threshold mix
@@ -295,6 +324,39 @@ self-test-scan: $(SCAN_MODELS) $(SCAN_DIR)/plc_lane_expect.sv
 	@grep -E '^FAIL +scan_shift +plc_lane/chain_$(SCAN_BROKEN_CHAIN) ' $(SELF_TEST_DIR)/scan.log \
 	  || { echo "self-test-scan FAILED: chain $(SCAN_BROKEN_CHAIN) did not miss"; exit 1; }
 	@echo "self-test-scan passed: the check failed on the broken chain, as it must"
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory self-test-scan-top
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory self-test-scan-enable
+
+# Self-test: the same break among the top flops that follow lane 1's chain 1
+SCAN_BROKEN_TOP_CHAIN := 5
+
+self-test-scan-top: BENCH_SOURCES = $(SCAN_MODELS) $(MACRO_MODELS) $(call check_netlist,plc_lane) \
+                                    $(SELF_TEST_DIR)/plc_top_broken.v $(SCAN_DIR)/plc_top_expect.sv \
+                                    checks/scan_tb.sv
+self-test-scan-top: BENCH_TOP = scan_tb
+self-test-scan-top: $(SCAN_MODELS) $(SCAN_DIR)/plc_top_expect.sv
+	@mkdir -p $(SELF_TEST_DIR)
+	@python3 checks/scan_chains.py break --top plc_top --netlist $(call check_netlist,plc_top) \
+	  --blocks $(call check_netlist,plc_lane) --chain $(SCAN_BROKEN_TOP_CHAIN) \
+	  --out $(SELF_TEST_DIR)/plc_top_broken.v
+	@! ( $(call simulate,scan_top_self_test,,$(SELF_TEST_DIR)/scan_top.log) ) > /dev/null 2>&1 \
+	  || { echo "self-test-scan FAILED: the broken top chain shifted as expected"; exit 1; }
+	@grep -E '^FAIL +scan_shift +plc_top/chain_$(SCAN_BROKEN_TOP_CHAIN) ' $(SELF_TEST_DIR)/scan_top.log \
+	  || { echo "self-test-scan FAILED: chain $(SCAN_BROKEN_TOP_CHAIN) did not miss"; exit 1; }
+	@echo "self-test-scan passed: the check failed on the broken top chain, as it must"
+
+# Self-test: the clock restarts one core period after each scan_en change
+self-test-scan-enable: BENCH_SOURCES = $(SCAN_MODELS) $(MACRO_MODELS) $(call check_netlist,plc_lane) \
+                                       $(SCAN_DIR)/plc_lane_expect.sv checks/scan_tb.sv
+self-test-scan-enable: BENCH_TOP = scan_tb
+self-test-scan-enable: $(SCAN_MODELS) $(SCAN_DIR)/plc_lane_expect.sv
+	@mkdir -p $(SELF_TEST_DIR)
+	@! ( $(call simulate,scan_enable_self_test,+scan_en_early,$(SELF_TEST_DIR)/scan_enable.log) ) > /dev/null 2>&1 \
+	  || { echo "self-test-scan FAILED: scan_en switched one period before an edge and passed"; exit 1; }
+	@grep -E '^FAIL +scan_shift +plc_lane/scan_en_timing ' $(SELF_TEST_DIR)/scan_enable.log \
+	  || { echo "self-test-scan FAILED: the scan_en timing did not miss"; exit 1; }
+	@grep -m1 'scan_en changed' $(SELF_TEST_DIR)/scan_enable.log
+	@echo "self-test-scan passed: the check failed on the early scan_en change, as it must"
 
 # -----------------------------------------------------------------------------
 # CI gate on the flow's final reports

@@ -5,6 +5,7 @@
 """Insertion delay and skew from the flat slow-corner table."""
 
 import argparse
+import re
 import statistics
 import sys
 from pathlib import Path
@@ -23,6 +24,13 @@ SKEW_PS = 120.0
 CORE_CLOCK = "clk"
 DIVIDED_CLOCK = "axil_clk"
 REGISTER_FILES = "fakeregfile_"
+
+# Register file groups of a lane, by instance path inside it
+MACRO_GROUPS = (
+    ("tile_state_bank_0", re.compile(r"^u_state\.g_bank\[0\]\.")),
+    ("tile_state_bank_1", re.compile(r"^u_state\.g_bank\[1\]\.")),
+    ("word_queue", re.compile(r"^u_word_queue\.")),
+)
 
 
 def spread(arrivals):
@@ -48,28 +56,46 @@ def skew_item(results, item, arrivals):
                   f"<= {SKEW_PS:.0f} ps")
 
 
+def sink_kind(owner, master, pin):
+    """flops, a lane's register file group, or None for a register file of no group."""
+    if not master.startswith(REGISTER_FILES):
+        return "flops"
+    inside = pin[len(owner) + 1:] if owner != "top" else pin
+    for group, pattern in MACRO_GROUPS:
+        if pattern.match(inside):
+            return group
+    return None
+
+
 def judge(results, rows, lanes):
     groups = {}
+    strays = []
     for clocks, master, pin, arrival in rows.get("sink", []):
-        clock_names = clocks.split(",")
         owner = next((lane for lane in lanes if pin.startswith(lane + "/")), "top")
-        kind = "register_files" if master.startswith(REGISTER_FILES) else "flops"
-        for clock in clock_names:
+        kind = sink_kind(owner, master, pin)
+        if kind is None:
+            strays.append(pin)
+            continue
+        for clock in clocks.split(","):
             groups.setdefault((clock, owner, kind), []).append(float(arrival))
+    if strays:
+        results.error(f"{len(strays)} register file clock pins belong to no group, first {strays[0]}")
 
-    # Insertion delay by lane, by sink kind, and for the top
+    # Insertion delay by lane, by sink group, and for the top
+    kinds = ["flops"] + [group for group, _ in MACRO_GROUPS]
     core_sinks = []
     for owner in lanes + ["top"]:
         lane_sinks = []
-        for kind in ("flops", "register_files"):
+        for kind in kinds if owner != "top" else ["flops"]:
             arrivals = groups.get((CORE_CLOCK, owner, kind), [])
-            if owner == "top" and kind == "register_files":
-                continue
             insertion_item(results, f"insertion/{owner}/{kind}", arrivals, INSERTION_PS)
             lane_sinks += arrivals
         if owner != "top":
             skew_item(results, f"skew/{owner}", lane_sinks)
         core_sinks += lane_sinks
+    top_files = [key for key in groups if key[1] == "top" and key[2] != "flops"]
+    if top_files:
+        results.error(f"register files found in the top: {top_files}")
 
     divided = [arrival for (clock, _, _), arrivals in groups.items() if clock == DIVIDED_CLOCK
                for arrival in arrivals]

@@ -127,6 +127,148 @@ foreach lane $lanes {
 }
 
 # ----------------------------------------------------------------------------
+# Lane port budgets as the top meets them
+# ----------------------------------------------------------------------------
+
+# Each lane's budgets count from the mean clock arrival over its own
+# registers, midway between early and late. Against it, the top's delay at
+# an input pin is the latest (or earliest) arrival there, and at an output
+# pin the external delay that the top's capture demands: the period plus
+# the reference less the required time for setup, the reference less the
+# required time for hold. The worst pin of each port is split into the
+# station's clock and clock to output (or capture clock, setup and
+# uncertainty), the repeaters' cell delays and the wire.
+set period [get_property [get_clocks clk] period]
+set references {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set lane [lindex [split $name /] 0]
+  if {$lane ni $lanes || [get_property [get_property $pin instance] is_memory]} continue
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq ""} continue
+  dict lappend references $lane [expr {($late + $early) / 2.0}]
+}
+foreach lane $lanes {
+  if {![dict exists $references $lane]} {
+    error "flat_timing: no clocked register in $lane to count its budgets from"
+  }
+  set times [dict get $references $lane]
+  dict set references $lane [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $table [join [list reference $lane [dict get $references $lane] [llength $times]] \t]
+}
+
+# Infinite arrivals are those of pins held constant by case analysis
+proc extreme {kind values} {
+  set values [lmap value $values {
+    if {![string is double -strict $value] || abs($value) > 1e9} continue
+    set value
+  }]
+  if {![llength $values]} { return "" }
+  return [tcl::mathfunc::$kind {*}$values]
+}
+
+# Top-side parts of the worst path through a lane pin, {clock
+# clock_to_output repeaters wire}. The wire runs up to the lane's first cell
+# on an input and from the lane's last cell on an output.
+proc budget_parts {pin side lane reference period} {
+  set path_end [lindex [find_timing_paths -through $pin -path_delay $side] 0]
+  if {$path_end eq ""} { return "" }
+  set input [expr {[get_property $pin direction] eq "input"}]
+  set arrivals {}
+  set outside {}
+  set outputs {}
+  foreach point [get_property $path_end points] {
+    set point_pin [get_property $point pin]
+    lappend arrivals [get_property $point arrival]
+    lappend outside [expr {![string match $lane/* [get_full_name $point_pin]]}]
+    lappend outputs [expr {[get_property $point_pin direction] eq "output"}]
+  }
+  if {$input} {
+    set last [lsearch $outside 0]
+    set first 0
+  } else {
+    set first [expr {[lsearch -exact -all $outside 0] eq "" ? -1 : [lindex [lsearch -exact -all $outside 0] end]}]
+    set last [expr {[llength $arrivals] - 1}]
+  }
+  if {$first < 0 || $last < 0 || $last <= $first} { return "" }
+  set repeaters 0.0
+  for {set index [expr {$first + 2}]} {$index < $last} {incr index} {
+    if {[lindex $outputs $index] && [lindex $outside $index]} {
+      set repeaters [expr {$repeaters + [lindex $arrivals $index] - [lindex $arrivals $index-1]}]
+    }
+  }
+  set wire [expr {[lindex $arrivals $last] - [lindex $arrivals $first] - $repeaters}]
+  if {!$input} {
+    set required [get_property $path_end required]
+    set capture [expr {$side eq "max" ? $period + $reference - $required : $reference - $required}]
+    return [list $capture 0.0 $repeaters $wire]
+  }
+  set start [get_property $path_end startpoint]
+  if {[get_property $start is_port]} {
+    return [list - - $repeaters $wire]
+  }
+  set clock_pin ""
+  foreach candidate [get_pins -of_objects [get_property $start instance]] {
+    if {[get_property $candidate is_register_clock]} { set clock_pin $candidate }
+  }
+  if {$clock_pin eq ""} { return "" }
+  set clock_time [get_property $clock_pin arrival_${side}_rise]
+  return [list [expr {$clock_time - $reference}] [expr {[lindex $arrivals 0] - $clock_time}] $repeaters $wire]
+}
+
+foreach lane $lanes {
+  set reference [dict get $references $lane]
+  set worst {}
+  foreach pin [get_pins $lane/*] {
+    set port [get_property $pin name]
+    if {$port eq "clk"} continue
+    set group [regsub {\[.*} $port {}]
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      set late [extreme max [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]]
+      set early [extreme min [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]]
+      set values [list max [expr {$late eq "" ? "" : $late - $reference}] \
+                       min [expr {$early eq "" ? "" : $early - $reference}]]
+    } else {
+      set late [extreme max [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]]
+      set early [extreme min [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]]
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      set timed_setup [expr {$late ne "" && $setup ne "" && abs($setup) < 1e6}]
+      set timed_hold [expr {$early ne "" && $hold ne "" && abs($hold) < 1e6}]
+      set values [list max [expr {$timed_setup ? $period + $reference - ($late + $setup) : ""}] \
+                       min [expr {$timed_hold ? $reference - ($early - $hold) : ""}]]
+    }
+    foreach {side value} $values {
+      set key [list $group $direction $side]
+      # The worst pin: the largest delay on the late side, the smallest on the early side
+      if {![dict exists $worst $key]} {
+        dict set worst $key [list $value $pin]
+        continue
+      }
+      set held [lindex [dict get $worst $key] 0]
+      if {$held eq ""} continue
+      if {$value eq "" || ($side eq "max" && $value > $held) || ($side eq "min" && $value < $held)} {
+        dict set worst $key [list $value $pin]
+      }
+    }
+  }
+  dict for {key entry} $worst {
+    lassign $key group direction side
+    lassign $entry value pin
+    if {$value eq ""} {
+      puts $table [join [list budget $lane $group $direction $side none [get_full_name $pin]] \t]
+      continue
+    }
+    set parts [budget_parts $pin $side $lane $reference $period]
+    if {$parts eq ""} { set parts {- - - - -} }
+    puts $table [join [list budget $lane $group $direction $side $value [get_full_name $pin] \
+                         {*}[lrange $parts 0 3]] \t]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrivals for the clock report (slow corner, mode func)
 # ----------------------------------------------------------------------------
 
