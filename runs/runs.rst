@@ -49,6 +49,7 @@ A record of each decision stands beside this table.
    C1     both   own checks       -32.9       -                -0.1         -         -          -             ``final_signoff.rst``
    T10    top    final            +1.0        0               +5.9         0         0          8,800.6       ``top_signoff_timing.rst``
    P1     lane   final            -67.9       -10,118         +5.1         0         0          4,649.9       ``power_grid.rst``
+   E2     lane   ECO, final       -44.0       -2,726          +5.0         0         0          4,577.4       ``top_drc_eco.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
