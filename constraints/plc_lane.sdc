@@ -65,13 +65,39 @@ if {![info exists ::lane_views]} {
 # Spine ports
 # -----------------------------------------------------------------------------
 
-# Every lane port meets a spine register at its row's station. The minimum
-# delays are negative by the full 120 ps of skew allowed between the top and
-# a lane, so that hold across the boundary is repaired inside the lane.
+# Every lane port but the scan ports meets a spine register at its row's
+# station. The minimum delays keep the full 120 ps of skew allowed between
+# the top and a lane, so that hold across the boundary is repaired inside
+# the lane. An input is credited with the station flop's least clock to
+# output at FF (33 ps, less 5% derate), and scan_en and scan_in, which can
+# come from a top port or a top register elsewhere, get no credit.
 source /opt/signoff/sdc.tcl
-set spine [at_mean_arrival clk]
+set spine_late  [at_mean_arrival clk]
+set spine_early $spine_late
 
-set_input_delay  {*}$spine -max $input_max  [all_inputs -no_clocks]
-set_input_delay  {*}$spine -min -120        [all_inputs -no_clocks]
-set_output_delay {*}$spine -max $output_max [all_outputs]
-set_output_delay {*}$spine -min -130        [all_outputs]
+# The flow loads SS and FF in one session, where no register sits at the
+# mean of both, so it names the register at the SS mean for the late
+# budgets and the one at the FF mean for the early ones.
+if {[info exists ::spine_references]} {
+    lassign $::spine_references late_pin early_pin
+    set spine_late  [list -clock clk -reference_pin [get_pins $late_pin]]
+    set spine_early [list -clock clk -reference_pin [get_pins $early_pin]]
+}
+
+set_input_delay  {*}$spine_late  -max $input_max  [all_inputs -no_clocks]
+set_input_delay  {*}$spine_early -min -90         [all_inputs -no_clocks]
+set_input_delay  {*}$spine_early -min -120        [get_ports {scan_en scan_in*}]
+set_output_delay {*}$spine_late  -max $output_max [all_outputs]
+set_output_delay {*}$spine_early -min -130        [all_outputs]
+
+# The scan ports are used only in shift, with 2.5 ns of a 10 ns cycle. The
+# flow times them at this mode's period only to repair their hold, so their
+# late budgets there take none of the cycle.
+if {[info exists ::scan_en_free]} {
+    set_input_delay  {*}$spine_late -max 0 [get_ports scan_in*]
+    set_output_delay {*}$spine_late -max 0 [get_ports scan_out*]
+}
+
+# A slow edge at an output costs the station's setup, and repair leaves an
+# output port without a limit alone.
+set_max_transition 80 [all_outputs]

@@ -99,9 +99,12 @@ are given below.
 
 A step at a link slot with no chunk, no request outstanding and a denial of
 the current frame writes the overflow link and ends the record in that
-cycle. The macro read enable and write enable both include ``advance``, so
-the macro output holds the row of the record in the read stage for as long
-as that record waits there.
+cycle. The macro read enable and write enable both include ``advance``.
+The register file's output is defined only in the cycle after a read, so
+when a record stops in the read stage the forwarding stage copies the row
+into its own hold register (``held_state``, behind a clock gate of its own)
+and takes the row from there until the record moves on. A register of the
+last cycle's ``advance`` selects between the macro output and the copy.
 
 2.3 Forwarding
 --------------
@@ -181,9 +184,10 @@ fields are placed as below.
 Unused bits are written as 0. The architecture's run count has no field,
 because the code format keeps no count. Every write is a whole row, so
 ``wmask_in`` is tied high. In the project's models ``wmask_in`` is a write
-enable for each bit, ``rdata_out`` changes only on a clock edge with
-``ren_in`` high, and a read on the edge that writes the same row returns the
-old word.
+enable for each bit, ``rdata_out`` takes the row on a clock edge with
+``ren_in`` high and becomes unknown on any other edge, because the kit's
+views leave the output undefined after a cycle without a read. A read on the
+edge that writes the same row returns the old word.
 
 4 Encoder and dictionary
 ========================

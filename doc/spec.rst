@@ -187,3 +187,15 @@ The RTL was frozen at commit ``f773a89``, after the testbench reached 99.5%
 of lines and 99.4% of branches and caught 90% of the drawn mutants and 95%
 of those in control logic. Any later change to ``rtl/`` or ``macros/`` needs
 a reason from a report, a review or a failing test, recorded with the change.
+
+.. table:: Changes after the freeze
+
+   ===========  ==========================================================  ==================================
+   Commit       Change                                                      Reason
+   ===========  ==========================================================  ==================================
+   ``80c6ac9``  Register-file models drive unknowns after a cycle without   Design Review Table, R-rows of the
+                a read. The forwarding stage keeps its own copy of the      first full pass (read data held by
+                tile-state row while a record waits in the read stage       the register file)
+                (233 flops, one clock gate).
+   ===========  ==========================================================  ==================================
+

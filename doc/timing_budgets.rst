@@ -145,53 +145,78 @@ station placed away from the pin band.
 --------
 
 Hold across the boundary is repaired once, inside the lane, so the minimum
-delays take no credit for the station flop or the wire and absorb the full
-skew. An input may change 120 ps before the lane's mean clock edge, and an
-output must hold until 130 ps after it, which adds the station flop's
-largest hold time (10 ps at SS, 5 ps at FF) to the skew.
+delays absorb the full 120 ps of skew between the top and a lane. Every
+lane input but ``scan_en`` and ``scan_in`` is launched by a station flop,
+whose least clock-to-output delay at FF is 33 ps (``SDFHx1_ASAP7_75t_R``
+at the smallest slew and load of its table), or 31.7 ps with the early
+derate of 0.95. An input is credited with 30 ps of it, so it may change
+90 ps before the lane's mean clock edge. No credit is taken for the wire,
+because a station can sit next to the pins. ``scan_en`` and ``scan_in`` can
+come from a top port or from a top register elsewhere and keep the full
+skew. An output must hold until 130 ps after the lane's mean edge, which
+adds the station flop's largest hold time (10 ps at SS, 5 ps at FF) to the
+skew.
 
 .. table:: Minimum delays
 
-   ===========  =========================================  ===========
-   Direction    Make-up                                    Delay
-   ===========  =========================================  ===========
-   Input        skew                                       -120
-   Output       skew and station hold                      -130
-   ===========  =========================================  ===========
+   ======================  =========================================  ===========
+   Ports                   Make-up                                    Delay
+   ======================  =========================================  ===========
+   Inputs                  skew less station clock to output at FF    -90
+   ``scan_en``,            skew                                       -120
+   ``scan_in``
+   Outputs                 skew and station hold                      -130
+   ======================  =========================================  ===========
 
 At FF a ``HB4xp67_ASAP7_75t_R`` delays 42 ps and at SS 82 ps. An input
-register needs about 123 ps beyond its own wire at FF, and an output about
-99 ps beyond its clock-to-output delay, so about three such cells per
+register needs about 95 ps beyond its own wire at FF, and an output about
+99 ps beyond its clock-to-output delay, so two to three such cells per
 boundary bit. The lane has 237 input and 117 output bits besides ``clk``,
-which gives about 1,060 cells of 0.102 um2, or 108 um2. That is 3.1% of
-the lane's 3,494 um2 of synthesized standard cells, against the limit of 7%
-for all hold cells. At SS the three cells add 246 ps. An input path then
-needs 300 + 246 + 34 + 20 = 600 ps of its 690 ps and an output path
-65 + 246 + 40 + 280 + 20 = 651 ps, with 40 ps for the output cell that
-drives the 20 fF load. These figures are estimates until the lane's first
-hold repair.
+which gives about 900 cells of 0.102 um2, or 92 um2. That is 2.6% of
+the lane's 3,494 um2 of synthesized standard cells. At SS the cells add
+up to 246 ps. An input path then needs 300 + 246 + 34 + 20 = 600 ps of
+its 690 ps and an output path 65 + 246 + 40 + 280 + 20 = 651 ps, with
+40 ps for the output cell that drives the 20 fF load.
 
-3.4 Shift mode
+Hold repair inserts only ``HB3xp67`` and ``HB4xp67`` in LVT, never on the
+net of an output port, so that a delay cell never drives the port's load.
+Every inserted cell is then kept from resizing and removal, because setup
+repair had turned delay cells into fast buffers and the next stage's hold
+repair then added more.
+
+3.4 Hold cells
+--------------
+
+A hold cell is a cell that hold repair inserted: an HB delay cell, or a
+cell under the repair's own names (``holdN``, ``hold_route_N``), whatever
+master later sizing gave it. The share of hold cells is their area over the
+level's standard-cell area, without tap, fill and decap cells, and the
+block's share counts each lane once per instance. The flow's stage
+summaries and the project's hold-cell check both count so, against the
+specification's limit of 7%.
+
+3.5 Shift mode
 --------------
 
 In ``shift`` the clock period is 10 ns and every lane port is timed with
 2.5 ns each way, as at the top. The minimum delays stay as in ``func``,
-because shift runs on the same clock tree with the same skew.
+because shift runs on the same clock tree with the same skew and the same
+station flops.
 
-3.5 Budgets as constrained
+3.6 Budgets as constrained
 --------------------------
 
 The lane's sign-off configuration holds these budgets as its
 ``[[timing.port]]`` entries, and ``plc_lane.sdc`` sets them on every port
-but ``clk``.
+but ``clk``, with -120 ps on ``scan_en`` and ``scan_in``.
 
 .. table:: Lane port budgets
 
    =======  ==============  ===============  ===========  ========
    Mode     Input min, max  Output min, max  Driver       Load
    =======  ==============  ===============  ===========  ========
-   func     -120, 300       -130, 280        BUFx4        20 fF
-   shift    -120, 2500      -130, 2500       BUFx4        20 fF
+   func     -90, 300        -130, 280        BUFx4        20 fF
+   shift    -90, 2500       -130, 2500       BUFx4        20 fF
    =======  ==============  ===============  ===========  ========
 
 4 Top port budgets

@@ -60,6 +60,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
 repair_hold 4_cts 0
+trim_hold_cells 4
 repair_timing -setup -setup_margin 0
 
 detailed_placement

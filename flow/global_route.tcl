@@ -11,6 +11,7 @@ read_built_constraints
 set_wire_values
 set_dont_use $dont_use_cells
 set_routing_resources
+hold_cells_fixed
 
 file mkdir $build/reports
 
@@ -78,9 +79,11 @@ global_route -congestion_report_file $build/reports/route_congestion.rpt \
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+# No hold repair here: the delay cells come in steps of 25 to 30 ps at FF,
+# and a second round on these estimates added one step to ends that the
+# extracted wires then showed 25 ps over. Setup repair guards hold itself,
+# and the routing stage trims the last misses on extracted wires.
 repair_design
-repair_timing -setup -setup_margin 0
-repair_hold 5_grt 5
 repair_timing -setup -setup_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt

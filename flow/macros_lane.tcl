@@ -42,11 +42,15 @@ foreach slot $macro_slots {
 
 # Global placement keeps a strip beside each macro's pin edge free of cells,
 # so that channel logic does not crowd the pins' M4 stubs and their vias.
-# The blockage is soft because the strip's row ends hold fixed endcaps.
+# The blockage is soft because the strip's row ends hold fixed endcaps. It
+# reaches past the macro's ends, because the vertical routes that turn round
+# a pin edge's corner overflowed M3 just outside it.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set corner_reach 2.0
 foreach name [concat $queue_macros $state_macros] {
   set box [[[ord::get_db_block] findInst $name] getBBox]
   set x_pin [expr {double([$box xMin]) / $dbu}]
-  create_blockage -soft -region [list [expr {$x_pin - $pin_escape}] [expr {double([$box yMin]) / $dbu}] \
-    $x_pin [expr {double([$box yMax]) / $dbu}]]
+  create_blockage -soft -region [list [expr {$x_pin - $pin_escape}] \
+    [expr {double([$box yMin]) / $dbu - $corner_reach}] \
+    $x_pin [expr {double([$box yMax]) / $dbu + $corner_reach}]]
 }

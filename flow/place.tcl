@@ -12,9 +12,11 @@ set_dont_use $dont_use_cells
 
 set_routing_resources
 
-# The lane's cells fill 52% of the room that macros and halos leave; the
-# top's fill little of the spine, and a high target keeps them near its pins
-set density [expr {$level eq "plc_lane" ? 0.60 : 0.55}]
+# The lane's cells fill 52% of the room that macros and halos leave, and a
+# target of 0.56 leaves them little room to bunch at the register files'
+# corners, where the first global routes overflowed at 0.60. The top's fill
+# little of the spine, and a high target keeps them near its pins.
+set density [expr {$level eq "plc_lane" ? 0.56 : 0.55}]
 
 # ----------------------------------------------------------------------------
 # First placement, then scan chains by location
@@ -25,7 +27,11 @@ if {$level eq "plc_top"} {
   source $flow_dir/stations_top.tcl
 }
 
-global_placement -timing_driven -density $density
+# The lane's first global routes overflowed by a few tracks at the register
+# files' corners and over them on M6, so its placer also spreads cells where
+# its own route estimate is short of tracks.
+set routability [expr {$level eq "plc_lane" ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $density
 source $flow_dir/scan_stitch.tcl
 
 # Every input but the clock meets a buffer before any logic. buffer_ports
@@ -49,7 +55,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   incr port_buffers
 }
 puts "place: $port_buffers input ports buffered"
-global_placement -incremental -timing_driven -density $density
+global_placement -incremental -timing_driven {*}$routability -density $density
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legal placement

@@ -31,6 +31,36 @@ proc read_built_constraints {} {
   set ::scan_en_free 1
   set ::clock_tree_built 1
   read_constraints
+  if {$::level eq "plc_lane"} {
+    set ::spine_references [list [mean_register SS] [mean_register FF]]
+    puts "read_built_constraints: late budgets from [lindex $::spine_references 0],\
+      early from [lindex $::spine_references 1]"
+    read_constraints
+  }
+}
+
+# Register clock pin nearest the mean arrival of the registers in one corner,
+# midway between early and late as the port budgets count it; macros and
+# clock gates are no sinks
+proc mean_register {corner} {
+  set times {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(ICG|fakeregfile)} [get_property $cell ref_name]]} continue
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      lappend times [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+    }
+  }
+  if {![llength $times]} {
+    error "mean_register: no register arrivals at $corner"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $times {lindex $entry 1}]] / double([llength $times])}]
+  set best [lindex $times 0]
+  foreach entry $times {
+    if {abs([lindex $entry 1] - $mean) < abs([lindex $best 1] - $mean)} { set best $entry }
+  }
+  return [lindex $best 0]
 }
 
 # ----------------------------------------------------------------------------
@@ -186,7 +216,20 @@ proc repair_hold {stage margin} {
   set before [instance_names]
   set_dont_use [get_lib_cells {*/BUF* */HB1xp67_* */HB2xp67_*}]
   unset_dont_use [get_lib_cells {*/HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  # A delay cell on an output port's own net would drive the port's load, so
+  # those nets are held and the cells go ahead of the port's driver.
+  set port_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend port_nets $net
+    }
+  }
   repair_timing -hold -hold_margin $margin -allow_setup_violations
+  foreach net $port_nets {
+    $net setDoNotTouch 0
+  }
   unset_dont_use [get_lib_cells */BUF*]
   set_dont_use $dont_use_cells
   set mode [expr {[info exists ::hold_list_started] ? "a" : "w"}]
@@ -198,6 +241,57 @@ proc repair_hold {stage margin} {
     }
   }
   close $handle
+  hold_cells_fixed
+}
+
+# Hold repair inserts whole delay cells of 25 to 35 ps at FF, so a chain
+# ends up to a cell over its need, and each ps over costs two to three at
+# SS. Each delay cell steps down in size while hold through it stays above
+# the margin at both corners.
+proc trim_hold_cells {margin} {
+  set smaller {
+    HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+    HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+    HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+  }
+  set steps 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $smaller $master]} continue
+    set name [$inst getName]
+    set pin  [get_pins $name/Y]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set stepped 0
+    while {[dict exists $smaller $master]} {
+      set next [dict get $smaller $master]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$next] 0]
+      if {[get_property $pin slack_min] < $margin} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        break
+      }
+      set master $next
+      incr steps
+      set stepped 1
+    }
+    $inst setDoNotTouch $kept
+    incr cells $stepped
+  }
+  puts "trim_hold_cells: $cells delay cells made smaller in $steps steps"
+}
+
+# Setup repair after hold repair resized hold cells into fast buffers, and the
+# next hold repair then added more, so every hold cell is kept as placed.
+proc hold_cells_fixed {} {
+  set cells [hold_cells]
+  set kept 0
+  foreach inst $cells {
+    if {![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr kept
+  }
+  puts "repair_hold: $kept hold cells kept from resizing"
 }
 
 # Hold cells of this and earlier stages that the database still holds
@@ -271,7 +365,12 @@ proc write_stage_summary {stage} {
   }
   set cells [standard_cells]
   set area  [area_of $cells]
-  set hold  [hold_cells]
+  set hold {}
+  foreach inst $cells {
+    if {[regexp {^hold(_route_)?\d+$} [$inst getName]] || [string match HB* [[$inst getMaster] getName]]} {
+      lappend hold $inst
+    }
+  }
   set hold_area [area_of $hold]
   lappend lines [format "%-28s %9d" "standard cells" [llength $cells]]
   lappend lines [format "%-28s %9.1f um2" "standard cell area" $area]

@@ -45,7 +45,7 @@ sdc  = ["constraints/plc_lane_shift.sdc"]
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [-0.120, 0.300]
+input_ns  = [-0.090, 0.300]
 output_ns = [-0.130, 0.280]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 20
@@ -53,7 +53,7 @@ load_ff   = 20
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [-0.120, 2.5]
+input_ns  = [-0.090, 2.5]
 output_ns = [-0.130, 2.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 20
