@@ -67,3 +67,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into four chains after global placement"
+
+# -----------------------------------------------------------------------------
+# Bench of the lane alone
+# -----------------------------------------------------------------------------
+
+# Flush-done and the words after FLUSH are seen only at the lane's own ports,
+# since the top reads flush-done behind the lane's busy flag.
+[[extra_bench]]
+top      = "plc_lane_tb"
+files    = ["tb/plc_tb_lists.sv", "tb/plc_lane_tb.sv"]
+plusargs = ["+test=status"]
