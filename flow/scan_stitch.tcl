@@ -1,32 +1,44 @@
 # ============================================================================
-# scan_stitch.tcl : four scan chains stitched by placed location
+# scan_stitch.tcl : scan chains stitched by clock gate and location
 # ============================================================================
 
-# Runs after a first global placement. The flops are cut into four bands
-# across the pin edge; each chain runs out from the pin edge through one half
-# of its band and back through the other, so that both ends lie near the scan
-# ports. Every SDFH has QN only, so each flop inverts: an inverter is added
-# at the end of a chain whose inversions would otherwise be odd, and every
-# chain then shifts its input unchanged.
+# Runs after a first global placement. Each level's own flops are cut into
+# four bands across the pin edge, and each chain runs out from the pin edge
+# through one half of its band and back through the other, so that both ends
+# lie near the scan ports.
+#
+# Within each half the flops are grouped by the clock gate that drives them,
+# and the chain snakes through one group before it moves to the next. Hold
+# repair had to pad about three hops in ten between flops under different
+# gates, and none between flops on one clock leaf.
+#
+# At the top, each lane chain also takes an even number of top flops near the
+# lane, between the lane's scan_out pin and its u_scan_pipe_out register, so
+# that all chains come out about as long as the top's four own chains.
+#
+# Every SDFH has QN only, so each flop inverts. An inverter is added at the
+# end of a top chain whose inversions would otherwise be odd, and every chain
+# then shifts its input unchanged.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 set chains 4
-set column_width [expr {int(4.0 * $dbu)}]
 set async_inputs {rst_n axil_rst_n}
 set inverter_master [$db findMaster INVx2_ASAP7_75t_R]
+
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "plc_lane"} { lappend lanes $inst }
+}
+set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $lanes]
 
 if {$level eq "plc_lane"} {
   set first_bit 0
   set along_edge y
 } else {
-  set lanes 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "plc_lane"} { incr lanes }
-  }
-  set first_bit [expr {4 * $lanes}]
+  set first_bit [expr {4 * [llength $lanes]}]
   set along_edge x
 }
 
@@ -89,64 +101,283 @@ proc first_stage {flop} {
   return 0
 }
 
+# The clock gate that drives a flop, found back through buffers and
+# inverters, or else the clock net at the root
+proc clock_domain {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return [$inst getName] }
+    set net [[lindex [single_input $inst] 0] getNet]
+  }
+  return unknown
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # ----------------------------------------------------------------------------
-# Flops by band
+# Flops with their location and clock domain
 # ----------------------------------------------------------------------------
 
+# Each entry is {inst away along domain x y}
 set flops {}
+set domains {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
   if {[string match $scan_chain_links [$inst getName]]} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [center $inst] x y
+  set domain [clock_domain $inst]
+  dict incr domains $domain
   if {$along_edge eq "y"} {
-    lappend flops [list $inst $x $y]
+    lappend flops [list $inst $x $y $domain $x $y]
   } else {
-    lappend flops [list $inst $y $x]
+    lappend flops [list $inst $y $x $domain $x $y]
   }
 }
-set flops [lsort -integer -index 2 $flops]
 set count [llength $flops]
 if {$count < 2 * $chains} {
   error "scan_stitch: only $count scan flops"
 }
+puts "scan_stitch: $count scan flops under [dict size $domains] clock domains"
 
-# Out through the near half of the band, back through the far half; within
-# each half the chain snakes over columns of column_width
-proc snake {members outward} {
-  global column_width
-  set keyed {}
-  foreach member $members {
-    lassign $member inst away along
-    set column [expr {$away / $column_width}]
-    set turn [expr {$column % 2 == ($outward ? 0 : 1) ? $along : -$along}]
-    lappend keyed [list $inst [expr {$outward ? $column : -$column}] $turn]
-  }
+# ----------------------------------------------------------------------------
+# Orderings
+# ----------------------------------------------------------------------------
+
+# Nearest neighbour first, where a flop under another clock domain counts
+# domain_penalty farther away than it is. A strict grouping by domain doubled
+# the chains' wire, because the groups overlap.
+set domain_penalty [expr {int(20.0 * $dbu)}]
+
+proc walk_by_domain {members start_x start_y} {
+  global domain_penalty
   set order {}
-  foreach member [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-    lappend order [lindex $member 0]
+  set here_x $start_x
+  set here_y $start_y
+  set here_domain {}
+  while {[llength $members]} {
+    set best 0
+    set best_cost {}
+    set index 0
+    foreach member $members {
+      set cost [expr {abs([lindex $member 4] - $here_x) + abs([lindex $member 5] - $here_y)}]
+      if {[lindex $member 3] ne $here_domain} { incr cost $domain_penalty }
+      if {$best_cost eq {} || $cost < $best_cost} {
+        set best_cost $cost
+        set best $index
+      }
+      incr index
+    }
+    set member [lindex $members $best]
+    set members [lreplace $members $best $best]
+    lappend order $member
+    lassign $member inst away along here_domain here_x here_y
   }
   return $order
 }
 
+proc wire_of {order} {
+  global dbu
+  set length 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set step [lindex $order $index]
+    set last [lindex $order [expr {$index - 1}]]
+    incr length [expr {abs([lindex $step 4] - [lindex $last 4]) + abs([lindex $step 5] - [lindex $last 5])}]
+  }
+  return [expr {$length / $dbu}]
+}
+
+# The point on the pin edge level with the members' middle
+proc edge_point {members} {
+  global along_edge
+  set sum 0
+  foreach member $members { incr sum [lindex $member 2] }
+  set middle [expr {$sum / [llength $members]}]
+  return [expr {$along_edge eq "y" ? [list 0 $middle] : [list $middle 0]}]
+}
+
+proc domain_changes {order} {
+  set changes 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    if {[lindex $order $index 3] ne [lindex $order [expr {$index - 1}] 3]} { incr changes }
+  }
+  return $changes
+}
+
+proc names_of {order} {
+  set result {}
+  foreach member $order { lappend result [lindex $member 0] }
+  return $result
+}
+
 set report {}
+
+# ----------------------------------------------------------------------------
+# Lane chains at the top
+# ----------------------------------------------------------------------------
+
+# Each lane chain is as long as the lane's record says, plus the two
+# u_scan_pipe links. Its share of top flops brings it up to the mean length
+# of all chains, rounded down to an even count so that its parity is kept.
+set appended 0
+if {[llength $lanes]} {
+  set lane_record [file join [file dirname $build] plc_lane scan_chains.txt]
+  if {![file readable $lane_record]} {
+    error "scan_stitch: no lane chain record $lane_record"
+  }
+  set lane_lengths {}
+  set handle [open $lane_record]
+  while {[gets $handle line] >= 0} {
+    if {[lindex $line 0] eq "chain"} { dict set lane_lengths [lindex $line 1] [lindex $line 2] }
+  }
+  close $handle
+  if {[dict size $lane_lengths] != 4} {
+    error "scan_stitch: $lane_record holds [dict size $lane_lengths] chains, not 4"
+  }
+
+  set pipe_links 2
+  set total $count
+  dict for {bit length} $lane_lengths {
+    incr total [expr {[llength $lanes] * ($length + $pipe_links)}]
+  }
+  set target [expr {($total + $first_bit + $chains - 1) / ($first_bit + $chains)}]
+  set share {}
+  dict for {bit length} $lane_lengths {
+    set extra [expr {max(0, $target - $length - $pipe_links)}]
+    dict set share $bit [expr {$extra - $extra % 2}]
+    incr appended [expr {[llength $lanes] * [dict get $share $bit]}]
+  }
+  if {$appended > $count - 2 * $chains} {
+    error "scan_stitch: the lane chains would take $appended of $count top flops"
+  }
+  puts "scan_stitch: chains of about $target flops, [dict values $share] top flops behind\
+    each lane's chains 0 to 3"
+
+  # Each flop goes to the nearest lane that still has room, taken in order
+  # of distance over all pairs
+  set pin_places {}
+  foreach lane $lanes {
+    set sum_x 0
+    set sum_y 0
+    foreach bit {0 1 2 3} {
+      set box [[$lane findITerm "scan_out\[$bit\]"] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    dict set pin_places $lane [list [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
+  }
+  set pairs {}
+  set index 0
+  foreach member $flops {
+    lassign $member inst away along domain x y
+    foreach lane $lanes {
+      lassign [dict get $pin_places $lane] pin_x pin_y
+      lappend pairs [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $index $lane]
+    }
+    incr index
+  }
+  set room {}
+  set members {}
+  foreach lane $lanes {
+    dict set room $lane [::tcl::mathop::+ {*}[dict values $share]]
+    dict set members $lane {}
+  }
+  set taken {}
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance index lane
+    if {[dict exists $taken $index] || [dict get $room $lane] == 0} continue
+    dict set taken $index 1
+    dict incr room $lane -1
+    dict lappend members $lane [lindex $flops $index]
+  }
+  unset pairs
+  set remaining {}
+  set index 0
+  foreach member $flops {
+    if {![dict exists $taken $index]} { lappend remaining $member }
+    incr index
+  }
+  set flops $remaining
+
+  # One walk through the lane's share from its pins, cut into its four
+  # chains in turn
+  set lane_index 0
+  foreach lane $lanes {
+    lassign [dict get $pin_places $lane] pin_x pin_y
+    set order [walk_by_domain [dict get $members $lane] $pin_x $pin_y]
+    set start 0
+    foreach bit {0 1 2 3} {
+      set length [dict get $share $bit]
+      set piece [lrange $order $start [expr {$start + $length - 1}]]
+      incr start $length
+      set port_bit [expr {4 * $lane_index + $bit}]
+      if {![llength $piece]} {
+        lappend report [list $port_bit 0 0 {}]
+        continue
+      }
+
+      # The lane's output now feeds the piece, and the piece's last flop
+      # feeds what the lane's output fed
+      set lane_net [[$lane findITerm "scan_out\[$bit\]"] getNet]
+      if {$lane_net eq "NULL" || [llength [$lane_net getBTerms]]} {
+        error "scan_stitch: [$lane getName]/scan_out\[$bit\] does not feed a register"
+      }
+      set loads {}
+      foreach iterm [$lane_net getITerms] {
+        if {[$iterm getInst] ne $lane} { lappend loads $iterm }
+      }
+      set previous $lane_net
+      foreach flop [names_of $piece] {
+        set si [$flop findITerm SI]
+        if {[$si getNet] ne "NULL"} { $si disconnect }
+        $si connect $previous
+        set previous [output_net [$flop findITerm QN] "[$flop getName]_scan_qn"]
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $previous
+      }
+
+      lappend report [list $port_bit [llength $piece] 0 [names_of $piece]]
+      puts "scan_stitch: chain $port_bit, [llength $piece] top flops behind [$lane getName],\
+        [domain_changes $piece] clock domain changes"
+    }
+    incr lane_index
+  }
+  set count [llength $flops]
+}
+
+# ----------------------------------------------------------------------------
+# The level's own chains
+# ----------------------------------------------------------------------------
+
+set flops [lsort -integer -index 2 $flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last  [expr {($chain + 1) * $count / $chains - 1}]
   set band  [lrange $flops $first $last]
   set half  [expr {[llength $band] / 2}]
-  set order [concat [snake [lrange $band 0 [expr {$half - 1}]] 1] \
-                    [snake [lrange $band $half end] 0]]
+  set outward [lrange $band 0 [expr {$half - 1}]]
+  set back    [lrange $band $half end]
+  set members [concat [walk_by_domain $outward {*}[edge_point $outward]] \
+                      [lreverse [walk_by_domain $back {*}[edge_point $back]]]]
+  set changes [domain_changes $members]
+  set order [names_of $members]
 
   # Never end on a synchroniser's first stage: such a flop moves to the front
   for {set moves 0} {$moves < 4 && [first_stage [lindex $order end]]} {incr moves} {
     set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
   }
 
-  # ------------------------------------------------------------------------
+  # --------------------------------------------------------------------------
   # Wiring
-  # ------------------------------------------------------------------------
+  # --------------------------------------------------------------------------
 
   set bit [expr {$first_bit + $chain}]
   set previous [net_of_port "scan_in\[$bit\]"]
@@ -203,8 +434,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   lappend report [list $bit [llength $order] $inverted $order]
-  puts "scan_stitch: chain $bit, [llength $order] flops, first [[lindex $order 0] getName],\
-    last [[lindex $order end] getName], end inverter $inverted"
+  puts "scan_stitch: chain $bit, [llength $order] flops, $changes clock domain changes,\
+    [wire_of $members] um between flops,\
+    first [[lindex $order 0] getName], last [[lindex $order end] getName], end inverter $inverted"
 }
 
 # ----------------------------------------------------------------------------
@@ -212,8 +444,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # ----------------------------------------------------------------------------
 
 set handle [open $build/scan_chains.txt w]
-puts $handle "# chain port_bit flops end_inverter, then the flops from scan_in to scan_out"
-foreach entry $report {
+puts $handle "# chain port_bit flops end_inverter, then the level's own flops from scan_in to scan_out"
+foreach entry [lsort -integer -index 0 $report] {
   lassign $entry bit length inverted order
   puts $handle "chain $bit $length $inverted"
   foreach flop $order {
