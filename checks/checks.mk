@@ -9,7 +9,7 @@
 .PHONY: checks checks-self-test check-flat-timing check-clock-report check-hold-cells \
         check-vt-mix check-reset check-scan check-scan-lane check-scan-top \
         self-test-flat-timing self-test-hold-cells self-test-vt-mix self-test-reset \
-        self-test-scan
+        self-test-scan self-test-scan-top self-test-scan-enable
 
 CHECK_STAGE   ?= 6_final
 CHECK_THREADS ?= 4
@@ -324,6 +324,43 @@ self-test-scan: $(SCAN_MODELS) $(SCAN_DIR)/plc_lane_expect.sv
 	@grep -E '^FAIL +scan_shift +plc_lane/chain_$(SCAN_BROKEN_CHAIN) ' $(SELF_TEST_DIR)/scan.log \
 	  || { echo "self-test-scan FAILED: chain $(SCAN_BROKEN_CHAIN) did not miss"; exit 1; }
 	@echo "self-test-scan passed: the check failed on the broken chain, as it must"
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory self-test-scan-top
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory self-test-scan-enable
+
+# Self-test: the same break among the top flops that follow lane 1's chain 1
+SCAN_BROKEN_TOP_CHAIN := 5
+
+self-test-scan-top: BENCH_SOURCES = $(SCAN_MODELS) $(MACRO_MODELS) $(call check_netlist,plc_lane) \
+                                    $(SELF_TEST_DIR)/plc_top_broken.v $(SCAN_DIR)/plc_top_expect.sv \
+                                    checks/scan_tb.sv
+self-test-scan-top: BENCH_TOP = scan_tb
+self-test-scan-top: $(SCAN_MODELS) $(SCAN_DIR)/plc_top_expect.sv
+	@mkdir -p $(SELF_TEST_DIR)
+	@python3 checks/scan_chains.py break --top plc_top --netlist $(call check_netlist,plc_top) \
+	  --blocks $(call check_netlist,plc_lane) --chain $(SCAN_BROKEN_TOP_CHAIN) \
+	  --out $(SELF_TEST_DIR)/plc_top_broken.v
+	@! ( $(call simulate,scan_top_self_test,,$(SELF_TEST_DIR)/scan_top.log) ) > /dev/null 2>&1 \
+	  || { echo "self-test-scan FAILED: the broken top chain shifted as expected"; exit 1; }
+	@grep -E '^FAIL +scan_shift +plc_top/chain_$(SCAN_BROKEN_TOP_CHAIN) ' $(SELF_TEST_DIR)/scan_top.log \
+	  || { echo "self-test-scan FAILED: chain $(SCAN_BROKEN_TOP_CHAIN) did not miss"; exit 1; }
+	@echo "self-test-scan passed: the check failed on the broken top chain, as it must"
+
+# Self-test: scan_en changes at a falling edge and the clock restarts one
+# core period later, which breaks both of its limits
+self-test-scan-enable: BENCH_SOURCES = $(SCAN_MODELS) $(MACRO_MODELS) $(call check_netlist,plc_lane) \
+                                       $(SCAN_DIR)/plc_lane_expect.sv checks/scan_tb.sv
+self-test-scan-enable: BENCH_TOP = scan_tb
+self-test-scan-enable: $(SCAN_MODELS) $(SCAN_DIR)/plc_lane_expect.sv
+	@mkdir -p $(SELF_TEST_DIR)
+	@! ( $(call simulate,scan_enable_self_test,+scan_en_early,$(SELF_TEST_DIR)/scan_enable.log) ) > /dev/null 2>&1 \
+	  || { echo "self-test-scan FAILED: the early scan_en changes passed"; exit 1; }
+	@grep -E '^FAIL +scan_shift +plc_lane/scan_en_timing ' $(SELF_TEST_DIR)/scan_enable.log \
+	  || { echo "self-test-scan FAILED: the scan_en timing did not miss"; exit 1; }
+	@grep -m1 'scan_en changed .* after a clock edge' $(SELF_TEST_DIR)/scan_enable.log \
+	  || { echo "self-test-scan FAILED: the change too soon after an edge was not seen"; exit 1; }
+	@grep -m1 'scan_en changed .* before this clock edge' $(SELF_TEST_DIR)/scan_enable.log \
+	  || { echo "self-test-scan FAILED: the edge too soon after a change was not seen"; exit 1; }
+	@echo "self-test-scan passed: the check failed on the early scan_en change, as it must"
 
 # -----------------------------------------------------------------------------
 # CI gate on the flow's final reports

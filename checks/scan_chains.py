@@ -22,6 +22,8 @@ STEPS = [
     (re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$"), "A", "Y", False, True),
 ]
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
+DELAY_CELL = re.compile(r"^HB\w*_ASAP7_75t_\w+$")
+HOLD_NAME = re.compile(r"^hold(_route_)?\d+$")
 FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
 RESETS_HIGH = {"rst_n", "axil_rst_n"}
 LOOKAHEAD = 64
@@ -134,11 +136,13 @@ class Tracer:
         return any(self.leads_on(graph, follow, depth + 1) for follow in self.options(graph, out_net))
 
     def trace(self, module_name, start_bit, prefix=""):
-        """Flops (hierarchical names), inversions and the output port reached."""
+        """Flops (hierarchical names), inversions, the output port reached and
+        the delay cells passed."""
         graph = self.of(module_name)
         net = graph.find(start_bit)
         flops = []
         inversions = 0
+        delays = 0
         seen = set()
         while True:
             if net in seen:
@@ -152,11 +156,12 @@ class Tracer:
                 raise TraceError(f"{prefix}{start_bit}: the chain forks at net {net} ({names})")
             kind, instance, pin, out_net = options[0]
             if kind == "port":
-                return flops, inversions, pin
+                return flops, inversions, pin, delays
             if kind == "block":
-                inner_flops, inner_inversions, exit_bit = self.block(instance, pin, prefix)
+                inner_flops, inner_inversions, exit_bit, inner_delays = self.block(instance, pin, prefix)
                 flops.extend(inner_flops)
                 inversions += inner_inversions
+                delays += inner_delays
                 out_net = graph.net_of_pin(instance, exit_bit)
                 if out_net is None:
                     raise TraceError(f"{prefix}{instance.name}/{exit_bit} is not connected")
@@ -165,6 +170,7 @@ class Tracer:
                 if is_flop:
                     flops.append((prefix + instance.name, instance.master))
                 inversions += int(inverting)
+                delays += int(bool(DELAY_CELL.match(instance.master) or HOLD_NAME.match(instance.name)))
                 if out_net is None:
                     raise TraceError(f"{prefix}{instance.name}: chain output is not connected")
             net = out_net
@@ -173,9 +179,9 @@ class Tracer:
         key = (instance.master, pin)
         if key not in self.block_cache:
             self.block_cache[key] = self.trace(instance.master, pin)
-        flops, inversions, exit_bit = self.block_cache[key]
+        flops, inversions, exit_bit, delays = self.block_cache[key]
         inner = prefix + instance.name + "/"
-        return [(inner + name, master) for name, master in flops], inversions, exit_bit
+        return [(inner + name, master) for name, master in flops], inversions, exit_bit, delays
 
     def all_flops(self, module_name, prefix=""):
         result = []
@@ -265,15 +271,20 @@ def expect(arguments):
         chains = []
         on_chains = {}
         for index in range(width):
-            flops, inversions, end = tracer.trace(arguments.top, f"scan_in[{index}]")
-            chains.append({"flops": flops, "inversions": inversions})
+            flops, inversions, end, delays = tracer.trace(arguments.top, f"scan_in[{index}]")
+            chains.append({"flops": flops, "inversions": inversions, "delays": delays})
             scan_count = sum(1 for _, master in flops if SCAN_FLOP.match(master))
             results.check(f"{arguments.top}/chain_{index}",
                           end == f"scan_out[{index}]" and scan_count > 0,
                           f"{len(flops)} flops ({scan_count} scan), {inversions} inversions, "
-                          f"reaches {end}", f"reaches scan_out[{index}] through scan flops")
+                          f"{delays} hold cells, reaches {end}",
+                          f"reaches scan_out[{index}] through scan flops")
             for name, _ in flops:
                 on_chains[name] = on_chains.get(name, 0) + 1
+
+        lengths = [len(chain["flops"]) for chain in chains]
+        results.note(f"{arguments.top}: chains of {min(lengths)} to {max(lengths)} flops, "
+                     f"{sum(chain['delays'] for chain in chains)} hold cells on the shift paths")
 
         # The layout flow's record of this level's own chains
         if arguments.record:
@@ -306,23 +317,41 @@ def expect(arguments):
 
 
 def escaped(name):
-    """A name as Verilog writes it."""
-    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
+    """A name as Verilog writes it. Netlist writers also escape names that
+    hold a dollar sign, although they are legal as they stand."""
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
+
+
+def spellings(name):
+    """Patterns of every legal way to write a name."""
+    forms = [re.escape("\\" + name) + r"\s"]
+    if re.fullmatch(r"[A-Za-z_][\w$]*", name):
+        forms.append(re.escape(name) + r"(?![\w$])")
+    return "(?:" + "|".join(forms) + ")"
 
 
 def reference(module, bit):
-    """A net bit as a connection: a bus bit by its index, else the net's name."""
+    """Pattern of a net bit as a connection: a bus bit by its index, else the
+    net's name."""
     match = re.fullmatch(r"(.+)\[(\d+)\]", bit)
     if match and match.group(1) in module.ranges:
-        return f"{escaped(match.group(1)).strip()}[{match.group(2)}]"
-    return escaped(bit).strip()
+        return spellings(match.group(1)) + r"\s*\[" + match.group(2) + r"\]"
+    return spellings(bit)
+
+
+def written(module, bit):
+    """A net bit as this script writes a connection."""
+    match = re.fullmatch(r"(.+)\[(\d+)\]", bit)
+    if match and match.group(1) in module.ranges:
+        return f"{escaped(match.group(1))}[{match.group(2)}]"
+    return escaped(bit)
 
 
 def break_chain(arguments):
     """A copy of the netlist in which one flop of a chain skips its neighbour."""
-    modules = verilog_netlist.read([arguments.netlist])
+    modules = verilog_netlist.read([arguments.netlist] + (arguments.blocks or []))
     tracer = Tracer(modules)
-    flops, _, _ = tracer.trace(arguments.top, f"scan_in[{arguments.chain}]")
+    flops, _, _, _ = tracer.trace(arguments.top, f"scan_in[{arguments.chain}]")
     own = [name for name, _ in flops if "/" not in name]
     if len(own) < 10:
         print(f"scan_chains: chain {arguments.chain} has too few flops to break", file=sys.stderr)
@@ -335,14 +364,15 @@ def break_chain(arguments):
     old_net = by_name[victim].pins["SI"][0]
 
     text = Path(arguments.netlist).read_text()
-    start = text.find(" " + escaped(victim))
+    declaration = re.search(r"\s" + spellings(victim) + r"\s*\(", text)
+    start = declaration.start() if declaration else -1
     end = text.find(";", start)
     block = text[start:end]
-    pattern = re.compile(r"\.SI\(\s*" + re.escape(reference(module, old_net)) + r"\s*\)")
+    pattern = re.compile(r"\.SI\(\s*" + reference(module, old_net) + r"\s*\)")
     if start < 0 or len(pattern.findall(block)) != 1:
         print(f"scan_chains: cannot find the scan input of {victim}", file=sys.stderr)
         return 1
-    block = pattern.sub(".SI(" + reference(module, new_net) + " )", block)
+    block = pattern.sub(lambda _: ".SI(" + written(module, new_net) + ")", block)
     Path(arguments.out).write_text(text[:start] + block + text[end:])
     print(f"scan_chains: {arguments.out}: {victim} now takes its scan input from {skipped_source}, "
           f"so chain {arguments.chain} is one flop short and inverted")
@@ -361,6 +391,7 @@ def main():
 
     broken = commands.add_parser("break", help="write a netlist with one chain cut short")
     broken.add_argument("--netlist", required=True)
+    broken.add_argument("--blocks", nargs="+", help="netlists of the blocks that the top holds")
     broken.add_argument("--top", required=True)
     broken.add_argument("--chain", type=int, default=2)
     broken.add_argument("--out", required=True)

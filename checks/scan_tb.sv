@@ -9,11 +9,21 @@ module scan_tb;
 
   import scan_expect_pkg::*;
 
-  localparam int  PATTERN     = 256;
-  localparam int  HALF_PERIOD = 5000;
+  localparam int  PATTERN        = 256;
+  localparam int  SHIFT_PERIOD   = 10000;
+  localparam int  CAPTURE_PULSES = 2;
+
+  // The flow times paths from scan_en with four capture cycles of setup and
+  // hold at the launch edge, for a change 0 to 300 ps after the mean clock
+  // arrival at the registers. The AXI4-Lite registers on the divided clock
+  // have the longest window from the change to their capture edge
+  // (690 + 3 x 1380 - 300 ps). The 650 ps insertion delay limit bounds the
+  // mean arrival that the change must follow.
+  localparam int  SETTLE         = 4530;
+  localparam int  EDGE_TO_CHANGE = 650;
 
   logic              clk     = 1'b0;
-  logic              scan_en = 1'b1;
+  logic              scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
@@ -24,7 +34,63 @@ module scan_tb;
     .scan_out (scan_out)
   );
 
-  always #(HALF_PERIOD) clk = ~clk;
+  // --------------------------------------------------------------------------
+  // Tester clock and scan enable
+  // --------------------------------------------------------------------------
+
+  int capture_period = 690;
+  bit early_enable   = 1'b0;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) capture_period = int'(period_ns * 1000.0);
+    early_enable = $test$plusargs("scan_en_early");
+  end
+
+  task automatic pulse(int period);
+    clk = 1'b1;
+    #(period / 2);
+    clk = 1'b0;
+    #(period - period / 2);
+  endtask
+
+  // The clock stops after this pulse, scan_en changes EDGE_TO_CHANGE after
+  // its rising edge or at its falling edge if that is later, and the clock
+  // restarts SETTLE after the change. The self-test's bad stimulus changes
+  // scan_en at the falling edge and restarts the clock one core period later,
+  // so that both limits are broken.
+  task automatic pulse_and_switch(int period, logic value);
+    clk = 1'b1;
+    #(period / 2);
+    clk = 1'b0;
+    if (!early_enable && period / 2 < EDGE_TO_CHANGE) #(EDGE_TO_CHANGE - period / 2);
+    scan_en = value;
+    #(early_enable ? capture_period : SETTLE);
+  endtask
+
+  realtime last_edge         = -1.0e9;
+  realtime last_change       = -1.0e9;
+  int      enable_changes    = 0;
+  int      enable_violations = 0;
+
+  always @(posedge clk) begin
+    if ($realtime - last_change < SETTLE) begin
+      enable_violations++;
+      $error("scan_en changed %0.0f ps before this clock edge, less than the %0d ps it needs",
+             $realtime - last_change, SETTLE);
+    end
+    last_edge = $realtime;
+  end
+
+  always @(scan_en) begin
+    enable_changes++;
+    if ($realtime - last_edge < EDGE_TO_CHANGE) begin
+      enable_violations++;
+      $error("scan_en changed %0.0f ps after a clock edge, less than the %0d ps it needs",
+             $realtime - last_edge, EDGE_TO_CHANGE);
+    end
+    last_change = $realtime;
+  end
 
   // --------------------------------------------------------------------------
   // Stimulus and capture
@@ -56,16 +122,23 @@ module scan_tb;
     end
   end
 
-  // Cycle k's bit is applied before rising edge k and the chain outputs are
-  // read half a period after it. A chain of L flops shows at edge k the bit
-  // that entered at edge k - L + 1.
+  // Capture pulses at the core period, then the shift. Cycle k's bit is
+  // applied before rising edge k and the chain outputs are read before edge
+  // k + 1. A chain of L flops shows at edge k the bit that entered at edge
+  // k - L + 1. A last capture pulse closes the test.
   initial begin
+    #(SHIFT_PERIOD);
+    repeat (CAPTURE_PULSES - 1) pulse(capture_period);
+    pulse_and_switch(capture_period, 1'b1);
+
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = stimulus[chain][cycle];
-      @(posedge clk);
-      #(HALF_PERIOD);
+      if (cycle < CYCLES - 1) pulse(SHIFT_PERIOD);
+      else pulse_and_switch(SHIFT_PERIOD, 1'b0);
       for (int chain = 0; chain < CHAINS; chain++) observed[chain][cycle] = scan_out[chain];
     end
+
+    pulse(capture_period);
     judge();
     $finish;
   end
@@ -115,11 +188,19 @@ module scan_tb;
                padded($sformatf("%s/chain_%0d", DESIGN, chain), 48),
                good, PATTERN, LENGTH[chain], INVERTED[chain], seen, PATTERN, PATTERN);
     end
+
+    // Scan enable timing
+    if (enable_violations != 0 || enable_changes == 0) failed++;
+    $display("%s scan_shift   %s %0d changes, %0d timing violations  (limit %0d ps from an edge to a change, %0d ps to the next edge)",
+             padded(enable_violations == 0 && enable_changes > 0 ? "PASS" : "FAIL", 5),
+             padded($sformatf("%s/scan_en_timing", DESIGN), 48),
+             enable_changes, enable_violations, EDGE_TO_CHANGE, SETTLE);
+
     if (failed == 0) begin
-      $display("scan_shift: %0d items, 0 missed, 0 errors: passed", CHAINS);
+      $display("scan_shift: %0d items, 0 missed, 0 errors: passed", CHAINS + 1);
       $display("BENCH PASS");
     end else begin
-      $display("scan_shift: %0d items, %0d missed, 0 errors: FAILED", CHAINS, failed);
+      $display("scan_shift: %0d items, %0d missed, 0 errors: FAILED", CHAINS + 1, failed);
       $display("BENCH FAIL");
     end
   endtask
