@@ -68,9 +68,10 @@ if {![info exists ::lane_views]} {
 # Every lane port but the scan ports meets a spine register at its row's
 # station. The minimum delays keep the full 120 ps of skew allowed between
 # the top and a lane, so that hold across the boundary is repaired inside
-# the lane. An input is credited with the station flop's least clock to
-# output at FF (33 ps, less 5% derate), and scan_en and scan_in, which can
-# come from a top port or a top register elsewhere, get no credit.
+# the lane. An input is credited with the least clock to output at FF of
+# the top flop that drives it, less 5% derate: 33 ps at a station and 32 ps
+# at the scan_in pipe register. scan_en comes from a top port through
+# buffers and gets no credit.
 source /opt/signoff/sdc.tcl
 set spine_late  [at_mean_arrival clk]
 set spine_early $spine_late
@@ -86,17 +87,9 @@ if {[info exists ::spine_references]} {
 
 set_input_delay  {*}$spine_late  -max $input_max  [all_inputs -no_clocks]
 set_input_delay  {*}$spine_early -min -90         [all_inputs -no_clocks]
-set_input_delay  {*}$spine_early -min -120        [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$spine_early -min -120        [get_ports scan_en]
 set_output_delay {*}$spine_late  -max $output_max [all_outputs]
 set_output_delay {*}$spine_early -min -130        [all_outputs]
-
-# The scan ports are used only in shift, with 2.5 ns of a 10 ns cycle. The
-# flow times them at this mode's period only to repair their hold, so their
-# late budgets there take none of the cycle.
-if {[info exists ::scan_en_free]} {
-    set_input_delay  {*}$spine_late -max 0 [get_ports scan_in*]
-    set_output_delay {*}$spine_late -max 0 [get_ports scan_out*]
-}
 
 # A slow edge at an output costs the station's setup, and repair leaves an
 # output port without a limit alone.

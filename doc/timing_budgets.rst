@@ -146,14 +146,14 @@ station placed away from the pin band.
 
 Hold across the boundary is repaired once, inside the lane, so the minimum
 delays absorb the full 120 ps of skew between the top and a lane. Every
-lane input but ``scan_en`` and ``scan_in`` is launched by a station flop,
-whose least clock-to-output delay at FF is 33 ps (``SDFHx1_ASAP7_75t_R``
-at the smallest slew and load of its table), or 31.7 ps with the early
-derate of 0.95. An input is credited with 30 ps of it, so it may change
-90 ps before the lane's mean clock edge. No credit is taken for the wire,
-because a station can sit next to the pins. ``scan_en`` and ``scan_in`` can
-come from a top port or from a top register elsewhere and keep the full
-skew. An output must hold until 130 ps after the lane's mean edge, which
+lane input but ``scan_en`` is launched by a top flop. A station flop's
+least clock-to-output delay at FF is 33 ps (``SDFHx1_ASAP7_75t_R`` at the
+smallest slew and load of its table), or 31.7 ps with the early derate of
+0.95, and that of the ``scan_in`` pipe register (``DFFHQNx1_ASAP7_75t_R``)
+is 32.2 ps, or 30.6 ps derated. An input is credited with 30 ps, so it may
+change 90 ps before the lane's mean clock edge. No credit is taken for the
+wire, because the driving flop can sit next to the pins. ``scan_en`` comes
+from a top port through buffers and keeps the full skew. An output must hold until 130 ps after the lane's mean edge, which
 adds the station flop's largest hold time (10 ps at SS, 5 ps at FF) to the
 skew.
 
@@ -162,9 +162,8 @@ skew.
    ======================  =========================================  ===========
    Ports                   Make-up                                    Delay
    ======================  =========================================  ===========
-   Inputs                  skew less station clock to output at FF    -90
-   ``scan_en``,            skew                                       -120
-   ``scan_in``
+   Inputs                  skew less top flop clock to output at FF   -90
+   ``scan_en``             skew                                       -120
    Outputs                 skew and station hold                      -130
    ======================  =========================================  ===========
 
@@ -182,7 +181,15 @@ Hold repair inserts only ``HB3xp67`` and ``HB4xp67`` in LVT, never on the
 net of an output port, so that a delay cell never drives the port's load.
 Every inserted cell is then kept from resizing and removal, because setup
 repair had turned delay cells into fast buffers and the next stage's hold
-repair then added more.
+repair then added more. Two steps change them on purpose. After the tree's
+hold repair each LVT delay cell is stepped down in size while its hold
+slack stays 4 ps or more. The ECO stage, on extracted wires, steps each
+delay cell that lies on a setup miss down a ladder ordered by delay at SS,
+through the SLVT sizes, while its hold slack stays 4 ps or more. An SLVT
+delay cell costs about 1.65 ps at SS for each ps that it gives at FF,
+against 1.77 for LVT and 1.95 for RVT (``HB1xp67`` to ``HB4xp67`` at the
+third slew and load of their tables), so a boundary path that must hold at
+FF and meet setup at SS needs less of its cycle.
 
 3.4 Hold cells
 --------------
@@ -208,7 +215,7 @@ station flops.
 
 The lane's sign-off configuration holds these budgets as its
 ``[[timing.port]]`` entries, and ``plc_lane.sdc`` sets them on every port
-but ``clk``, with -120 ps on ``scan_en`` and ``scan_in``.
+but ``clk``, with -120 ps on ``scan_en``.
 
 .. table:: Lane port budgets
 

@@ -126,8 +126,11 @@ if {[dict get $before slew] || [dict get $before capacitance] || [dict get $befo
   repair_design
 }
 
-# Setup repair sizes and buffers in place, with the logic and its pins kept
+# Setup repair sizes and buffers in place, with the logic and its pins kept.
+# Delay cells that hold repair left on setup misses go first, since repair
+# keeps them fixed.
 if {[dict get $before setup_ss] < 0} {
+  ease_hold_cells 4
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_cell_moves
 }
 

@@ -54,10 +54,12 @@ proc set_routing_resources {} {
   set_global_routing_layer_adjustment $top 0.15
 
   # The lane's vertical routes up the register files' pin edges overflowed
-  # M3 by a track beside the routing strips that already keep M3 clear along
-  # each pin edge, while the router still found free tracks there.
+  # M3, and then M5, by a track beside the routing strips that already keep
+  # M3 clear along each pin edge, while the router still found free tracks
+  # there.
   if {$level eq "plc_lane"} {
     set_global_routing_layer_adjustment M3 0.20
+    set_global_routing_layer_adjustment M5 0.20
   }
 }
 

@@ -281,6 +281,45 @@ proc trim_hold_cells {margin} {
   puts "trim_hold_cells: $cells delay cells made smaller in $steps steps"
 }
 
+# Delay cells on paths that miss setup step down a ladder ordered by delay
+# at SS, through the SLVT sizes, while hold keeps its margin. An SLVT delay
+# cell costs about 1.65 ps at SS for each ps that it gives at FF, against
+# 1.77 for LVT and 1.95 for RVT, so a port path that must hold at FF and
+# meet setup at SS gains from it.
+proc ease_hold_cells {margin} {
+  set ladder {
+    HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_SL
+    HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L
+    HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL
+  }
+  set steps 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set step [lsearch -exact $ladder [[$inst getMaster] getName]]
+    if {$step < 0} continue
+    set name [$inst getName]
+    set pin  [get_pins $name/Y]
+    if {[get_property $pin slack_max] >= 0} continue
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set stepped 0
+    while {$step + 1 < [llength $ladder] && [get_property $pin slack_max] < 0} {
+      set next [lindex $ladder [expr {$step + 1}]]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$next] 0]
+      if {[get_property $pin slack_min] < $margin} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $ladder $step]] 0]
+        break
+      }
+      incr step
+      incr steps
+      set stepped 1
+    }
+    $inst setDoNotTouch $kept
+    incr cells $stepped
+  }
+  puts "ease_hold_cells: $cells delay cells on setup misses made faster in $steps steps"
+}
+
 # Setup repair after hold repair resized hold cells into fast buffers, and the
 # next hold repair then added more, so every hold cell is kept as placed.
 proc hold_cells_fixed {} {
