@@ -137,7 +137,70 @@ The self-test of the flat check passed on T15. With the lane parasitics
 scaled by 20, 16 budget items and 24 register file groups went from a pass
 to a miss, and budgets that disagree with the lane's SDC gave an error.
 
-5 Open and not run
+5 Offset between the flow's balance and flat timing
+===================================================
+
+The flow balances each lane by its clock pin's late arrival plus the
+``max_clock_tree_path`` arc of the lane's timing view, and flat timing
+counts from the mean of ``(early + late) / 2`` over every register. Two
+sources of the offset were measured on the sources of ``a063dbe`` with the
+working tree's flow scripts, which also carry uncommitted edits of other
+files. The build of the top stopped at global route (an overflow of 7
+tracks after repair), so the top's figures come from its clock tree stage
+with parasitics estimated from placement.
+
+Run L1 timed the routed lane alone, one corner a session, on its extracted
+parasitics, with the clk port undriven as the view writer sees it. The
+7,759 registers (register files and clock gates left out) compare with the
+view's arc at zero input slew as follows.
+
+.. table:: Lane insertion against its timing view (L1, ps)
+
+   ======  ==========  ===========  ==========  ==========
+   Corner  View arc    Late mean    Late max    Mid mean
+   ======  ==========  ===========  ==========  ==========
+   SS      214.1       213.2        224.8       195.0
+   FF      127.8       124.6        134.1       115.0
+   ======  ==========  ===========  ==========  ==========
+
+Run P0 timed the top's clock tree database flat with the routed lane in
+every slot. Late minus mid arrival is 35.0 ps for the top's registers and
+35.1 ps for the lanes' at SS, and 19.8 against 19.4 ps at FF, so the choice
+of late or mid arrival moves the balance by under 0.5 ps. The view's arc is
+the larger source. Against the same database, the flow's own figure for
+each lane is above the flat late mean by 1.7 ps on average at SS and by
+5.0 ps at FF, while the top's registers agree to 0.1 ps.
+
+.. table:: Lane registers' late mean, flow against flat (P0, ps)
+
+   ========  ===========  ===========  ===========  ===========
+   Lane      Flow SS      Flat SS      Flow FF      Flat FF
+   ========  ===========  ===========  ===========  ===========
+   u_lane_0  507.5        505.5        294.8        290.0
+   u_lane_1  509.6        507.5        294.7        289.1
+   u_lane_2  502.4        500.9        295.4        289.3
+   u_lane_3  508.2        506.3        299.8        295.0
+   u_lane_4  496.0        496.1        303.4        300.2
+   u_lane_5  503.2        501.7        300.1        294.0
+   u_lane_6  500.1        498.3        306.5        301.9
+   u_lane_7  498.8        496.9        305.4        300.5
+   Top       500.8        500.8        300.1        300.1
+   ========  ===========  ===========  ===========  ===========
+
+In P0 the top's registers stand 3.8 ps after the block's mean at FF (mid
+arrivals 280.3 against 276.5 ps) and 0.7 ps before it at SS, which is the
+view's excess at FF. The arc is about 3 ps above the registers' late mean
+at zero slew and about 5 ps at the slews of the branch drivers, so it
+cannot stand for the mean at FF. C3 measured 9 ps at FF on the routed
+build. The rest of that figure arises after the clock tree stage (the trims
+on extracted wires and the hold cells) and was not traced, because no
+routed top of the current sources exists.
+
+The balance needs the mean insertion of the lane's registers at each
+corner, measured in the lane's own one-corner view session and read by the
+top's branch trims in place of the ``max_clock_tree_path`` arc.
+
+6 Open and not run
 ==================
 
 - Hold at FF on the binner inputs misses by 3.5 ps in flat timing (C3).
@@ -147,5 +210,10 @@ to a miss, and budgets that disagree with the lane's SDC gave an error.
   lane of the previous lane build, not one made from the current lane RTL.
 - The budget tables split the worst path of each port at the lane's first
   or last cell, so a part of the lane's own wire is counted as the top's.
+- The lanes' mean insertion is not yet available to the top's flow, so
+  the balance at FF still rests on the view's arc (section 5).
+- The flat check, the clock report and the top's own timing sign-off were
+  not run on a build of the current sources, since the top's global route
+  stopped on overflow. P0 rests on placement estimates of the top's wires.
 - Figures rest on the register files' typical-only views, so they are
   estimates.
