@@ -53,12 +53,12 @@ proc set_routing_resources {} {
   set_global_routing_layer_adjustment $bottom-[$below getName] 0.25
   set_global_routing_layer_adjustment $top 0.15
 
-  # The lane's vertical routes up the register files' pin edges overflowed
-  # M3, and then M5, by a track beside the routing strips that already keep
-  # M3 clear along each pin edge, while the router still found free tracks
-  # there.
+  # Vertical routes overflowed M3 by a track at both levels while the router
+  # still found free tracks there: up the lane's register file pin edges,
+  # beside the strips that keep M3 clear along each pin edge, and in the
+  # top's logic beside lane 7. The lane's M5 then overflowed in the same way.
+  set_global_routing_layer_adjustment M3 0.20
   if {$level eq "plc_lane"} {
-    set_global_routing_layer_adjustment M3 0.20
     set_global_routing_layer_adjustment M5 0.20
   }
 }
