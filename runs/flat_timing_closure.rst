@@ -196,9 +196,33 @@ build. The rest of that figure arises after the clock tree stage (the trims
 on extracted wires and the hold cells) and was not traced, because no
 routed top of the current sources exists.
 
+Two trials were run on the clock tree stage of the same placement. In X1
+the branch trims took the view's arc less its excess over the registers'
+late mean at zero slew (0.9 ps at SS, 3.1 ps at FF, from L1). Only
+``u_lane_2`` (one delay buffer more) and ``u_lane_7`` (a smaller driver)
+changed, and in flat timing at FF the top's registers still stood 3.2 ps
+after the block's mean, against 3.8 ps in P0. A trim takes the worse of its
+SS and FF misses, and the lanes' branches and trees scale from SS to FF
+otherwise than the top's tree on the trunk, so the lanes cannot meet the
+top at both corners by chain length and driver size alone. In X2 the flow
+alone asked hold repair for 10 ps more on the binner and ``wr*_ready``
+inputs. That added 31 hold cells and took the flow's setup TNS at SS from
+-1,721 to -9,876 ps, with WNS at -106.5 ps in both, so it was not kept.
+
+.. table:: Clock tree stage trials (flow summary and flat FF, ps)
+
+   =====  ===================  ============  =========  ==============
+   Run    Change               Setup TNS SS  Hold FF    Top after mean
+   =====  ===================  ============  =========  ==============
+   P0     none                 -1,721.4      -0.1       3.8
+   X1     view arc corrected   -1,804.6      -0.3       3.2
+   X2     input hold margin    -9,876.2      +0.3       not run
+   =====  ===================  ============  =========  ==============
+
 The balance needs the mean insertion of the lane's registers at each
 corner, measured in the lane's own one-corner view session and read by the
-top's branch trims in place of the ``max_clock_tree_path`` arc.
+top's branch trims in place of the ``max_clock_tree_path`` arc, and a trim
+that can move the lanes at FF without moving them at SS.
 
 6 Open and not run
 ==================
