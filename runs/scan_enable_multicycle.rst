@@ -58,3 +58,26 @@ hold multicycle both count capture cycles.
 
 L2 still missed hold at the lane's ports, which the record on port hold
 takes up.
+
+3 Condition on the tester
+=========================
+
+The multicycle holds only if ``scan_en`` changes with the clock stopped long
+enough around the change. Sign-off never times a change of ``scan_en``, so
+the condition is stated in the Integration Notes, section 7, and the scan
+shift simulation checks its own waveform against it (run K1). A change must
+come at least 650 ps after the last rising edge of ``clk`` and at least
+4,530 ps before the next. The self-test changes ``scan_en`` at a falling
+edge and restarts the clock one core period later, and the item then
+misses on both limits:
+
+.. code-block:: text
+
+   FAIL  scan_shift   plc_lane/scan_en_timing   2 changes, 3 timing violations  (limit 650 ps from an edge to a change, 4530 ps to the next edge)
+
+The top does not time the ``scan_en`` wire from its port to the lanes'
+pins, because the lane's timing view has no arc on that pin. Inside the
+lane the flow allows 2,460 ps from the lane's own reference (four cycles
+less the 300 ps input budget), which leaves about 2,070 ps of the 4,530 ps
+for that wire and the offset between the two levels' clocks. That margin is
+not checked by any run.
