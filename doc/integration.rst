@@ -249,41 +249,74 @@ misses are closed.
 7 Scan
 ======
 
-The block has full scan in every partition. Lane i's chain k runs from
-``scan_in[4i + k]`` to ``scan_out[4i + k]``, and bits 32 to 35 belong to the
-top's own four chains. Every chain shifts its input unchanged. The chain
-lengths below are those of runs L13 and T10. A lane chain seen at the top's
-ports is two flops longer than inside the lane, because one plain register
-links it to the ports at each end. The chains may be rebalanced, which will
-change these lengths.
+7.1 Scan chains
+---------------
+
+The block has full scan in every partition, in 36 chains. Lane i's chain k
+runs from ``scan_in[4i + k]`` through a link register at the south end of
+the spine, the lane's own chain k, a share of the top's flops placed near
+the lane and a second link register to ``scan_out[4i + k]``. Bits 32 to 35
+are the top's own four chains. The shares are sized so that all 36 chains
+come out about equally long, and every chain shifts its input unchanged.
+
+The lengths below were traced in the netlists of run K1 at the clock tree
+stage, after which the chains do not change. They follow the flop count of
+each netlist.
 
 .. table:: Scan chains at the top's ports
 
-   ================================  ==============  ==================
-   Chains                            Ports (bits)    Flops per chain
-   ================================  ==============  ==================
-   Lane i, chains 0 to 2             4i to 4i + 2    1,883
-   Lane i, chain 3                   4i + 3          1,884
-   Top, chain 32                     32              3,550
-   Top, chains 33 to 35              33 to 35        3,551
-   ================================  ==============  ==================
+   ================================  ==================  ==================
+   Chains                            Ports (bits)        Flops per chain
+   ================================  ==================  ==================
+   Lane i, chain 0                   4i                  2,121
+   Lane i, chains 1 to 3             4i + 1 to 4i + 3    2,120
+   Top, chain 32                     32                  2,122
+   Top, chains 33 to 35              33 to 35            2,123
+   ================================  ==================  ==================
 
-A full load therefore takes 3,551 shift cycles, 35.5 us at the 100 MHz shift
+A full load therefore takes 2,123 shift cycles, 21.2 us at the 100 MHz shift
 clock. The chip must meet these conditions:
 
 #. ``scan_en`` is 1 for shift and 0 for functional operation and capture.
    It drives the test enable of every clock gate, so every clock, the
    AXI4-Lite clock included, runs while it is 1.
-#. ``scan_en`` changes only between shift and capture. The layout times its
-   paths with four ``clk`` periods of setup at the applied clock, so it must
-   settle at every flop within four periods, and no ``clk`` edge among the
-   first three after a change may rely on its new value.
+#. ``scan_en`` changes only between shift and capture, under the timing
+   condition of section 7.2.
 #. In mode ``shift`` every port but the clocks and resets is timed against
    ``clk`` with 2.5 ns each way at 10 ns. In ``func`` the scan ports keep the
    default budgets of 300 ps in and 380 ps out.
 #. ``rst_n`` and ``axil_rst_n`` are held high while the chains shift, since
    the core reset synchroniser's flops are links of a chain. The two
    AXI4-Lite reset flops are the only flops of the block without scan.
+
+7.2 Scan enable timing
+----------------------
+
+Each change of ``scan_en`` must come at least 650 ps after the last rising
+edge at the ``clk`` pin, and the next rising edge must come at least
+4,530 ps after the change. Counted in core cycles of 690 ps, the clock
+stops for at least seven cycles around each change: after a pulse whose rising edge
+is at 0 ps, a change at 650 ps lets the next pulse rise at 5,520 ps, the
+first core edge after 5,180 ps. A 10 ns shift cycle holds the whole window,
+so ``scan_en`` may also change within one shift cycle, between 650 ps and
+5,470 ps after its rising edge, with no cycle stopped.
+
+The block's sign-off holds ``scan_en`` at each mode's value, so a change is
+timed only by the layout flow, which leaves ``scan_en`` free in mode
+``func`` with four capture cycles of setup and its hold at the launch edge.
+It times a change that comes 0 to 300 ps after the mean clock arrival at
+the top's registers, the scan ports' budget in mode ``func``. The
+AXI4-Lite registers on ``axil_clk`` have the longest window, since their
+capture edge falls 690 + 3 x 1,380 = 4,830 ps after the launching ``clk``
+edge, and less the 300 ps budget this gives the 4,530 ps. The hold check
+allows no change before the mean arrival, which the specification's limit
+on insertion delay (650 ps) bounds.
+
+The scan shift simulation checks its own waveform against this condition.
+The top does not time its ``scan_en`` wire into the lanes, because the
+lane's timing view has no arc on that pin. For the lanes' flops the window
+therefore rests on the lane's own timing, which allows 2,460 ps after the
+lane's reference, and on that wire, which is unchecked.
 
 8 Open items
 ============
