@@ -295,9 +295,9 @@ clock. The chip must meet these conditions:
 Each change of ``scan_en`` must come at least 650 ps after the last rising
 edge at the ``clk`` pin, and the next rising edge must come at least
 4,530 ps after the change. Counted in core cycles of 690 ps, the clock
-stops for at least seven cycles around each change: after a pulse whose rising edge
-is at 0 ps, a change at 650 ps lets the next pulse rise at 5,520 ps, the
-first core edge after 5,180 ps. A 10 ns shift cycle holds the whole window,
+stops for at least seven cycles around each change: after a pulse whose
+rising edge is at 0 ps, a change at 650 ps lets the next pulse rise at
+5,520 ps, the first core edge after 5,180 ps. A 10 ns shift cycle holds the whole window,
 so ``scan_en`` may also change within one shift cycle, between 650 ps and
 5,470 ps after its rising edge, with no cycle stopped.
 
