@@ -59,3 +59,50 @@ input endpoints, worst from ``rst_n``) and 26 ps (18 outputs) in sign-off.
 The budgets are the project's own. Either the input budget falls to what
 the stations give (their registers sit at the pins), or the minimum delays
 are split by corner. Flat timing across the boundary has not been run here.
+
+4 Boundary budgets after the first full pass
+============================================
+
+Run F1 missed setup at SS by 95.7 ps on 236 lane inputs, and run C1 found
+10.84% of the lane's cell area in hold cells. The minimum input budget of
+-120 ps asked for about 380 ps of delay cells at SS on every input, more
+than the 300 ps maximum budget left. The inputs are now credited with the
+least clock-to-output delay at FF of the top flop that drives them (a
+station flop, or the ``scan_in`` pipe register), less the 5% derate, which
+gives -90 ps. The full 120 ps of skew stays in the budget. Port budgets in
+the flow count from the register at the mean arrival of each corner, port
+nets are kept out of hold repair, delay cells are trimmed to the smallest
+size that keeps 4 ps of hold after the tree, and the global route stage
+repairs no hold. The ECO stage steps each delay cell on a setup miss down a
+ladder ordered by delay at SS, through the SLVT sizes. Run m2 is commit
+``0572d01`` built with ``make lane``. T16 is the top of commit ``c5faada``
+built from a clean checkout with ``make top``, whose lane matched m2.
+
+.. code-block:: text
+
+   m2   ECO of plc_lane: setup WNS SS -70.4 to -33.5 ps, hold WNS FF 5.0 to 3.8 ps
+   m2   hold cell area  138.7 um2 (2.98% of cell area)
+   T16  setup WNS SS +14.6 ps, hold WNS FF +5.6 ps, router violations 0
+
+.. table:: Before and after (flow's final reports)
+
+   ======================  ===========  ===========
+   Figure                  F1 (L13)     m2
+   ======================  ===========  ===========
+   Setup WNS SS            -92.8 ps     -33.5 ps
+   Setup TNS SS            -8,563 ps    -694 ps
+   Hold WNS FF             +5.0 ps      +3.8 ps
+   Hold cells, lane        6.06%        2.98%
+   ======================  ===========  ===========
+
+The remaining misses are on the ``word_addr`` and ``word_data`` outputs.
+Their registers sit on a gated branch whose SS-to-FF delay ratio (about
+1.9 with derate, through an RVT clock gate) exceeds that of the reference
+registers (1.6), so they launch 19 ps after the reference at SS and 8 ps
+before it at FF. The derate of 5% on about 240 ps of insertion takes
+another 23 ps at SS. The delay cells that the -130 ps output budget then
+needs leave the path short of setup.
+
+Not run on m2 and T16: sign-off's timing, the own hold-cell, flat timing
+and clock checks. The figures rest on the register files' typical-only
+views and are estimates.

@@ -50,6 +50,8 @@ A record of each decision stands beside this table.
    T10    top    final            +1.0        0               +5.9         0         0          8,800.6       ``top_signoff_timing.rst``
    P1     lane   final            -67.9       -10,118         +5.1         0         0          4,649.9       ``power_grid.rst``
    E2     lane   ECO, final       -44.0       -2,726          +5.0         0         0          4,577.4       ``top_drc_eco.rst``
+   m2     lane   final            -33.5       -694            +3.8         0         0          4,648.6       ``lane_port_hold.rst``
+   T16    top    final            +14.6       0               +5.6         0         0          -             ``lane_port_hold.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,

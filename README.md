@@ -10,14 +10,13 @@ register-file macros in each lane (80 in all).
 
 ![plc_top, routed](doc/images/plc_top.png)
 
-**Status: not signed off; RTL frozen at commit `f773a89`.** Both levels are routed to GDS. The lane's
-sign-off fails on setup at its input ports and on static IR drop. The top's
-passes 26 checks, goals included, and fails DRC (32 markers of one M4
-spacing rule), static IR drop, the record of its figures and the levels
-check, which inherits the lane's result. Every open item stands in `signoff/pending` with its
-figure. The figures below come from commit `80e88f0`, rebuilt from a clean
-checkout with `make lane top` and judged by one whole sign-off run of each
-level (runs F1 and F2 in `runs/runs.rst`) and by `make checks` (run C1).
+**Status: not signed off; RTL frozen at commit `f773a89`, with one later fix (commit `80c6ac9`).** Both levels are routed to GDS from a clean
+checkout of commit `c5faada` (runs m2 and T16 in `runs/runs.rst`). In the
+flow's own final reports the lane misses setup at SS by 33.5 ps on its
+`word_addr` and `word_data` outputs, and the top meets setup (+14.6 ps) and
+hold (+5.6 ps) with no router violation. No whole sign-off has been run on
+this commit: the last whole runs, F1 and F2, judged commit `80e88f0`, and the
+items they failed stand in `signoff/pending` with what has changed since.
 Figures that rest on the register files' typical-only timing and power views
 are estimates.
 
@@ -25,24 +24,24 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, lane | 690 ps, setup slack >= 0 | -95.7 ps (236 input-port ends) | F1 |
-| Core clock, slow corner, top | 690 ps, setup slack >= 0 | +5.1 ps | F2 |
-| Hold, fast corner, lane / top | >= 0 | +6.3 ps / +3.4 ps | F1, F2 |
+| Core clock, slow corner, lane | 690 ps, setup slack >= 0 | -33.5 ps in the flow (output ports); -95.7 ps at sign-off in F1 | m2, F1 |
+| Core clock, slow corner, top | 690 ps, setup slack >= 0 | +14.6 ps in the flow; +5.1 ps at sign-off in F2 | T16, F2 |
+| Hold, fast corner, lane / top | >= 0 | +3.8 ps / +5.6 ps in the flow | m2, T16 |
 | Setup and hold between spine and every lane, flat | >= 0 | setup +13.4 ps (SS); hold +157.5 ps (SS), +75.5 ps (FF) | C1 |
 | Flat timing across both levels | >= 0 | setup -32.9 ps (wr0_data output), hold -0.1 ps (bin_rect input) | C1 |
 | Insertion delay, clk | <= 650 ps | 441.9 ps | C1 |
 | Insertion delay, axil_clk | <= 765 ps | 427.0 ps | C1 |
 | Skew, all lanes and top, macro clock pins counted | <= 120 ps | 82.1 ps | C1 |
-| Hold cells, share of cell area | < 7% | lane 10.84%, block 9.38% | C1 |
+| Hold cells, share of cell area | < 7% | lane 2.98% (flow's count); 10.84% in C1 before the budget change | m2, C1 |
 | SLVT share of cells | <= 35% | block 17.9% (lane 18.4%, top 15.4%) | C1 |
-| Static IR drop, lane | <= 1.0% | 3.23% (estimate, see Open) | F1 |
-| Static IR drop, top | <= 2.0% | 16.2% (estimate, see Open) | F2 |
+| Static IR drop, lane | <= 1.0% | 0.54% (sign-off's ir check only, estimate) | P1 |
+| Static IR drop, top | <= 2.0% | 16.2% on the former grid (estimate); new grid not judged | F2 |
 | Records per 1,000 cycles | >= 7,600 | 8,000 | F1 (bench) |
 | Words per 1,000 cycles | >= 3,800 | 4,000 | F1 (bench) |
 | Farthest lane latency | <= 7 cycles | 5 | F1 (bench) |
 | Coverage, lines / branches | >= 90% | 99.5% / 99.4% (lane level) | F1 |
 | Mutants, all / control | >= 85% / 70% | 90% / 95% (lane level) | F1 |
-| Full scan, clock gating | every partition | 4 chains x 1,883 flops a lane, 4 top chains; 62 clock gates a lane | C1 |
+| Full scan, clock gating | every partition | 4 chains x 1,883 flops a lane; longest top chain 2,123 flops after balancing (was 3,551); 62 clock gates a lane | C1, scan_chains record |
 | Lane starting utilization | 62% | 61.8% | floorplan check |
 | Plain channels between lanes | <= 12 um | 10.03 um | floorplan check |
 
@@ -54,23 +53,24 @@ placed, with scan, clock trees, repair and hold cells, the block holds
 
 ## Open
 
-- Lane setup at its input ports: the lane's minimum input budget of -120 ps
-  (which absorbs the full skew) costs about 380 ps of hold delay at the slow
-  corner, more than the 370 ps that the 300 ps maximum budget leaves. The
-  budgets must be derived again from the measured port skew (at most 22 ps).
-- Top DRC: 32 markers of M4.S.2 beside `u_lane_2`, not yet traced.
-- Top static IR drop: 16.2% against 2.0%. The lanes count at 105 mW each, and
-  the top's grid is fed over its M9 pins with no bump sources.
-- Lane static IR drop: the lane is fed over its ten M6 pin shapes only. The
-  sign-off's macro power is the register files' Liberty power (about 9.8 mW
-  each) plus the 2.0 and 1.2 mW that the limits add, about five times the
-  requirements' assumption; a proportional estimate at the requirements'
-  figures is 0.8%, which no check has measured.
-- Hold cells: 10.84% of the lane's cell area against 7%, most of it on the
-  input ports for the same budget.
-- Flat timing: the write port outputs miss by 32.9 ps and one binner input
-  misses hold by 0.1 ps in the flat run, while the top's own sign-off passes
-  them.
+- Lane setup at SS: -33.5 ps on the output ports in the flow (run m2). The
+  input budgets now credit the driving top flop's fast clock-to-output
+  (-90 ps), and hold cells fell from 10.84% to 2.98% of the lane. The output
+  registers' gated clock branch scales worse from FF to SS than the budget
+  reference does, so the hold cells that the -130 ps output budget needs
+  leave no setup margin. Registers on the opposite edge at the stations, or
+  LVT clock gates and output registers, are the candidates; neither is built.
+- Sign-off has not judged this commit. The top's DRC markers of run F2 were
+  traced to supply vias at the register files' pin edges and removed, and
+  the lane grid met 0.54% in run P1, but no whole sign-off has run since.
+- Top static IR drop: the top grid was designed again from the lanes'
+  current, with feed points on the M9 straps every 21.6 um as the
+  Integration Notes state. Sign-off's ir check has not judged it on this
+  commit, and the register files count at their Liberty power (about 9.8 mW
+  each) against the specification's 2.0 and 1.2 mW.
+- Flat timing: hold at FF missed by 3.5 ps on the binner inputs in run C3.
+  The lanes' timing views overstate their insertion at FF by 3 to 5 ps.
+- The own checks (`make checks`) have not run on this commit.
 - `runs/signoff.csv` has no recorded row yet (the record check).
 
 ## Build and test
