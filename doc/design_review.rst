@@ -98,3 +98,36 @@ interface, and were read against the same cases.
    A lane port ``chunk_deny`` and ``stat_drop`` added.     Findings S2 and R4: denials and dropped records
                                                            must reach the lane and the counters.
    ======================================================  ===================================================
+
+3 Findings of the first full pass
+=================================
+
+The review of the first full pass raised these findings. Each has its test or run.
+
+.. table:: Findings of the first full pass
+
+   ====  ============================================  ========  ============================================  ==============================
+   ID    Finding                                       Severity  Action                                        Evidence
+   ====  ============================================  ========  ============================================  ==============================
+   P1    Register files' rdata undefined after a       high      models drive X on rdata after an edge         four-state bench runs (commit
+         cycle without a read; the read stage relied             without read; read stage keeps its own copy   80c6ac9)
+         on it                                                   of the row
+   P2    Farthest-lane latency derived, not observed   medium    probe wrapper measures u_lane_4's input       bench latency FIGURE, probe
+                                                                 register from the binner transfer             run
+   P3    Bench compared lists with the model's own     high      every written list decoded and compared with  bench, planted encoder fault
+         encoder                                                 the records sent; overflow decodes to a       seen to fail
+                                                                 prefix
+   P4    Mutant survivors lane 2, 5, 17, 104 and top   medium    lane-alone bench as extra bench; equivalence  sign-off mutants; Testbench
+         6, 21                                                   runs per survivor                             notes section 7
+   P5    scan_en multicycle in the flow had no proof   medium    scan_en window asserted in the scan           check-scan item
+                                                                 simulation and stated in the Integration      scan_en_timing, self-test
+                                                                 Notes section 7.2
+   P6    CI did not fail on an unconnected supply or   medium    flow gate reads the final stage's             flow-gate self-test on broken
+         an unrouted net                                         connectivity report                           copies
+   P7    Top chains 3,551 flops against 1,883 a lane   medium    lane chains take an even share of top flops;  check-scan run K1; scan chains
+                                                                 all chains 2,120 to 2,123                     run record
+   P8    Make target named after an equivalence tool   low       target renamed equivalence                    make equivalence
+   P9    Boundary hold cells 10.84% and lane setup     high      inputs credited with the driving flop's fast  runs m2 and T16; lane setup
+         -95.7 ps                                                clock-to-output (-90 ps); one hold-cell       still open
+                                                                 definition
+   ====  ============================================  ========  ============================================  ==============================
