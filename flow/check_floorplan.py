@@ -445,6 +445,12 @@ def check_scan(report, level, placed, bits, lanes=None):
     chains = trace_chains(placed, list(bits))
     broken = {bit: chain for bit, chain in chains.items() if isinstance(chain, str)}
     stitched = [f for chain in chains.values() if not isinstance(chain, str) for f in chain]
+    passing = {}
+    if lanes is not None:
+        # Top flops also fill the lane chains, after each lane's scan_out
+        passing = trace_chains(placed, list(range(CHAINS_PER_LEVEL * LANES)))
+        stitched += [f for chain in passing.values() if not isinstance(chain, str)
+                     for f in chain if f in flops]
     missing = flops - set(stitched)
     twice = len(stitched) - len(set(stitched))
     lengths = ", ".join(str(len(c)) if not isinstance(c, str) else "broken"
@@ -456,7 +462,6 @@ def check_scan(report, level, placed, bits, lanes=None):
                f"chain, {len(plain)} flops not swapped" +
                (f"; {next(iter(broken.items()))}" if broken else ""))
     if lanes is not None:
-        passing = trace_chains(placed, list(range(CHAINS_PER_LEVEL * LANES)))
         wrong = [bit for bit, chain in passing.items()
                  if isinstance(chain, str) or not lane_chain(chain, bit)]
         report.add(level, "lane chains pass through", not wrong,
@@ -465,12 +470,15 @@ def check_scan(report, level, placed, bits, lanes=None):
 
 
 def lane_chain(chain, bit):
-    """A lane chain at the top: input link, the lane, output link."""
+    """A lane chain at the top: input link, the lane, top scan flops, output link."""
     lane, index = divmod(bit, CHAINS_PER_LEVEL)
     link = rf"g_lane\[{lane}\]\.u_scan_pipe_{{}}\..*\[{index}\]\$_DFF_P_$"
-    return (len(chain) == 3 and chain[1] == f"u_lane_{lane}"
+    middle = chain[2:-1] if len(chain) >= 3 else []
+    return (len(chain) >= 3 and chain[1] == f"u_lane_{lane}"
             and re.match(link.format("in"), chain[0].replace("\\", "")) is not None
-            and re.match(link.format("out"), chain[2].replace("\\", "")) is not None)
+            and re.match(link.format("out"), chain[-1].replace("\\", "")) is not None
+            and all(not name.startswith("u_lane_") and "u_scan_pipe" not in name
+                    for name in middle))
 
 
 def check_layers(report, level, placed, settings, expected_top):
