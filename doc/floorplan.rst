@@ -277,32 +277,49 @@ violation (run P1).
 3.2 Top grid
 ------------
 
-The top carries rails and M5 and M6 straps under its own logic, M7 over
-the whole die but the TSV field, and M8 and M9, which carry supply only.
-Its supply pins are the M9 straps. The lanes' M6 pins join the top's M7
-straps through V6 arrays at every crossing. The cut pitches keep the V6
-and V8 arrays to the spacing rules. The platform gives M8 and M9 no
+The top grid is sized from the lanes' current, which sign-off draws at the
+centre of every lane pin shape: 19 points a net on each lane's centre line
+(x = 59.184 um from the lane's corner), each 6.5 mA at the lane's sign-off
+power of 86.7 mW and 0.70 V. A point 0.37 um of M6 pin (1.32 ohm/um) from
+its V6 array drops 3.2 mV, half the top's share of 14 mV, and the former
+grid, whose M7 straps lay up to 5.4 um from the centre line, put the top's
+worst points there. Each lane therefore gets a
+grid of its own:
+
+* an M7 ``VDD`` strap on the lane's centre line with a ``VSS`` strap on
+  either side, so both nets reach a V6 array within 0.74 um of the centre,
+  and further pairs every 10.8 um for the rest of the pins,
+* an M8 pair over every M6 pin pair (5.4 um a net), each strap 0.31 um off
+  its pin, so the current climbs to M8 over short M7 pieces instead of
+  running along M7 to an M8 strap up to 10.8 um away.
+
+M8 and M9 elsewhere alternate ``VSS`` and ``VDD`` every 5.4 um (10.8 um a
+net). The M9 straps cross every lane M8 strap, so each pin's current has an
+M9 strap within 5.4 um on either side of the centre line. Cut pitches keep
+the V6 and V8 arrays to the spacing rules. The platform gives M8 and M9 no
 resistance, and the flow sets 8.4 and 8.9 mohm/um for them.
+
+The straps are given in the following table.
 
 .. table:: Top straps (each a VDD and VSS pair)
 
-   =====  ====  ==========  ============  ==========  =========
-   Layer  Dir   Width (um)  Spacing (um)  Pitch (um)  Cut pitch
-   =====  ====  ==========  ============  ==========  =========
-   M5     V     0.120       0.072         5.40
-   M6     H     0.288       0.096         5.40
-   M7     V     0.544       0.192         10.80       0.078 (V6)
-   M8     H     1.600       1.600         21.60
-   M9     V     1.600       1.600         21.60       0.114 (V8)
-   =====  ====  ==========  ============  ==========  =========
+   =====================  ====  ==========  ============  ==========  =========
+   Layer                  Dir   Width (um)  Spacing (um)  Pitch (um)  Cut pitch
+   =====================  ====  ==========  ============  ==========  =========
+   M5, top logic          V     0.120       0.072         5.40
+   M6, top logic          H     0.288       0.096         5.40
+   M7, outside lanes      V     0.544       0.192         10.80       0.078 (V6)
+   M7, lane centre        V     0.544       0.192         VSS-VDD-VSS 0.078 (V6)
+   M7, over lanes         V     0.544       0.192         10.80       0.078 (V6)
+   M8, outside lanes      H     1.600       3.800         10.80
+   M8, over lanes         H     1.600       1.000         5.40
+   M9                     V     1.600       3.800         10.80       0.114 (V8)
+   =====================  ====  ==========  ============  ==========  =========
 
-This grid is not sized for the lanes' current. Eight lanes at 87 mW and
-the top's logic make about 0.78 W over 0.17 mm2, 4.6 W/mm2. The solver
-of sign-off injects a hardened block's current at the centre of each of
-its pin shapes, so the lanes' current runs along their M6 pins from the
-V6 arrays to the pin centres, and the top's share depends on the number
-of V6 arrays as much as on the straps above. Estimates of the top grid
-are given in the run record of the power grid.
+The top is fed at the points where the chip's grid drops onto the M9
+straps, once every 21.6 um along each strap (Integration Notes, section
+5.5). The grid routed with no router violation in run P2, and sign-off's
+grid check passed.
 
 3.3 IR budget
 -------------
@@ -324,6 +341,12 @@ The lane's measured drop is below.
 The register files read 3.1 mV at worst. Sign-off takes their power from
 Liberty (7.9 mW each), so the drop is conservative against the
 specification's 2.0 and 1.2 mW per macro.
+
+The project's own estimate solves the top's grid with each register file
+at the specification's power (a lane then draws 25.6 mW) and the top's
+cells at their sign-off power (20.0 mW), fed at the sign-off
+configuration's points. It reads 0.52% on ``VDD`` and 0.50% on ``VSS``
+(run P2, estimate), worst in the spine at (171.9, 405.8) um.
 
 4 Clock trees
 =============

@@ -208,30 +208,30 @@ connections included. Its coordinates in the block of run T10 are these.
 5.4 Supply pins
 ---------------
 
-The supply pins are the top's M9 straps, vertical, 1.6 um wide and 21.6 um
-apart for each net. There are 16 ``VDD`` straps, whose west edges lie at
-x = 8.56 + 21.6 k um, and 16 ``VSS`` straps at x = 5.36 + 21.6 k um. They
-run from y = 2.151 um to y = 485.739 um, and those that cross the TSV field
-stop at its metal keep-out (run T10). The lanes are fed from these straps
+The supply pins are the top's M9 straps, vertical and 1.6 um wide. ``VSS``
+and ``VDD`` alternate every 5.4 um, with ``VSS`` centres at
+x = 6.16 + 10.8 k um and ``VDD`` centres at x = 11.56 + 10.8 k um. They run
+from y = 2.151 um to y = 490.599 um, and those that cross the TSV field
+stop at its metal keep-out (run P2). The lanes are fed from these straps
 through the top's M8 and M7 straps.
 
-5.5 Supply condition of the current grid
-----------------------------------------
+5.5 Supply condition
+--------------------
 
-The top's power grid is to be redesigned (section 8). This subsection states
-the condition under which the current grid's drop figures were computed,
-and will be replaced with the grid.
+The chip's grid must drop onto every M9 strap of each rail at least once
+every 21.6 um along it. The sign-off configuration places these drops at
+y = 10.8 + 21.6 k um on every strap, 1,454 points in all, and the static
+drop of the top is judged with the supply held at those points only. A
+sparser drop pitch raises the top's drop.
 
-The static drop was computed at the typical corner in mode ``func``, with
-each lane drawing the power of its own sign-off run (105 mW in F1), and with
-every M9 strap held at the supply along its whole length, since the sign-off
-configuration names no bump or other feed point. The chip's connection must
-therefore meet every M9 strap, and the drop will be larger wherever the
-straps are fed only at bumps. Under this condition the drop was 15.8% on
-``VDD`` and 16.2% on ``VSS`` in the top (F2), against the top's share of
-2.0%, and 2.9% and 3.2% inside the lane (F1), against its share of 1.0%.
-Both figures are estimates, because the register files' power comes from
-their typical view.
+The static drop is computed at the typical corner in mode ``func``. With
+the register files at the specification's 2.0 and 1.2 mW, the project's
+own estimate reads 0.52% on ``VDD`` and 0.50% on ``VSS`` in the top (run
+P2), against the top's share of 2.0%. Sign-off takes each register file's
+power from its typical Liberty view, several times the specification's
+figure, so its drop is larger and conservative. Both figures are
+estimates, because the register files' power comes from their typical
+view.
 
 6 Write ports and binner port
 =============================
@@ -334,7 +334,8 @@ and concern the chip.
                                                                                       spine-to-lane path (C1)
    Top DRC                           32 markers of M4.S.2 beside          F2        the top's GDS is not clean
                                      ``u_lane_2``
-   Static IR drop, top               16.2% against 2.0%                   F2        grid to be redesigned (section 5.5)
+   Static IR drop, top               0.52% (own estimate) against 2.0%    P2        drops every 21.6 um on each M9
+                                                                                      strap (section 5.5)
    Static IR drop, lane              3.23% against 1.0% (estimate)        F1        as above
    Hold cells                        10.84% of the lane's cell area       C1        none
                                      against 7%

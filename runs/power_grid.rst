@@ -115,6 +115,61 @@ reaches 2.0% with the top's own current added and sources at points. The
 top grid, the sources in the top's sign-off configuration and an own
 estimate at the specification's macro power remain open.
 
+Top grid (P2)
+=============
+
+The lanes' current enters the top's grid at the centre of each lane pin
+shape, so the new grid puts an M7 ``VDD`` strap on every lane's centre
+line between two ``VSS`` straps, an M8 pair over every lane pin pair, and
+M8 and M9 at 10.8 um a rail (Floorplan, section 3.2). The top's sign-off
+configuration now feeds each rail at 1,454 points, once every 21.6 um
+along each M9 strap, in place of whole straps.
+
+Run P2 built the top with this grid in its own folder, on a copy of the
+lane of the same day. The lane was not rebuilt. The top's placement ran
+with the working tree's scan stitching script of that day, which differed
+from the committed one.
+
+.. code-block:: text
+
+   router violations after the ECO: 0
+   summary: setup WNS SS                     -28.6 ps
+   summary: hold WNS FF                        5.0 ps
+   PASS  grid         7 of 7 items passed
+   PASS  power        3 of 3 items passed
+           note: the power of plc_lane is only what Liberty and power.macro_mw state
+
+.. table:: Top before and after (the grid's own figures)
+
+   ===============================  ==================  ==================
+   Figure                           F2 / T10            P2
+   ===============================  ==================  ==================
+   M8, M9 pitch a rail              21.6 um             10.8 um
+   Feed                             whole M9 straps     points every 21.6 um
+   Router violations                0                   0
+   Setup WNS, SS (flow)             +1.0 ps             -28.6 ps
+   Hold WNS, FF (flow)              +5.9 ps             +5.0 ps
+   Grid check                       pass                pass
+   Static drop, own estimate        -                   0.52% VDD, 0.50% VSS
+   ===============================  ==================  ==================
+
+The own estimate (``make check-ir-estimate``) counts each lane at 25.6 mW,
+its sign-off power of 86.7 mW with the register files at the
+specification's 2.0 and 1.2 mW, and the top's cells at 20.0 mW from P2's
+sign-off power run. Its worst point lies in the spine at (171.9, 405.8)
+um. Its self-test, with the register files at twenty times that power,
+failed at 3.19% as it must. The layout tool's solver places a lane's
+current at the lane's centre, not at its pins, so the estimate does not
+see the pin centre effect that shaped the grid.
+
+The top's sign-off power run gave the lanes no power of their own (the
+lane's run was not found under the judged build folder), so the sign-off
+drop of P2 rests on the top's 20.0 mW alone and was not recorded here.
+Setting ``macro_mw.plc_lane`` to the lane's run (86.7 mW) was not tried.
+The setup miss of P2 was not traced, and the earlier top build of the
+same day stopped at its global route, so no build of that day with the
+former grid exists to compare against.
+
 Not checked
 ===========
 
