@@ -32,6 +32,7 @@ MACROS_PER_ROW = 5
 PIN_ESCAPE_SHARE = 0.5      # share of M3 and M5 tracks in a channel for macro pins
 MIN_MIDDLE_BAND = 12.0      # logic band between the macro rows
 TAP_DISTANCE = 25.0
+LANE_DIE_AREA_MAX = 12100.0  # the specification's goal for the lane's die area
 
 # ----------------------------------------------------------------------------
 # Top
@@ -129,6 +130,10 @@ def lane_geometry(measure, spine):
         width = snap_up(width, lcm_step(SITE_WIDTH, TRACK_TOP))
         height = snap_up(core_area / width, ROW_HEIGHT)
         tap_area = tap_area_estimate(width, height, tall["height"], tap)
+    # Narrower by a placement step while the die exceeds the specification's
+    # goal; the height stays, so the starting utilization rises a little
+    while (width + 2 * LANE_MARGIN) * (height + 2 * LANE_MARGIN) > LANE_DIE_AREA_MAX:
+        width = round(width - lcm_step(SITE_WIDTH, TRACK_TOP), 3)
     core_area = width * height
     die_width = width + 2 * LANE_MARGIN
     die_height = height + 2 * LANE_MARGIN
@@ -162,6 +167,7 @@ def lane_geometry(measure, spine):
         "macro_area": round(macro_area, 1),
         "tap_area_estimate": round(tap_area, 1),
         "utilization": LANE_UTILIZATION,
+        "start_utilization": round((cell_area + macro_area + tap_area) / (width * height), 4),
         "core": [core_x, core_y, round(core_x + width, 3), round(core_y + height, 3)],
         "die": [0.0, 0.0, round(die_width, 3), round(die_height, 3)],
         "core_area": round(core_area, 1),
