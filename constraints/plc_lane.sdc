@@ -88,8 +88,21 @@ if {[info exists ::spine_references]} {
 set_input_delay  {*}$spine_late  -max $input_max  [all_inputs -no_clocks]
 set_input_delay  {*}$spine_early -min -90         [all_inputs -no_clocks]
 set_input_delay  {*}$spine_early -min -120        [get_ports scan_en]
-set_output_delay {*}$spine_late  -max $output_max [all_outputs]
-set_output_delay {*}$spine_early -min -130        [all_outputs]
+
+# Sign-off's timer counts an output budget from the reference register's
+# late arrival at setup and from its early arrival at hold, with no
+# reconvergence credit. The router's timer takes the other arrival of the
+# two and a credit, so the flow passes in those two arrivals (late at SS,
+# early at FF) and counts the output budgets from them instead. Only the
+# flow sets spine_output_arrivals.
+if {[info exists ::spine_output_arrivals]} {
+    lassign $::spine_output_arrivals late_arrival early_arrival
+    set_output_delay -clock clk -max [expr {$output_max - $late_arrival}] [all_outputs]
+    set_output_delay -clock clk -min [expr {-130 - $early_arrival}]      [all_outputs]
+} else {
+    set_output_delay {*}$spine_late  -max $output_max [all_outputs]
+    set_output_delay {*}$spine_early -min -130        [all_outputs]
+}
 
 # A slow edge at an output costs the station's setup, and repair leaves an
 # output port without a limit alone.

@@ -92,6 +92,8 @@ detailed_route -output_drc $build/reports/route_drc.rpt \
 # ----------------------------------------------------------------------------
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# Port budgets again, from clock arrivals on the extracted wires
+read_built_constraints
 global_route -start_incremental
 set edits 0
 

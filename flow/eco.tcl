@@ -31,6 +31,9 @@ proc read_extracted {name} {
   foreach corner {SS FF} {
     read_spef -corner $corner $build/$name.spef
   }
+  # Port budgets from the mean register on extracted wires, as sign-off
+  # picks it
+  read_built_constraints
 }
 
 # Router check of the whole layout; returns the violations and their nets
@@ -87,8 +90,12 @@ proc hold_misses {} {
   return $misses
 }
 
+# Setup is repaired to a few ps above zero, since sign-off extracts the
+# wires again and may pick another register at the mean as the port
+# budgets' reference (about 2 ps apart in run m3)
+set setup_margin 3.0
 set hold_misses [hold_misses]
-set clean [expr {[dict get $before setup_ss] >= 0 && [dict size $hold_misses] == 0 &&
+set clean [expr {[dict get $before setup_ss] >= $setup_margin && [dict size $hold_misses] == 0 &&
                  [dict get $before slew] == 0 && [dict get $before capacitance] == 0 &&
                  [dict get $before fanout] == 0 && [dict get $before drc] == 0}]
 
@@ -129,9 +136,9 @@ if {[dict get $before slew] || [dict get $before capacitance] || [dict get $befo
 # Setup repair sizes and buffers in place, with the logic and its pins kept.
 # Delay cells that hold repair left on setup misses go first, since repair
 # keeps them fixed.
-if {[dict get $before setup_ss] < 0} {
-  ease_hold_cells 4
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_cell_moves
+if {[dict get $before setup_ss] < $setup_margin} {
+  ease_hold_cells 4 $setup_margin
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_cell_moves
 }
 
 # Hold ends that miss after the setup repair get one delay cell each, just

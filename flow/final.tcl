@@ -98,6 +98,9 @@ foreach corner {TT FF} {
 foreach corner {SS FF} {
   read_spef -corner $corner $build/6_final_$corner.spef
 }
+# Port budgets from the mean register on extracted wires, as sign-off
+# picks it
+read_built_constraints
 
 write_stage_summary 6_final
 report_clock_skew

@@ -78,6 +78,8 @@ global_route -congestion_report_file $build/reports/route_congestion.rpt \
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+# Port budgets again, from clock arrivals on these wires
+read_built_constraints
 global_route -start_incremental
 # No hold repair here: the delay cells come in steps of 25 to 30 ps at FF,
 # and a second round on these estimates added one step to ends that the

@@ -33,8 +33,10 @@ proc read_built_constraints {} {
   read_constraints
   if {$::level eq "plc_lane"} {
     set ::spine_references [list [mean_register SS] [mean_register FF]]
+    set ::spine_output_arrivals [list [arrival_at [lindex $::spine_references 0] SS late] \
+                                      [arrival_at [lindex $::spine_references 1] FF early]]
     puts "read_built_constraints: late budgets from [lindex $::spine_references 0],\
-      early from [lindex $::spine_references 1]"
+      early from [lindex $::spine_references 1], output budgets from $::spine_output_arrivals ps"
     read_constraints
   }
 }
@@ -66,6 +68,15 @@ proc mean_register {corner} {
 # ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------
+
+# Early or late rising arrival of a register clock pin in one corner, in ps
+proc arrival_at {name corner which} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $name]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "arrival_at: no arrival of $name at $corner"
+  }
+  return [format %.1f [set $which]]
+}
 
 # Latest rising arrival of a clock pin in one corner, in ps
 proc clock_arrival {pin corner} {
@@ -286,7 +297,7 @@ proc trim_hold_cells {margin} {
 # cell costs about 1.65 ps at SS for each ps that it gives at FF, against
 # 1.77 for LVT and 1.95 for RVT, so a port path that must hold at FF and
 # meet setup at SS gains from it.
-proc ease_hold_cells {margin} {
+proc ease_hold_cells {margin {target 0.0}} {
   set ladder {
     HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_SL
     HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L
@@ -299,11 +310,11 @@ proc ease_hold_cells {margin} {
     if {$step < 0} continue
     set name [$inst getName]
     set pin  [get_pins $name/Y]
-    if {[get_property $pin slack_max] >= 0} continue
+    if {[get_property $pin slack_max] >= $target} continue
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     set stepped 0
-    while {$step + 1 < [llength $ladder] && [get_property $pin slack_max] < 0} {
+    while {$step + 1 < [llength $ladder] && [get_property $pin slack_max] < $target} {
       set next [lindex $ladder [expr {$step + 1}]]
       replace_cell [get_cells $name] [lindex [get_lib_cells */$next] 0]
       if {[get_property $pin slack_min] < $margin} {
