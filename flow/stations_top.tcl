@@ -31,6 +31,51 @@ foreach lane [$block getInsts] {
   }
 }
 
+# A register that captures the rec_ or stat_ outputs of the lanes of one
+# row is a station register of that row too. Left to placement, it went
+# where the signal is used: the return registers of u_lane_6's stat_busy
+# and rec_credit sat 270 um south of the lane's pins, and the top's wire
+# took 38 ps over the lane's 280 ps output budget (flat check, run T17).
+# The search goes through buffers, inverters and one gate.
+proc receiving_registers {iterm} {
+  set found {}
+  set nets [list [list [$iterm getNet] 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net gates
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^SDF} $master]} {
+        if {[[$load getMTerm] getName] eq "D"} { lappend found $inst }
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} continue
+      set logic [expr {![regexp {^(BUF|INV)} $master]}]
+      if {$logic && $gates >= 1} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} { lappend nets [list [$out getNet] [expr {$gates + $logic}]] }
+      }
+    }
+  }
+  return $found
+}
+
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "plc_lane"} continue
+  regexp {u_lane_([0-9]+)} [$lane getName] -> index
+  set row [expr {$index / 2}]
+  foreach iterm [$lane getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {![regexp {^(rec_|stat_)} [[$iterm getMTerm] getName]]} continue
+    foreach register [receiving_registers $iterm] {
+      dict set rows_of [$register getName] $row 1
+    }
+  }
+}
+
 set members {}
 dict for {name rows} $rows_of {
   if {[dict size $rows] == 1} {
@@ -118,3 +163,40 @@ foreach name [dict keys $port_cells] {
 }
 puts [format "stations_top: write ports, %d cells (%.1f um2) in %.1f x %.1f um, %.1f um inside the north edge" \
   [dict size $port_cells] $area $spine_width $height $port_fence_inset]
+
+# ----------------------------------------------------------------------------
+# Allocator beside the write ports
+# ----------------------------------------------------------------------------
+
+# The Architecture places the allocator at the north end, where the rows'
+# chunk_ ports meet it: row 3 takes its grants straight from the
+# allocator's registers, and the rows below through stations. Left to
+# placement, it spread over the middle of the spine (y 107 to 308 um), and
+# row 3's chunk_addr wire took 7 ps over the lanes' 300 ps input budget
+# (flat check, run T18). It is fenced across the spine just south of the
+# write-port fence, at the same density.
+set alloc_gap 2.16
+set alloc_cells {}
+set area 0.0
+foreach inst [$block getInsts] {
+  if {![string match u_alloc.* [$inst getName]]} continue
+  lappend alloc_cells $inst
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+if {![llength $alloc_cells]} {
+  error "stations_top: no cell of u_alloc to fence"
+}
+set alloc_top [expr {$core_north - $port_fence_inset - $height - $alloc_gap}]
+set alloc_height [expr {max($fence_min_height, $area / $fence_density / $spine_width)}]
+set region [odb::dbRegion_create $block allocator]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region \
+  [expr {round($spine_west * $dbu)}] [expr {round(($alloc_top - $alloc_height) * $dbu)}] \
+  [expr {round($spine_east * $dbu)}] [expr {round($alloc_top * $dbu)}]
+set group [odb::dbGroup_create $region allocator]
+foreach inst $alloc_cells {
+  $group addInst $inst
+}
+puts [format "stations_top: allocator, %d cells (%.1f um2) in %.1f x %.1f um, top edge at y %.1f" \
+  [llength $alloc_cells] $area $spine_width $alloc_height $alloc_top]
