@@ -92,7 +92,8 @@ proc hold_misses {} {
 
 # Setup is repaired to a few ps above zero, since sign-off extracts the
 # wires again and may pick another register at the mean as the port
-# budgets' reference (about 2 ps apart in run m3)
+# budgets' reference (lane: flow +2.8 ps, sign-off +5.8 ps in runs m3 and
+# S10)
 set setup_margin 3.0
 set hold_misses [hold_misses]
 set clean [expr {[dict get $before setup_ss] >= $setup_margin && [dict size $hold_misses] == 0 &&

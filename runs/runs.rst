@@ -52,6 +52,22 @@ A record of each decision stands beside this table.
    E2     lane   ECO, final       -44.0       -2,726          +5.0         0         0          4,577.4       ``top_drc_eco.rst``
    m2     lane   final            -33.5       -694            +3.8         0         0          4,648.6       ``lane_port_hold.rst``
    T16    top    final            +14.6       0               +5.6         0         0          -             ``lane_port_hold.rst``
+   F3     lane   whole sign-off   -2.1        -               -0.6         -         0          4,679.7       ``closure_outline_budgets.rst``
+   x1     lane   final            -12.2       -               +1.5         0         0          -             ``closure_outline_budgets.rst``
+   x2     lane   global route     -26.2       -               -0.3         2         -          -             ``closure_outline_budgets.rst``
+   m3a    lane   final            -0.2        -               +4.0         0         0          -             ``closure_outline_budgets.rst``
+   S10a   lane   sign-off subset  -3.6        -               +2.1         -         -          -             ``closure_outline_budgets.rst``
+   m3b    lane   final            +0.9        0               -0.1         0         0          -             ``closure_outline_budgets.rst``
+   m3     lane   final            +2.8        0               +2.8         0         0          4,617.1       ``closure_outline_budgets.rst``
+   S10    lane   sign-off subset  +5.8        -               +1.9         -         -          -             ``closure_outline_budgets.rst``
+   F4     lane   whole sign-off   +5.8        -               +1.9         -         0          4,648.1       ``closure_outline_budgets.rst``
+   T17    top    final            +3.9        0               +5.0         0         0          -             ``closure_outline_budgets.rst``
+   C4     both   own checks       -           -               -            -         -          -             ``closure_outline_budgets.rst``
+   T18    top    final            +13.6       0               +5.0         0         0          -             ``closure_outline_budgets.rst``
+   C5     both   flat check       -           -               -            -         -          -             ``closure_outline_budgets.rst``
+   T19    top    final            +4.6        0               +5.0         0         0          8,852.3       ``closure_outline_budgets.rst``
+   C6     both   flat check       +2.1        -               +0.6         -         -          -             ``closure_outline_budgets.rst``
+   C7     both   own checks       +2.1        -               +0.6         -         -          -             ``closure_outline_budgets.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -79,3 +95,13 @@ F1 and F2 are whole sign-off runs of commit ``80e88f0`` in a clean checkout,
 one after the other, and C1 is ``make checks`` on the same build; C1's
 slacks are the flat run's overall figures. F2's DRC count is the markers of
 the one rule that stock blocks do not break.
+
+F3 is a whole lane sign-off of a rebuild of commit ``fef78fc`` (flow
+figures as m2). x1 and x2 ran in scratch folders on m2's floorplan and were
+dropped. m3a, m3b and m3 follow the outline and budget commits; F4 is the
+whole lane sign-off of m3 (SIGNOFF PASS) and wrote ``runs/signoff.csv``.
+T17 to T19 are the top on the new outline, T19 with the station and
+allocator fences; C4 to C7 are the own checks on T17, T18, T19 and the
+project build of commit ``8ad15f5`` (equal to T19). C6 and C7 give the flat
+run's overall setup at SS and the worse hold at FF of both modes. F3 and
+F4 give sign-off's figures and cell area.

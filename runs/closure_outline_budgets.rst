@@ -1,0 +1,163 @@
+===================================================================
+Run record: outline goals, output budgets as sign-off counts them
+===================================================================
+
+This record covers the runs from commit ``fef78fc`` to the whole sign-off
+runs F4 (lane) and F5 (top). Every build ran with ``make lane`` or ``make
+top`` in the project's build folder, lane flow on 4 threads and top flow on
+8; x1, x2, T18 and T19 ran in scratch folders with the same make targets.
+
+1 Starting point: whole lane sign-off F3
+========================================
+
+F3 is ``signoff run signoff/plc_lane.toml`` on a rebuild of commit
+``fef78fc``, whose flow figures equal run m2 (setup -33.5 ps at SS on the
+``word_addr`` and ``word_data`` outputs, hold +3.8 ps at FF). It passed 26
+checks and failed two classes:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+           fail setup/func/SS: -0.002094 ns (at least 0), cfg_head_base[1] to head_base[1]$_DFF_P_/D; 3 of 16308 endpoints miss
+           fail hold/func/FF: -0.000581 ns (at least 0), chunk_addr[41] to grant_address_in[41]$_DFF_P_/D; 5 of 16308 endpoints miss
+   FAIL  goals        0 of 1 items passed
+           fail die_area_um2: 12177 (at most 12100)
+   figures: die_area_um2=12177 cell_area_um2=4679.7 power_mw=87.238 setup_slack_ns=-0.002094 hold_slack_ns=-0.000581
+
+Sign-off read the output ports as passing, where the flow read them 33.5 ps
+short. The die missed the outline goal that the specification set at RTL
+freeze: 118.368 x 102.87 um against 116.64 x 102.87 um with 1% for
+rounding. The top's die, 351.936 x 492.75 um (173,416 um2), also exceeded
+its goal of 171,700 um2.
+
+2 Output budgets: the two timers count them differently
+=======================================================
+
+The same output path, timed with the same reference register
+(``u_dictionary.g_entry[5].vtx0[26]``) on the flow's extracted wires, reads
+-33.7 ps in the router's timer. Its capture side there is the reference's
+early arrival plus a reconvergence credit:
+
+.. code-block:: text
+
+   898.4 ^ u_dictionary.g_entry[5].vtx0[26]$_DFF_P_/CLK   (690 + 208.4, early arrival)
+     8.0   clock reconvergence pessimism
+  -280.0   output external delay
+   -33.7   slack (VIOLATED)
+
+Sign-off's own report of the next build (S10a below) shows the other rule:
+the capture side is the reference's late arrival, with no credit.
+
+.. code-block:: text
+
+   0.9251 ^ u_word_queue.word_data[5]$_DFF_P_/CLK           (0.690 + 0.2351, late arrival)
+   0.0000   clock reconvergence pessimism
+  -0.2800   output external delay
+
+At hold the two are the other way round (the router's timer takes the late
+arrival, sign-off the early one). Input budgets are counted alike by both
+(late arrival for setup, early for hold). The reference's early and late
+arrivals lie 34 to 40 ps apart at SS and 16 to 22 ps at FF, so the flow
+spent its repair on outputs that sign-off passes and left the inputs that
+sign-off fails.
+
+Two ways of passing sign-off's rule to the flow were run:
+
+- m3a: the SDC's flow branch takes the reference's early-to-late gap off the
+  output budgets. Flow -0.2 ps; sign-off's slack subset S10a read -3.6 ps on
+  ``word_addr[35]`` (5 of 117 outputs), since the router's timer still adds
+  its reconvergence credit.
+- m3: the flow passes the reference's late arrival at SS and early arrival
+  at FF, and the output budgets count from them without a reference pin, so
+  no credit enters. The arrivals are measured again whenever the wire
+  estimate changes: after global routing, after extraction in the routing
+  stage and in the ECO and final stages (a first run without the global
+  route's re-read, m3b, took its output budgets from arrivals without wires,
+  169 ps in place of 236, and the ECO had to add 172 cells). The ECO stage
+  now repairs setup to 3 ps.
+
+.. table:: Lane, before and after
+
+   ====  ===================================  ===========  ==========  ===========  ===============
+   Run   Change                               Setup SS     Hold FF     Die (um2)    Sign-off slack
+   ====  ===================================  ===========  ==========  ===========  ===============
+   m2    (``fef78fc``)                        -33.5        +3.8        12,176.5     F3: -2.1 / -0.6
+   m3a   outline, gap off output budgets      -0.2         +4.0        11,998.8     S10a: -3.6 / +2.1
+   m3b   arrivals, no re-read at global route +0.9         -0.1        11,998.8     not run
+   m3    arrivals re-read, ECO margin 3 ps    +2.8         +2.8        11,998.8     S10: +5.8 / +1.9
+   ====  ===================================  ===========  ==========  ===========  ===============
+
+Setup and hold are the flow's final report; the last column is setup / hold
+in ps from sign-off's slack check.
+
+3 Outline
+=========
+
+``flow/floorplan.py`` narrows the lane's core by one placement step (1.728
+um, the common step of the site and the M4 to M7 tracks) while the die
+exceeds the goal. The lane becomes 116.64 x 102.87 um (11,998.8 um2) with a
+starting utilization of 62.9% on the measured synthesis area, and the top
+348.48 x 487.89 um (170,020 um2, aspect 1.4001), the outlines that the
+Architecture gives at RTL freeze. Global routing of m3 had no overflow and
+the detailed route no violation.
+
+4 Ideas dropped
+===============
+
+Before F3 showed that sign-off passes the outputs, two layout changes were
+tried on m2's floorplan against the flow's reading (patch not committed):
+
+- x1: the clock gates of the output registers in SLVT (``ICGx1_ASAP7_75t_SL``,
+  same footprint) after the tree: output setup -33.5 to -12.2 ps at the
+  flow's final stage, hold +1.5 ps.
+- x2: in addition, half of each port path's delay cells moved ahead of the
+  output's inverter, or enclosed by two inverters, so that each edge passes
+  half of them rising and half falling (a delay cell falls 2.3 times slower
+  at SS than it rises at FF, 1.9 times taken together). Global routing
+  overflowed by one and then two tracks at a register file's pin edge,
+  where inverters of input chains had been placed, and the run stopped.
+
+Both answered a reading of the flow that sign-off does not share, and both
+were dropped.
+
+5 Top: station and allocator fences
+===================================
+
+T17 is the top on the new outline (commit ``3406227``): setup +3.9 ps, hold
++5.0 ps, no router violation. Its flat check C4 failed four lane budget
+items:
+
+.. code-block:: text
+
+   FAIL  flat_timing  func/SS/budget/u_lane_4/out/max   280.7 ps at stat_busy (-0.7)   (limit <= 280 ps)
+   FAIL  flat_timing  func/SS/budget/u_lane_5/out/max   282.4 ps at stat_busy (-2.4)   (limit <= 280 ps)
+   FAIL  flat_timing  func/SS/budget/u_lane_6/out/max   318.2 ps at stat_busy (-38.2)  (limit <= 280 ps)
+   FAIL  flat_timing  func/SS/budget/u_lane_7/out/max   290.4 ps at rec_credit (-10.4) (limit <= 280 ps)
+
+The registers that capture ``stat_busy`` and ``rec_credit`` of ``u_lane_6``
+(``g_lane[6].u_return.g_regs.stage[0][3]`` and ``[4]``) sat at y = 138 um,
+270 um south of the lane's pins at y = 409 to 429 um, behind five buffers.
+T18 adds every register that captures a row's ``rec_`` or ``stat_`` outputs,
+through buffers, inverters and one gate, to that row's station fence. Its
+check C5 then failed only row 3's ``chunk_addr`` inputs (307.3 ps against
+300): the allocator's registers drive row 3 directly, and placement had
+spread the allocator over y = 107 to 308 um, the middle of the spine. T19
+fences the allocator across the spine just south of the write-port fence,
+at the north end where the Architecture puts it.
+
+.. table:: Top and flat check
+
+   ====  =============================  ==========  ========  =================================
+   Run   Change                         Setup SS    Hold FF   Flat check
+   ====  =============================  ==========  ========  =================================
+   T17   new outline                    +3.9        +5.0      C4: 4 of 268 items missed
+   T18   return registers fenced        +13.6       +5.0      C5: 2 of 268 items missed
+   T19   allocator fenced               +4.6        +5.0      C6: 268 of 268 passed
+   ====  =============================  ==========  ========  =================================
+
+The project build of commit ``8ad15f5`` reproduced T19's figures,
+and ``make checks`` on it (C7) passed every check but the IR estimate,
+which needs the top's sign-off power: flat setup +2.1 ps at SS, flat hold
++1.3 ps at FF, hold cells 2.51% of the lane, 0.60% of the top and 2.14% of
+the block, SLVT 10.1% of the block's cells, skew over all lanes and the top
+82.0 ps.
