@@ -12,9 +12,14 @@
 # repair had to pad about three hops in ten between flops under different
 # gates, and none between flops on one clock leaf.
 #
-# At the top, each lane chain also takes an even number of top flops near the
-# lane, between the lane's scan_out pin and its u_scan_pipe_out register, so
-# that all chains come out about as long as the top's four own chains.
+# At the top, each lane chain also takes an even number of top flops near
+# its u_scan_pipe_out register, between the lane's scan_out pin and that
+# register, so that all chains come out about as long as the top's four own
+# chains. That register is a scan flop (scan_swap.tcl): the piece starts on
+# the net at its D pin and ends at its SI pin, so its D keeps the lane's
+# scan_out in function mode. (Moving its D onto the piece's last flop, as
+# first built, changed the next state of all 32 link registers, and
+# sign-off's equivalence check failed on them, run F5.)
 #
 # Every SDFH has QN only, so each flop inverts. An inverter is added at the
 # end of a top chain whose inversions would otherwise be odd, and every chain
@@ -81,6 +86,26 @@ proc output_net {iterm name} {
     $iterm connect $net
   }
   return $net
+}
+
+# The chain link register that a lane's scan_out net reaches through
+# buffers and inverters, at its D pin, or NULL
+proc link_register {net} {
+  global scan_chain_links
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match $scan_chain_links [$inst getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV)} $master]} { set next [[$inst findITerm Y] getNet] }
+    }
+    set net $next
+  }
+  return NULL
 }
 
 # A synchroniser's first stage samples an asynchronous input, directly or
@@ -260,22 +285,45 @@ if {[llength $lanes]} {
     each lane's chains 0 to 3"
 
   # Each flop goes to the nearest lane that still has room, taken in order
-  # of distance over all pairs
+  # of distance over all pairs. A lane's place is that of its four output
+  # link registers at the south end, where its share starts and ends, so
+  # that no shift path crosses the spine twice. (Shares near the lanes'
+  # pins gave 32 wires back to the south end, a global route overflow and
+  # setup misses of 45 ps on them with scan_en free, run T21.)
   set pin_places {}
   foreach lane $lanes {
     set sum_x 0
     set sum_y 0
     foreach bit {0 1 2 3} {
-      set box [[$lane findITerm "scan_out\[$bit\]"] getBBox]
+      set link [link_register [[$lane findITerm "scan_out\[$bit\]"] getNet]]
+      if {$link eq "NULL"} {
+        error "scan_stitch: [$lane getName]/scan_out\[$bit\] feeds no link register"
+      }
+      set box [$link getBBox]
       incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
       incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     dict set pin_places $lane [list [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
   }
+  # The flops nearest the scan ports' edge stay with the level's own chains,
+  # so that those chains still start and end near their ports. (Without
+  # them, chain 32 ended on a row 2 station register, and its scan_out
+  # missed the 380 ps budget by 6.5 ps in flat timing, run C8.)
+  set reserved {}
+  set index 0
+  set ranked [lmap member $flops {list $index [lindex $member 1] [incr index]}]
+  foreach member [lsort -integer -index 1 $ranked] {
+    if {[dict size $reserved] >= 50 * $chains} break
+    dict set reserved [lindex $member 0] 1
+  }
   set pairs {}
   set index 0
   foreach member $flops {
     lassign $member inst away along domain x y
+    if {[dict exists $reserved $index]} {
+      incr index
+      continue
+    }
     foreach lane $lanes {
       lassign [dict get $pin_places $lane] pin_x pin_y
       lappend pairs [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $index $lane]
@@ -317,34 +365,36 @@ if {[llength $lanes]} {
       set piece [lrange $order $start [expr {$start + $length - 1}]]
       incr start $length
       set port_bit [expr {4 * $lane_index + $bit}]
+
+      # The net at the output link register's D pin feeds the piece, and
+      # the piece's last flop, or with no piece that net, feeds the link
+      # register's SI pin
+      set link [link_register [[$lane findITerm "scan_out\[$bit\]"] getNet]]
+      if {$link eq "NULL" || [$link findITerm SI] eq "NULL"} {
+        error "scan_stitch: [$lane getName]/scan_out\[$bit\] feeds no link scan flop"
+      }
+      set previous [[$link findITerm D] getNet]
       if {![llength $piece]} {
-        lappend report [list $port_bit 0 0 {}]
+        set si [$link findITerm SI]
+        if {[$si getNet] ne "NULL"} { $si disconnect }
+        $si connect $previous
+        lappend report [list $port_bit 1 0 [list $link]]
         continue
       }
-
-      # The lane's output now feeds the piece, and the piece's last flop
-      # feeds what the lane's output fed
-      set lane_net [[$lane findITerm "scan_out\[$bit\]"] getNet]
-      if {$lane_net eq "NULL" || [llength [$lane_net getBTerms]]} {
-        error "scan_stitch: [$lane getName]/scan_out\[$bit\] does not feed a register"
-      }
-      set loads {}
-      foreach iterm [$lane_net getITerms] {
-        if {[$iterm getInst] ne $lane} { lappend loads $iterm }
-      }
-      set previous $lane_net
       foreach flop [names_of $piece] {
         set si [$flop findITerm SI]
         if {[$si getNet] ne "NULL"} { $si disconnect }
         $si connect $previous
         set previous [output_net [$flop findITerm QN] "[$flop getName]_scan_qn"]
       }
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $previous
-      }
+      set si [$link findITerm SI]
+      if {[$si getNet] ne "NULL"} { $si disconnect }
+      $si connect $previous
 
-      lappend report [list $port_bit [llength $piece] 0 [names_of $piece]]
+      # The record counts the link register too, now one of the level's
+      # scan flops on this chain
+      lappend report [list $port_bit [expr {[llength $piece] + 1}] 0 \
+                        [concat [names_of $piece] [list $link]]]
       puts "scan_stitch: chain $port_bit, [llength $piece] top flops behind [$lane getName],\
         [domain_changes $piece] clock domain changes"
     }

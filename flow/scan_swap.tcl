@@ -4,7 +4,9 @@
 
 # Each DFFHQNx<n> (or DFFLQNx<n>) becomes the SDFHx<n> (SDFLx<n>) of the same
 # flavour under the same name, so that register names survive. Flops with an
-# asynchronous set or clear have no scan twin and stay as they are.
+# asynchronous set or clear have no scan twin and stay as they are. The top's
+# input chain links stay plain; its output chain links become scan flops,
+# whose SI pin ends the lane chain's share of top flops (scan_stitch.tcl).
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -19,7 +21,8 @@ set links      0
 set left_plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match $scan_chain_links [$inst getName]] && [regexp {^DFF} $master]} {
+  if {[string match $scan_chain_links [$inst getName]] && [regexp {^DFF} $master]
+      && ![string match *u_scan_pipe_out* [$inst getName]]} {
     incr links
     continue
   }

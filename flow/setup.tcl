@@ -86,7 +86,8 @@ proc driving_register {iterm} {
 }
 
 # The top's u_scan_pipe registers are links of the lane chains that the RTL
-# already wires. They stay plain flops and join none of the top's own chains.
+# already wires. They join none of the top's own chains. The input links stay
+# plain flops; the output links become scan flops (scan_swap.tcl).
 set scan_chain_links {*u_scan_pipe*}
 
 # Resizer choices follow the synthesis cell policy
