@@ -127,7 +127,17 @@ The review of the first full pass raised these findings. Each has its test or ru
    P7    Top chains 3,551 flops against 1,883 a lane   medium    lane chains take an even share of top flops;  check-scan run K1; scan chains
                                                                  all chains 2,120 to 2,123                     run record
    P8    Make target named after an equivalence tool   low       target renamed equivalence                    make equivalence
-   P9    Boundary hold cells 10.84% and lane setup     high      inputs credited with the driving flop's fast  runs m2 and T16; lane setup
-         -95.7 ps                                                clock-to-output (-90 ps); one hold-cell       still open
+   P9    Boundary hold cells 10.84% and lane setup     high      inputs credited with the driving flop's fast  runs m2, T16, m3; lane setup
+         -95.7 ps                                                clock-to-output (-90 ps); one hold-cell       closed in F4
                                                                  definition
+   P10   Flow and sign-off counted the lane's output   high      flow counts output budgets from the           runs F3, S10, F4
+         budgets from different reference arrivals               reference's late arrival at SS and early at
+                                                                 FF, as sign-off does
+   P11   Lane and top dies over the outline goals      high      lane core narrowed to 116.64 x 102.87 um      runs F3, F4, F5
+         (12,177 and 173,416 um2)
+   P12   Balanced stitch changed the output link       high      output links made scan flops; shares enter    runs F5, F6; own equivalence
+         registers' D input in function mode                     at SI                                         run had removed scan_out
+   P13   Return registers and allocator placed far     medium    row station fence takes the return            flat check runs C4 to C7
+         from their lanes; lane budgets missed by up             registers; allocator fenced at the north end
+         to 38 ps
    ====  ============================================  ========  ============================================  ==============================

@@ -528,10 +528,15 @@ across the pin edge, and each chain runs out from the pin edge through one
 half of its band and back through the other, so that both ends lie near the
 scan ports. The lane's chains use ``scan_in[3:0]`` and ``scan_out[3:0]``.
 The top's own chains use bits 32 to 35. Each lane chain reaches bits 4i to
-4i+3 through one plain register at each end (``u_scan_pipe_in`` and
-``u_scan_pipe_out`` at the south end of the spine), which the RTL wires. The
-layout neither swaps these 64 registers for scan flops nor stitches them into
-the top's own chains. SDFH has QN only, so every flop inverts; a chain whose
+4i+3 through one register at each end (``u_scan_pipe_in`` and
+``u_scan_pipe_out`` at the south end of the spine), which the RTL wires.
+The input links stay plain flops. The output links become scan flops: a
+share of the top's flops nearest them runs from the net at the link's D
+pin to its SI pin, so that every chain comes out about as long as the
+top's own four, and D keeps the lane's ``scan_out`` in function mode. The
+200 top flops nearest the scan ports stay with the top's own chains, so
+that those start and end near their ports. No link joins the top's own
+chains. SDFH has QN only, so every flop inverts; a chain whose
 inversions would be odd ends in an inverter, and every chain then shifts its
 input unchanged. No chain ends on a synchroniser's first stage. The chains
 are listed in ``build/LEVEL/scan_chains.txt`` for the scan-shift simulation.

@@ -11,7 +11,8 @@ list the views that are handed off. The block is not signed off
 (section 8).
 
 The figures below come from the builds that the final sign-off runs judged:
-the lane of run L13 (judged in F1) and the top of run T10 (judged in F2).
+the lane of run m3 (judged in F4) and the top of run T23 (judged in F6),
+both of commit ``4014885`` or later, unless a section names another run.
 Figures that rest on the register files' typical-only timing view are
 estimates.
 
@@ -139,7 +140,7 @@ The chip must meet the following conditions.
 5.1 Outline and layers
 ----------------------
 
-The block is 348.48 x 487.89 um (run T10). Its signal routing ends at M7,
+The block is 348.48 x 487.89 um (runs T10 and T23). Its signal routing ends at M7,
 and M8 and M9 carry only the power grid. The LEF view obstructs every layer
 over the whole outline, Pad included, because it is written with every
 occupied layer blocked. The chip can therefore route over the block on no
@@ -193,7 +194,8 @@ lies inside the block, between the spine and lane ``u_lane_4`` in the third
 row. The block keeps every layer clear over it, M1 to M9 and Pad, its power
 grid included, and places no cell within a 5 um halo around it. The chip
 must keep its own shapes off the field on every layer, bumps and supply
-connections included. Its coordinates in the block of run T10 are these.
+connections included. Its coordinates in the block of runs T10 and T23
+(floorplan check) are these.
 
 .. table:: TSV field (block coordinates)
 
@@ -211,8 +213,8 @@ connections included. Its coordinates in the block of run T10 are these.
 The supply pins are the top's M9 straps, vertical and 1.6 um wide. ``VSS``
 and ``VDD`` alternate every 5.4 um, with ``VSS`` centres at
 x = 6.16 + 10.8 k um and ``VDD`` centres at x = 11.56 + 10.8 k um. They run
-from y = 2.151 um to y = 490.599 um, and those that cross the TSV field
-stop at its metal keep-out (run P2). The lanes are fed from these straps
+from y = 2.151 um to y = 485.739 um, and those that cross the TSV field
+stop at its metal keep-out (run T23). The lanes are fed from these straps
 through the top's M8 and M7 straps.
 
 5.5 Supply condition
@@ -220,7 +222,7 @@ through the top's M8 and M7 straps.
 
 The chip's grid must drop onto every M9 strap of each rail at least once
 every 21.6 um along it. The sign-off configuration places these drops at
-y = 10.8 + 21.6 k um on every strap, 1,454 points in all, and the static
+y = 10.8 + 21.6 k um on every strap, 1,370 points in all, and the static
 drop of the top is judged with the supply held at those points only. A
 sparser drop pitch raises the top's drop.
 
@@ -254,14 +256,15 @@ misses are closed.
 
 The block has full scan in every partition, in 36 chains. Lane i's chain k
 runs from ``scan_in[4i + k]`` through a link register at the south end of
-the spine, the lane's own chain k, a share of the top's flops placed near
-the lane and a second link register to ``scan_out[4i + k]``. Bits 32 to 35
+the spine, the lane's own chain k, a share of the top's flops near the
+south end and a second link register, a scan flop that takes the share
+at its SI pin, to ``scan_out[4i + k]``. Bits 32 to 35
 are the top's own four chains. The shares are sized so that all 36 chains
 come out about equally long, and every chain shifts its input unchanged.
 
-The lengths below were traced in the netlists of run K1 at the clock tree
-stage, after which the chains do not change. They follow the flop count of
-each netlist.
+The lengths below were traced in the final netlists of run T23 by the
+scan check (run C9), and equal those of run K1. They follow the flop count
+of each netlist.
 
 .. table:: Scan chains at the top's ports
 

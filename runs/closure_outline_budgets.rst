@@ -161,3 +161,58 @@ which needs the top's sign-off power: flat setup +2.1 ps at SS, flat hold
 +1.3 ps at FF, hold cells 2.51% of the lane, 0.60% of the top and 2.14% of
 the block, SLVT 10.1% of the block's cells, skew over all lanes and the top
 82.0 ps.
+
+6 Whole top sign-off F5 and the scan links
+==========================================
+
+F5 is ``signoff run signoff/plc_top.toml`` on the build of commit
+``8ad15f5`` (T19). It took 55 minutes on 8 cores and failed three classes:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed
+           fail registers: 32 of 14270 registers' next states differ from the synthesised netlist: g_lane[0].u_scan_pipe_out.g_regs.stage[0][0], ...
+   OPEN  ir           0 of 2 items passed
+           error drop/VDD: power.sources: ['M9', 11.56, 486.0] lies on no wire of VDD
+   PASS  slack        42 of 42 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/M4.W.3: 4580 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (253.88, 96.58) in plc_top, ...
+   ERROR goals        4 of 5 items passed
+           error die_aspect: this run measured no figure height_um; ...
+   figures: die_area_um2=1.7002e+05 cell_area_um2=8852.7 power_mw=717.25 setup_slack_ns=0.00753 hold_slack_ns=0.002078
+
+- Equivalence: the balanced stitch had put each lane chain's share of top
+  flops between the lane's ``scan_out`` pin and its ``u_scan_pipe_out``
+  register, and moved the register's D onto the share's last flop. In
+  function mode that register then sampled a top flop instead of the lane.
+  The own equivalence run (``make equivalence``) did not see it, because it
+  takes ``scan_out`` off both sides and the link registers then drive
+  nothing. The output link registers are now scan flops: the share starts
+  on the net at the link register's D pin and ends at its SI pin, so D
+  keeps the lane's ``scan_out``. A first rebuild (T20) put the share behind
+  the link register instead and missed setup by 89.9 ps on the top's
+  ``scan_out`` ports; the next (T21), with shares still taken near the
+  lanes' pins, ran 32 shift wires back to the south end, overflowed global
+  routing by one track and missed setup by 45 ps with ``scan_en`` free. The
+  shares now come from the flops nearest the link registers at the south
+  end (T22); the top's own chain 32 then ended on a row 2 station register
+  and its ``scan_out`` missed its budget by 6.5 ps in flat timing (C8). The
+  200 flops nearest the scan ports now stay with the top's own chains
+  (T23): setup +3.7 ps, hold +5.0 ps, no router violation, and every own
+  check but the IR estimate passes (C9, flat setup +1.3 ps at SS, hold
+  +2.4 ps at FF). Chain lengths are unchanged: 2,120 and 2,121 flops on the
+  lane chains, 2,122 and 2,123 on the top's own.
+- IR: the feed points in the sign-off configuration were written for the
+  former, taller die and lay off the new straps. They were written again
+  from the new routed DEF (1,370 points).
+- DRC: every M4.W.3 marker lies inside a register file's outline (all
+  4,580, by the record's own comparison of the marker list with the lanes'
+  placements and the register files' LEF sizes). They are the 0.096 um M4
+  enclosures of the supply vias that the lane grid drops onto the register
+  files' M4 pins. The lane's own run leaves the register files' outlines
+  out as black boxes with their LEF pins; at the top the lane's GDS holds
+  them as empty cells and the deck judges the vias alone. The top's
+  pending row starts with 'tool:'.
+- Goals: the specification's ``die_aspect`` goal divides ``height_um`` by
+  ``width_um``, and sign-off measures neither. The floorplan check gives
+  348.5 x 487.9 um, 1.400. The pending row starts with 'tool:'.

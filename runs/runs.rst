@@ -68,6 +68,13 @@ A record of each decision stands beside this table.
    T19    top    final            +4.6        0               +5.0         0         0          8,852.3       ``closure_outline_budgets.rst``
    C6     both   flat check       +2.1        -               +0.6         -         -          -             ``closure_outline_budgets.rst``
    C7     both   own checks       +2.1        -               +0.6         -         -          -             ``closure_outline_budgets.rst``
+   F5     top    whole sign-off   +7.5        -               +2.1         -         4,580      8,852.7       ``closure_outline_budgets.rst``
+   T20    top    final            -89.9       -               +4.5         0         0          -             ``closure_outline_budgets.rst``
+   T21    top    global route     -45.3       -               -11.7        1         -          -             ``closure_outline_budgets.rst``
+   T22    top    final            +3.6        -               +4.9         0         0          -             ``closure_outline_budgets.rst``
+   C8     both   own checks       -6.5        -               +2.4         -         -          -             ``closure_outline_budgets.rst``
+   T23    top    final            +3.7        0               +5.0         0         0          -             ``closure_outline_budgets.rst``
+   C9     both   own checks       +1.3        -               +2.4         -         -          -             ``closure_outline_budgets.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -105,3 +112,7 @@ allocator fences; C4 to C7 are the own checks on T17, T18, T19 and the
 project build of commit ``8ad15f5`` (equal to T19). C6 and C7 give the flat
 run's overall setup at SS and the worse hold at FF of both modes. F3 and
 F4 give sign-off's figures and cell area.
+F5 is the whole top sign-off of the build of commit ``8ad15f5`` (T19); its
+DRC count is the markers of the one judged rule. T20 to T23 rebuilt the top
+with the scan link changes, T20 to T22 in a scratch folder; C8 and C9 are the
+own checks on T22 and T23.

@@ -112,3 +112,14 @@ and timing after routing, the flat timing of mode ``shift`` and sign-off are
 not measured for it. The main build's top still fails its global route by
 one overflow, which these runs did not examine. The scan check ran on the
 clock tree stage only.
+
+5 Later change
+==============
+
+The shares described in section 1 moved the output link register's D
+input onto the share's last flop, which changed that register's next state
+in function mode, and sign-off's equivalence check failed on all 32 link
+registers (run F5). The output link registers are now scan flops, the
+shares run into their SI pins and come from the flops nearest them; the
+chain lengths stay as above. The record of the outline and output-budget
+closure gives the runs (T20 to T23, C8, C9).
