@@ -226,10 +226,12 @@ y = 10.8 + 21.6 k um on every strap, 1,370 points in all, and the static
 drop of the top is judged with the supply held at those points only. A
 sparser drop pitch raises the top's drop.
 
-The static drop is computed at the typical corner in mode ``func``. With
+The static drop is computed at the typical corner in mode ``func``. Sign-off
+reads 1.89% on ``VDD`` and 1.55% on ``VSS`` in the top with each lane at its
+own run's 87.0 mW (run F8), and passes. With
 the register files at the specification's 2.0 and 1.2 mW, the project's
-own estimate reads 0.52% on ``VDD`` and 0.50% on ``VSS`` in the top (run
-P2), against the top's share of 2.0%. Sign-off takes each register file's
+own estimate reads 1.03% on ``VDD`` and 0.86% on ``VSS`` in the top (run
+C10, on the build of run T23), against the top's share of 2.0%. Sign-off takes each register file's
 power from its typical Liberty view, several times the specification's
 figure, so its drop is larger and conservative. Both figures are
 estimates, because the register files' power comes from their typical
@@ -324,28 +326,22 @@ lane's reference, and on that wire, which is unchecked.
 8 Open items
 ============
 
-The block is not signed off. The items below stand open with their figures
-and concern the chip.
+The lane is signed off (run F7); the top is not. The items below stand
+open with their figures and concern the chip.
 
 .. table:: Open items
 
    ================================  ===================================  ========  =====================================
    Item                              Figure                               Run       Effect on the chip
    ================================  ===================================  ========  =====================================
-   Lane setup at its input ports     -95.7 ps, 236 ends                   F1        none at the block's ports, since
-                                                                                      flat timing meets every
-                                                                                      spine-to-lane path (C1)
-   Top DRC                           32 markers of M4.S.2 beside          F2        the top's GDS is not clean
-                                     ``u_lane_2``
-   Static IR drop, top               0.52% (own estimate) against 2.0%    P2        drops every 21.6 um on each M9
-                                                                                      strap (section 5.5)
-   Static IR drop, lane              3.23% against 1.0% (estimate)        F1        as above
-   Hold cells                        10.84% of the lane's cell area       C1        none
-                                     against 7%
-   Flat timing across both levels    setup -32.9 ps, hold -0.1 ps         C1        write and binner ports (section 6)
-   Record of sign-off figures        no recorded row                      F1, F2    none
+   Top DRC                           4,580 markers of M4.W.3, all         F5, F6    none known: the markers are supply
+                                     inside the register files'                     via enclosures on the register
+                                     outlines                                       files' M4 pins, which a real
+                                                                                    macro's pins would cover
+   Die aspect goal                   1.400 by the floorplan check;        F6        none
+                                     sign-off does not compute it
    LEF view of the top               Pad obstructed over the outline      T10       supply connection made against
-                                                                                      the GDS (section 5.1)
+                                                                                    the GDS (section 5.1)
    ================================  ===================================  ========  =====================================
 
 The register files of the kit have no layout, so they stay empty cells in

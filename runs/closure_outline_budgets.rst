@@ -216,3 +216,43 @@ F5 is ``signoff run signoff/plc_top.toml`` on the build of commit
 - Goals: the specification's ``die_aspect`` goal divides ``height_um`` by
   ``width_um``, and sign-off measures neither. The floorplan check gives
   348.5 x 487.9 um, 1.400. The pending row starts with 'tool:'.
+
+7 Final builds: CI run R1 and sign-off runs F6 to F8
+====================================================
+
+R1 is ``.ci/run`` on a clean checkout of commit ``7f52853`` with an empty
+home folder: tests, the sign-off function subsets, both levels to GDS,
+early checks, floorplan check, flow gate and equivalence, 25 minutes, exit
+0. Its final DEF files equal the project build's byte for byte (the GDS
+files differ in their time stamps only). The flow's final reports: lane
+setup +2.8 ps, hold +2.8 ps; top setup +3.7 ps, hold +5.0 ps; no router
+violation.
+
+F6 is the whole top sign-off of that build (53 minutes on 8 cores):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   OPEN  drc          3 of 4 items passed
+           fail rule/M4.W.3: 4580 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+           note: nothing fails under the pending row plc_top:ir in signoff 1.6d: remove the row if its fault is mended
+   FAIL  levels       0 of 1 items passed
+           fail plc_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   OPEN  goals        4 of 5 items passed
+   figures: die_area_um2=1.7002e+05 cell_area_um2=8860.5 power_mw=20.955 setup_slack_ns=0.00401 hold_slack_ns=0.005043
+
+- Levels: the lane's final stage had run again after the ECO script's
+  comment changed, and its GDS came out with a new time stamp, so F4 no
+  longer covered it. F7 judged the lane again: SIGNOFF PASS, 28 checks,
+  setup +5.75 ps, hold +1.86 ps, 87.0 mW, die 11,999 um2.
+- IR: the power report of F6 gives every lane instance 0 W, since the
+  lane's timing view holds no power and sign-off took none from the lane's
+  own run; the pass counts the top's own 21 mW only. The configuration now
+  gives each lane its own run's 87.0 mW (``macro_mw``), which counts the
+  register files at their Liberty power. The own estimate at the
+  specification's register-file power reads 1.03% on VDD and 0.86% on VSS
+  against 2.0% (run C10).
+
+F8 is the whole top sign-off after F7, with the lanes' power counted.

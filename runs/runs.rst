@@ -75,6 +75,11 @@ A record of each decision stands beside this table.
    C8     both   own checks       -6.5        -               +2.4         -         -          -             ``closure_outline_budgets.rst``
    T23    top    final            +3.7        0               +5.0         0         0          -             ``closure_outline_budgets.rst``
    C9     both   own checks       +1.3        -               +2.4         -         -          -             ``closure_outline_budgets.rst``
+   R1     both   CI, final        +2.8/+3.7   0               +2.8/+5.0    0         0          -             ``closure_outline_budgets.rst``
+   F6     top    whole sign-off   +4.0        -               +5.0         -         4,580      8,860.5       ``closure_outline_budgets.rst``
+   C10    both   own checks       +1.3        -               +2.4         -         -          -             ``acceptance_reports.rst``
+   H1     both   hand-off views   -           -               -            -         -          -             ``acceptance_reports.rst``
+   F7     lane   whole sign-off   +5.8        -               +1.9         -         0          4,648.1       ``closure_outline_budgets.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -116,3 +121,7 @@ F5 is the whole top sign-off of the build of commit ``8ad15f5`` (T19); its
 DRC count is the markers of the one judged rule. T20 to T23 rebuilt the top
 with the scan link changes, T20 to T22 in a scratch folder; C8 and C9 are the
 own checks on T22 and T23.
+R1 is ``.ci/run`` on a clean checkout of commit ``7f52853``; its figures are
+the flow's final reports of the lane and the top. F6 judged that build's
+top, F7 its lane again, and C10 and H1 are the own checks and the hand-off
+views of the same build.

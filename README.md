@@ -10,68 +10,76 @@ register-file macros in each lane (80 in all).
 
 ![plc_top, routed](doc/images/plc_top.png)
 
-**Status: not signed off; RTL frozen at commit `f773a89`, with one later fix (commit `80c6ac9`).** Both levels are routed to GDS from a clean
-checkout of commit `c5faada` (runs m2 and T16 in `runs/runs.rst`). In the
-flow's own final reports the lane misses setup at SS by 33.5 ps on its
-`word_addr` and `word_data` outputs, and the top meets setup (+14.6 ps) and
-hold (+5.6 ps) with no router violation. No whole sign-off has been run on
-this commit: the last whole runs, F1 and F2, judged commit `80e88f0`, and the
-items they failed stand in `signoff/pending` with what has changed since.
-Figures that rest on the register files' typical-only timing and power views
-are estimates.
+**Status: the lane is signed off (SIGNOFF PASS, run F7); the top is not.** RTL
+frozen at commit `f773a89`, with one later fix (commit `80c6ac9`). Both
+levels are built from a clean checkout of commit `7f52853` by CI run R1
+(`.ci/run`, about 25 minutes), with the same DEF files as the project
+build that sign-off judged. The lane's whole sign-off passes with setup
++5.8 ps and hold +1.9 ps. The top's whole sign-off, run F8, is
+SIGNOFF OPEN: every check passes but the DRC and the die aspect goal,
+which stay in `signoff/pending` with reasons that start with 'tool:'. The items that stay open are in `signoff/pending` and
+below. Figures that rest on the register files' typical-only timing and
+power views are estimates. The flow, synthesis, simulation and equivalence
+tools are given in `tools/README.rst`.
 
 ## Targets and results
 
+Figures from commit `7f52853`'s build (lane run m3, top run T23) unless a
+run says otherwise; the runs are listed in `runs/runs.rst`.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, lane | 690 ps, setup slack >= 0 | -33.5 ps in the flow (output ports); -95.7 ps at sign-off in F1 | m2, F1 |
-| Core clock, slow corner, top | 690 ps, setup slack >= 0 | +14.6 ps in the flow; +5.1 ps at sign-off in F2 | T16, F2 |
-| Hold, fast corner, lane / top | >= 0 | +3.8 ps / +5.6 ps in the flow | m2, T16 |
-| Setup and hold between spine and every lane, flat | >= 0 | setup +13.4 ps (SS); hold +157.5 ps (SS), +75.5 ps (FF) | C1 |
-| Flat timing across both levels | >= 0 | setup -32.9 ps (wr0_data output), hold -0.1 ps (bin_rect input) | C1 |
-| Insertion delay, clk | <= 650 ps | 441.9 ps | C1 |
-| Insertion delay, axil_clk | <= 765 ps | 427.0 ps | C1 |
-| Skew, all lanes and top, macro clock pins counted | <= 120 ps | 82.1 ps | C1 |
-| Hold cells, share of cell area | < 7% | lane 2.98% (flow's count); 10.84% in C1 before the budget change | m2, C1 |
-| SLVT share of cells | <= 35% | block 17.9% (lane 18.4%, top 15.4%) | C1 |
-| Static IR drop, lane | <= 1.0% | 0.54% (sign-off's ir check only, estimate) | P1 |
-| Static IR drop, top | <= 2.0% | 16.2% on the former grid (estimate); new grid not judged | F2 |
-| Records per 1,000 cycles | >= 7,600 | 8,000 | F1 (bench) |
-| Words per 1,000 cycles | >= 3,800 | 4,000 | F1 (bench) |
-| Farthest lane latency | <= 7 cycles | 5 | F1 (bench) |
-| Coverage, lines / branches | >= 90% | 99.5% / 99.4% (lane level) | F1 |
-| Mutants, all / control | >= 85% / 70% | 90% / 95% (lane level) | F1 |
-| Full scan, clock gating | every partition | 4 chains x 1,883 flops a lane; longest top chain 2,123 flops after balancing (was 3,551); 62 clock gates a lane | C1, scan_chains record |
-| Lane starting utilization | 62% | 61.8% | floorplan check |
-| Plain channels between lanes | <= 12 um | 10.03 um | floorplan check |
+| Core clock, slow corner, lane | 690 ps, setup slack >= 0 | +5.75 ps at sign-off | F4, F7 |
+| Core clock, slow corner, top | 690 ps, setup slack >= 0 | +4.0 ps at sign-off | F6 |
+| Hold, lane / top | >= 0 | +1.86 ps / +5.0 ps at sign-off | F4, F6 |
+| Lane die | <= 12,100 um2 | 116.64 x 102.87 um, 11,999 um2 | F4 |
+| Top die | <= 171,700 um2, height 1.39 to 1.41 of width | 348.48 x 487.89 um, 170,020 um2, 1.400 (aspect from the floorplan check) | F6, flow-check |
+| Flat timing across both levels | >= 0 | setup +1.3 ps (SS), hold +2.4 ps (FF) | C10 |
+| Lane port budgets, top-side delays, every lane | within budget | smallest margin +9.3 ps (u_lane_0 outputs, SS) | C10 |
+| Insertion delay, clk | <= 650 ps | 443.6 ps | C10 |
+| Insertion delay, axil_clk | <= 765 ps | 424.5 ps | C10 |
+| Skew, all lanes and top, macro clock pins counted | <= 120 ps | 78.8 ps | C10 |
+| Hold cells, share of cell area | < 7% | lane 2.51%, top 0.49%, block 2.12% | C10 |
+| SLVT share of cells | <= 35% | block 11.6% (lane 8.2%, top 24.2%) | C10 |
+| Static IR drop, lane | <= 1.0% | passes at sign-off (estimate) | F7 |
+| Static IR drop, top | <= 2.0% | VDD 1.89%, VSS 1.55% at sign-off with each lane at 87.0 mW (register files at their Liberty power; estimate); own estimate at the specification's register-file power 1.03% / 0.86% | F8, C10 |
+| DRC, lane / top | clean | lane passes; top: only M4.W.3 markers inside the register files' outlines (pending, 'tool:') | F4, F6 |
+| Equivalence, final netlist against RTL | equivalent | both levels, at sign-off and by `make equivalence` | F4, F6, R1 |
+| Records per 1,000 cycles | >= 7,600 | 8,000 | F4 (bench) |
+| Words per 1,000 cycles | >= 3,800 | 4,000 | F4 (bench) |
+| Farthest lane latency | <= 7 cycles | 5 | F4 (bench) |
+| Full scan, clock gating | every partition | 4 chains a lane of 1,939 and 1,940 flops; 36 chains at the top of 2,120 to 2,123 flops | C10 |
+| Lane starting utilization | 62% | 62.9% (within 1 point) | flow-check |
+| Plain channels between lanes | <= 12 um | 10.03 um | flow-check |
 
-The lane has 19,254 synthesized cells against the planned 36,000, and the
-top 35,790 against 25,000, so the block synthesizes to about 190,000 cells
-with `LANES` at its largest value of 8 (Timing Budgets, section 1). As
-placed, with scan, clock trees, repair and hold cells, the block holds
-279,569 cells (run C1).
+The lane has 19,801 synthesized cells against the planned 36,000, and the
+top 35,782 against 25,000 (Timing Budgets, section 1). As placed, with
+scan, clock trees, repair and hold cells, the block holds 252,040 standard
+cells (run C10). The acceptance reports of the final build are excerpted
+in `runs/acceptance_reports.rst`.
 
 ## Open
 
-- Lane setup at SS: -33.5 ps on the output ports in the flow (run m2). The
-  input budgets now credit the driving top flop's fast clock-to-output
-  (-90 ps), and hold cells fell from 10.84% to 2.98% of the lane. The output
-  registers' gated clock branch scales worse from FF to SS than the budget
-  reference does, so the hold cells that the -130 ps output budget needs
-  leave no setup margin. Registers on the opposite edge at the stations, or
-  LVT clock gates and output registers, are the candidates; neither is built.
-- Sign-off has not judged this commit. The top's DRC markers of run F2 were
-  traced to supply vias at the register files' pin edges and removed, and
-  the lane grid met 0.54% in run P1, but no whole sign-off has run since.
-- Top static IR drop: the top grid was designed again from the lanes'
-  current, with feed points on the M9 straps every 21.6 um as the
-  Integration Notes state. Sign-off's ir check has not judged it on this
-  commit, and the register files count at their Liberty power (about 9.8 mW
-  each) against the specification's 2.0 and 1.2 mW.
-- Flat timing: hold at FF missed by 3.5 ps on the binner inputs in run C3.
-  The lanes' timing views overstate their insertion at FF by 3 to 5 ps.
-- The own checks (`make checks`) have not run on this commit.
-- `runs/signoff.csv` has no recorded row yet (the record check).
+- Top DRC (pending, 'tool:'): sign-off's deck reads the lanes' register
+  files as the empty cells of the lane's GDS, where the lane's own run
+  leaves their outlines out as black boxes. All 4,580 markers of the one
+  judged rule, M4.W.3, are the 0.096 um M4 enclosures of the supply vias on
+  the register files' M4 pins, inside their outlines (runs F5, F6). No
+  stand-in check was written; the lane's own DRC passes (F7).
+- Top die aspect (pending, 'tool:'): the specification's goal divides
+  `height_um` by `width_um`, figures that sign-off does not measure. The
+  floorplan check gives 1.400 against 1.39 to 1.41.
+- Release 1.0 and the tag v1.0 were not made: the release bars
+  (`signoff run --release`) were not run, since the top has open items.
+- Mutant survivors lane 2, 5, 17, 91 and top 6, 21, 98 stand without a
+  proof of equivalence (Testbench notes, section 7).
+- The flow's timer and sign-off's count the lane's output budgets from
+  different arrivals of the reference register; the flow now follows
+  sign-off's rule, and the two read within 3 ps (runs m3 and S10). Flat
+  hold at FF (+2.4 ps) and the lane's sign-off hold (+1.9 ps) are thin.
+- The lane's GDS is rewritten with a new time stamp whenever its final
+  stage runs, and the top's sign-off then asks for the lane's own run
+  again (run F6 failed its levels check so).
 
 ## Build and test
 
@@ -92,7 +100,7 @@ equivalence tools, their versions and the step that each runs are given in
 | `make equivalence` | equivalence of each level's final netlist with the RTL |
 | `make signoff` | every level from a clean build to GDS, then sign-off and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
-| `make ci` | what CI runs on every landing (about 15 minutes) |
+| `make ci` | what CI runs on every landing (about 25 minutes, run R1) |
 
 ## Documents
 
