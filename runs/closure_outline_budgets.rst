@@ -255,4 +255,22 @@ F6 is the whole top sign-off of that build (53 minutes on 8 cores):
   specification's register-file power reads 1.03% on VDD and 0.86% on VSS
   against 2.0% (run C10).
 
-F8 is the whole top sign-off after F7, with the lanes' power counted.
+F8 is the whole top sign-off after F7, with the lanes' power counted (58
+minutes on 14 cores):
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed
+           fail rule/M4.W.3: 4580 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  goals        4 of 5 items passed
+   figures: die_area_um2=1.7002e+05 cell_area_um2=8860.5 power_mw=716.96 setup_slack_ns=0.00401 hold_slack_ns=0.005043
+   SIGNOFF OPEN plc_top (not signed off): 27 passed; open: drc, goals
+
+Its drop files read a lowest ``VDD`` of 0.686763 V and a highest ``VSS`` of
+0.010863 V at 0.70 V, 1.89% and 1.55% against 2.0%. All 4,580 M4.W.3
+markers again lie inside the register files' outlines. The pending row of
+the top's IR was taken off after this run. --record wrote both levels'
+figures (F7 and F8) to ``runs/signoff.csv``.

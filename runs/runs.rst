@@ -80,6 +80,7 @@ A record of each decision stands beside this table.
    C10    both   own checks       +1.3        -               +2.4         -         -          -             ``acceptance_reports.rst``
    H1     both   hand-off views   -           -               -            -         -          -             ``acceptance_reports.rst``
    F7     lane   whole sign-off   +5.8        -               +1.9         -         0          4,648.1       ``closure_outline_budgets.rst``
+   F8     top    whole sign-off   +4.0        -               +5.0         -         4,580      8,860.5       ``closure_outline_budgets.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -123,5 +124,5 @@ with the scan link changes, T20 to T22 in a scratch folder; C8 and C9 are the
 own checks on T22 and T23.
 R1 is ``.ci/run`` on a clean checkout of commit ``7f52853``; its figures are
 the flow's final reports of the lane and the top. F6 judged that build's
-top, F7 its lane again, and C10 and H1 are the own checks and the hand-off
+top, F7 its lane again, F8 its top again with the lanes' power, and C10 and H1 are the own checks and the hand-off
 views of the same build.

@@ -14,3 +14,19 @@ plc_lane,setup_slack_ns,0.00575
 plc_lane,synth_cells,19801
 plc_lane,timed_endpoints,32850
 plc_lane,wire_length_um,214547
+plc_top,bench_farthest_lane_latency,5
+plc_top,bench_records_per_kcycle,8000
+plc_top,bench_words_per_kcycle,4000
+plc_top,cell_area_um2,8860.46
+plc_top,core_area_um2,166417
+plc_top,die_area_um2,170020
+plc_top,excepted_endpoints,12
+plc_top,exceptions,3
+plc_top,hold_slack_ns,0.005043
+plc_top,max_delays_ns,0.69
+plc_top,period_ns,0.69
+plc_top,power_mw,716.955
+plc_top,setup_slack_ns,0.00401
+plc_top,synth_cells,35782
+plc_top,timed_endpoints,61972
+plc_top,wire_length_um,642326

@@ -15,7 +15,7 @@ frozen at commit `f773a89`, with one later fix (commit `80c6ac9`). Both
 levels are built from a clean checkout of commit `7f52853` by CI run R1
 (`.ci/run`, about 25 minutes), with the same DEF files as the project
 build that sign-off judged. The lane's whole sign-off passes with setup
-+5.8 ps and hold +1.9 ps. The top's whole sign-off, run F8, is
++5.8 ps and hold +1.9 ps. The top's whole sign-off, run F8 (27 checks passed), is
 SIGNOFF OPEN: every check passes but the DRC and the die aspect goal,
 which stay in `signoff/pending` with reasons that start with 'tool:'. The items that stay open are in `signoff/pending` and
 below. Figures that rest on the register files' typical-only timing and
