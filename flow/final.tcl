@@ -12,6 +12,12 @@ read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build/5_ro
 read_built_constraints
 set_wire_values
 
+# The lane's supply vias onto its register files' pins, drawn again so that
+# their M4 stands alone legally in the top's merged layout
+if {$level eq "plc_lane"} {
+  source $flow_dir/register_file_vias.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Fillers
 # ----------------------------------------------------------------------------

@@ -56,7 +56,7 @@ CTS_SCRIPTS       := flow/cts.tcl flow/timing.tcl flow/early_clocks_off.tcl flow
 GRT_SCRIPTS       := flow/global_route.tcl flow/timing.tcl
 DRT_SCRIPTS       := flow/detail_route.tcl flow/timing.tcl flow/branches.tcl
 ECO_SCRIPTS       := flow/eco.tcl flow/timing.tcl
-FINAL_SCRIPTS     := flow/final.tcl flow/timing.tcl flow/gds.py
+FINAL_SCRIPTS     := flow/final.tcl flow/timing.tcl flow/gds.py flow/register_file_vias.tcl
 
 FLOW_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 5_3_eco 6_final
 .SECONDARY: $(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(BUILD)/$(level)/$(stage).stamp))
