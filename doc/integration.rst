@@ -326,20 +326,25 @@ lane's reference, and on that wire, which is unchecked.
 8 Open items
 ============
 
-The lane is signed off (run F7); the top is not. The items below stand
-open with their figures and concern the chip.
+The lane is signed off (runs F7 and G1). The top's whole sign-off, run F9,
+is SIGNOFF OPEN on one item, the die aspect goal, which the locked limits
+state with figure names that no sign-off run measures; every other check
+passes, DRC included. The items below stand open with their figures and
+concern the chip.
 
 .. table:: Open items
 
    ================================  ===================================  ========  =====================================
    Item                              Figure                               Run       Effect on the chip
    ================================  ===================================  ========  =====================================
-   Top DRC                           4,580 markers of M4.W.3, all         F5, F6    none known: the markers are supply
-                                     inside the register files'                     via enclosures on the register
-                                     outlines                                       files' M4 pins, which a real
-                                                                                    macro's pins would cover
-   Die aspect goal                   1.400 by the floorplan check;        F6        none
-                                     sign-off does not compute it
+   Die aspect goal                   487.89 / 348.48 um = 1.400 against   F9        none
+                                     1.39 to 1.41 (floorplan check);
+                                     sign-off cannot evaluate the goal
+   Register files' supply pins       the kit's M4 pins are 0.096 um       G1, F9    the chip's copy of each register
+                                     tall, an even multiple of M4's                 file must bring legal pins; the
+                                     minimum width; the lane's vias                 lane's own metal on them is legal
+                                     onto them are two 0.024 um bars                alone (Run record: supply vias
+                                     inside each pin                                onto the register files' pins)
    LEF view of the top               Pad obstructed over the outline      T10       supply connection made against
                                                                                     the GDS (section 5.1)
    ================================  ===================================  ========  =====================================

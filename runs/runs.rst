@@ -81,6 +81,13 @@ A record of each decision stands beside this table.
    H1     both   hand-off views   -           -               -            -         -          -             ``acceptance_reports.rst``
    F7     lane   whole sign-off   +5.8        -               +1.9         -         0          4,648.1       ``closure_outline_budgets.rst``
    F8     top    whole sign-off   +4.0        -               +5.0         -         4,580      8,860.5       ``closure_outline_budgets.rst``
+   m4a    lane   final            -14.5       -20.0           +2.3         0         0          4,624.6       ``register_file_vias.rst``
+   m4     lane   final            +2.8        0               +2.8         0         0          4,617.1       ``register_file_vias.rst``
+   T24    top    final            +3.7        0               +5.0         0         0          8,860.1       ``register_file_vias.rst``
+   G1     lane   whole sign-off   +5.8        -               +1.9         -         0          4,648.1       ``register_file_vias.rst``
+   D1     top    sign-off drc     -           -               -            -         0          -             ``register_file_vias.rst``
+   F9     top    whole sign-off   +4.0        -               +5.0         -         0          8,860.5       ``register_file_vias.rst``
+   V1     lane   release bars     +5.8        -               +1.9         -         0          4,648.1       ``register_file_vias.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -126,3 +133,10 @@ R1 is ``.ci/run`` on a clean checkout of commit ``7f52853``; its figures are
 the flow's final reports of the lane and the top. F6 judged that build's
 top, F7 its lane again, F8 its top again with the lanes' power, and C10 and H1 are the own checks and the hand-off
 views of the same build.
+m4a rebuilt the lane from its floorplan with the supply vias onto the
+register files drawn again in the power grid stage, and was dropped; m4 and
+T24 are the final stages of commit ``7c75340`` on m3's and T23's routed
+databases, with the vias drawn again in the lane's final stage. G1 and F9
+are whole sign-off runs of that build (F9 with ``--record``), and D1 is the
+top's ``--only drc`` run on it. V1 is the lane's whole sign-off of the same
+build with ``--release`` (SIGNOFF PASS).
