@@ -136,3 +136,14 @@ Run H1 is ``make handoff`` on the same build: the GDS, LEF, netlist, SPEF
 levels, with a manifest of each file's SHA-256 sum and source, in
 ``build/handoff/``. The views are not committed; the Integration Notes,
 section 9, list what each is for and what it is made from.
+
+Runs C11 and H2
+===============
+
+C11 is ``make checks`` and H2 ``make handoff`` on the build of commit
+``7c75340`` (lane run m4, top run T24), whose placement and routing equal
+those of C10's build; only the lane's supply vias onto the register files
+were drawn again in its final stage (Run record: supply vias onto the
+register files' pins). Every PASS line of C11 equals C10's, figure for
+figure, so the excerpts above stand for both. H2 wrote every view again
+from the new final databases.

@@ -124,5 +124,9 @@ V1 is the lane's whole sign-off of the same build with the release bars
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS plc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run was not made: its open goal fails there by
-definition.
+
+D2 is the top's ``--only drc`` run with ``--seed 2``, which draws another
+343 windows (285,331 stock markers against 272,332): it passes too. R2, the
+CI script on a clean checkout of commit ``7c75340``, passed in about 13
+minutes; its final DEF files and netlists of both levels equal the project
+build's byte for byte.

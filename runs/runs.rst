@@ -88,6 +88,10 @@ A record of each decision stands beside this table.
    D1     top    sign-off drc     -           -               -            -         0          -             ``register_file_vias.rst``
    F9     top    whole sign-off   +4.0        -               +5.0         -         0          8,860.5       ``register_file_vias.rst``
    V1     lane   release bars     +5.8        -               +1.9         -         0          4,648.1       ``register_file_vias.rst``
+   D2     top    sign-off drc     -           -               -            -         0          -             ``register_file_vias.rst``
+   C11    both   own checks       +1.3        -               +2.4         -         -          -             ``acceptance_reports.rst``
+   H2     both   hand-off views   -           -               -            -         -          -             ``acceptance_reports.rst``
+   R2     both   CI, final        +2.8/+3.7   0               +2.8/+5.0    0         0          -             ``register_file_vias.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -139,4 +143,8 @@ T24 are the final stages of commit ``7c75340`` on m3's and T23's routed
 databases, with the vias drawn again in the lane's final stage. G1 and F9
 are whole sign-off runs of that build (F9 with ``--record``), and D1 is the
 top's ``--only drc`` run on it. V1 is the lane's whole sign-off of the same
-build with ``--release`` (SIGNOFF PASS).
+build with ``--release`` (SIGNOFF PASS). D2 repeats D1 with ``--seed 2``, which
+draws other windows. C11 and H2 are ``make checks`` and ``make handoff`` on
+that build, and R2 is ``.ci/run`` on a clean checkout of commit ``7c75340``
+with an empty home folder; its final DEF files and netlists equal the
+project build's byte for byte.

@@ -18,7 +18,9 @@ run measures, so it cannot be met as written; the die is 348.48 x 487.89
 um, an aspect of 1.400 against 1.39 to 1.41. RTL frozen at commit
 `f773a89`, with one later fix (commit `80c6ac9`). Figures come from the
 build of commit `7c75340` (lane runs m3 and m4, top runs T23 and T24),
-which sign-off runs G1 and F9 judged. The items that stay open are in
+which sign-off runs G1 and F9 judged. CI run R2 (`.ci/run` on a clean
+checkout of commit `7c75340` with an empty HOME, about 13 minutes) built
+the same final DEF files and passed. The items that stay open are in
 `signoff/pending` and below. Figures that rest on the register files'
 typical-only timing and power views are estimates. The flow, synthesis,
 simulation and equivalence tools are given in `tools/README.rst`.
@@ -28,7 +30,8 @@ simulation and equivalence tools are given in `tools/README.rst`.
 Figures from commit `7c75340`'s build (lane runs m3 and m4, top runs T23
 and T24) unless a run says otherwise; the runs are listed in
 `runs/runs.rst`. Runs F4, F6, F7, F8 and C10 judged commit `7f52853`'s
-build, whose placement and routing are the same; commit `7c75340` only
+build, whose placement and routing are the same, and the own checks C11
+gave C10's figures again on the new build; commit `7c75340` only
 redrew the lane's supply vias onto the register files in its final stage.
 
 | Target | Limit | Measured | Run |
@@ -38,28 +41,28 @@ redrew the lane's supply vias onto the register files in its final stage.
 | Hold, lane / top | >= 0 | +1.86 ps / +5.0 ps at sign-off | G1, F9 |
 | Lane die | <= 12,100 um2 | 116.64 x 102.87 um, 11,999 um2 | F4, G1 |
 | Top die | <= 171,700 um2, height 1.39 to 1.41 of width | 348.48 x 487.89 um, 170,020 um2, 1.400 (aspect from sign-off's die height and width; its goal is open, see below) | F9, flow-check |
-| Flat timing across both levels | >= 0 | setup +1.3 ps (SS), hold +2.4 ps (FF) | C10 |
-| Lane port budgets, top-side delays, every lane | within budget | smallest margin +9.3 ps (u_lane_0 outputs, SS) | C10 |
-| Insertion delay, clk | <= 650 ps | 443.6 ps | C10 |
-| Insertion delay, axil_clk | <= 765 ps | 424.5 ps | C10 |
-| Skew, all lanes and top, macro clock pins counted | <= 120 ps | 78.8 ps | C10 |
-| Hold cells, share of cell area | < 7% | lane 2.51%, top 0.49%, block 2.12% | C10 |
-| SLVT share of cells | <= 35% | block 11.6% (lane 8.2%, top 24.2%) | C10 |
+| Flat timing across both levels | >= 0 | setup +1.3 ps (SS), hold +2.4 ps (FF) | C11 |
+| Lane port budgets, top-side delays, every lane | within budget | smallest margin +9.3 ps (u_lane_0 outputs, SS) | C11 |
+| Insertion delay, clk | <= 650 ps | 443.6 ps | C11 |
+| Insertion delay, axil_clk | <= 765 ps | 424.5 ps | C11 |
+| Skew, all lanes and top, macro clock pins counted | <= 120 ps | 78.8 ps | C11 |
+| Hold cells, share of cell area | < 7% | lane 2.51%, top 0.49%, block 2.12% | C11 |
+| SLVT share of cells | <= 35% | block 11.6% (lane 8.2%, top 24.2%) | C11 |
 | Static IR drop, lane | <= 1.0% | passes at sign-off (estimate) | G1 |
-| Static IR drop, top | <= 2.0% | VDD 1.89%, VSS 1.55% at sign-off with each lane at 87.0 mW (register files at their Liberty power; estimate); own estimate at the specification's register-file power 1.03% / 0.86% | F9, C10 |
+| Static IR drop, top | <= 2.0% | VDD 1.89%, VSS 1.55% at sign-off with each lane at 87.0 mW (register files at their Liberty power; estimate); own estimate at the specification's register-file power 1.03% / 0.86% | F9, C11 |
 | DRC, lane / top | clean | both pass; the top's 4,580 M4.W.3 markers of F8 are gone since the lane's supply vias onto the register files were redrawn | G1, F9 |
-| Equivalence, final netlist against RTL | equivalent | both levels, at sign-off and by `make equivalence` | G1, F9, R1 |
+| Equivalence, final netlist against RTL | equivalent | both levels, at sign-off and by `make equivalence` | G1, F9, R2 |
 | Records per 1,000 cycles | >= 7,600 | 8,000 | F9 (bench) |
 | Words per 1,000 cycles | >= 3,800 | 4,000 | F9 (bench) |
 | Farthest lane latency | <= 7 cycles | 5 | F9 (bench) |
-| Full scan, clock gating | every partition | 4 chains a lane of 1,939 and 1,940 flops; 36 chains at the top of 2,120 to 2,123 flops | C10 |
+| Full scan, clock gating | every partition | 4 chains a lane of 1,939 and 1,940 flops; 36 chains at the top of 2,120 to 2,123 flops | C11 |
 | Lane starting utilization | 62% | 62.9% (within 1 point) | flow-check |
 | Plain channels between lanes | <= 12 um | 10.03 um | flow-check |
 
 The lane has 19,801 synthesized cells against the planned 36,000, and the
 top 35,782 against 25,000 (Timing Budgets, section 1). As placed, with
 scan, clock trees, repair and hold cells, the block holds 252,040 standard
-cells (run C10). The acceptance reports of the final build are excerpted
+cells (run C11). The acceptance reports of the final build are excerpted
 in `runs/acceptance_reports.rst`.
 
 ## Open
@@ -110,7 +113,7 @@ equivalence tools, their versions and the step that each runs are given in
 | `make equivalence` | equivalence of each level's final netlist with the RTL |
 | `make signoff` | every level from a clean build to GDS, then sign-off and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
-| `make ci` | what CI runs on every landing (about 25 minutes, run R1) |
+| `make ci` | what CI runs on every landing (about 13 minutes, run R2) |
 
 ## Documents
 
