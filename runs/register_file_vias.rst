@@ -130,3 +130,17 @@ D2 is the top's ``--only drc`` run with ``--seed 2``, which draws another
 CI script on a clean checkout of commit ``7c75340``, passed in about 13
 minutes; its final DEF files and netlists of both levels equal the project
 build's byte for byte.
+
+V2 is the top's whole sign-off of the same build with the release bars
+(``--release``). Every check passes but the goals, where the die aspect goal
+cannot be evaluated, and a release run lets no pending row stand:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1291 s
+   PASS  mutants      2 of 2 items passed, 457 s
+   ERROR goals        4 of 5 items passed, 0 s
+           error die_aspect: this run measured no figure height_um; ...
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL plc_top (not signed off): 29 passed; failed: goals; not applicable: frozen,
+   antenna, rebuilt, faults

@@ -92,6 +92,7 @@ A record of each decision stands beside this table.
    C11    both   own checks       +1.3        -               +2.4         -         -          -             ``acceptance_reports.rst``
    H2     both   hand-off views   -           -               -            -         -          -             ``acceptance_reports.rst``
    R2     both   CI, final        +2.8/+3.7   0               +2.8/+5.0    0         0          -             ``register_file_vias.rst``
+   V2     top    release bars     +4.0        -               +5.0         -         0          8,860.5       ``register_file_vias.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -147,4 +148,5 @@ build with ``--release`` (SIGNOFF PASS). D2 repeats D1 with ``--seed 2``, which
 draws other windows. C11 and H2 are ``make checks`` and ``make handoff`` on
 that build, and R2 is ``.ci/run`` on a clean checkout of commit ``7c75340``
 with an empty home folder; its final DEF files and netlists equal the
-project build's byte for byte.
+project build's byte for byte. V2 is the top's whole sign-off with
+``--release`` (SIGNOFF FAIL on the die aspect goal alone).

@@ -74,8 +74,9 @@ in `runs/acceptance_reports.rst`.
   limits. Sign-off's own die figures give 487.89 / 348.48 = 1.400 against
   1.39 to 1.41 (F9), as does the floorplan check.
 - Release 1.0 and the tag v1.0 were not made. The lane passes the release
-  bars (run V1, `signoff run --release`); the top's release run was not
-  made, since its open goal fails there by definition.
+  bars (run V1, `signoff run --release`). The top's release run V2 passes
+  every check (29) but the goals, where the die aspect goal cannot be
+  evaluated (SIGNOFF FAIL).
 - The kit's register files have M4 supply pins 0.096 um tall, an even
   multiple of M4's minimum width; the lane's vias onto them are now legal
   on their own (two 0.024 um bars inside each pin), and the register
