@@ -186,9 +186,14 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/gds.py $$(GDS_BLOCKS_$$*)
 # Lane views for the top, one corner per session
 # -----------------------------------------------------------------------------
 
+# The files and settings that the views are made from; the hand-off checks
+# its views against the same sum.
+LANE_VIEW_SOURCES  = $(BUILD)/plc_lane/$(LANE_VIEW_STAGE).odb $(SDC_plc_lane) \
+                     $(FLOW_COMMON) flow/views.tcl $(wildcard $(BUILD)/plc_lane/$(LANE_VIEW_STAGE)_SS.spef)
+LANE_VIEW_SETTINGS = $(LANE_VIEW_STAGE)
+
 $(BUILD)/plc_lane/views.stamp: FORCE | $(BUILD)/plc_lane/$(LANE_VIEW_STAGE).odb
-	$(call update_stamp,$@,$(BUILD)/plc_lane/$(LANE_VIEW_STAGE).odb $(SDC_plc_lane) \
-	  $(FLOW_COMMON) flow/views.tcl $(wildcard $(BUILD)/plc_lane/$(LANE_VIEW_STAGE)_SS.spef),$(LANE_VIEW_STAGE))
+	$(call update_stamp,$@,$(LANE_VIEW_SOURCES),$(LANE_VIEW_SETTINGS))
 
 $(LANE_VIEWS) &: $(BUILD)/plc_lane/views.stamp
 	@for corner in SS TT FF; do \

@@ -7,7 +7,8 @@
 Cells take their layout from gds_files. A cell whose name matches the
 regular expression empty has no layout (a register file of the kit) and is
 written as an empty cell, which sign-off takes as a black box. Any other
-cell without a layout stops the script.
+cell without a layout stops the script. The GDS has zero time stamps, so a
+rebuild from the same DEF gives the same bytes.
 """
 
 import os
@@ -109,6 +110,11 @@ for index in copies:
 layout.end_changes()
 merged = len(copies)
 
-layout.write(out_file)
+# The library and every cell carry zero time stamps instead of the time of
+# writing, so that the same DEF always gives byte-identical GDS.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print(f"gds.py: {out_file} written, {len(used)} cells used, {merged} block copies merged,"
       f" empty: {', '.join(emptied) or 'none'}")

@@ -61,11 +61,21 @@ handoff_entries = $(foreach pair,$(handoff_copies),$(lastword $(subst :, ,$(pair
                     $(if $(filter %.lib,$(name)),$(BUILD)/$(1)/6_final_$(patsubst $(1)_%.lib,%,$(name)).spef \
                       $(HANDOFF_DIR)/$(1)/$(1)_func.sdc)))
 
-# Lane views that the flow wrote before its final database are stale
+# Lane views are current when the sum over their sources equals the one in
+# the views' stamp and each view was written after that stamp. The final
+# stage may write a database of the same content again, so its date alone
+# says nothing.
 handoff_check_views = $(if $(filter $(1),$(HANDOFF_FLOW_VIEWS)), \
+                        [ "$(LANE_VIEW_STAGE)" = 6_final ] \
+                        || { echo "hand-off of $(1): views are written from $(LANE_VIEW_STAGE) and not from the final database"; exit 1; }; \
+                        [ -s $(BUILD)/$(1)/views.stamp ] \
+                        || { echo "hand-off of $(1): $(BUILD)/$(1)/views.stamp is missing"; exit 1; }; \
+                        { md5sum $(LANE_VIEW_SOURCES) && echo '$(LANE_VIEW_SETTINGS)'; } | md5sum \
+                          | cmp -s - $(BUILD)/$(1)/views.stamp \
+                        || { echo "hand-off of $(1): the views' stamp does not match 6_final.odb: build the top first"; exit 1; }; \
                         for view in $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib); do \
-                          [ ! $(BUILD)/$(1)/6_final.odb -nt $$$$view ] \
-                          || { echo "hand-off of $(1): $$$$view is older than 6_final.odb"; exit 1; }; \
+                          [ ! $(BUILD)/$(1)/views.stamp -nt $$$$view ] \
+                          || { echo "hand-off of $(1): $$$$view is older than its stamp"; exit 1; }; \
                         done,true)
 
 # -----------------------------------------------------------------------------

@@ -97,6 +97,6 @@ max = 171700
 
 [[goal]]
 figure = "die_aspect"
-value = "height_um / width_um"
+value = "die_height_um / die_width_um"
 min = 1.39
 max = 1.41
