@@ -326,20 +326,15 @@ lane's reference, and on that wire, which is unchecked.
 8 Open items
 ============
 
-The lane is signed off (runs F7 and G1). The top's whole sign-off, run F9,
-is SIGNOFF OPEN on one item, the die aspect goal, which the locked limits
-state with figure names that no sign-off run measures; every other check
-passes, DRC included. The items below stand open with their figures and
-concern the chip.
+Both levels are signed off: the lane by run G2 and the top by run F10,
+each SIGNOFF PASS on the build of commit ``185a879``. The items
+below stand open with their figures and concern the chip.
 
 .. table:: Open items
 
    ================================  ===================================  ========  =====================================
    Item                              Figure                               Run       Effect on the chip
    ================================  ===================================  ========  =====================================
-   Die aspect goal                   487.89 / 348.48 um = 1.400 against   F9        none
-                                     1.39 to 1.41 (floorplan check);
-                                     sign-off cannot evaluate the goal
    Register files' supply pins       the kit's M4 pins are 0.096 um       G1, F9    the chip's copy of each register
                                      tall, an even multiple of M4's                 file must bring legal pins; the
                                      minimum width; the lane's vias                 lane's own metal on them is legal
@@ -361,7 +356,11 @@ Every timing and drop figure that involves them is an estimate.
 databases of the layout flow, and writes a ``manifest.tsv`` beside them that
 gives each file's size, SHA-256 sum and the file it was made from. It does
 not run any layout stage, and it fails if a final file is missing or if the
-lane's views are older than the lane's final database. The views are listed
+lane's views were not written from the content of the lane's final
+database (the sum of their sources differs from their stamp's, or a view
+is older than that stamp). The GDS of both levels is written with zero
+time stamps, so a rebuild from the same database gives the same bytes and
+the same SHA-256 sums. The views are listed
 below.
 
 The names are those of the level (``plc_lane`` or ``plc_top``), the corner

@@ -93,6 +93,11 @@ A record of each decision stands beside this table.
    H2     both   hand-off views   -           -               -            -         -          -             ``acceptance_reports.rst``
    R2     both   CI, final        +2.8/+3.7   0               +2.8/+5.0    0         0          -             ``register_file_vias.rst``
    V2     top    release bars     +4.0        -               +5.0         -         0          8,860.5       ``register_file_vias.rst``
+   m5     lane   final, twice     +2.8        0               +2.8         0         0          4,617.1       ``release_1_0.rst``
+   T25    top    final, twice     +3.7        0               +5.0         0         0          8,860.1       ``release_1_0.rst``
+   H3     both   hand-off views   -           -               -            -         -          -             ``release_1_0.rst``
+   G2     lane   whole sign-off   +5.8        -               +1.9         -         0          4,648.1       ``release_1_0.rst``
+   F10    top    whole sign-off   +4.0        -               +5.0         -         0          8,860.5       ``release_1_0.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -150,3 +155,8 @@ that build, and R2 is ``.ci/run`` on a clean checkout of commit ``7c75340``
 with an empty home folder; its final DEF files and netlists equal the
 project build's byte for byte. V2 is the top's whole sign-off with
 ``--release`` (SIGNOFF FAIL on the die aspect goal alone).
+m5 and T25 are the final stages of commit ``185a879``, each run twice on
+m4's and T24's inputs (the stamp removed before the second run), with the
+GDS written with zero time stamps; each pair gave byte-identical files. H3
+is ``make handoff`` on that build, and G2 and F10 its whole sign-off runs
+with ``--record`` (SIGNOFF PASS at both levels).

@@ -20,6 +20,7 @@ plc_top,bench_words_per_kcycle,4000
 plc_top,cell_area_um2,8860.46
 plc_top,core_area_um2,166417
 plc_top,die_area_um2,170020
+plc_top,die_aspect,1.40005
 plc_top,excepted_endpoints,12
 plc_top,exceptions,3
 plc_top,hold_slack_ns,0.005043

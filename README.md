@@ -10,37 +10,39 @@ register-file macros in each lane (80 in all).
 
 ![plc_top, routed](doc/images/plc_top.png)
 
-**Status: the lane is signed off (SIGNOFF PASS, runs F7 and G1); the top's
-whole sign-off, run F9, is SIGNOFF OPEN on one item, the die aspect goal,
-and passes every other check (28 passed), DRC included.** The locked
-limits state that goal as `height_um / width_um`, figures that no sign-off
-run measures, so it cannot be met as written; the die is 348.48 x 487.89
-um, an aspect of 1.400 against 1.39 to 1.41. RTL frozen at commit
-`f773a89`, with one later fix (commit `80c6ac9`). Figures come from the
-build of commit `7c75340` (lane runs m3 and m4, top runs T23 and T24),
-which sign-off runs G1 and F9 judged. CI run R2 (`.ci/run` on a clean
-checkout of commit `7c75340` with an empty HOME, about 13 minutes) built
-the same final DEF files and passed. The items that stay open are in
-`signoff/pending` and below. Figures that rest on the register files'
-typical-only timing and power views are estimates. The flow, synthesis,
-simulation and equivalence tools are given in `tools/README.rst`.
+**Status: both levels are signed off. The lane's whole sign-off, run G2,
+and the top's, run F10, each give SIGNOFF PASS (28 and 29 checks passed)
+on the build of commit `185a879`, and `signoff/pending` is empty (the file
+is absent).** The die aspect goal of the locked limits now divides
+`die_height_um` by `die_width_um`; F10 measured 1.4001 against 1.39 to
+1.41. RTL frozen at commit `f773a89`, with one later fix (commit
+`80c6ac9`). Figures come from that build (lane runs m3, m4 and m5, top
+runs T23, T24 and T25), which G2 and F10 judged with `--record`. Both
+levels' GDS is written with zero time stamps, and two runs of each level's
+final stage gave byte-identical GDS (runs m5 and T25). The release run of
+the tagged commit (`make signoff` from a clean checkout, then the release
+bars at both levels) is recorded in the section Release 1.0 once run.
+Figures that rest on the register files' typical-only timing and power
+views are estimates. The flow, synthesis, simulation and equivalence
+tools are given in `tools/README.rst`.
 
 ## Targets and results
 
-Figures from commit `7c75340`'s build (lane runs m3 and m4, top runs T23
-and T24) unless a run says otherwise; the runs are listed in
-`runs/runs.rst`. Runs F4, F6, F7, F8 and C10 judged commit `7f52853`'s
-build, whose placement and routing are the same, and the own checks C11
-gave C10's figures again on the new build; commit `7c75340` only
-redrew the lane's supply vias onto the register files in its final stage.
+Figures from commit `185a879`'s build (lane runs m3 to m5, top runs T23
+to T25) unless a run says otherwise; the runs are listed in
+`runs/runs.rst`. Runs C10 and C11 (own checks) judged the builds of
+commits `7f52853` and `7c75340`, whose placement and routing are the same
+as this build's; commit `185a879` changed only the GDS time stamps in the
+final stage, and its final DEF files, netlists and parasitics are
+byte-identical to commit `7c75340`'s.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, lane | 690 ps, setup slack >= 0 | +5.75 ps at sign-off | F7, G1 |
-| Core clock, slow corner, top | 690 ps, setup slack >= 0 | +4.0 ps at sign-off | F9 |
-| Hold, lane / top | >= 0 | +1.86 ps / +5.0 ps at sign-off | G1, F9 |
-| Lane die | <= 12,100 um2 | 116.64 x 102.87 um, 11,999 um2 | F4, G1 |
-| Top die | <= 171,700 um2, height 1.39 to 1.41 of width | 348.48 x 487.89 um, 170,020 um2, 1.400 (aspect from sign-off's die height and width; its goal is open, see below) | F9, flow-check |
+| Core clock, slow corner, lane | 690 ps, setup slack >= 0 | +5.75 ps at sign-off | G2 |
+| Core clock, slow corner, top | 690 ps, setup slack >= 0 | +4.0 ps at sign-off | F10 |
+| Hold, lane / top | >= 0 | +1.86 ps / +5.0 ps at sign-off | G2, F10 |
+| Lane die | <= 12,100 um2 | 116.64 x 102.87 um, 11,999 um2 | G2 |
+| Top die | <= 171,700 um2, height 1.39 to 1.41 of width | 348.48 x 487.89 um, 170,020 um2, aspect 1.4001 | F10 |
 | Flat timing across both levels | >= 0 | setup +1.3 ps (SS), hold +2.4 ps (FF) | C11 |
 | Lane port budgets, top-side delays, every lane | within budget | smallest margin +9.3 ps (u_lane_0 outputs, SS) | C11 |
 | Insertion delay, clk | <= 650 ps | 443.6 ps | C11 |
@@ -48,13 +50,13 @@ redrew the lane's supply vias onto the register files in its final stage.
 | Skew, all lanes and top, macro clock pins counted | <= 120 ps | 78.8 ps | C11 |
 | Hold cells, share of cell area | < 7% | lane 2.51%, top 0.49%, block 2.12% | C11 |
 | SLVT share of cells | <= 35% | block 11.6% (lane 8.2%, top 24.2%) | C11 |
-| Static IR drop, lane | <= 1.0% | passes at sign-off (estimate) | G1 |
-| Static IR drop, top | <= 2.0% | VDD 1.89%, VSS 1.55% at sign-off with each lane at 87.0 mW (register files at their Liberty power; estimate); own estimate at the specification's register-file power 1.03% / 0.86% | F9, C11 |
-| DRC, lane / top | clean | both pass; the top's 4,580 M4.W.3 markers of F8 are gone since the lane's supply vias onto the register files were redrawn | G1, F9 |
-| Equivalence, final netlist against RTL | equivalent | both levels, at sign-off and by `make equivalence` | G1, F9, R2 |
-| Records per 1,000 cycles | >= 7,600 | 8,000 | F9 (bench) |
-| Words per 1,000 cycles | >= 3,800 | 4,000 | F9 (bench) |
-| Farthest lane latency | <= 7 cycles | 5 | F9 (bench) |
+| Static IR drop, lane | <= 1.0% | VDD 0.514%, VSS 0.510% at sign-off (estimate) | G2 |
+| Static IR drop, top | <= 2.0% | VDD 1.89%, VSS 1.55% at sign-off with each lane at 87.0 mW (register files at their Liberty power; estimate); own estimate at the specification's register-file power 1.03% / 0.86% | F10, C11 |
+| DRC, lane / top | clean | both pass (the top's on 343 of 1,715 windows; D2 drew another 343); the top's 4,580 M4.W.3 markers of F8 are gone since the lane's supply vias onto the register files were redrawn | G2, F10, D2 |
+| Equivalence, final netlist against RTL | equivalent | both levels, at sign-off and by `make equivalence` | G2, F10, R2 |
+| Records per 1,000 cycles | >= 7,600 | 8,000 | F10 (bench) |
+| Words per 1,000 cycles | >= 3,800 | 4,000 | F10 (bench) |
+| Farthest lane latency | <= 7 cycles | 5 | F10 (bench) |
 | Full scan, clock gating | every partition | 4 chains a lane of 1,939 and 1,940 flops; 36 chains at the top of 2,120 to 2,123 flops | C11 |
 | Lane starting utilization | 62% | 62.9% (within 1 point) | flow-check |
 | Plain channels between lanes | <= 12 um | 10.03 um | flow-check |
@@ -67,16 +69,11 @@ in `runs/acceptance_reports.rst`.
 
 ## Open
 
-- Top die aspect (pending, 'limit:'): the locked goal divides `height_um`
-  by `width_um`, and no sign-off run has figures of those names (it
-  measures `die_height_um` and `die_width_um`). The goal therefore cannot
-  be met as written, and the top cannot reach SIGNOFF PASS with these
-  limits. Sign-off's own die figures give 487.89 / 348.48 = 1.400 against
-  1.39 to 1.41 (F9), as does the floorplan check.
-- Release 1.0 and the tag v1.0 were not made. The lane passes the release
-  bars (run V1, `signoff run --release`). The top's release run V2 passes
-  every check (29) but the goals, where the die aspect goal cannot be
-  evaluated (SIGNOFF FAIL).
+- Release 1.0: the tag v1.0 and the release run (`make signoff` from a
+  clean checkout and `signoff run --release` at both levels) are recorded
+  in the section Release 1.0 once made. The lane passed the release bars
+  on the previous build (run V1); the top's run V2 failed them only on the
+  die aspect goal as the limits then stated it.
 - The kit's register files have M4 supply pins 0.096 um tall, an even
   multiple of M4's minimum width; the lane's vias onto them are now legal
   on their own (two 0.024 um bars inside each pin), and the register
@@ -91,9 +88,10 @@ in `runs/acceptance_reports.rst`.
   inside the register files' outlines, which no cell can reach: run m4a
   moved from +2.8 to -14.5 ps of setup. The lane's closure is that
   sensitive to its inputs.
-- The lane's GDS is rewritten with a new time stamp whenever its final
-  stage runs, and the top's sign-off then asks for the lane's own run
-  again (run F6 failed its levels check so).
+- Two runs of each final stage gave byte-identical GDS, DEF and netlists,
+  and for the lane also database and SS parasitics (runs m5 and T25). The
+  LEF, Liberty and SDC views that `make handoff` writes were not compared
+  between two builds.
 
 ## Build and test
 
@@ -136,7 +134,7 @@ Budgets, the Design Review Table and the Integration Notes beside it in
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, clock tree, routing and final stages |
 | `checks/` | the project's own checks beside sign-off |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations, locked limits and the pending list (`signoff/pending`, absent while nothing is pending) |
 | `doc/` | specification and its chapters, review table, integration notes |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything specific to the team's four tools |
