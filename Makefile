@@ -181,14 +181,19 @@ early: $(EARLY_INPUT_plc_lane) $(EARLY_INPUT_plc_top)
 	signoff run signoff/plc_lane.toml --early $(EARLY_INPUT_plc_lane)
 	signoff run signoff/plc_top.toml --early $(EARLY_INPUT_plc_top)
 
-# Project checks that sign-off also needs; the layout flow adds its own.
+# Project checks that a release also needs; the layout flow and the checks
+# add their own. They run after sign-off, since the static drop estimate
+# reads the power that sign-off wrote for both levels, and each runs even if
+# another failed.
 SIGNOFF_SCRIPTS ?=
+SIGNOFF_SCRIPTS += equivalence
 
 signoff:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
-	$(MAKE) lane top $(SIGNOFF_SCRIPTS)
+	$(MAKE) lane top
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
 
 equivalence: $(foreach level,$(LEVELS),equivalence-$(level))

@@ -371,6 +371,8 @@ self-test-scan-enable: $(SCAN_MODELS) $(SCAN_DIR)/plc_lane_expect.sv
 flow-gate:
 	python3 checks/flow_gate.py --build $(BUILD) --pending signoff/pending
 
+SIGNOFF_SCRIPTS += flow-gate
+
 # Self-test: written summaries and reports with one fault each, then the
 # final stage run again on copies of the lane's routed DEF, one without a
 # net's wiring and one with a macro cut off its supply. The copies and
