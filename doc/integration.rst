@@ -326,9 +326,11 @@ lane's reference, and on that wire, which is unchecked.
 8 Open items
 ============
 
-Both levels are signed off: the lane by run G2 and the top by run F10,
-each SIGNOFF PASS on the build of commit ``185a879``. The items
-below stand open with their figures and concern the chip.
+Both levels are signed off at release 1.0 (commit ``8003b2a``, tag
+``v1.0``): ``make signoff`` in a clean checkout of that commit (run K1)
+gave SIGNOFF PASS at both levels, and the release bars pass at both (runs
+V3 and V4). The items below stand open with their figures and concern the
+chip.
 
 .. table:: Open items
 

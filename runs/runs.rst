@@ -98,6 +98,12 @@ A record of each decision stands beside this table.
    H3     both   hand-off views   -           -               -            -         -          -             ``release_1_0.rst``
    G2     lane   whole sign-off   +5.8        -               +1.9         -         0          4,648.1       ``release_1_0.rst``
    F10    top    whole sign-off   +4.0        -               +5.0         -         0          8,860.5       ``release_1_0.rst``
+   K1a    both   make signoff     -           -               -            -         -          -             ``release_1_0.rst``
+   V3a    lane   release bars     +5.8        -               +1.9         -         0          4,648.1       ``release_1_0.rst``
+   K1     both   make signoff     +5.8/+4.0   -               +1.9/+5.0    -         0          -             ``release_1_0.rst``
+   K2     both   hand-off views   -           -               -            -         -          -             ``release_1_0.rst``
+   V3     lane   release bars     +5.8        -               +1.9         -         0          4,648.1       ``release_1_0.rst``
+   V4     top    release bars     +4.0        -               +5.0         -         0          8,860.5       ``release_1_0.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -160,3 +166,10 @@ m4's and T24's inputs (the stamp removed before the second run), with the
 GDS written with zero time stamps; each pair gave byte-identical files. H3
 is ``make handoff`` on that build, and G2 and F10 its whole sign-off runs
 with ``--record`` (SIGNOFF PASS at both levels).
+K1a is ``make signoff`` in a clean checkout of commit ``4dcdeb4``, which
+stopped before sign-off, and V3a a lane release run on its build in a
+checkout where the locked files could not be compared. K1 is ``make
+signoff`` in a clean checkout of commit ``8003b2a`` (tag ``v1.0``) with an
+empty build folder, SIGNOFF PASS at both levels with every own check
+passing; K2 is ``make handoff`` on K1's build, and V3 and V4 are the lane's
+and the top's whole sign-off runs with ``--release`` on it.
