@@ -104,6 +104,7 @@ A record of each decision stands beside this table.
    K2     both   hand-off views   -           -               -            -         -          -             ``release_1_0.rst``
    V3     lane   release bars     +5.8        -               +1.9         -         0          4,648.1       ``release_1_0.rst``
    V4     top    release bars     +4.0        -               +5.0         -         0          8,860.5       ``release_1_0.rst``
+   R4     both   CI, final        +2.8/+3.7   0               +2.8/+5.0    0         0          -             ``release_1_0.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -173,3 +174,5 @@ signoff`` in a clean checkout of commit ``8003b2a`` (tag ``v1.0``) with an
 empty build folder, SIGNOFF PASS at both levels with every own check
 passing; K2 is ``make handoff`` on K1's build, and V3 and V4 are the lane's
 and the top's whole sign-off runs with ``--release`` on it.
+R4 is ``.ci/run`` on a clean checkout of commit ``82c9b60`` with an empty
+home folder; it passed in 770 s.

@@ -129,7 +129,7 @@ equivalence tools, their versions and the step that each runs are given in
 | `make equivalence` | equivalence of each level's final netlist with the RTL |
 | `make signoff` | every level from a clean build to GDS, then sign-off of both levels, then every own check (floorplan, `make checks` with the static drop estimate, flow gate, equivalence) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
-| `make ci` | what CI runs on every landing (about 13 minutes, run R2) |
+| `make ci` | what CI runs on every landing (about 13 minutes, runs R2 and R4) |
 
 ## Documents
 
