@@ -15,15 +15,19 @@ EQUIV_VERSION := $(shell $(EQUIV_EXE) --version 2>/dev/null)
 # -----------------------------------------------------------------------------
 
 # Recipe of build/LEVEL/1_synth.v. Settings reach tools/synth.tcl through the
-# environment. A failed run leaves no netlist behind.
+# environment. A failed run leaves no netlist behind. A build whose module is
+# another level's (the ECO top) names it in TOP_LEVEL and its SDC in
+# SYNTH_SDC_LEVEL.
+level_top = $(or $(TOP_$(1)),$(1))
+
 define synthesize
 	@mkdir -p $(BUILD)/$(1)
 	@rm -f $(BUILD)/$(1)/1_synth.v
 	@echo "synthesis of $(1): $(BUILD)/$(1)/1_synth.log"
-	@SYNTH_TOP=$(1) \
+	@SYNTH_TOP=$(call level_top,$(1)) \
 	 SYNTH_OUT=$(BUILD)/$(1) \
 	 SYNTH_SOURCES="$(SOURCES_$(1))" \
-	 SYNTH_SDC=constraints/$(1)_func.sdc \
+	 SYNTH_SDC=$(or $(SYNTH_SDC_$(1)),constraints/$(1)_func.sdc) \
 	 SYNTH_THREADS=$(THREADS) \
 	 SYNTH_LIBERTY="$(LIBS_SS)" \
 	 SYNTH_MACRO_LIBERTY="$(MACRO_LIBS_$(1))" \
@@ -66,7 +70,7 @@ endef
 define equivalence
 	@rm -rf $(EQUIV_DIR_$(1))
 	@mkdir -p $(EQUIV_DIR_$(1))/in
-	@$(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(LIBS_SS) $(MACRO_LIBS_$(1))) \
+	@$(SYNTH_EXE) ref --top $(call level_top,$(1)) $(addprefix --lib ,$(LIBS_SS) $(MACRO_LIBS_$(1))) \
 	    $(addprefix --blackbox ,$(BLACKBOXES_$(1))) $(addprefix -G ,$(PARAMETERS_$(1))) \
 	    --remove-port scan_out --findings $(EQUIV_DIR_$(1))/in/ref.findings \
 	    -o $(EQUIV_DIR_$(1))/in/ref.v $(SOURCES_$(1)) > $(EQUIV_DIR_$(1))/ref.log 2>&1 \
@@ -79,14 +83,14 @@ define equivalence
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	   echo "verilog_design1_top: '$(1)'"; \
-	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "verilog_design1_top: '$(call level_top,$(1))'"; \
+	   echo "verilog_design2_top: '$(call level_top,$(1))'"; \
 	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(LIBS_SS) $(MACRO_LIBS_$(1))))]"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk']"; \
-	   $(if $(filter plc_top,$(1)),echo "control_rule: off";) \
+	   $(if $(filter plc_top,$(call level_top,$(1))),echo "control_rule: off";) \
 	   echo "constants: {scan_en: 0}"; \
 	   echo "hints: ['in/stages']"; \
 	   echo "threads: $(THREADS)"; \
