@@ -103,6 +103,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include checks/checks.mk
 -include checks/ir.mk
+-include eco/eco.mk
 
 # Netlist that equivalence and sign-off take last; the layout flow may set it.
 LAST_NETLIST_plc_lane ?= $(BUILD)/plc_lane/1_synth.v

@@ -8,6 +8,12 @@ ports. This document gives everything that is seen at the ports of the two
 levels, ``plc_top`` and ``plc_lane``, and in the AXI4-Lite registers. The
 testbench is written from it.
 
+The block has two revisions. Revision 1 is release 1.0. Revision 2 is
+release 1.1, made by ECO 1 on the layout of release 1.0: it adds the stall
+counter ``CNT_STALLS`` and reads 2 as the version in ``ID``, and keeps all
+that revision 1 does (section 5.1). Where this document does not name a
+revision, it holds for both.
+
 1 Conventions
 =============
 
@@ -360,7 +366,8 @@ The registers are 32 bits wide and lie at the byte addresses below.
    =======  =================  ======  =================================================================
    Offset   Name               Access  Fields
    =======  =================  ======  =================================================================
-   0x000    ``ID``             RO      [31:8] 0x504C43, [7:4] version 1, [3:0] LANES
+   0x000    ``ID``             RO      [31:8] 0x504C43, [7:4] version (1 in revision 1, 2 in revision 2),
+                                       [3:0] LANES
    0x004    ``CTRL``           RW/W1   [0] ENABLE (RW, reset 1), [1] CLEAR (write 1), [2] FLUSH (write 1)
    0x008    ``STATUS``         RO      [0] FRAME_OPEN, [1] BUSY, [2] FLUSH_DONE, [3] POOL_EMPTY,
                                        [4] OVERFLOW, [15:8] lane busy, one bit a lane
@@ -379,6 +386,8 @@ The registers are 32 bits wide and lie at the byte addresses below.
    0x04C    ``CNT_WORDS``      RO      words transferred on the write ports
    0x050    ``CNT_CHUNKS``     RO      chunks granted, prefetched ones included
    0x054    ``CNT_DROPPED``    RO      records dropped by overflowed tiles
+   0x058    ``CNT_STALLS``     RO      revision 2 only: cycles of ``clk`` in which ``bin_valid`` is high and
+                                       ``bin_ready`` low (section 5.1); revision 1 has no register here
    =======  =================  ======  =================================================================
 
 Unused bits read 0. CLEAR and FLUSH bits read 0. The counters are 32 bits,
@@ -398,6 +407,47 @@ Each ``IRQ_STATUS`` bit is set by its event (the rise of the matching
 ``STATUS`` bit) and cleared by writing 1. If an event and a clearing write
 meet in one cycle, the bit stays set. ``axil_irq`` is high while any
 ``IRQ_STATUS`` bit with its ``IRQ_ENABLE`` bit set is high.
+
+5.1 Stall counter (revision 2)
+------------------------------
+
+``CNT_STALLS`` counts the cycles of ``clk`` at whose closing rising edge
+``bin_valid`` is high and ``bin_ready`` is low, whatever holds ``bin_ready``
+low: no frame open, ``CTRL.ENABLE`` at 0, a command in progress or a full
+input buffer. A cycle in which the binner port is held in reset is not
+counted. Like every counter, it is 32 bits wide, wraps, is cleared by the
+core reset and by CLEAR, and is not touched by an AXI4-Lite reset alone.
+In revision 1, 0x058 lies outside the register map: a read returns
+``SLVERR`` with data 0 and a write returns ``SLVERR``. In revision 2 a read
+returns ``OKAY``, and a write returns ``OKAY`` and changes nothing, as for
+the other counters.
+
+The cycles counted are exactly these:
+
+- After a core reset, the first cycle counted is the one that ends at the
+  rising edge of ``clk`` just before the first rising edge of
+  ``axil_aclk`` (``axil_aclk`` stops during the core reset and restarts as
+  the reset ends at the south end of the block). Every earlier cycle
+  belongs to the reset and is not counted, whatever ``bin_valid`` does.
+  Since no frame is open after a core reset, a binner that holds
+  ``bin_valid`` high from then on has every cycle counted.
+- A CLEAR clears the counter in the cycle in which it copies the
+  configuration, like the other counters. That cycle and every earlier one
+  are not counted; the next cycle is the first counted. With
+  ``CTRL.ENABLE`` at 1 and no further command written, ``bin_ready`` rises
+  at the third rising edge of ``clk`` after the copying cycle ends, so a
+  binner that holds ``bin_valid`` high through a CLEAR has exactly two
+  cycles counted before the first transfer of the new frame.
+- The count of a cycle reaches the register two rising edges of ``clk``
+  after the cycle ends: a read whose address is accepted at a rising edge
+  of ``axil_aclk`` returns the cycles counted that ended at or before the
+  second-last rising edge of ``clk`` before it. A read accepted at the
+  edge N rising edges of ``clk`` after the first rising edge of
+  ``axil_aclk`` that follows a core reset therefore returns N when
+  ``bin_valid`` was high from the end of the reset on and no CLEAR was
+  written.
+- An AXI4-Lite reset alone neither clears nor stops any counter: a read
+  after it returns every cycle counted since the last core reset or CLEAR.
 
 6 Lane ports
 ============
