@@ -104,6 +104,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include checks/ir.mk
 -include eco/eco.mk
+-include eco/bench.mk
 
 # Netlist that equivalence and sign-off take last; the layout flow may set it.
 LAST_NETLIST_plc_lane ?= $(BUILD)/plc_lane/1_synth.v
