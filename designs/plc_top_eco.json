@@ -77,7 +77,8 @@
       "+test=random",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=registers"
+      "+test=registers",
+      "+test=stalls"
     ]
   },
   "spec": "doc/spec.rst",
