@@ -389,7 +389,19 @@
  
      // reset values
      first_access(1, "power-on reset");
-@@ -1634,6 +1849,149 @@
+@@ -1510,6 +1725,11 @@
+       if (REG_KIND[index] == 1) begin
+         reg_write(REG_ADDR[index], 32'ha5c3_5a3c);
+         reg_expect(REG_ADDR[index], 32'ha5c3_5a3c & REG_MASK[index], "pattern write");
++        snapshot(later_value);
++        for (int other = 0; other < NUM_REGS; other++)
++          if (other != index && later_value[other] !== reset_value[other])
++            fail($sformatf("a write to register %h changed register %h from %h to %h", REG_ADDR[index],
++                           REG_ADDR[other], reset_value[other], later_value[other]));
+         reg_write(REG_ADDR[index], reset_value[index]);
+       end
+     end
+@@ -1634,6 +1854,180 @@
    endtask
  
    // ==========================================================================
@@ -442,6 +454,9 @@
 +    logic [31:0] data;
 +    int          start;
 +    int          copy_edge;
++    int          held;
++    int          reset_edge;
++    int unsigned reset_count;
 +
 +    // no frame open and bin_valid held, then a core reset: a read N edges
 +    // after axil_aclk restarts returns N
@@ -500,6 +515,34 @@
 +    random_stalls(0);
 +    random_stalls(1);
 +
++    // AXI4-Lite reset alone while the stalled write ports hold the binner
++    // back, so that every cycle of it is counted
++    lists.load_config("gaps");
++    lists.load_frame(0);
++    configure_case();
++    open_frame(1, 1);
++    start_stream();
++    ready_mode = READY_LOW;
++    start = cycle;
++    held = 0;
++    while (held < 16 && cycle - start < 5000) begin
++      @(posedge clk);
++      held = (bin_ready === 1'b0) ? held + 1 : 0;
++    end
++    if (held < 16)
++      fail("the stalled write ports did not hold the binner back");
++    reset_edge = stall_total.size();
++    reset_count = stall_total[reset_edge - 1];
++    pulse_resets(0, 1, 20);
++    if (stall_total[stall_total.size() - 1] - reset_count != stall_total.size() - reset_edge)
++      fail("bin_ready rose during the AXI4-Lite reset with the write ports stalled");
++    first_read_stalls = 1;
++    first_access(0, "AXI4-Lite reset alone with the binner held back");
++    first_read_stalls = 0;
++    ready_mode = READY_HIGH;
++    wait (!stream_busy);
++    close_frame(0, 0);
++
 +    // CLEAR in mid-traffic over a counted stall, bin_valid held. The new
 +    // frame's lists go to other addresses, so the abandoned frame's words
 +    // meet none of them.
@@ -539,7 +582,7 @@
    // Main
    // ==========================================================================
  
-@@ -1661,6 +2019,19 @@
+@@ -1661,6 +2055,19 @@
      reset_was_low    = 1;
      reset_first_edge = -1;
      latency_measured = 0;
@@ -559,7 +602,7 @@
      frame_head_base  = '0;
      frame_pool_base  = '0;
      frame_pool_limit = '0;
-@@ -1705,7 +2076,7 @@
+@@ -1705,7 +2112,7 @@
      repeat (8) @(negedge clk);
      rst_n = 1'b1;
      axil_rst_n = 1'b1;
@@ -568,7 +611,7 @@
        wait_reset_end("power-on reset");
  
      case (test_name)
-@@ -1720,6 +2091,7 @@
+@@ -1720,6 +2127,7 @@
        "reset_core": run_reset_core();
        "reset_axil": run_reset_axil();
        "registers":  run_registers();
