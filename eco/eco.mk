@@ -43,3 +43,66 @@ $(ECO_BUILD)/1_synth.stamp: | $(ECO_RTL_DONE)
 
 .PHONY: eco-rtl eco-synth
 eco-synth: $(ECO_BUILD)/1_synth.v
+
+# -----------------------------------------------------------------------------
+# New logic, synthesized alone
+# -----------------------------------------------------------------------------
+
+# The ECO adds this netlist's cells to the 1.0 layout. Equivalence of the
+# result with the patched RTL's netlist shows that the two agree.
+ECO_LOGIC := plc_eco1_logic
+SOURCES_$(ECO_LOGIC)   := eco/$(ECO_LOGIC).sv
+SDC_$(ECO_LOGIC)       := constraints/$(ECO_LOGIC)_func.sdc
+
+.PHONY: eco-logic
+eco-logic: $(BUILD)/$(ECO_LOGIC)/1_synth.v
+
+# -----------------------------------------------------------------------------
+# ECO stage on the 1.0 top's final database
+# -----------------------------------------------------------------------------
+
+# The 1.0 database is read and never written. The stage adds the new logic,
+# places it in the region, stitches its scan flops, routes the changed nets
+# and fills the region again.
+ECO_START   := $(BUILD)/plc_top/6_final.odb
+ECO1_SCRIPTS := flow/eco1.tcl flow/timing.tcl
+eco_env      = $(call flow_env,plc_top) BUILD_DIR=$(ECO_BUILD)
+
+FLOW_LEFS_$(ECO_LEVEL)  := $(FLOW_LEFS_plc_top)
+GDS_BLOCKS_$(ECO_LEVEL) := $(GDS_BLOCKS_plc_top)
+GDS_FILES_$(ECO_LEVEL)  := $(GDS_FILES_plc_top)
+
+$(ECO_BUILD)/eco1_cells.tcl: $(BUILD)/$(ECO_LOGIC)/1_synth.v $(ECO_BUILD)/1_synth.v eco/logic_cells.py
+	@python3 eco/logic_cells.py $< --reference $(ECO_BUILD)/1_synth.v -o $@
+
+$(ECO_BUILD)/eco1.stamp: FORCE | $(ECO_START) $(ECO_BUILD)/eco1_cells.tcl
+	$(call update_stamp,$@,$(ECO_START) $(ECO_BUILD)/eco1_cells.tcl $(SDC_plc_top) $(FLOW_COMMON) \
+	  $(ECO1_SCRIPTS),$(FLOW_THREADS_plc_top))
+
+$(ECO_BUILD)/eco1_final.odb: $(ECO_BUILD)/eco1.stamp
+	@echo "ECO 1 of plc_top: $(ECO_BUILD)/eco1.log, $(ECO_BUILD)/reports/eco1.rpt"
+	@$(eco_env) START_DB=$(ECO_START) ECO_CELLS=$(ECO_BUILD)/eco1_cells.tcl \
+	  $(call flow_run,plc_top) flow/eco1.tcl > $(ECO_BUILD)/eco1.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/eco1.log; rm -f $@; exit 1; }
+	@sed -n 's/^summary: //p' $(ECO_BUILD)/eco1.log
+	@violations=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(ECO_BUILD)/eco1.log | tail -1); \
+	  echo "detailed route violations: $${violations:-none}"; \
+	  [ "$$violations" = 0 ] || { rm -f $@; exit 1; }
+
+# The final stage is the 1.0 top's own, on the ECO's routed database
+$(ECO_BUILD)/6_final.stamp: FORCE | $(ECO_BUILD)/eco1_final.odb
+	$(call update_stamp,$@,$(ECO_BUILD)/eco1_final.odb $(SDC_plc_top) $(FLOW_COMMON) $(FINAL_SCRIPTS),$(FLOW_THREADS_plc_top))
+
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v: $(ECO_BUILD)/6_final.stamp
+	@echo "final stage of the ECO top: $(ECO_BUILD)/6_final.log"
+	@$(eco_env) ROUTED_DB=$(ECO_BUILD)/eco1_final.odb $(call flow_run,plc_top) flow/final.tcl \
+	  > $(ECO_BUILD)/6_final.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/6_final.log; rm -f $(ECO_BUILD)/6_final.odb; exit 1; }
+	@sed -n 's/^summary: //p' $(ECO_BUILD)/6_final.log
+
+LAST_NETLIST_$(ECO_LEVEL) := $(ECO_BUILD)/6_final.v
+
+.SECONDARY: $(ECO_BUILD)/1_synth.stamp $(BUILD)/$(ECO_LOGIC)/1_synth.stamp $(ECO_BUILD)/eco1.stamp \
+            $(ECO_BUILD)/6_final.stamp
+.PHONY: eco
+eco: $(ECO_BUILD)/6_final.gds
