@@ -13,7 +13,7 @@ empty :=
 space := $(empty) $(empty)
 
 .DEFAULT_GOAL := synth
-.PHONY: all synth lane top test test-model test-bench early signoff equivalence handoff ci clean FORCE
+.PHONY: all synth lane top test test-model test-bench early signoff equivalence ci clean FORCE
 .SECONDEXPANSION:
 
 all: top
@@ -190,12 +190,17 @@ early: $(EARLY_INPUT_plc_lane) $(EARLY_INPUT_plc_top)
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_SCRIPTS += equivalence
 
+# Release 1.1: both levels of release 1.0, then the ECO top on the 1.0 top's
+# database. Sign-off judges the lane, the 1.0 top and the ECO top, and the
+# own checks run on each top with the 1.0 lanes.
 signoff:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+	rm -rf $(foreach level,$(LEVELS) $(ECO_LEVEL) $(ECO_LOGIC),$(BUILD)/$(level)) $(BUILD)/eco_view
 	$(MAKE) lane top
+	$(MAKE) eco eco-tb
 	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	for level in $(LEVELS) $(ECO_LEVEL); do signoff run signoff/$$level.toml || status=1; done; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 equivalence: $(foreach level,$(LEVELS),equivalence-$(level))
@@ -219,6 +224,10 @@ ci:
 	$(MAKE) flow-check
 	$(MAKE) flow-gate
 	$(MAKE) equivalence
+	$(MAKE) eco eco-tb
+	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$(ECO_LEVEL)_function
+	signoff run signoff/$(ECO_LEVEL).toml --early $(BUILD)/$(ECO_LEVEL)/eco1_final.def
+	$(MAKE) equivalence-$(ECO_LEVEL)
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -231,4 +240,5 @@ ci:
 # -----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/bench $(BUILD)/signoff $(BUILD)/handoff
+	rm -rf $(foreach level,$(LEVELS) $(ECO_LEVEL) $(ECO_LOGIC),$(BUILD)/$(level)) $(BUILD)/eco_view \
+	  $(BUILD)/bench $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_1_0

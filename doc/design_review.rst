@@ -141,3 +141,40 @@ The review of the first full pass raised these findings. Each has its test or ru
          from their lanes; lane budgets missed by up             registers; allocator fenced at the north end
          to 38 ps
    ====  ============================================  ========  ============================================  ==============================
+
+4 ECO 1 findings
+================
+
+ECO 1 adds the stall counter to the 1.0 top's layout (Interface
+Specification, section 5.1). Its plan was read for the same three kinds of
+failure, and five cases changed it. The sixth, that a rebuilt GDS would
+carry a new date and SHA-256, needed no change, because the GDS is written
+with zero time stamps. The table gives each case with the test or run that
+covers it.
+
+.. table:: ECO 1 findings
+
+   ====  ============================================  ========  ============================================  ==============================
+   ID    Failing case                                  Severity  Fix                                           Covered by
+   ====  ============================================  ========  ============================================  ==============================
+   E1    New flops hang on the nearest leaf buffer,    high      a new leaf buffer on the ungated ``clk``      ECO clock trace (every new
+         which may carry ``axil_clk`` or a gated                 tree beside the counters' own leaf; each new  clock pin to the ``clk`` port);
+         branch, so a 10-cycle stall reads 5; extra              clock pin traced to the ``clk`` port through  ECO report of every endpoint
+         sinks on a 1.0 leaf delay its flops                     buffers only; slack of every endpoint         whose slack moved; flat timing
+                                                                 compared before and after                     and clock report of the ECO
+                                                                                                               top; bench ``stalls``
+   E2    Copying the whole read mux and its hold       medium    1.0 cells kept; the counter is ORed in at     sign-off ``frozen`` and the
+         buffers exceeds the cell goal and reopens               the read mux's output and the ID's version    ``cells_added`` goal
+         every register's read path                              bits are patched there too, since synthesis
+                                                                 left no tie cells for them
+   E3    The 1.0 top is filled, so new cells find no   medium    fillers lifted only in the ECO region,        sign-off ``frozen`` placement;
+         free site with every other cell locked                  the covered ones left out and the rest put    drc runs whose windows cover
+                                                                 back after the route                          the region
+   E4    The stall condition holds during and after    medium    increment register cleared with the counter;  bench ``reset_core`` with
+         a core reset while ``bin_valid`` is held,               no cycle of the port's reset counted; first   ``bin_valid`` held and a read
+         so the first read after it is undefined                 cycle counted after a reset and a CLEAR       in the first cycle after the
+                                                                 stated in the specification                   reset; bench ``stalls``
+   E5    The plan listed the counters among the        low       the specification's rule holds for every      bench ``reset_axil``, every
+         AXI4-Lite registers, which an AXI4-Lite                 counter, ``CNT_STALLS`` included              counter read after an AXI4-
+         reset clears                                                                                          Lite reset alone
+   ====  ============================================  ========  ============================================  ==============================

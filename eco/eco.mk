@@ -65,6 +65,10 @@ eco-logic: $(BUILD)/$(ECO_LOGIC)/1_synth.v
 # places it in the region, stitches its scan flops, routes the changed nets
 # and fills the region again.
 ECO_START   := $(BUILD)/plc_top/6_final.odb
+
+# The region around the counters and the read mux at the south end of the
+# spine where the new cells go, in um
+ECO_REGION  := 190 56 218 96
 ECO1_SCRIPTS := flow/eco1.tcl flow/timing.tcl
 eco_env      = $(call flow_env,plc_top) BUILD_DIR=$(ECO_BUILD)
 
@@ -77,11 +81,11 @@ $(ECO_BUILD)/eco1_cells.tcl: $(BUILD)/$(ECO_LOGIC)/1_synth.v $(ECO_BUILD)/1_synt
 
 $(ECO_BUILD)/eco1.stamp: FORCE | $(ECO_START) $(ECO_BUILD)/eco1_cells.tcl
 	$(call update_stamp,$@,$(ECO_START) $(ECO_BUILD)/eco1_cells.tcl $(SDC_plc_top) $(FLOW_COMMON) \
-	  $(ECO1_SCRIPTS),$(FLOW_THREADS_plc_top))
+	  $(ECO1_SCRIPTS),$(FLOW_THREADS_plc_top) $(ECO_REGION))
 
 $(ECO_BUILD)/eco1_final.odb: $(ECO_BUILD)/eco1.stamp
 	@echo "ECO 1 of plc_top: $(ECO_BUILD)/eco1.log, $(ECO_BUILD)/reports/eco1.rpt"
-	@$(eco_env) START_DB=$(ECO_START) ECO_CELLS=$(ECO_BUILD)/eco1_cells.tcl \
+	@$(eco_env) START_DB=$(ECO_START) ECO_CELLS=$(ECO_BUILD)/eco1_cells.tcl ECO_REGION="$(ECO_REGION)" \
 	  $(call flow_run,plc_top) flow/eco1.tcl > $(ECO_BUILD)/eco1.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/eco1.log; rm -f $@; exit 1; }
 	@sed -n 's/^summary: //p' $(ECO_BUILD)/eco1.log
@@ -102,7 +106,56 @@ $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v: $(ECO_
 
 LAST_NETLIST_$(ECO_LEVEL) := $(ECO_BUILD)/6_final.v
 
+# The top's chain record with the new flops where the ECO stitched them
+$(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/eco1_final.odb $(BUILD)/plc_top/scan_chains.txt eco/scan_record.py
+	@python3 eco/scan_record.py $(BUILD)/plc_top/scan_chains.txt $(ECO_BUILD)/reports/eco1.rpt -o $@
+
+# -----------------------------------------------------------------------------
+# Own checks, equivalence and hand-off of the ECO top
+# -----------------------------------------------------------------------------
+
+# The checks and the hand-off read a level's files from BUILD/LEVEL. A view
+# folder holds the 1.0 lane and the ECO top under those names, and they run
+# there with the patched RTL. Equivalence runs in the build folder itself,
+# because the checker refuses paths through a link.
+ECO_VIEW := $(BUILD)/eco_view
+
+eco-view:
+	@mkdir -p $(ECO_VIEW)/signoff
+	@ln -sfn $(realpath $(BUILD))/plc_lane $(ECO_VIEW)/plc_lane
+	@ln -sfn $(realpath $(BUILD))/$(ECO_LEVEL) $(ECO_VIEW)/plc_top
+	@mkdir -p $(BUILD)/signoff/plc_lane $(BUILD)/signoff/$(ECO_LEVEL)
+	@ln -sfn $(realpath $(BUILD))/signoff/plc_lane $(ECO_VIEW)/signoff/plc_lane
+	@ln -sfn $(realpath $(BUILD))/signoff/$(ECO_LEVEL) $(ECO_VIEW)/signoff/plc_top
+
+ECO_VIEW_ARGS = BUILD=$(ECO_VIEW) SOURCES_plc_top="$(SOURCES_$(ECO_LEVEL))"
+
+eco-checks: eco-view $(ECO_BUILD)/scan_chains.txt
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(ECO_VIEW_ARGS) || status=1; \
+	$(MAKE) --no-print-directory flow-gate $(ECO_VIEW_ARGS) || status=1; \
+	$(MAKE) --no-print-directory equivalence-$(ECO_LEVEL) || status=1; \
+	exit $$status
+
+# Release 1.1 hands off the lane and the ECO top; release 1.0's set stays
+# available under its own folder
+handoff: eco-view
+	$(MAKE) --no-print-directory handoff-levels $(ECO_VIEW_ARGS) HANDOFF_DIR=$(BUILD)/handoff
+
+handoff-1.0: handoff-levels
+
+.PHONY: eco-view eco-checks handoff handoff-1.0
+
 .SECONDARY: $(ECO_BUILD)/1_synth.stamp $(BUILD)/$(ECO_LOGIC)/1_synth.stamp $(ECO_BUILD)/eco1.stamp \
             $(ECO_BUILD)/6_final.stamp
 .PHONY: eco
 eco: $(ECO_BUILD)/6_final.gds
+
+# Picture of the region for the run record
+ECO_NEW_CELLS := 'eco1_*' 'u_counters.cnt_stalls*' 'u_counters.stalls_q*' 'u_expander.bin_ready_copy*'
+
+doc/images/plc_top_eco_region.png: $(ECO_BUILD)/6_final.def eco/region_picture.py
+	python3 eco/region_picture.py $< --lef $(CELL_LEFS) --region $(ECO_REGION) --new $(ECO_NEW_CELLS) -o $@
+
+eco-images: doc/images/plc_top_eco_region.png
+.PHONY: eco-images

@@ -18,9 +18,9 @@ lassign [dict get $routing_layers $level] bottom top
 file mkdir $build/reports
 set report [open $build/reports/eco1.rpt w]
 
-# New cells go only into this box around the counters and the read mux at
-# the south end of the spine, in um
-set region {190.0 56.0 218.0 96.0}
+# New cells go only into the region, a box around the counters and the read
+# mux at the south end of the spine, in um
+set region $::env(ECO_REGION)
 lassign $region region_x0 region_y0 region_x1 region_y1
 
 # ----------------------------------------------------------------------------
@@ -181,6 +181,10 @@ set new_insts {}
 set new_flops {}
 foreach entry $eco_cells {
   lassign $entry name master_name connections
+
+  # Brackets escaped, as in the 1.0 names, so that netlist, DEF and SPEF
+  # name the register alike
+  set name [string map {"\\" "" "[" "\\[" "]" "\\]"} $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "eco1: no master $master_name"

@@ -9,9 +9,9 @@
 # whole layout again. The final files are checked and summed instead, and a
 # view is made again only when that sum changes.
 
-.PHONY: handoff
+.PHONY: handoff-levels
 
-HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_DIR     ?= $(BUILD)/handoff_1_0
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
@@ -142,4 +142,4 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
-handoff: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/manifest.tsv)
+handoff-levels: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/manifest.tsv)
