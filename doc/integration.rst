@@ -353,9 +353,13 @@ Every timing and drop figure that involves them is an estimate.
 9 Hand-off views
 ================
 
-``make handoff`` collects the views of both levels into
-``build/handoff/plc_lane/`` and ``build/handoff/plc_top/`` from the final
-databases of the layout flow, and writes a ``manifest.tsv`` beside them that
+Release 1.1 hands off the lane of release 1.0 and the top after ECO 1,
+whose module is still ``plc_top``. ``make handoff`` collects the views of
+both into ``build/handoff/plc_lane/`` and ``build/handoff/plc_top/``, the
+top's from the ECO's final database. ``make handoff-1.0`` collects the
+release 1.0 set from the 1.0 top into ``build/handoff_1_0/``. Either
+target takes the views from the final databases of the layout flow, and
+writes a ``manifest.tsv`` beside them that
 gives each file's size, SHA-256 sum and the file it was made from. It does
 not run any layout stage, and it fails if a final file is missing or if the
 lane's views were not written from the content of the lane's final

@@ -1,0 +1,128 @@
+==================
+Run record: ECO 1
+==================
+
+1 Change
+========
+
+ECO 1 adds the stall counter ``CNT_STALLS`` at 0x058 and reads version 2
+in ``ID`` (Interface Specification, section 5.1). The RTL change is
+``eco/rtl.patch`` on a copy of the 1.0 RTL, and synthesis of the patched
+top (35,858 cells) is the reference of the ECO's equivalence. The layout
+change is made on the final database of the 1.0 top by the stage
+``flow/eco1.tcl``, and the 1.0 top's final stage then fills, checks and
+extracts the result. The lane is not touched.
+
+The new logic is ``eco/plc_eco1_logic.sv``, synthesized alone with the
+top's script. Its ports are nets of the 1.0 layout found by query: the D
+net of ``bin_ready`` for a copy of that register, so that the stall
+condition loads nothing on the path to the ``bin_ready`` port, the
+buffered ``bin_valid``, the core reset and CLEAR registers, the AXI4-Lite
+read and write handshakes and addresses, and the D nets of the read data
+and response registers. The read mux of 1.0 is kept. The counter is ORed
+in at its output, and ``SLVERR`` at 0x058 is cleared there. The ID's
+version bits are patched at the same place, because synthesis of 1.0 folded
+the constant into the mux and left no tie cell for them.
+
+2 Runs
+======
+
+E1a placed the new logic as synthesized at the top's period. Its 32-bit
+incrementer came out as a chain of OR gates, which the synthesis estimate
+passed and the layout missed by 193.5 ps at SS (``cnt_stalls[30]``, 17
+gates between the counter's flops). The new logic is now synthesized for
+250 ps (constraints ``plc_eco1_logic_func.sdc``), which gives 241 cells,
+135 of them SLVT. E1b met timing with that netlist. E1c is the same stage
+with the new registers' names escaped as in the 1.0 database: sign-off's
+power check of run E1 (stopped) found the SPEF names of the unescaped
+registers in no net. E1c's GDS equals E1b's byte for byte (SHA-256
+``597e26f9...``). E2 is the whole sign-off of E1c with ``--record``, and
+C12 the own checks on it (``make eco-checks``).
+
+.. table:: ECO stage, run E1c
+
+   ====================================  ==============================
+   Figure                                Value
+   ====================================  ==============================
+   Cells added                           242 (241 new logic, 1 clock
+                                         leaf buffer)
+   Cells removed, resized, moved         0, 0, 0
+   Nets rerouted or new                  308 (stage); 365 by sign-off's
+                                         count of E2
+   Region                                x 190 to 218 um, y 56 to 96 um
+   Fillers of the region                 20,809 lifted; 19,721 put back
+                                         in place, 1,088 covered for
+                                         good, 55 new in gaps
+   Setup WNS at SS, before and after     +3.7 ps, +3.7 ps
+   Hold WNS at SS, before and after      +19.4 ps, +19.3 ps
+   Hold WNS at FF, before and after      +5.0 ps, +1.5 ps
+   Endpoints whose slack moved           30,369 by 0.5 ps or more or new,
+                                         none negative
+   ====================================  ==============================
+
+The stage compares the slack of every register input and output port
+before and after, with parasitics extracted from the routed wires each
+time. Most moves are small and come from the port budgets, which count
+from the register whose clock arrival lies nearest the mean: the new
+registers move that mean. The largest setup losses are at the patched D
+pins (``axil_rresp[1]`` from +337.4 to +134.7 ps, ``axil_rdata[4]`` from
++131.1 to +16.8 ps). The worst hold after the ECO is +1.5 ps at
+``u_regs.pool_base[17]`` (+5.1 ps before), an input path from
+``axil_wdata`` whose budget moved with the reference register.
+
+Every new clock pin reaches the ``clk`` port through buffers only, and no
+clock gate or the divider lies on the way. The report line of the first
+flop:
+
+.. code-block:: text
+
+   clock trace u_counters.cnt_stalls\[0\]$_DFF_P_: clkbuf_eco1_clk (BUFx8_ASAP7_75t_L)
+     <- clkbuf_8_11__f_clk (BUFx6f_ASAP7_75t_L) <- clkbuf_7_35_0_clk <- clkbuf_6_6__f_clk
+     <- clkbuf_5_3_0_clk <- clkbuf_4_3_0_clk <- clkbuf_leaf_0_clk <- clkbuf_2_0__f_clk
+     <- clkbuf_1_0_0_clk <- clkbuf_0_clk <- clock_trunk_1 <- clock_trunk_0 <- port clk
+
+The 34 new flops join top chain 20 between ``u_counters.cnt_records[5]``
+and ``u_counters.cnt_records[6]``, which brings that chain to 215 of the
+top's own flops (2,155 with the lanes' flops on it).
+
+The picture shows the region (white outline) with the 1.0 cells in grey,
+the new cells in red and the new leaf buffer in yellow
+(``eco/region_picture.py`` on the final DEF of E1c).
+
+.. image:: ../doc/images/plc_top_eco_region.png
+
+3 Sign-off and own checks
+=========================
+
+Sign-off's ``frozen`` check compares the ECO's final layout with the 1.0
+top's final DEF. Ports, pins, pin order, outline, placement and the M8, V8
+and M9 layers pass unchanged. It does not compare fillers, and an
+exception naming the 1,088 covered fillers failed as matching no change
+in a run of that check alone on E1b, so the list was dropped. Its figures are 242 cells
+added, none removed, resized or moved.
+
+The own checks of C12 on the ECO top with the 1.0 lanes all pass. Flat
+timing across both levels: setup +1.6 ps at SS, hold +1.3 ps at FF (1.0:
++1.3 and +2.4 ps). The clock report counts 14,121 top flops (34 more than
+1.0), insertion 439.4 ps at most and skew 78.8 ps across all lanes and the
+top. Hold cells stay at 0.49% of the top and 2.12% of the block, SLVT at
+24.4% of the top and 11.6% of the block. Chain 20 shifts 256 of 256 bits.
+The static drop estimate at the specification's macro power is 1.027% on
+VDD and 0.856% on VSS, as for 1.0.
+
+4 DRC windows
+=============
+
+Sign-off's DRC of the top checks 343 of the die's 1,715 windows, each
+9.96 um square. ``eco/drc_windows.py`` lists the 30 windows in which the
+ECO placed a cell or routed a net, from the 1.0 and ECO final DEF files,
+and reads which of them a DRC run checked. Seed 2 (run D3) checked 20 of
+the 30.
+
+5 Not checked
+=============
+
+The fillers of the region are outside sign-off's ``frozen`` check, and
+the ECO's report names those it removed. The stall counter's 32-bit wrap is
+reached only in the model's tests. Hold at FF is thin after the ECO
+(+1.5 ps in the flow, +1.3 ps flat).
