@@ -212,7 +212,10 @@ equivalence-%: $$(LAST_NETLIST_$$*) $(BUILD)/%/1_synth.v FORCE
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Each partial sign-off run gets its own folder, since a run empties it.
+# Each partial sign-off run gets its own folder, since a run empties it. The
+# ECO top's netlist is proved against the patched RTL's by sign-off's equiv
+# check, in about two minutes; the own equivalence run of the ECO top takes
+# longer than CI allows and runs in make signoff.
 CI_DIR := $(BUILD)/ci
 
 ci:
@@ -225,9 +228,8 @@ ci:
 	$(MAKE) flow-gate
 	$(MAKE) equivalence
 	$(MAKE) eco eco-tb
-	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$(ECO_LEVEL)_function
+	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench,coverage,mutants,equiv --out $(CI_DIR)/$(ECO_LEVEL)_function
 	signoff run signoff/$(ECO_LEVEL).toml --early $(BUILD)/$(ECO_LEVEL)/eco1_final.def
-	$(MAKE) equivalence-$(ECO_LEVEL)
 
 # -----------------------------------------------------------------------------
 # Hand-off views

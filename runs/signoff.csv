@@ -31,3 +31,20 @@ plc_top,setup_slack_ns,0.00401
 plc_top,synth_cells,35782
 plc_top,timed_endpoints,61972
 plc_top,wire_length_um,642326
+plc_top_eco,bench_farthest_lane_latency,5
+plc_top_eco,bench_records_per_kcycle,8000
+plc_top_eco,bench_words_per_kcycle,4000
+plc_top_eco,cell_area_um2,8890.59
+plc_top_eco,core_area_um2,166417
+plc_top_eco,die_area_um2,170020
+plc_top_eco,die_aspect,1.40005
+plc_top_eco,excepted_endpoints,12
+plc_top_eco,exceptions,3
+plc_top_eco,hold_slack_ns,0.003668
+plc_top_eco,max_delays_ns,0.69
+plc_top_eco,period_ns,0.69
+plc_top_eco,power_mw,717.002
+plc_top_eco,setup_slack_ns,0.003987
+plc_top_eco,synth_cells,35850
+plc_top_eco,timed_endpoints,62108
+plc_top_eco,wire_length_um,646142

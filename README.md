@@ -10,18 +10,78 @@ register-file macros in each lane (80 in all).
 
 ![plc_top, routed](doc/images/plc_top.png)
 
-**Status: release 1.0, commit `8003b2a` (tag `v1.0`), is signed off at
-both levels.** Run K1, `make signoff` in a clean checkout of that commit
-with an empty build folder, gave SIGNOFF PASS for the lane (29 checks
-passed) and the top (30 passed), and every own check passed. The release
-bars (`signoff run --release`) pass for the lane (run V3) and the top (run
-V4) on K1's build. `signoff/pending` is empty (the file is absent). RTL
-frozen at commit `f773a89`, with one later fix (commit `80c6ac9`). K1's
-build equals the project build byte for byte (lane runs m3 to m5, top
-runs T23 to T25), which runs G2 and F10 judged with `--record`. Figures
-that rest on the register files' typical-only timing and power views are
-estimates. The flow, synthesis, simulation and equivalence tools are
-given in `tools/README.rst`.
+**Status: ECO 1 (release 1.1 candidate) is signed off on the layout of
+release 1.0.** The top after ECO 1, sign-off configuration `plc_top_eco`,
+gave SIGNOFF PASS with 30 checks passed in run E2 (`--record`), on the
+build of commit `456b1fb` (the ECO's database and netlist equal those of
+the later commits). The lane is unchanged. Release 1.0, commit `8003b2a`
+(tag `v1.0`), stays signed off at both levels (run K1). Release 1.1 is
+not tagged yet: the clean-checkout `make signoff` of the commit to be
+tagged and the release bars of `plc_top_eco` are open (section Release
+1.1). `signoff/pending` is empty (the file is absent). Figures that rest on
+the register files' typical-only timing and power views are estimates. The
+flow, synthesis, simulation and equivalence tools are given in
+`tools/README.rst`.
+
+## Release 1.1 (ECO 1)
+
+ECO 1 adds the binner stall counter `CNT_STALLS` at 0x058 and reads
+version 2 in `ID` (Interface Specification, section 5.1). The RTL change
+is `eco/rtl.patch` on a copy of the locked 1.0 RTL, and the testbench
+change is `eco/tb.patch` on a copy of the 1.0 bench. The layout change is
+a scripted stage (`flow/eco1.tcl`) on the 1.0 top's final database, which
+adds the new logic in a region of the south spine with every 1.0 cell
+locked. `make lane top` still builds the 1.0 databases, whose GDS keep
+their released SHA-256 sums (`15bfbf14...019de`, `782a7daf...f48d9e`).
+The run record is `runs/eco1.rst`.
+
+![ECO region](doc/images/plc_top_eco_region.png)
+
+The table gives the figures of the ECO top from sign-off run E2 and the
+own checks of run C12, both on the build of commit `456b1fb`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of `plc_top_eco` | SIGNOFF PASS | SIGNOFF PASS, 30 passed (antenna, rebuilt, faults and record not applicable) | E2 |
+| Core clock, slow corner | 690 ps, setup slack >= 0 | +3.99 ps (1.0: +4.01 ps) | E2 |
+| Hold | >= 0 | +3.67 ps (mode `shift`, FF), +4.06 ps in `func` (1.0: +5.04 ps) | E2 |
+| Start cells moved | 0 | 0, none removed or resized | E2 (`frozen`) |
+| Cells added | <= 600 | 242 (241 of the new logic, one clock leaf buffer) | E2 |
+| Nets rerouted | | 365 | E2 |
+| Ports, pins, pin order, outline, placement, M8, V8, M9 | unchanged | unchanged | E2 (`frozen`) |
+| Equivalence with the patched RTL | equivalent | `equiv` and `rtl` pass at sign-off; the own `make equivalence-plc_top_eco` gave no answer (listed below) | E2, C12, Q1, Q2 |
+| Die, aspect | <= 171,700 um2, 1.39 to 1.41 | 170,020 um2, 1.4001 | E2 |
+| Static IR drop, top | <= 2.0% | VDD 1.89%, VSS 1.55% (estimate) | E2 |
+| Flat timing across both levels | >= 0 | setup +1.6 ps (SS), hold +1.3 ps (FF) | C12 |
+| Insertion, clk / axil_clk | <= 650 / 765 ps | 443.9 / 425.0 ps | C12 |
+| Skew, all lanes and top | <= 120 ps | 78.8 ps | C12 |
+| New clock sinks | on the ungated `clk` tree | 34 flops on a new leaf buffer, each traced to the `clk` port through buffers only; the top's flops count 14,121 | E1c, C12 |
+| Hold cells, SLVT | < 7%, <= 35% | block 2.12%, 11.63% | C12 |
+| Scan | every chain shifts | 36 top chains; chain 20 now holds 215 of the top's own flops and shifts 256 of 256 bits | C12 |
+| Testbench | every run | 12 runs pass on the patched RTL; workload 8,000 records and 4,000 words per 1,000 cycles, latency 5, as 1.0 | E2, M4 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 6, 21 and 98 as on 1.0 | E2 |
+| DRC windows of the ECO | each checked in some run | 23 of 30 after the default seed (E2) and seed 2 (D3); seed 3 (D5) running | E2, D3 |
+
+Still open for release 1.1:
+
+- The clean-checkout `make signoff` of the commit to be tagged, `signoff
+  run --release` on `plc_top_eco`, and the tag `v1.1` have not been run.
+- Seven of the 30 DRC windows that the ECO touched (19,2, 20,1, 20,2,
+  21,1, 21,2, 21,3, 21,5, counted in 9.96 um windows from the die's lower
+  left corner) were not among the windows of E2 and D3.
+- The own equivalence run of the ECO top (`make equivalence-plc_top_eco`,
+  part of `make eco-checks` and so of `make signoff`) ended without an
+  answer ("no relation between the registers was found") in run C12, in
+  Q1 with the 1.0 synthesis as its guide and in Q2 with both resets named
+  (budget used up after 2,310 s). It stays in as a listed miss, so `make
+  signoff` exits 1 on it; sign-off's `equiv` and `rtl` checks proved the
+  same netlist against the patched RTL's netlist and against the RTL in
+  E2. CI runs sign-off's `equiv` on the ECO.
+- Hold after the ECO is thinner: +3.67 ps at sign-off, +1.3 ps flat at FF.
+- Sign-off's `frozen` check does not compare fillers, so the 1,088 fillers
+  that the new cells cover are named in the ECO's report and cannot be
+  listed under `except` (a name that matches no change fails).
+- The stall counter's 32-bit wrap is reached only in the model's tests.
 
 ## Release 1.0
 
@@ -33,14 +93,14 @@ given in `tools/README.rst`.
 | Top | SIGNOFF PASS, 30 passed (K1); release bars SIGNOFF PASS, 30 passed (V4) |
 | Own checks in K1 | floorplan check 23 passed; flat timing, clock report, hold cells, Vt mix, reset, scan chains and shift of both levels, static drop estimate, flow gate and equivalence of both levels: all pass |
 | Pending list | empty: `signoff/pending` is absent, and no check of K1, V3 or V4 failed |
-| Hand-off | `make handoff` writes `build/handoff/plc_lane/` and `build/handoff/plc_top/`, each with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, and SDC of modes `func` and `shift`, and a `manifest.tsv` of sizes, SHA-256 sums and sources (Integration Notes, section 9). Run K2 on K1's build gave the same sums as run H3 on the project build for all 22 views. |
+| Hand-off | `make handoff` (now `make handoff-1.0`, into `build/handoff_1_0/`) writes `build/handoff/plc_lane/` and `build/handoff/plc_top/`, each with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, and SDC of modes `func` and `shift`, and a `manifest.tsv` of sizes, SHA-256 sums and sources (Integration Notes, section 9). Run K2 on K1's build gave the same sums as run H3 on the project build for all 22 views. |
 | GDS | written with zero time stamps; SHA-256 `15bfbf14...019de` (lane), `782a7daf...f48d9e` (top), the same in K1 and in the project build |
 | Run record | `runs/release_1_0.rst` |
 
 The figures of the table below are K1's unless a run is named: its
 sign-off runs and own checks gave the same figures as G2, F10 and C11.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Figures from run K1 on the build of commit `8003b2a` unless a run says
 otherwise; the runs are listed in `runs/runs.rst`. Runs G2 and F10 (sign-off
@@ -127,9 +187,12 @@ equivalence tools, their versions and the step that each runs are given in
 | `make checks` | the project's own checks (flat timing, clocks, hold cells, Vt mix, reset, scan) |
 | `make flow-check`, `make flow-gate` | floorplan and scan targets; the flow's final reports against `signoff/pending` |
 | `make equivalence` | equivalence of each level's final netlist with the RTL |
-| `make signoff` | every level from a clean build to GDS, then sign-off of both levels, then every own check (floorplan, `make checks` with the static drop estimate, flow gate, equivalence) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
-| `make ci` | what CI runs on every landing (about 13 minutes, runs R2 and R4) |
+| `make eco` | ECO 1 on the 1.0 top: patched RTL, its synthesis, the new logic's synthesis, the ECO stage and the final stage to GDS |
+| `make test-eco` | every run of the ECO's testbench in the simulator, on the patched RTL |
+| `make eco-checks` | the own checks, the flow gate and equivalence on the ECO top with the 1.0 lanes |
+| `make signoff` | both 1.0 levels and the ECO from a clean build to GDS, then sign-off of the lane, the 1.0 top and the ECO top, then every own check on both tops |
+| `make handoff` | release 1.1 views: GDS, LEF, Liberty, netlist, SPEF and SDC of the lane and of the ECO top; `make handoff-1.0` gives release 1.0's |
+| `make ci` | what CI runs on every landing, the ECO's layout, function checks, early sign-off and equivalence included |
 
 ## Documents
 
@@ -155,3 +218,5 @@ Budgets, the Design Review Table and the Integration Notes beside it in
 | `doc/` | specification and its chapters, review table, integration notes |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything specific to the team's four tools |
+| `eco/` | ECO 1: RTL and testbench patches, the new logic, its make rules and scripts |
+| `designs/` | design files of the lane and of the ECO top for sign-off |
