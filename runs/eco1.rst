@@ -94,6 +94,38 @@ the new cells in red and the new leaf buffer in yellow
 3 Sign-off and own checks
 =========================
 
+E2, the whole sign-off of the ECO top with ``--record``, gave SIGNOFF PASS
+with 30 checks passed (antenna, rebuilt, faults and record not
+applicable). Its 17 figures are written to ``runs/signoff.csv`` under
+``plc_top_eco``.
+
+.. code-block:: text
+
+   E2, plc_top_eco (65 min 48 s, -j 12, beside other runs)
+   PASS  equiv        6 of 6 items passed, 128 s
+   PASS  rtl          6 of 6 items passed, 263 s
+   PASS  frozen       8 of 8 items passed, 269 s
+   PASS  mutants      2 of 2 items passed, 480 s
+   PASS  drc          3 of 3 items passed, 2065 s
+   PASS  ir           2 of 2 items passed, 2306 s
+   PASS  slack        42 of 42 items passed, 2759 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS plc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. table:: Sign-off figures of the 1.0 top (F10) and the ECO top (E2)
+
+   =============================  ============  ============
+   Figure                         1.0 (F10)     ECO (E2)
+   =============================  ============  ============
+   Setup slack, SS                +4.01 ps      +3.99 ps
+   Hold slack, worst mode at FF   +5.04 ps      +3.67 ps
+   Timed endpoints                61,972        62,108
+   Cell area                      8,860.5 um2   8,890.6 um2
+   Wire length                    642,326 um    646,142 um
+   Power on the workload          716.96 mW     717.00 mW
+   IR drop VDD / VSS              1.89 / 1.55%  1.89 / 1.55%
+   =============================  ============  ============
+
 Sign-off's ``frozen`` check compares the ECO's final layout with the 1.0
 top's final DEF. Ports, pins, pin order, outline, placement and the M8, V8
 and M9 layers pass unchanged. It does not compare fillers, and an
@@ -101,7 +133,8 @@ exception naming the 1,088 covered fillers failed as matching no change
 in a run of that check alone on E1b, so the list was dropped. Its figures are 242 cells
 added, none removed, resized or moved.
 
-The own checks of C12 on the ECO top with the 1.0 lanes all pass. Flat
+The own checks of C12 on the ECO top with the 1.0 lanes pass, except its
+own equivalence run, which is listed as a miss below. Flat
 timing across both levels: setup +1.6 ps at SS, hold +1.3 ps at FF (1.0:
 +1.3 and +2.4 ps). The clock report counts 14,121 top flops (34 more than
 1.0), insertion 439.4 ps at most and skew 78.8 ps across all lanes and the
@@ -110,14 +143,40 @@ top. Hold cells stay at 0.49% of the top and 2.12% of the block, SLVT at
 The static drop estimate at the specification's macro power is 1.027% on
 VDD and 0.856% on VSS, as for 1.0.
 
+The own equivalence run (``make equivalence-plc_top_eco``, the checker
+of the team's tools in mode ``replace`` with the patched RTL as reference)
+ended without an answer three times: in C12 with the patched top's
+synthesis as its guide, in Q1 with the 1.0 top's, and in Q2 with both reset
+inputs held for 40 cycles, where its budget ran out after 2,310 s. Each
+time it named the AXI4-Lite outputs and the ``read_ready`` register as
+suspects and left 2,275 registers of the reference unpaired, among them
+``u_expander.head``, which the ECO does not touch. The cause was not found.
+Sign-off's ``equiv`` (against the patched RTL's netlist) and ``rtl``
+(against the RTL) checks passed on the same netlist in E2, and CI runs
+sign-off's ``equiv`` on the ECO instead. The miss stays in ``make
+eco-checks``, so ``make signoff`` exits 1 on it.
+
 4 DRC windows
 =============
 
 Sign-off's DRC of the top checks 343 of the die's 1,715 windows, each
 9.96 um square. ``eco/drc_windows.py`` lists the 30 windows in which the
 ECO placed a cell or routed a net, from the 1.0 and ECO final DEF files,
-and reads which of them a DRC run checked. Seed 2 (run D3) checked 20 of
-the 30.
+and reads which of them a DRC run checked. It failed, as it should, while
+windows were left unchecked.
+
+.. table:: DRC runs of the ECO top and the ECO's windows they checked
+
+   =====  ==========  ========  ==================  ==============
+   Run    Seed        Windows   ECO windows         Found
+   =====  ==========  ========  ==================  ==============
+   E2     default     343       19 of 30            nothing
+   D3     2           343       20 of 30            nothing
+   =====  ==========  ========  ==================  ==============
+
+Together they checked 23 of the 30. Windows 19,2, 20,1, 20,2, 21,1, 21,2,
+21,3 and 21,5 (column and row from the lower left corner) were in neither
+draw.
 
 5 Not checked
 =============

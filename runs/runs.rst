@@ -105,6 +105,15 @@ A record of each decision stands beside this table.
    V3     lane   release bars     +5.8        -               +1.9         -         0          4,648.1       ``release_1_0.rst``
    V4     top    release bars     +4.0        -               +5.0         -         0          8,860.5       ``release_1_0.rst``
    R4     both   CI, final        +2.8/+3.7   0               +2.8/+5.0    0         0          -             ``release_1_0.rst``
+   E1a    ECO    ECO stage        -193.5      -               +1.4         -         0          -             ``eco1.rst``
+   E1b    ECO    ECO stage        +3.7        0               +1.5         -         0          8,890.6       ``eco1.rst``
+   E1c    ECO    ECO stage        +3.7        0               +1.5         -         0          8,890.6       ``eco1.rst``
+   E2     ECO    whole sign-off   +4.0        -               +3.7         -         0          8,890.6       ``eco1.rst``
+   C12    ECO    own checks       +1.6 flat   -               +1.3 flat    -         -          -             ``eco1.rst``
+   Q1     ECO    equivalence      -           -               -            -         -          -             ``eco1.rst``
+   Q2     ECO    equivalence      -           -               -            -         -          -             ``eco1.rst``
+   D3     ECO    drc, seed 2      -           -               -            -         0          -             ``eco1.rst``
+   R5     all    CI               -           -               -            -         -          -             ``eco1.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -176,3 +185,13 @@ passing; K2 is ``make handoff`` on K1's build, and V3 and V4 are the lane's
 and the top's whole sign-off runs with ``--release`` on it.
 R4 is ``.ci/run`` on a clean checkout of commit ``82c9b60`` with an empty
 home folder; it passed in 770 s.
+E1a to E1c are the ECO stage of ECO 1 on the 1.0 top's final database
+(E1a with the new logic synthesized at the top's period, E1b at 250 ps,
+E1c with the new registers' names escaped), each followed by the 1.0
+top's final stage. E2 is the whole sign-off of the ECO top with
+``--record`` (SIGNOFF PASS), C12 ``make eco-checks`` on it, Q1 and Q2 the
+own equivalence of the ECO top with the 1.0 synthesis as guide and with
+both resets named (no answer in either), and D3 the ECO top's ``--only
+drc`` run with ``--seed 2``. R5 is ``.ci/run`` on a clean checkout of
+commit ``d09b444``; it failed at the own equivalence of the ECO top, which
+CI no longer runs.
