@@ -218,18 +218,40 @@ equivalence-%: $$(LAST_NETLIST_$$*) $(BUILD)/%/1_synth.v FORCE
 # longer than CI allows and runs in make signoff.
 CI_DIR := $(BUILD)/ci
 
+# The function checks of every level run beside the layout of both levels,
+# and the ECO top's early run and equivalence beside the 1.0 checks, each
+# with its own log; each run's exit status is kept and judged at the end.
+CI_FUNCTION = lock,design,bench,coverage,mutants
+
+ci_background = ( signoff run signoff/$(1).toml $(2) -j 4 --out $(CI_DIR)/$(3) > $(CI_DIR)/$(3).log 2>&1; \
+                  echo $$? > $(CI_DIR)/$(3).rc ) &
+ci_judge      = for run in $(1); do \
+                  echo "== $$run"; grep -v 'note: survivor' $(CI_DIR)/$$run.log; \
+                  [ "$$(cat $(CI_DIR)/$$run.rc 2>/dev/null)" = 0 ] || { echo "CI run $$run failed"; status=1; }; \
+                done
+
 ci:
 	$(MAKE) test
-	signoff run signoff/plc_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/plc_lane_function
-	signoff run signoff/plc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/plc_top_function
-	$(MAKE) lane top
-	$(MAKE) early
-	$(MAKE) flow-check
-	$(MAKE) flow-gate
-	$(MAKE) equivalence
-	$(MAKE) eco eco-tb
-	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench,coverage,mutants,equiv --out $(CI_DIR)/$(ECO_LEVEL)_function
-	signoff run signoff/$(ECO_LEVEL).toml --early $(BUILD)/$(ECO_LEVEL)/eco1_final.def
+	$(MAKE) eco-rtl eco-tb
+	rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	status=0; \
+	$(call ci_background,plc_lane,--only $(CI_FUNCTION),plc_lane_function) \
+	$(call ci_background,plc_top,--only $(CI_FUNCTION),plc_top_function) \
+	$(call ci_background,$(ECO_LEVEL),--only $(CI_FUNCTION),$(ECO_LEVEL)_function) \
+	$(MAKE) lane top eco || status=1; \
+	wait; \
+	$(call ci_judge,plc_lane_function plc_top_function $(ECO_LEVEL)_function); \
+	exit $$status
+	status=0; \
+	$(call ci_background,$(ECO_LEVEL),--early $(BUILD)/$(ECO_LEVEL)/eco1_final.def,$(ECO_LEVEL)_early) \
+	$(call ci_background,$(ECO_LEVEL),--only equiv,$(ECO_LEVEL)_equiv) \
+	$(MAKE) early || status=1; \
+	$(MAKE) flow-check || status=1; \
+	$(MAKE) flow-gate || status=1; \
+	$(MAKE) equivalence || status=1; \
+	wait; \
+	$(call ci_judge,$(ECO_LEVEL)_early $(ECO_LEVEL)_equiv); \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Hand-off views
