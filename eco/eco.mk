@@ -159,3 +159,15 @@ doc/images/plc_top_eco_region.png: $(ECO_BUILD)/6_final.def eco/region_picture.p
 
 eco-images: doc/images/plc_top_eco_region.png
 .PHONY: eco-images
+
+# DRC windows that the ECO touched, and which of them the DRC runs named in
+# ECO_DRC_RUNS (their drc folders) checked
+ECO_DRC_RUNS ?= $(BUILD)/signoff/$(ECO_LEVEL)/drc
+
+$(ECO_BUILD)/drc_windows.json: $(BUILD)/plc_top/6_final.def $(ECO_BUILD)/6_final.def eco/drc_windows.py
+	python3 eco/drc_windows.py targets --start $(BUILD)/plc_top/6_final.def --eco $(ECO_BUILD)/6_final.def -o $@
+
+eco-drc-coverage: $(ECO_BUILD)/drc_windows.json
+	$(or $(PYTHON_EXE),python3) eco/drc_windows.py coverage --targets $< $(ECO_DRC_RUNS)
+
+.PHONY: eco-drc-coverage
