@@ -172,11 +172,17 @@ windows were left unchecked.
    =====  ==========  ========  ==================  ==============
    E2     default     343       19 of 30            nothing
    D3     2           343       20 of 30            nothing
+   D5     3           343       23 of 30            nothing
+   D6     4           343       see below           nothing
    =====  ==========  ========  ==================  ==============
 
-Together they checked 23 of the 30. Windows 19,2, 20,1, 20,2, 21,1, 21,2,
-21,3 and 21,5 (column and row from the lower left corner) were in neither
-draw.
+E2, D3 and D5 together checked 25 of the 30, and D6 added window 21,2
+(column and row from the lower left corner). Windows 20,1, 20,2, 21,1 and
+21,3 remained. The draw of a seed is fixed once its window layouts are
+written, so seeds 5 to 15 were started with one core each, their windows
+read, and each run stopped: seeds 9 (20,2 and 21,3), 11 (20,1 and 20,2)
+and 12 (21,1) cover the rest between them, and they run again in full as
+D7, D8 and D9 (section 6).
 
 5 Not checked
 =============

@@ -114,6 +114,10 @@ A record of each decision stands beside this table.
    Q2     ECO    equivalence      -           -               -            -         -          -             ``eco1.rst``
    D3     ECO    drc, seed 2      -           -               -            -         0          -             ``eco1.rst``
    R5     all    CI               -           -               -            -         -          -             ``eco1.rst``
+   D5     ECO    drc, seed 3      -           -               -            -         0          -             ``eco1.rst``
+   D6     ECO    drc, seed 4      -           -               -            -         0          -             ``eco1.rst``
+   R6     all    CI               -           -               -            -         -          -             ``eco1.rst``
+   R7     all    CI               -           -               -            -         -          -             ``eco1.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -195,3 +199,8 @@ both resets named (no answer in either), and D3 the ECO top's ``--only
 drc`` run with ``--seed 2``. R5 is ``.ci/run`` on a clean checkout of
 commit ``d09b444``; it failed at the own equivalence of the ECO top, which
 CI no longer runs.
+D5 and D6 repeat D3 with seeds 3 and 4. R6 is ``.ci/run`` on a clean
+checkout of commit ``ccdf265`` (passed in 1,852 s beside other runs; its
+clean build gave the released 1.0 GDS sums and the ECO GDS of the project
+build), and R7 the same on commit ``1cacb0f``, whose CI runs the function
+checks beside the layout (passed in 1,263 s).

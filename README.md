@@ -17,8 +17,11 @@ build of commit `456b1fb` (the ECO's database and netlist equal those of
 the later commits). The lane is unchanged. Release 1.0, commit `8003b2a`
 (tag `v1.0`), stays signed off at both levels (run K1). Release 1.1 is
 not tagged yet: the clean-checkout `make signoff` of the commit to be
-tagged and the release bars of `plc_top_eco` are open (section Release
-1.1). `signoff/pending` is empty (the file is absent). Figures that rest on
+tagged and the release bars of `plc_top_eco` have not been run (section
+Release 1.1). CI (`.ci/run`, with the ECO's layout, function checks,
+early sign-off and equivalence) passed on a clean checkout of commit
+`1cacb0f` in 1,263 s (run R7); the clean build of R6 gave the released
+1.0 GDS sums and the ECO GDS of the project build (`597e26f9...`). `signoff/pending` is empty (the file is absent). Figures that rest on
 the register files' typical-only timing and power views are estimates. The
 flow, synthesis, simulation and equivalence tools are given in
 `tools/README.rst`.
@@ -60,15 +63,16 @@ own checks of run C12, both on the build of commit `456b1fb`.
 | Scan | every chain shifts | 36 top chains; chain 20 now holds 215 of the top's own flops and shifts 256 of 256 bits | C12 |
 | Testbench | every run | 12 runs pass on the patched RTL; workload 8,000 records and 4,000 words per 1,000 cycles, latency 5, as 1.0 | E2, M4 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 6, 21 and 98 as on 1.0 | E2 |
-| DRC windows of the ECO | each checked in some run | 23 of 30 after the default seed (E2) and seed 2 (D3); seed 3 (D5) running | E2, D3 |
+| DRC windows of the ECO | each checked in some run | 26 of 30 after seeds default, 2, 3 and 4, each run clean; seeds 9, 11 and 12, which draw the last four, run as D7 to D9 (see the run record) | E2, D3, D5, D6 |
 
 Still open for release 1.1:
 
 - The clean-checkout `make signoff` of the commit to be tagged, `signoff
   run --release` on `plc_top_eco`, and the tag `v1.1` have not been run.
-- Seven of the 30 DRC windows that the ECO touched (19,2, 20,1, 20,2,
-  21,1, 21,2, 21,3, 21,5, counted in 9.96 um windows from the die's lower
-  left corner) were not among the windows of E2 and D3.
+- Four of the 30 DRC windows that the ECO touched (20,1, 20,2, 21,1 and
+  21,3, counted in 9.96 um windows from the die's lower left corner) were
+  not among the windows of E2, D3, D5 and D6. `make eco-drc-coverage`
+  lists them.
 - The own equivalence run of the ECO top (`make equivalence-plc_top_eco`,
   part of `make eco-checks` and so of `make signoff`) ended without an
   answer ("no relation between the registers was found") in run C12, in
@@ -192,7 +196,8 @@ equivalence tools, their versions and the step that each runs are given in
 | `make eco-checks` | the own checks, the flow gate and equivalence on the ECO top with the 1.0 lanes |
 | `make signoff` | both 1.0 levels and the ECO from a clean build to GDS, then sign-off of the lane, the 1.0 top and the ECO top, then every own check on both tops |
 | `make handoff` | release 1.1 views: GDS, LEF, Liberty, netlist, SPEF and SDC of the lane and of the ECO top; `make handoff-1.0` gives release 1.0's |
-| `make ci` | what CI runs on every landing, the ECO's layout, function checks, early sign-off and equivalence included |
+| `make ci` | what CI runs on every landing, the ECO's layout, function checks, early sign-off and equivalence included (1,263 s in run R7) |
+| `make eco-drc-coverage` | the DRC windows that the ECO touched and which of them the runs in `ECO_DRC_RUNS` checked |
 
 ## Documents
 
