@@ -173,7 +173,7 @@ windows were left unchecked.
    E2     default     343       19 of 30            nothing
    D3     2           343       20 of 30            nothing
    D5     3           343       23 of 30            nothing
-   D6     4           343       see below           nothing
+   D6     4           343       25 of 30            nothing
    =====  ==========  ========  ==================  ==============
 
 E2, D3 and D5 together checked 25 of the 30, and D6 added window 21,2
@@ -182,7 +182,7 @@ E2, D3 and D5 together checked 25 of the 30, and D6 added window 21,2
 written, so seeds 5 to 15 were started with one core each, their windows
 read, and each run stopped: seeds 9 (20,2 and 21,3), 11 (20,1 and 20,2)
 and 12 (21,1) cover the rest between them, and they run again in full as
-D7, D8 and D9 (section 6).
+D7, D8 and D9 with five cores each (section 6).
 
 5 Not checked
 =============
@@ -191,3 +191,12 @@ The fillers of the region are outside sign-off's ``frozen`` check, and
 the ECO's report names those it removed. The stall counter's 32-bit wrap is
 reached only in the model's tests. Hold at FF is thin after the ECO
 (+1.5 ps in the flow, +1.3 ps flat).
+
+6 Release 1.1
+=============
+
+The tag ``v1.1`` is not set. The clean-checkout ``make signoff`` of the
+commit to be tagged (about two and a half hours with the ECO's sign-off)
+and ``signoff run --release`` on ``plc_top_eco`` have not been run. The DRC
+runs D7 to D9 (seeds 9, 11 and 12) were started on the build of E2 to
+check the last four windows; their result is not part of this record.
