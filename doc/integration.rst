@@ -279,6 +279,10 @@ of each netlist.
    Top, chains 33 to 35              33 to 35            2,123
    ================================  ==================  ==================
 
+In release 1.1 the ECO's 34 new flops join the chain at ``scan_in[20]``
+(lane 5, chain 0), which then holds 2,155 flops (run C12), so a full load
+takes 2,155 shift cycles. The figures below are those of release 1.0.
+
 A full load therefore takes 2,123 shift cycles, 21.2 us at the 100 MHz shift
 clock. The chip must meet these conditions:
 
@@ -326,8 +330,9 @@ lane's reference, and on that wire, which is unchecked.
 8 Open items
 ============
 
-Both levels are signed off at release 1.0 (commit ``8003b2a``, tag
-``v1.0``): ``make signoff`` in a clean checkout of that commit (run K1)
+The top after ECO 1 (release 1.1, not tagged yet) is signed off on the
+1.0 top's layout (run E2), with the 1.0 lane. Both levels are signed off
+at release 1.0 (commit ``8003b2a``, tag ``v1.0``): ``make signoff`` in a clean checkout of that commit (run K1)
 gave SIGNOFF PASS at both levels, and the release bars pass at both (runs
 V3 and V4). The items below stand open with their figures and concern the
 chip.
