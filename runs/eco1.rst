@@ -174,6 +174,9 @@ windows were left unchecked.
    D3     2           343       20 of 30            nothing
    D5     3           343       23 of 30            nothing
    D6     4           343       25 of 30            nothing
+   D7     9           343       23 of 30            nothing
+   D8     11          343       21 of 30            nothing
+   D9     12          343       20 of 30            nothing
    =====  ==========  ========  ==================  ==============
 
 E2, D3 and D5 together checked 25 of the 30, and D6 added window 21,2
@@ -181,8 +184,10 @@ E2, D3 and D5 together checked 25 of the 30, and D6 added window 21,2
 21,3 remained. The draw of a seed is fixed once its window layouts are
 written, so seeds 5 to 15 were started with one core each, their windows
 read, and each run stopped: seeds 9 (20,2 and 21,3), 11 (20,1 and 20,2)
-and 12 (21,1) cover the rest between them, and they run again in full as
-D7, D8 and D9 with five cores each (section 6).
+and 12 (21,1) cover the rest between them, and they ran in full as D7, D8
+and D9 with five cores each. With them every one of the 30 windows was
+checked in some run, and ``make eco-drc-coverage`` over the seven runs
+passes (30 of 30).
 
 5 Not checked
 =============
@@ -197,6 +202,4 @@ reached only in the model's tests. Hold at FF is thin after the ECO
 
 The tag ``v1.1`` is not set. The clean-checkout ``make signoff`` of the
 commit to be tagged (about two and a half hours with the ECO's sign-off)
-and ``signoff run --release`` on ``plc_top_eco`` have not been run. The DRC
-runs D7 to D9 (seeds 9, 11 and 12) were started on the build of E2 to
-check the last four windows; their result is not part of this record.
+and ``signoff run --release`` on ``plc_top_eco`` have not been run.

@@ -117,6 +117,9 @@ A record of each decision stands beside this table.
    D5     ECO    drc, seed 3      -           -               -            -         0          -             ``eco1.rst``
    D6     ECO    drc, seed 4      -           -               -            -         0          -             ``eco1.rst``
    R6     all    CI               -           -               -            -         -          -             ``eco1.rst``
+   D7     ECO    drc, seed 9      -           -               -            -         0          -             ``eco1.rst``
+   D8     ECO    drc, seed 11     -           -               -            -         0          -             ``eco1.rst``
+   D9     ECO    drc, seed 12     -           -               -            -         0          -             ``eco1.rst``
    R7     all    CI               -           -               -            -         -          -             ``eco1.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
@@ -199,7 +202,7 @@ both resets named (no answer in either), and D3 the ECO top's ``--only
 drc`` run with ``--seed 2``. R5 is ``.ci/run`` on a clean checkout of
 commit ``d09b444``; it failed at the own equivalence of the ECO top, which
 CI no longer runs.
-D5 and D6 repeat D3 with seeds 3 and 4. R6 is ``.ci/run`` on a clean
+D5 to D9 repeat D3 with seeds 3, 4, 9, 11 and 12. R6 is ``.ci/run`` on a clean
 checkout of commit ``ccdf265`` (passed in 1,852 s beside other runs; its
 clean build gave the released 1.0 GDS sums and the ECO GDS of the project
 build), and R7 the same on commit ``1cacb0f``, whose CI runs the function

@@ -63,16 +63,12 @@ own checks of run C12, both on the build of commit `456b1fb`.
 | Scan | every chain shifts | 36 top chains; chain 20 now holds 215 of the top's own flops and shifts 256 of 256 bits | C12 |
 | Testbench | every run | 12 runs pass on the patched RTL; workload 8,000 records and 4,000 words per 1,000 cycles, latency 5, as 1.0 | E2, M4 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 6, 21 and 98 as on 1.0 | E2 |
-| DRC windows of the ECO | each checked in some run | 26 of 30 after seeds default, 2, 3 and 4, each run clean; seeds 9, 11 and 12, which draw the last four, run as D7 to D9 (see the run record) | E2, D3, D5, D6 |
+| DRC windows of the ECO | each checked in some run | 30 of 30, in seven runs (seeds default, 2, 3, 4, 9, 11, 12), each clean | E2, D3, D5 to D9 |
 
 Still open for release 1.1:
 
 - The clean-checkout `make signoff` of the commit to be tagged, `signoff
   run --release` on `plc_top_eco`, and the tag `v1.1` have not been run.
-- Four of the 30 DRC windows that the ECO touched (20,1, 20,2, 21,1 and
-  21,3, counted in 9.96 um windows from the die's lower left corner) were
-  not among the windows of E2, D3, D5 and D6. `make eco-drc-coverage`
-  lists them.
 - The own equivalence run of the ECO top (`make equivalence-plc_top_eco`,
   part of `make eco-checks` and so of `make signoff`) ended without an
   answer ("no relation between the registers was found") in run C12, in
