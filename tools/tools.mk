@@ -66,7 +66,10 @@ endef
 # it runs in the real build folder with its inputs one folder below. Scan
 # outputs are taken off both sides and scan_en is held at 0, because the
 # chains exist only in the netlist. The top's divided clocks need the
-# control rule off, which leaves its clock crossings unchecked here.
+# control rule off, which leaves its clock crossings unchecked here. The
+# synthesis stages guide the search; tools/guide_names.py points their
+# register table at the netlist's instance names, which an ECO netlist takes
+# from the 1.0 synthesis (without that the ECO top's run had no answer).
 define equivalence
 	@rm -rf $(EQUIV_DIR_$(1))
 	@mkdir -p $(EQUIV_DIR_$(1))/in
@@ -80,6 +83,9 @@ define equivalence
 	    text = re.sub(r"\boutput(\s*\[\d+:\d+\])?\s+scan_out;", r"wire\1 scan_out;", text); \
 	    open(sys.argv[2], "w").write(text)' $(LAST_NETLIST_$(1)) $(EQUIV_DIR_$(1))/in/net.v
 	@cp -r $(BUILD)/$(1)/1_synth_stages $(EQUIV_DIR_$(1))/in/stages
+	@python3 tools/guide_names.py $(EQUIV_DIR_$(1))/in/stages/ladder.txt $(EQUIV_DIR_$(1))/in/net.v \
+	    > $(EQUIV_DIR_$(1))/guide_names.log 2>&1 || { cat $(EQUIV_DIR_$(1))/guide_names.log; exit 1; }
+	@tail -1 $(EQUIV_DIR_$(1))/guide_names.log
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
