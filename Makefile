@@ -213,9 +213,9 @@ equivalence-%: $$(LAST_NETLIST_$$*) $(BUILD)/%/1_synth.v FORCE
 # -----------------------------------------------------------------------------
 
 # Each partial sign-off run gets its own folder, since a run empties it. The
-# ECO top's netlist is proved against the patched RTL's by sign-off's equiv
-# check, in about two minutes; the own equivalence run of the ECO top takes
-# longer than CI allows and runs in make signoff.
+# ECO top's netlist is proved against the patched RTL's netlist by sign-off's
+# equiv check, in about two minutes, and against the patched RTL by the own
+# equivalence run, in under a minute.
 CI_DIR := $(BUILD)/ci
 
 # The function checks of every level run beside the layout of both levels,
@@ -249,6 +249,7 @@ ci:
 	$(MAKE) flow-check || status=1; \
 	$(MAKE) flow-gate || status=1; \
 	$(MAKE) equivalence || status=1; \
+	$(MAKE) equivalence-$(ECO_LEVEL) || status=1; \
 	wait; \
 	$(call ci_judge,$(ECO_LEVEL)_early $(ECO_LEVEL)_equiv); \
 	exit $$status
