@@ -134,7 +134,7 @@ in a run of that check alone on E1b, so the list was dropped. Its figures are 24
 added, none removed, resized or moved.
 
 The own checks of C12 on the ECO top with the 1.0 lanes pass, except its
-own equivalence run, which is listed as a miss below. Flat
+own equivalence run, which had no answer until run Q3 (below). Flat
 timing across both levels: setup +1.6 ps at SS, hold +1.3 ps at FF (1.0:
 +1.3 and +2.4 ps). The clock report counts 14,121 top flops (34 more than
 1.0), insertion 439.4 ps at most and skew 78.8 ps across all lanes and the
@@ -143,18 +143,44 @@ top. Hold cells stay at 0.49% of the top and 2.12% of the block, SLVT at
 The static drop estimate at the specification's macro power is 1.027% on
 VDD and 0.856% on VSS, as for 1.0.
 
-The own equivalence run (``make equivalence-plc_top_eco``, the checker
-of the team's tools in mode ``replace`` with the patched RTL as reference)
+The own equivalence run (``make equivalence-plc_top_eco``, with the
+patched RTL as reference and registers free to merge)
 ended without an answer three times: in C12 with the patched top's
 synthesis as its guide, in Q1 with the 1.0 top's, and in Q2 with both reset
 inputs held for 40 cycles, where its budget ran out after 2,310 s. Each
 time it named the AXI4-Lite outputs and the ``read_ready`` register as
 suspects and left 2,275 registers of the reference unpaired, among them
-``u_expander.head``, which the ECO does not touch. The cause was not found.
-Sign-off's ``equiv`` (against the patched RTL's netlist) and ``rtl``
-(against the RTL) checks passed on the same netlist in E2, and CI runs
-sign-off's ``equiv`` on the ECO instead. The miss stays in ``make
-eco-checks``, so ``make signoff`` exits 1 on it.
+``u_expander.head``, which the ECO does not touch.
+
+The cause lay in the guide. The synthesis stages that guide the checker
+carry a register table naming the instance of each RTL register in the
+synthesized netlist. The ECO netlist keeps the 1.0 synthesis's instance
+names, and two registers whose reset the two syntheses mapped differently
+carry other name suffixes in the patched synthesis:
+``g_port[1].u_port.sent`` and ``u_counters.prim_q``. The patched table
+named these two instances, which the ECO netlist lacks, and the 1.0 table
+lacked the 34 new registers. Either way, the guide did not fit, and the
+checker's search without it ran out of budget. With the two names of the
+patched table changed to the ECO netlist's, the same job ended EQUIVALENT
+in a scratch run, and so did a run of the patched RTL's netlist against
+the ECO netlist without a guide.
+
+The equivalence recipe now rewrites the copied table by script (see
+``tools/``) so that each kept register names the netlist's instance with
+the same register name. The script fails when a register has no such
+instance or several. On the patched table against the 1.0 netlist, it
+failed as it should (34 registers not matched, exit 1).
+
+Run Q3 is ``make equivalence-plc_top_eco equivalence-plc_top
+equivalence-plc_lane`` on the build of commit ``929d610`` with the
+rewritten table. It took 34 s. The ECO top (2 of 14,301 registers renamed
+in the table), the 1.0 top and the lane (none renamed) were each proved
+equivalent to their RTL (exit 0), with registers free to merge, ``scan_en``
+held at 0 and the macros compared at their pins. The log lines are in
+Team Tools of NOUAKCHOTT-PLC (in ``tools/``), section 6.
+
+CI now runs this equivalence of the ECO top too, beside sign-off's
+``equiv``.
 
 4 DRC windows
 =============

@@ -145,8 +145,8 @@ count, and exited 0:
    scan_shift: 37 items, 0 missed, 0 errors: passed       (top)
    PASS ir_estimate: 1.027% against 2.0%
    flow gate: 0 unlisted failure(s)
-   equivalence of plc_lane: ... Verdict: EQUIVALENT (exit 0) ...
-   equivalence of plc_top: ... Verdict: EQUIVALENT (exit 0) ...
+   equivalence of plc_lane: ... equivalent (exit 0)       (checker's line shortened)
+   equivalence of plc_top: ... equivalent (exit 0)        (checker's line shortened)
 
 Every figure of K1 equals G2's and F10's, and the own checks' figures equal
 C11's (flat setup +1.3 ps at SS and hold +2.4 ps at FF, skew of all lanes

@@ -121,6 +121,7 @@ A record of each decision stands beside this table.
    D8     ECO    drc, seed 11     -           -               -            -         0          -             ``eco1.rst``
    D9     ECO    drc, seed 12     -           -               -            -         0          -             ``eco1.rst``
    R7     all    CI               -           -               -            -         -          -             ``eco1.rst``
+   Q3     all    equivalence      -           -               -            -         -          -             ``eco1.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -206,4 +207,7 @@ D5 to D9 repeat D3 with seeds 3, 4, 9, 11 and 12. R6 is ``.ci/run`` on a clean
 checkout of commit ``ccdf265`` (passed in 1,852 s beside other runs; its
 clean build gave the released 1.0 GDS sums and the ECO GDS of the project
 build), and R7 the same on commit ``1cacb0f``, whose CI runs the function
-checks beside the layout (passed in 1,263 s).
+checks beside the layout (passed in 1,263 s). Q3 is the own equivalence of
+the ECO top, the 1.0 top and the lane on the build of commit ``929d610``,
+with the synthesis guide's register names rewritten to the netlists'
+(each level equivalent, 34 s in all).

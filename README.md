@@ -52,7 +52,7 @@ own checks of run C12, both on the build of commit `456b1fb`.
 | Cells added | <= 600 | 242 (241 of the new logic, one clock leaf buffer) | E2 |
 | Nets rerouted | | 365 | E2 |
 | Ports, pins, pin order, outline, placement, M8, V8, M9 | unchanged | unchanged | E2 (`frozen`) |
-| Equivalence with the patched RTL | equivalent | `equiv` and `rtl` pass at sign-off; the own `make equivalence-plc_top_eco` gave no answer (listed below) | E2, C12, Q1, Q2 |
+| Equivalence with the patched RTL | equivalent | `equiv` and `rtl` pass at sign-off; the own `make equivalence-plc_top_eco` proves the final netlist equal to the patched RTL (no answer in C12, Q1 and Q2 until the guide's register names were mended) | E2, Q3 |
 | Die, aspect | <= 171,700 um2, 1.39 to 1.41 | 170,020 um2, 1.4001 | E2 |
 | Static IR drop, top | <= 2.0% | VDD 1.89%, VSS 1.55% (estimate) | E2 |
 | Flat timing across both levels | >= 0 | setup +1.6 ps (SS), hold +1.3 ps (FF) | C12 |
@@ -69,14 +69,12 @@ Still open for release 1.1:
 
 - The clean-checkout `make signoff` of the commit to be tagged, `signoff
   run --release` on `plc_top_eco`, and the tag `v1.1` have not been run.
-- The own equivalence run of the ECO top (`make equivalence-plc_top_eco`,
-  part of `make eco-checks` and so of `make signoff`) ended without an
-  answer ("no relation between the registers was found") in run C12, in
-  Q1 with the 1.0 synthesis as its guide and in Q2 with both resets named
-  (budget used up after 2,310 s). It stays in as a listed miss, so `make
-  signoff` exits 1 on it; sign-off's `equiv` and `rtl` checks proved the
-  same netlist against the patched RTL's netlist and against the RTL in
-  E2. CI runs sign-off's `equiv` on the ECO.
+- The own equivalence run of the ECO top had no answer in runs C12, Q1
+  and Q2: the synthesis guide named two registers by the patched
+  synthesis's instance names, which the ECO netlist (with the 1.0 names)
+  lacks. The equivalence recipe now rewrites the guide's names to the
+  netlist's; run Q3 proved the ECO top, the 1.0 top and the lane equal to
+  their RTL in 34 s, and CI runs it.
 - Hold after the ECO is thinner: +3.67 ps at sign-off, +1.3 ps flat at FF.
 - Sign-off's `frozen` check does not compare fillers, so the 1,088 fillers
   that the new cells cover are named in the ECO's report and cannot be
