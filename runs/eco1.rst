@@ -180,7 +180,8 @@ held at 0 and the macros compared at their pins. The log lines are in
 Team Tools of NOUAKCHOTT-PLC (in ``tools/``), section 6.
 
 CI now runs this equivalence of the ECO top too, beside sign-off's
-``equiv``.
+``equiv``; run R8 (``.ci/run`` on a clean checkout of commit ``a69edb0``,
+empty home folder) passed with it in 936 s.
 
 4 DRC windows
 =============

@@ -122,6 +122,7 @@ A record of each decision stands beside this table.
    D9     ECO    drc, seed 12     -           -               -            -         0          -             ``eco1.rst``
    R7     all    CI               -           -               -            -         -          -             ``eco1.rst``
    Q3     all    equivalence      -           -               -            -         -          -             ``eco1.rst``
+   R8     all    CI               -           -               -            -         -          -             ``eco1.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -210,4 +211,6 @@ build), and R7 the same on commit ``1cacb0f``, whose CI runs the function
 checks beside the layout (passed in 1,263 s). Q3 is the own equivalence of
 the ECO top, the 1.0 top and the lane on the build of commit ``929d610``,
 with the synthesis guide's register names rewritten to the netlists'
-(each level equivalent, 34 s in all).
+(each level equivalent, 34 s in all). R8 is ``.ci/run`` on a clean
+checkout of commit ``a69edb0``, which adds that equivalence run to CI, with
+an empty home folder (passed in 936 s).

@@ -19,8 +19,8 @@ the later commits). The lane is unchanged. Release 1.0, commit `8003b2a`
 not tagged yet: the clean-checkout `make signoff` of the commit to be
 tagged and the release bars of `plc_top_eco` have not been run (section
 Release 1.1). CI (`.ci/run`, with the ECO's layout, function checks,
-early sign-off and equivalence) passed on a clean checkout of commit
-`1cacb0f` in 1,263 s (run R7); the clean build of R6 gave the released
+early sign-off and both equivalence runs) passed on a clean checkout of commit
+`a69edb0` in 936 s (run R8); the clean build of R6 gave the released
 1.0 GDS sums and the ECO GDS of the project build (`597e26f9...`). `signoff/pending` is empty (the file is absent). Figures that rest on
 the register files' typical-only timing and power views are estimates. The
 flow, synthesis, simulation and equivalence tools are given in
@@ -190,7 +190,7 @@ equivalence tools, their versions and the step that each runs are given in
 | `make eco-checks` | the own checks, the flow gate and equivalence on the ECO top with the 1.0 lanes |
 | `make signoff` | both 1.0 levels and the ECO from a clean build to GDS, then sign-off of the lane, the 1.0 top and the ECO top, then every own check on both tops |
 | `make handoff` | release 1.1 views: GDS, LEF, Liberty, netlist, SPEF and SDC of the lane and of the ECO top; `make handoff-1.0` gives release 1.0's |
-| `make ci` | what CI runs on every landing, the ECO's layout, function checks, early sign-off and equivalence included (1,263 s in run R7) |
+| `make ci` | what CI runs on every landing, the ECO's layout, function checks, early sign-off and equivalence included (936 s in run R8) |
 | `make eco-drc-coverage` | the DRC windows that the ECO touched and which of them the runs in `ECO_DRC_RUNS` checked |
 
 ## Documents
