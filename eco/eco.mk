@@ -138,9 +138,13 @@ eco-checks: eco-view $(ECO_BUILD)/scan_chains.txt
 	exit $$status
 
 # Release 1.1 hands off the lane and the ECO top; release 1.0's set stays
-# available under its own folder
+# available under its own folder. The lane views' stamp sums its sources
+# under their paths in the build folder, so the view's make gets those paths
+# and not the ones through the ECO view (which made every clean hand-off
+# stop at the lane).
 handoff: eco-view
-	$(MAKE) --no-print-directory handoff-levels $(ECO_VIEW_ARGS) HANDOFF_DIR=$(BUILD)/handoff
+	$(MAKE) --no-print-directory handoff-levels $(ECO_VIEW_ARGS) HANDOFF_DIR=$(BUILD)/handoff \
+	  LANE_VIEW_SOURCES="$(LANE_VIEW_SOURCES)"
 
 handoff-1.0: handoff-levels
 
