@@ -227,6 +227,64 @@ reached only in the model's tests. Hold at FF is thin after the ECO
 6 Release 1.1
 =============
 
-The tag ``v1.1`` is not set. The clean-checkout ``make signoff`` of the
-commit to be tagged (about two and a half hours with the ECO's sign-off)
-and ``signoff run --release`` on ``plc_top_eco`` have not been run.
+Release 1.1 is commit ``7bd4b2f``, tagged ``v1.1``.
+
+K3a was the first ``make signoff`` in a clean checkout of commit
+``4b5e240``, with empty build and home folders. It stopped after 999 s with
+exit 2. The lane gave SIGNOFF PASS, but the disk filled during the top's
+sign-off ("no space left on device"), mostly with the outputs of the DRC
+seed runs. Those outputs were deleted, apart from the window layouts and
+results that ``make eco-drc-coverage`` reads, and the run was started
+again from an empty build folder.
+
+K3 is that run again: ``make signoff`` in a clean checkout of ``4b5e240``,
+empty build and home folders, 10,052 s (2 h 47 min), exit 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS plc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS plc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS plc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   check_floorplan: 23 passed, 0 failed
+   1.0 top:  flat_timing: 268 items, 0 missed (func SS setup +1.3 ps, FF hold +2.4 ps)
+             clock_report: 252 items, 0 missed (skew 78.8 ps, 14,087 top flops)
+             hold_cells, vt_mix, reset_xprop, scan_chains, scan_shift: 0 missed
+             PASS ir_estimate: 1.027% against 2.0%; flow gate: 0 unlisted failure(s)
+             equivalence of plc_lane and plc_top: equivalent (exit 0)
+   ECO top:  flat_timing: 268 items, 0 missed (func SS setup +1.6 ps, FF hold +1.3 ps)
+             clock_report: 252 items, 0 missed (skew 78.8 ps, 14,121 top flops)
+             hold_cells, vt_mix, reset_xprop, scan_chains, scan_shift: 0 missed
+             PASS ir_estimate: 1.027% against 2.0%; flow gate: 0 unlisted failure(s)
+             equivalence of plc_top_eco: equivalent (exit 0), 2 guide names rewritten
+
+The ECO top's figures equal E2's: setup +3.99 ps, hold +3.67 ps, 242 cells
+added, die 170,020 um2, aspect 1.4001, power 717 mW. The GDS sums are the
+released 1.0 ones (lane ``15bfbf14...019de``, top ``782a7daf...f48d9e``)
+and the ECO top's ``597e26f9...f90230``, as in the project build.
+
+K4a, ``make handoff`` on K3's build with commit ``4b5e240``, stopped at
+once: the lane views' check summed their sources under the paths of the
+ECO view, while their stamp holds the build folder's paths. The project
+build stopped the same way. Commit ``7bd4b2f`` passes the build folder's
+paths to that check; its only other differences from ``4b5e240`` are run
+records and the README, and ``make signoff`` does not run the hand-off
+recipe. K4 is ``make handoff`` with ``7bd4b2f`` on K3's build; it wrote the
+lane's and the ECO top's views with their manifests. The ECO top's
+manifest gives GDS ``597e26f9...``, and its views equal those of the
+project build with the same commit.
+
+V5 is the whole sign-off of ``plc_top_eco`` with ``--release`` on K3's
+build, with ``-j 10`` and its own output folder (72 min 58 s):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 502 s
+   PASS  mutants      2 of 2 items passed, 644 s
+   PASS  lvs          7 of 7 items passed, 1439 s
+   PASS  drc          3 of 3 items passed, 1950 s
+   PASS  ir           2 of 2 items passed, 3989 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS plc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults

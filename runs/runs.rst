@@ -123,6 +123,11 @@ A record of each decision stands beside this table.
    R7     all    CI               -           -               -            -         -          -             ``eco1.rst``
    Q3     all    equivalence      -           -               -            -         -          -             ``eco1.rst``
    R8     all    CI               -           -               -            -         -          -             ``eco1.rst``
+   K3a    all    make signoff     -           -               -            -         -          -             ``eco1.rst``
+   K3     all    make signoff     +5.8/+4.0   -               +1.9/+5.0    -         0          -             ``eco1.rst``
+   K4a    all    hand-off views   -           -               -            -         -          -             ``eco1.rst``
+   V5     ECO    release bars     +4.0        -               +3.7         -         0          8,890.6       ``eco1.rst``
+   K4     all    hand-off views   -           -               -            -         -          -             ``eco1.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -213,4 +218,10 @@ the ECO top, the 1.0 top and the lane on the build of commit ``929d610``,
 with the synthesis guide's register names rewritten to the netlists'
 (each level equivalent, 34 s in all). R8 is ``.ci/run`` on a clean
 checkout of commit ``a69edb0``, which adds that equivalence run to CI, with
-an empty home folder (passed in 936 s).
+an empty home folder (passed in 936 s). K3a and K3 are ``make signoff`` in
+a clean checkout of commit ``4b5e240`` with empty build and home folders
+(K3a stopped on a full disk; K3 passed in 2 h 47 min; its ECO top gave
+setup +4.0 ps and hold +3.7 ps), K4a ``make
+handoff`` on K3's build (stopped at the lane views' check), V5 the ECO
+top's whole sign-off with ``--release`` on K3's build (SIGNOFF PASS), and
+K4 ``make handoff`` with commit ``7bd4b2f`` on K3's build.

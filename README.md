@@ -10,15 +10,15 @@ register-file macros in each lane (80 in all).
 
 ![plc_top, routed](doc/images/plc_top.png)
 
-**Status: ECO 1 (release 1.1 candidate) is signed off on the layout of
-release 1.0.** The top after ECO 1, sign-off configuration `plc_top_eco`,
-gave SIGNOFF PASS with 30 checks passed in run E2 (`--record`), on the
-build of commit `456b1fb` (the ECO's database and netlist equal those of
-the later commits). The lane is unchanged. Release 1.0, commit `8003b2a`
-(tag `v1.0`), stays signed off at both levels (run K1). Release 1.1 is
-not tagged yet: the clean-checkout `make signoff` of the commit to be
-tagged and the release bars of `plc_top_eco` have not been run (section
-Release 1.1). CI (`.ci/run`, with the ECO's layout, function checks,
+**Status: release 1.1 (ECO 1 on the layout of release 1.0) is signed
+off and tagged `v1.1` on commit `7bd4b2f`.** A clean-checkout `make
+signoff` (run K3, commit `4b5e240`, which differs from `7bd4b2f` only in
+the hand-off recipe and documents) gave SIGNOFF PASS for the lane (29
+passed), the 1.0 top (30 passed) and the top after ECO 1, sign-off
+configuration `plc_top_eco` (31 passed), and every own check passed; the
+release bars of `plc_top_eco` gave SIGNOFF PASS, 31 passed (V5, `--release`) on K3's build. The
+lane is unchanged. Release 1.0, commit `8003b2a` (tag `v1.0`), stays
+signed off at both levels (run K1). CI (`.ci/run`, with the ECO's layout, function checks,
 early sign-off and both equivalence runs) passed on a clean checkout of commit
 `a69edb0` in 936 s (run R8); the clean build of R6 gave the released
 1.0 GDS sums and the ECO GDS of the project build (`597e26f9...`). `signoff/pending` is empty (the file is absent). Figures that rest on
@@ -27,6 +27,19 @@ flow, synthesis, simulation and equivalence tools are given in
 `tools/README.rst`.
 
 ## Release 1.1 (ECO 1)
+
+| Item | Content |
+|---|---|
+| Commit | `7bd4b2f`, tagged `v1.1` (annotated); the later commits change only this README and the run records |
+| Release run | K3: `make signoff` in a clean checkout of `4b5e240`, empty build and home folders, 2 h 47 min on 2026-12-23, exit 0 (K3a before it stopped on a full disk) |
+| Lane | SIGNOFF PASS, 29 passed (K3) |
+| Top 1.0 | SIGNOFF PASS, 30 passed (K3) |
+| Top after ECO 1 | SIGNOFF PASS, 31 passed (K3); release bars SIGNOFF PASS, 31 passed (V5, `--release`) |
+| Own checks in K3 | floorplan check 23 passed; flat timing, clock report, hold cells, Vt mix, reset, scan chains and shift, static drop estimate, flow gate and equivalence on both tops and the lane: all pass |
+| Pending list | empty: `signoff/pending` is absent |
+| Hand-off | `make handoff` (K4, commit `7bd4b2f` on K3's build) writes `build/handoff/plc_lane/` and `build/handoff/plc_top/` (the ECO top), each with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of modes `func` and `shift`, and `manifest.tsv` |
+| GDS | lane `15bfbf14...019de` and 1.0 top `782a7daf...f48d9e` as released; ECO top `597e26f9...f90230`; the same in K3 and in the project build |
+| Run record | `runs/eco1.rst`, section 6 |
 
 ECO 1 adds the binner stall counter `CNT_STALLS` at 0x058 and reads
 version 2 in `ID` (Interface Specification, section 5.1). The RTL change
@@ -67,14 +80,15 @@ own checks of run C12, both on the build of commit `456b1fb`.
 
 Still open for release 1.1:
 
-- The clean-checkout `make signoff` of the commit to be tagged, `signoff
-  run --release` on `plc_top_eco`, and the tag `v1.1` have not been run.
-- The own equivalence run of the ECO top had no answer in runs C12, Q1
-  and Q2: the synthesis guide named two registers by the patched
-  synthesis's instance names, which the ECO netlist (with the 1.0 names)
-  lacks. The equivalence recipe now rewrites the guide's names to the
-  netlist's; run Q3 proved the ECO top, the 1.0 top and the lane equal to
-  their RTL in 34 s, and CI runs it.
+- Closed in this release: the own equivalence run of the ECO top had no
+  answer in runs C12, Q1 and Q2, because the synthesis guide named two
+  registers by the patched synthesis's instance names, which the ECO
+  netlist (with the 1.0 names) lacks. The equivalence recipe now rewrites
+  the guide's names to the netlist's; Q3 and K3 proved the ECO top, the 1.0
+  top and the lane equal to their RTL, and CI runs it.
+- Closed in this release: `make handoff` stopped at the lane on a clean
+  build (K4a), because the lane views' check summed their sources under
+  the ECO view's paths. Commit `7bd4b2f` mends it; K4 wrote the 1.1 set.
 - Hold after the ECO is thinner: +3.67 ps at sign-off, +1.3 ps flat at FF.
 - Sign-off's `frozen` check does not compare fillers, so the 1,088 fillers
   that the new cells cover are named in the ECO's report and cannot be
