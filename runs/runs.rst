@@ -128,6 +128,7 @@ A record of each decision stands beside this table.
    K4a    all    hand-off views   -           -               -            -         -          -             ``eco1.rst``
    V5     ECO    release bars     +4.0        -               +3.7         -         0          8,890.6       ``eco1.rst``
    K4     all    hand-off views   -           -               -            -         -          -             ``eco1.rst``
+   R9     all    CI               -           -               -            -         -          -             ``eco1.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -224,4 +225,5 @@ a clean checkout of commit ``4b5e240`` with empty build and home folders
 setup +4.0 ps and hold +3.7 ps), K4a ``make
 handoff`` on K3's build (stopped at the lane views' check), V5 the ECO
 top's whole sign-off with ``--release`` on K3's build (SIGNOFF PASS), and
-K4 ``make handoff`` with commit ``7bd4b2f`` on K3's build.
+K4 ``make handoff`` with commit ``7bd4b2f`` on K3's build. R9 is ``.ci/run`` on a
+clean checkout of commit ``211b386`` with an empty home folder (passed in 979 s).

@@ -20,7 +20,7 @@ release bars of `plc_top_eco` gave SIGNOFF PASS, 31 passed (V5, `--release`) on 
 lane is unchanged. Release 1.0, commit `8003b2a` (tag `v1.0`), stays
 signed off at both levels (run K1). CI (`.ci/run`, with the ECO's layout, function checks,
 early sign-off and both equivalence runs) passed on a clean checkout of commit
-`a69edb0` in 936 s (run R8); the clean build of R6 gave the released
+`211b386` in 979 s (run R9); the clean build of R6 gave the released
 1.0 GDS sums and the ECO GDS of the project build (`597e26f9...`). `signoff/pending` is empty (the file is absent). Figures that rest on
 the register files' typical-only timing and power views are estimates. The
 flow, synthesis, simulation and equivalence tools are given in
@@ -204,7 +204,7 @@ equivalence tools, their versions and the step that each runs are given in
 | `make eco-checks` | the own checks, the flow gate and equivalence on the ECO top with the 1.0 lanes |
 | `make signoff` | both 1.0 levels and the ECO from a clean build to GDS, then sign-off of the lane, the 1.0 top and the ECO top, then every own check on both tops |
 | `make handoff` | release 1.1 views: GDS, LEF, Liberty, netlist, SPEF and SDC of the lane and of the ECO top; `make handoff-1.0` gives release 1.0's |
-| `make ci` | what CI runs on every landing, the ECO's layout, function checks, early sign-off and equivalence included (936 s in run R8) |
+| `make ci` | what CI runs on every landing, the ECO's layout, function checks, early sign-off and equivalence included (979 s in run R9) |
 | `make eco-drc-coverage` | the DRC windows that the ECO touched and which of them the runs in `ECO_DRC_RUNS` checked |
 
 ## Documents
