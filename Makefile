@@ -13,7 +13,7 @@ empty :=
 space := $(empty) $(empty)
 
 .DEFAULT_GOAL := synth
-.PHONY: all synth lane top test test-model test-bench early signoff equivalence ci clean FORCE
+.PHONY: all synth lane top test test-model test-bench early signoff signoff-1.1 signoff-1.0 equivalence ci clean FORCE
 .SECONDEXPANSION:
 
 all: top
@@ -105,6 +105,7 @@ include tools/tools.mk
 -include checks/ir.mk
 -include eco/eco.mk
 -include eco/bench.mk
+-include spare/spare.mk
 
 # Netlist that equivalence and sign-off take last; the layout flow may set it.
 LAST_NETLIST_plc_lane ?= $(BUILD)/plc_lane/1_synth.v
@@ -177,7 +178,7 @@ $(BUILD)/bench/run%.log: FORCE
 
 # Runs of the sign-off command use most of the machine's memory, so they go
 # one at a time, the lane before the top.
-.NOTPARALLEL: early signoff
+.NOTPARALLEL: early signoff signoff-1.1 signoff-1.0
 
 early: $(EARLY_INPUT_plc_lane) $(EARLY_INPUT_plc_top)
 	signoff run signoff/plc_lane.toml --early $(EARLY_INPUT_plc_lane)
@@ -190,17 +191,41 @@ early: $(EARLY_INPUT_plc_lane) $(EARLY_INPUT_plc_top)
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_SCRIPTS += equivalence
 
-# Release 1.1: both levels of release 1.0, then the ECO top on the 1.0 top's
-# database. Sign-off judges the lane, the 1.0 top and the ECO top, and the
-# own checks run on each top with the 1.0 lanes.
+# Release 1.2: both levels of release 1.0, the ECO top on the 1.0 top's
+# database, then the lane and the top with spares on the released databases.
+# Sign-off judges both levels with spares, and the own checks run on them;
+# the earlier releases have targets of their own.
+SIGNOFF_BUILDS := $(foreach level,$(LEVELS) $(ECO_LEVEL) $(ECO_LOGIC) $(SPARE_LANE) $(SPARE_TOP), \
+                    $(BUILD)/$(level)) $(BUILD)/eco_view $(BUILD)/spare_view
+
 signoff:
-	rm -rf $(foreach level,$(LEVELS) $(ECO_LEVEL) $(ECO_LOGIC),$(BUILD)/$(level)) $(BUILD)/eco_view
+	rm -rf $(SIGNOFF_BUILDS)
+	$(MAKE) lane top
+	$(MAKE) eco eco-tb
+	$(MAKE) spare
+	status=0; \
+	for level in $(SPARE_LANE) $(SPARE_TOP); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) -k spare-checks || status=1; \
+	$(MAKE) self-test-spare-distance || status=1; \
+	exit $$status
+
+# Release 1.1: the lane and the ECO top, with the own checks on the ECO top
+signoff-1.1:
+	rm -rf $(SIGNOFF_BUILDS)
 	$(MAKE) lane top
 	$(MAKE) eco eco-tb
 	status=0; \
-	for level in $(LEVELS) $(ECO_LEVEL); do signoff run signoff/$$level.toml || status=1; done; \
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	for level in plc_lane $(ECO_LEVEL); do signoff run signoff/$$level.toml || status=1; done; \
 	$(MAKE) -k eco-checks || status=1; \
+	exit $$status
+
+# Release 1.0: both levels and their own checks
+signoff-1.0:
+	rm -rf $(SIGNOFF_BUILDS)
+	$(MAKE) lane top
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
 
 equivalence: $(foreach level,$(LEVELS),equivalence-$(level))
@@ -221,7 +246,10 @@ CI_DIR := $(BUILD)/ci
 # The function checks of every level run beside the layout of both levels,
 # and the ECO top's early run and equivalence beside the 1.0 checks, each
 # with its own log; each run's exit status is kept and judged at the end.
+# The levels with spares are then built through routing, and their design
+# and early runs go beside the spare distance check and equivalence.
 CI_FUNCTION = lock,design,bench,coverage,mutants
+CI_SPARE    = lock,design
 
 ci_background = ( signoff run signoff/$(1).toml $(2) -j 4 --out $(CI_DIR)/$(3) > $(CI_DIR)/$(3).log 2>&1; \
                   echo $$? > $(CI_DIR)/$(3).rc ) &
@@ -253,6 +281,17 @@ ci:
 	wait; \
 	$(call ci_judge,$(ECO_LEVEL)_early $(ECO_LEVEL)_equiv); \
 	exit $$status
+	$(MAKE) spare
+	status=0; \
+	$(foreach level,$(SPARE_LANE) $(SPARE_TOP), \
+	  $(call ci_background,$(level),--only $(CI_SPARE),$(level)_design) \
+	  $(call ci_background,$(level),--early $(BUILD)/$(level)/6_final.def,$(level)_early)) \
+	$(MAKE) check-spare-distance || status=1; \
+	$(MAKE) self-test-spare-distance || status=1; \
+	$(MAKE) equivalence-$(SPARE_LANE) equivalence-$(SPARE_TOP) || status=1; \
+	wait; \
+	$(call ci_judge,$(foreach level,$(SPARE_LANE) $(SPARE_TOP),$(level)_design $(level)_early)); \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -265,5 +304,5 @@ ci:
 # -----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(foreach level,$(LEVELS) $(ECO_LEVEL) $(ECO_LOGIC),$(BUILD)/$(level)) $(BUILD)/eco_view \
-	  $(BUILD)/bench $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_1_0
+	rm -rf $(SIGNOFF_BUILDS) $(BUILD)/bench $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_1_0 \
+	  $(BUILD)/handoff_1_1

@@ -137,18 +137,18 @@ eco-checks: eco-view $(ECO_BUILD)/scan_chains.txt
 	$(MAKE) --no-print-directory equivalence-$(ECO_LEVEL) || status=1; \
 	exit $$status
 
-# Release 1.1 hands off the lane and the ECO top; release 1.0's set stays
-# available under its own folder. The lane views' stamp sums its sources
-# under their paths in the build folder, so the view's make gets those paths
-# and not the ones through the ECO view (which made every clean hand-off
-# stop at the lane).
-handoff: eco-view
-	$(MAKE) --no-print-directory handoff-levels $(ECO_VIEW_ARGS) HANDOFF_DIR=$(BUILD)/handoff \
+# Release 1.1 hands off the lane and the ECO top, and release 1.0's set has
+# a folder of its own. The lane views' stamp sums its sources under their
+# paths in the build folder, so the view's make gets those paths and not the
+# ones through the ECO view (which made every clean hand-off stop at the
+# lane). The current release's set is made by handoff, in spare/spare.mk.
+handoff-1.1: eco-view
+	$(MAKE) --no-print-directory handoff-levels $(ECO_VIEW_ARGS) HANDOFF_DIR=$(BUILD)/handoff_1_1 \
 	  LANE_VIEW_SOURCES="$(LANE_VIEW_SOURCES)"
 
 handoff-1.0: handoff-levels
 
-.PHONY: eco-view eco-checks handoff handoff-1.0
+.PHONY: eco-view eco-checks handoff-1.1 handoff-1.0
 
 .SECONDARY: $(ECO_BUILD)/1_synth.stamp $(BUILD)/$(ECO_LOGIC)/1_synth.stamp $(ECO_BUILD)/eco1.stamp \
             $(ECO_BUILD)/6_final.stamp

@@ -16,6 +16,9 @@ HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 
+# Set for a release with spare cells, whose lists are handed off too
+HANDOFF_SPARES  ?=
+
 # The lane's LEF and Liberty are those that the top was built and signed off
 # with. The top's are written here, since the flow writes them only on
 # request and through its stage stamps.
@@ -34,7 +37,8 @@ handoff_copies = $(BUILD)/$(1)/6_final.gds:$(1).gds \
                  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/6_final_$(corner).spef:$(1)_$(corner).spef) \
                  $(if $(filter $(1),$(HANDOFF_FLOW_VIEWS)), \
                    $(BUILD)/$(1)/$(1).lef:$(1).lef \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib:$(1)_$(corner).lib))
+                   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib:$(1)_$(corner).lib)) \
+                 $(if $(HANDOFF_SPARES),$(BUILD)/$(1)/spare_cells.tsv:$(1)_spares.tsv)
 
 # Views written by flow/handoff_views.tcl
 handoff_written = $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) \
