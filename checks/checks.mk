@@ -281,18 +281,26 @@ $(SCAN_MODELS): FORCE $(CHECK_EXPORTS)
 	@python3 checks/cell_models.py --liberty $(LIBS_SS) --netlist $(SCAN_NETLISTS) \
 	  --defined $(MACRO_MODELS) --out $@
 
+# Flops that may stay off the chains: the top's AXI4-Lite reset
+# synchronizer, which has an asynchronous clear and no scan twin. A level
+# with spare cells adds its spare flops.
+SCAN_OFF_CHAIN_plc_lane ?=
+SCAN_OFF_CHAIN_plc_top  ?= u_axil_reset.g_async.u_stage?
+
 # The lane alone, then the top with every lane in it
 $(SCAN_DIR)/plc_lane_expect.sv: FORCE $(CHECK_EXPORTS)
 	$(call require,$(call check_netlist,plc_lane),scan_chains)
 	@mkdir -p $(SCAN_DIR)
 	@python3 checks/scan_chains.py expect --top plc_lane --netlist $(call check_netlist,plc_lane) \
-	  $(addprefix --record ,$(wildcard $(BUILD)/plc_lane/scan_chains.txt)) --out $@
+	  $(addprefix --record ,$(wildcard $(BUILD)/plc_lane/scan_chains.txt)) \
+	  $(addprefix --off-chain ,$(SCAN_OFF_CHAIN_plc_lane)) --out $@
 
 $(SCAN_DIR)/plc_top_expect.sv: FORCE $(CHECK_EXPORTS)
 	$(call require,$(SCAN_NETLISTS),scan_chains)
 	@mkdir -p $(SCAN_DIR)
 	@python3 checks/scan_chains.py expect --top plc_top --netlist $(SCAN_NETLISTS) \
-	  $(addprefix --record ,$(wildcard $(BUILD)/plc_top/scan_chains.txt)) --out $@
+	  $(addprefix --record ,$(wildcard $(BUILD)/plc_top/scan_chains.txt)) \
+	  $(addprefix --off-chain ,$(SCAN_OFF_CHAIN_plc_top)) --out $@
 
 check-scan: check-scan-lane check-scan-top
 

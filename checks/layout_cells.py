@@ -15,11 +15,15 @@ class LayoutError(Exception):
 
 
 class Component:
-    def __init__(self, name, master, width, height, kind):
+    def __init__(self, name, master, width, height, kind, origin=None, orient=None):
         self.name = name
         self.master = master
+        self.width = width
+        self.height = height
         self.area = width * height
         self.kind = kind
+        self.origin = origin
+        self.orient = orient
 
 
 def read_lef_masters(paths):
@@ -48,6 +52,46 @@ def read_lef_masters(paths):
     return masters
 
 
+def read_lef_pins(paths):
+    """Direction and use of every pin of every macro in the LEF files."""
+    pins = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro, pin = words[1], None
+                    pins[macro] = {}
+                elif macro and pin is None and words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                    pins[macro][pin] = {"direction": None, "use": "SIGNAL"}
+                elif pin and words[0] in ("DIRECTION", "USE") and len(words) > 1:
+                    pins[macro][pin][words[0].lower()] = words[1].rstrip(";")
+                elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro, pin = None, None
+    return pins
+
+
+def placement_of(words):
+    """Origin in DEF units and orientation of a placed or fixed component."""
+    for keyword in ("PLACED", "FIXED", "COVER"):
+        if keyword in words:
+            index = words.index(keyword)
+            if len(words) < index + 6 or words[index + 1] != "(" or words[index + 4] != ")":
+                return None, None
+            try:
+                return (float(words[index + 2]), float(words[index + 3])), words[index + 5]
+            except ValueError:
+                return None, None
+    return None, None
+
+
 def kind_of(lef_class):
     if lef_class.startswith("BLOCK") or lef_class.startswith("PAD") or lef_class == "RING":
         return "block"
@@ -58,8 +102,9 @@ def kind_of(lef_class):
     raise LayoutError(f"LEF class '{lef_class}' is not sorted")
 
 
-def read_components(path, masters):
-    """Every component of the DEF, checked against its declared count."""
+def read_components(path, masters, placed=False):
+    """Every component of the DEF, checked against its declared count, and
+    with placed the origin and orientation of every cell and block."""
     with open(path) as handle:
         text = handle.read()
     match = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
@@ -77,7 +122,9 @@ def read_components(path, masters):
         if master not in masters:
             raise LayoutError(f"{path}: master {master} of {name} is in no LEF")
         width, height, lef_class = masters[master]
-        components.append(Component(name, master, width, height, kind_of(lef_class)))
+        kind = kind_of(lef_class)
+        origin, orient = placement_of(words) if placed and kind != "physical" else (None, None)
+        components.append(Component(name, master, width, height, kind, origin, orient))
     if len(components) != declared:
         raise LayoutError(f"{path}: {len(components)} components read, {declared} declared")
     return components

@@ -5,6 +5,7 @@
 """Scan chains of a netlist, and the shift simulation's expectation."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -258,6 +259,9 @@ def read_record(path):
 
 def expect(arguments):
     results = Results("scan_chains")
+
+    def allowed(name):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.off_chain)
     try:
         modules = verilog_netlist.read(arguments.netlist)
         if arguments.top not in modules:
@@ -298,12 +302,18 @@ def expect(arguments):
 
         every = tracer.all_flops(arguments.top)
         scan = [name for name, master in every if SCAN_FLOP.match(master)]
-        off_chain = [name for name in scan if name not in on_chains]
+        off_chain = [name for name in scan if name not in on_chains and not allowed(name)]
         twice = [name for name, count in on_chains.items() if count > 1]
         plain = [f"{name} ({master})" for name, master in every
-                 if not SCAN_FLOP.match(master) and name not in on_chains]
+                 if not SCAN_FLOP.match(master) and name not in on_chains and not allowed(name)]
         results.check(f"{arguments.top}/scan_flops_off_chain", not off_chain,
-                      f"{len(off_chain)} of {len(scan)}", "0", detail=off_chain[:5])
+                      f"{len(off_chain)} of {len(scan)}", "0 but those allowed", detail=off_chain[:5])
+
+        # Each allowed pattern must still match a flop that no chain holds
+        for pattern in arguments.off_chain:
+            matched = [name for name, _ in every if name not in on_chains and fnmatch.fnmatchcase(name, pattern)]
+            results.check(f"{arguments.top}/allowed_off_chain {pattern}", bool(matched),
+                          f"{len(matched)} flops", "at least one", detail=matched[:3])
         results.check(f"{arguments.top}/flops_on_two_chains", not twice, f"{len(twice)}", "0",
                       detail=twice[:5])
         if plain:
@@ -388,6 +398,8 @@ def main():
     trace.add_argument("--top", required=True)
     trace.add_argument("--record", help="the layout flow's record of the chains it stitched")
     trace.add_argument("--out", required=True, help="expectation file for the simulation")
+    trace.add_argument("--off-chain", action="append", default=[], metavar="PATTERN",
+                       help="flops that may stay off the chains, as a name pattern")
 
     broken = commands.add_parser("break", help="write a netlist with one chain cut short")
     broken.add_argument("--netlist", required=True)
