@@ -178,3 +178,32 @@ covers it.
          AXI4-Lite registers, which an AXI4-Lite                 counter, ``CNT_STALLS`` included              counter read after an AXI4-
          reset clears                                                                                          Lite reset alone
    ====  ============================================  ========  ============================================  ==============================
+
+5 Spare cell findings
+=====================
+
+Release 1.2 adds spare clusters to both levels (Integration Notes, section
+10). Its plan was read against the released floorplans, and two cases
+changed it. The third is a cost, kept with its handling. The table gives
+each case with the check or run that covers it.
+
+.. table:: Spare cell findings
+
+   ====  ============================================  ========  ============================================  ==============================
+   ID    Failing case                                  Severity  Fix                                           Covered by
+   ====  ============================================  ========  ============================================  ==============================
+   SP1   With no cluster in the lane's channels, no    high      clusters in the channels between register     spare distance check of the
+         cluster lies above the logic band (y = 65.9             files as well as in the band, clear of the    lane with spares, which every
+         um), while channel logic reaches the north              pin strips; grid and count derived in the     lane instance of the top is
+         register files' pin edges (y = 98.6 um), so             Integration Notes                             (worst 28.6 um)
+         the address and write logic has no spare in
+         reach
+   SP2   Allowing only ``spare_*`` flops off the scan  low       the spare flops join the flops allowed off    scan chain check and shift
+         chains fails the top on its two AXI4-Lite               the chains, with the synchronizer's two       simulation of the top with
+         reset synchronizer flops, which have an                 flops, each pattern matched and counted       spares, with its list of
+         asynchronous clear and no scan twin                                                                   flops off the chains
+   SP3   The top's DRC samples a fifth of its          low       the lane's full DRC covers a cluster in       the top's DRC runs with
+         windows, weighted by wiring, so clusters                every lane; the top runs further seeds and    further seeds and the count
+         along the spine are seldom drawn                        counts the cluster windows that some run      of cluster windows checked
+                                                                 checked, the rest listed as unchecked
+   ====  ============================================  ========  ============================================  ==============================

@@ -358,11 +358,13 @@ Every timing and drop figure that involves them is an estimate.
 9 Hand-off views
 ================
 
-Release 1.1 hands off the lane of release 1.0 and the top after ECO 1,
-whose module is still ``plc_top``. ``make handoff`` collects the views of
-both into ``build/handoff/plc_lane/`` and ``build/handoff/plc_top/``, the
-top's from the ECO's final database. ``make handoff-1.0`` collects the
-release 1.0 set from the 1.0 top into ``build/handoff_1_0/``. Either
+Release 1.2 hands off the lane and the top with spare cells, whose
+modules are still ``plc_lane`` and ``plc_top``. ``make handoff`` collects
+the views of both into ``build/handoff/plc_lane/`` and
+``build/handoff/plc_top/``, with each level's spare list. ``make
+handoff-1.1`` collects the release 1.1 set (the 1.0 lane and the top after
+ECO 1) into ``build/handoff_1_1/``, and ``make handoff-1.0`` the release
+1.0 set into ``build/handoff_1_0/``. Each
 target takes the views from the final databases of the layout flow, and
 writes a ``manifest.tsv`` beside them that
 gives each file's size, SHA-256 sum and the file it was made from. It does
@@ -395,6 +397,8 @@ The names are those of the level (``plc_lane`` or ``plc_top``), the corner
                                                                            corner because the kit has one set of rules
    ``LEVEL_MODE.sdc``          constraints of the mode                     the level's constraints, read on the final
                                                                            database with its SPEF at all three corners
+   ``LEVEL_spares.tsv``        spare cells of release 1.2: instance,       the spare stage of the level
+                               cell, cluster and centre in um
    ``manifest.tsv``            list of the files above                     the files above
    ==========================  ==========================================  ==================================================
 
@@ -419,3 +423,144 @@ project's constraints, and the lane's views written the same way were
 identical to those the top was built with. The timing views cover mode
 ``func`` only. Scan shift is timed at chip level from the netlists, the
 SPEF and the ``shift`` SDC.
+
+10 Spare cells
+==============
+
+Release 1.2 adds clusters of spare cells to the lane and to the top, so
+that a later fix of either level can be made in the metal layers alone. The
+clusters are placed by a scripted ECO on the released databases (the 1.0
+lane and the 1.1 top), with no start cell moved, and the lanes of the top
+with spares are the lane with spares.
+
+10.1 Cluster
+------------
+
+Every cluster holds the 19 cells below, all of kinds that both levels
+already use. The logic cells are LVT, the flavour between the partitions'
+RVT majority and SLVT. A spare is most often used on a path that the fix
+has made longer, where RVT may be too slow, and a Vt cannot be changed in a
+metal-only ECO, while SLVT would add most leakage to cells that stay idle.
+The flops are the partitions' own scan flop, so that a spare flop can join
+a chain, and the tie cells are those that synthesis uses.
+
+.. table:: Cells of one cluster
+
+   ========  =======================  =====  ==================
+   Role      Cell                     Count  Inputs held by
+   ========  =======================  =====  ==================
+   inv1      ``INVx1_ASAP7_75t_L``    2      tie 0
+   inv3      ``INVx3_ASAP7_75t_L``    1      tie 0
+   buf2      ``BUFx2_ASAP7_75t_L``    1      tie 0
+   buf4      ``BUFx4_ASAP7_75t_L``    1      tie 0
+   nand2     ``NAND2x1_ASAP7_75t_L``  2      tie 0
+   nor2      ``NOR2x1_ASAP7_75t_L``   2      tie 0
+   xor2      ``XOR2x1_ASAP7_75t_L``   1      tie 0
+   xnor2     ``XNOR2x1_ASAP7_75t_L``  1      tie 0
+   aoi22     ``AOI22x1_ASAP7_75t_L``  2      tie 1
+   oai22     ``OAI22x1_ASAP7_75t_L``  2      tie 1
+   flop      ``SDFHx1_ASAP7_75t_R``   2      tie 1
+   tie       ``TIELOx1_ASAP7_75t_L``  2      (drives)
+   ========  =======================  =====  ==================
+
+Every input, clock and scan pins included, is tied low by one of the
+cluster's two tie cells, and every output is left open. A spare flop's
+clock is therefore held low and no clock tree reaches it. A cluster covers
+9.0 um of row and 2.43 um2.
+
+10.2 Names
+----------
+
+A spare instance is named ``spare_<cluster>_<role>_<index>`` and a tie net
+``spare_<cluster>_low_<index>``, where ``<cluster>`` is ``c<column>r<row>``,
+the grid point of section 10.3. A cluster added beside a grid point to
+reach a few cells that the grid leaves out takes that point's name with
+``x<n>`` appended (``spare_c0r1x1_nand2_0``). The spare list of each level
+(section 9) gives every spare's cell, cluster and centre.
+
+10.3 Grid
+---------
+
+Every placed standard cell (taps, fill and the spares aside) must have a
+complete cluster within 30 um, counted as the Manhattan distance from the
+cell's centre to the centre of each cell of the cluster. A cluster sits in
+a window of filler sites 6 um wide and 6 rows (1.62 um) high, so the grid
+point of a cluster may lie at most 30 - 3 - 0.81 = 26.2 um from any cell it
+serves.
+
+The grid is laid over the core, and a grid point is kept where it is the
+nearest point of some standard cell. The cluster then takes the nearest
+window that holds all 19 cells in its free sites and stays clear of the
+register files and the lanes (with a 0.5 um halo), the placement blockages
+(the 3 um strips in front of the register files' pin edges and the TSV
+field), the top's fences, and at the top the channels between lanes stacked
+one above the other. A cell that the grid still leaves out of reach gets a
+cluster at the window nearest to it.
+
+In the lane, logic fills the band between the two rows of register files
+(y = 36.7 to 65.9 um) and the five channels of each row, which reach the
+core's edges (SP1 of the Design Review Table). The columns therefore follow
+the register files' pitch of 22.464 um and stand in the channels, 7.7 um
+from each channel's west side, clear of the pin strip on its east side.
+The rows lie at y = 14, 51 and 88 um: one in the south channels, one in the
+band and one in the north channels, 37 um apart.
+
+At the top, logic fills the spine (x = 168.96 to 229.63 um), its south and
+north ends and the area between ``u_lane_4`` and the spine beside the TSV
+field. The grid is a diamond lattice with columns 26 um apart and points
+52 um apart in each column, the odd columns shifted by 26 um, from the point
+(1.3, 32) um. Each point of such a lattice serves a diamond of 26 um
+Manhattan radius.
+
+.. table:: Spare clusters by level
+
+   ==========================  ===============  ===============
+   Figure                      Lane             Top
+   ==========================  ===============  ===============
+   Grid points kept            16               40
+   Clusters added beside them  2                4
+   Clusters                    18               44
+   Spare cells                 342              836
+   Standard cells served       24,872           53,306
+   Share of cells              1.38%            1.57%
+   Share of cell area          0.94%            1.21%
+   Farthest cell from a        28.6 um          28.8 um
+   complete cluster
+   ==========================  ===============  ===============
+
+The block holds 8 x 342 + 836 = 3,572 spare cells. The sign-off goals on
+``cells_added`` are twice the counts above, 684 for the lane and 1,672 for
+the top. The counts come from ``flow/spare_grid.py`` on the released
+layouts, and the distances from the spare distance check on the layouts
+with spares.
+
+10.4 Use in a metal-only ECO
+----------------------------
+
+A metal-only ECO keeps every cell and every filler where it is, and changes
+only routing: M2 to M6 and the vias from V1 in the lane, M2 to M7 and the
+vias from V1 at the top. M1 belongs to the cells and their rails, and the
+top's M8, V8 and M9 carry the supply. A change is made on the 1.2 final
+database as follows.
+
+#. Disconnect each input of the spares that the fix uses from its tie net
+   and connect it to the function's net. A tie cell left with no load stays
+   in place with its net.
+#. Connect the spare's outputs to their loads, which are disconnected from
+   their old drivers as the fix requires.
+#. For a spare flop, connect the clock pin to the nearest leaf net of the
+   ungated ``clk`` tree, found as in ECO 1 by tracing the net back through
+   buffers and inverters alone to the ``clk`` port, so that no clock gate or
+   the divider lies on the way. Connect its SI and SE pins between two
+   adjacent flops of a chain of the same level, and record the new link in
+   the level's chain record. The flop's hold on the chain and from its
+   clock leaf must then be checked at FF.
+#. Destroy the wires of every net whose pins changed, route them by an
+   incremental global route and a detailed route, and extract.
+
+The sign-off configuration of such an ECO starts its ``[frozen]`` table from
+the 1.2 final DEF and keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
+``placement`` and ``base_layers`` (the same cells in the same places, fill
+too), with ``logic`` and ``clock_tree`` listing the changed spares and the
+clock leaf that gains a sink under ``except``, and at the top ``M8``,
+``V8`` and ``M9`` under ``layers``.

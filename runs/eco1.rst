@@ -32,7 +32,16 @@ incrementer came out as a chain of OR gates, which the synthesis estimate
 passed and the layout missed by 193.5 ps at SS (``cnt_stalls[30]``, 17
 gates between the counter's flops). The new logic is now synthesized for
 250 ps (constraints ``plc_eco1_logic_func.sdc``), which gives 241 cells,
-135 of them SLVT. E1b met timing with that netlist. E1c is the same stage
+135 of them SLVT. E1b met timing with that netlist.
+
+The period of 250 ps was chosen by hand and not derived. The incrementer
+sits in a path that the 690 ps cycle shares with the counter's flops and
+the read mux, and the synthesis estimate of E1a had passed a chain that
+the layout missed by 193.5 ps. A period near a third of the cycle was
+taken so that synthesis would not map the incrementer as a chain again,
+with margin for the wires to the counter's flops, and no longer period was
+tried. The cost is the Vt mix of the new logic, 56% SLVT (135 of 241
+cells), against 24% for the top's own cells. It is listed in section 5. E1c is the same stage
 with the new registers' names escaped as in the 1.0 database: sign-off's
 power check of run E1 (stopped) found the SPEF names of the unescaped
 registers in no net. E1c's GDS equals E1b's byte for byte (SHA-256
@@ -222,12 +231,13 @@ passes (30 of 30).
 The fillers of the region are outside sign-off's ``frozen`` check, and
 the ECO's report names those it removed. The stall counter's 32-bit wrap is
 reached only in the model's tests. Hold at FF is thin after the ECO
-(+1.5 ps in the flow, +1.3 ps flat).
+(+1.5 ps in the flow, +1.3 ps flat). The new logic was synthesized at a
+period of 250 ps chosen by hand (section 2), and 56% of it is SLVT.
 
 6 Release 1.1
 =============
 
-Release 1.1 is commit ``7bd4b2f``, tagged ``v1.1``.
+Release 1.1 is commit ``7bd4b2f``.
 
 K3a was the first ``make signoff`` in a clean checkout of commit
 ``4b5e240``, with empty build and home folders. It stopped after 999 s with

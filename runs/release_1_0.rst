@@ -99,7 +99,7 @@ them. (V3a, a lane release run on K1a's build, was run in a checkout where
 the locked files could not be compared, and is not a run of record.)
 
 K1 is ``make signoff`` in a clean checkout of commit ``8003b2a``, the
-commit tagged ``v1.0``, beside the locked files, with an empty build folder
+release commit, beside the locked files, with an empty build folder
 (a new folder under ``/var/cache``) and an empty home folder. It took 74
 min 47 s (06:53 to 08:08 UTC on 2026-12-23), with sign-off's default core
 count, and exited 0:

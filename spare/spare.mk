@@ -214,3 +214,33 @@ handoff: spare-view $(SPARE_LANE_BUILD)/scan_chains.txt $(SPARE_TOP_BUILD)/scan_
 	$(MAKE) --no-print-directory handoff-levels $(SPARE_VIEW_ARGS) HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SPARES=1
 
 .PHONY: spare-view spare-checks handoff
+
+# -----------------------------------------------------------------------------
+# DRC windows of the top's clusters
+# -----------------------------------------------------------------------------
+
+# The top's drc samples a fifth of its windows, so further seeds run, each
+# in its own folder, and their window layouts are kept once read. The
+# windows that hold a cluster or a tie net, and which of them some run
+# checked, come from the same script as for ECO 1.
+SPARE_DRC_SEEDS ?= 2 3 4 5
+SPARE_DRC_DIR   := $(BUILD)/spare_drc
+SPARE_DRC_RUNS  ?= $(BUILD)/signoff/$(SPARE_TOP)/drc $(foreach seed,$(SPARE_DRC_SEEDS),$(SPARE_DRC_DIR)/seed$(seed)/drc)
+
+$(SPARE_TOP_BUILD)/drc_windows.json: $(BUILD)/$(ECO_LEVEL)/6_final.def $(SPARE_TOP_BUILD)/6_final.def eco/drc_windows.py
+	python3 eco/drc_windows.py targets --start $(BUILD)/$(ECO_LEVEL)/6_final.def --eco $(SPARE_TOP_BUILD)/6_final.def -o $@
+
+spare-drc-seeds:
+	@mkdir -p $(SPARE_DRC_DIR)
+	@for seed in $(SPARE_DRC_SEEDS); do \
+	  out=$(SPARE_DRC_DIR)/seed$$seed; \
+	  echo "drc of $(SPARE_TOP), seed $$seed: $$out.log"; \
+	  signoff run signoff/$(SPARE_TOP).toml --only drc --seed $$seed -j $(THREADS) --out $$out > $$out.log 2>&1; \
+	  tail -1 $$out.log; \
+	  find $$out -type f ! -path '*/drc/window*.gds' ! -path '*/drc/window*.lyrdb' ! -name report.json -delete; \
+	done
+
+spare-drc-coverage: $(SPARE_TOP_BUILD)/drc_windows.json
+	$(or $(PYTHON_EXE),python3) eco/drc_windows.py coverage --targets $< $(SPARE_DRC_RUNS)
+
+.PHONY: spare-drc-seeds spare-drc-coverage

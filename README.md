@@ -30,7 +30,7 @@ flow, synthesis, simulation and equivalence tools are given in
 
 | Item | Content |
 |---|---|
-| Commit | `7bd4b2f`, tagged `v1.1` (annotated); the later commits change only this README and the run records |
+| Commit | `7bd4b2f`; the later commits up to 1.2 change only this README and the run records |
 | Release run | K3: `make signoff` in a clean checkout of `4b5e240`, empty build and home folders, 2 h 47 min on 2026-12-23, exit 0 (K3a before it stopped on a full disk) |
 | Lane | SIGNOFF PASS, 29 passed (K3) |
 | Top 1.0 | SIGNOFF PASS, 30 passed (K3) |
@@ -99,7 +99,7 @@ Still open for release 1.1:
 
 | Item | Content |
 |---|---|
-| Commit | `8003b2a`, tagged `v1.0` (annotated); the later commits change only this README and the run records |
+| Commit | `8003b2a`; the later commits up to 1.1 change only this README and the run records |
 | Release run | K1: `make signoff` in a clean checkout of `8003b2a`, empty build and home folders, 74 min 47 s on 2026-12-23, exit 0 |
 | Lane | SIGNOFF PASS, 29 passed (K1); release bars SIGNOFF PASS, 29 passed (V3) |
 | Top | SIGNOFF PASS, 30 passed (K1); release bars SIGNOFF PASS, 30 passed (V4) |
