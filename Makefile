@@ -194,7 +194,9 @@ SIGNOFF_SCRIPTS += equivalence
 # Release 1.2: both levels of release 1.0, the ECO top on the 1.0 top's
 # database, then the lane and the top with spares on the released databases.
 # Sign-off judges both levels with spares, and the own checks run on them;
-# the earlier releases have targets of their own.
+# the earlier releases have targets of their own. SIGNOFF_FLAGS=--release
+# applies the release bars in the same runs.
+SIGNOFF_FLAGS ?=
 SIGNOFF_BUILDS := $(foreach level,$(LEVELS) $(ECO_LEVEL) $(ECO_LOGIC) $(SPARE_LANE) $(SPARE_TOP), \
                     $(BUILD)/$(level)) $(BUILD)/eco_view $(BUILD)/spare_view
 
@@ -204,7 +206,7 @@ signoff:
 	$(MAKE) eco eco-tb
 	$(MAKE) spare
 	status=0; \
-	for level in $(SPARE_LANE) $(SPARE_TOP); do signoff run signoff/$$level.toml || status=1; done; \
+	for level in $(SPARE_LANE) $(SPARE_TOP); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k spare-checks || status=1; \
 	$(MAKE) self-test-spare-distance || status=1; \
 	exit $$status

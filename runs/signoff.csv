@@ -14,6 +14,21 @@ plc_lane,setup_slack_ns,0.00575
 plc_lane,synth_cells,19801
 plc_lane,timed_endpoints,32850
 plc_lane,wire_length_um,214547
+plc_lane_spare,bench_farthest_lane_latency,5
+plc_lane_spare,bench_records_per_kcycle,8000
+plc_lane_spare,bench_words_per_kcycle,4000
+plc_lane_spare,cell_area_um2,4691.98
+plc_lane_spare,core_area_um2,11069.1
+plc_lane_spare,die_area_um2,11998.8
+plc_lane_spare,excepted_endpoints,0
+plc_lane_spare,exceptions,1
+plc_lane_spare,hold_slack_ns,0.001858
+plc_lane_spare,period_ns,0.69
+plc_lane_spare,power_mw,87.0005
+plc_lane_spare,setup_slack_ns,0.005723
+plc_lane_spare,synth_cells,19801
+plc_lane_spare,timed_endpoints,32850
+plc_lane_spare,wire_length_um,214818
 plc_top,bench_farthest_lane_latency,5
 plc_top,bench_records_per_kcycle,8000
 plc_top,bench_words_per_kcycle,4000
@@ -48,3 +63,20 @@ plc_top_eco,setup_slack_ns,0.003987
 plc_top_eco,synth_cells,35850
 plc_top_eco,timed_endpoints,62108
 plc_top_eco,wire_length_um,646142
+plc_top_spare,bench_farthest_lane_latency,5
+plc_top_spare,bench_records_per_kcycle,8000
+plc_top_spare,bench_words_per_kcycle,4000
+plc_top_spare,cell_area_um2,8997.73
+plc_top_spare,core_area_um2,166417
+plc_top_spare,die_area_um2,170020
+plc_top_spare,die_aspect,1.40005
+plc_top_spare,excepted_endpoints,12
+plc_top_spare,exceptions,3
+plc_top_spare,hold_slack_ns,0.003668
+plc_top_spare,max_delays_ns,0.69
+plc_top_spare,period_ns,0.69
+plc_top_spare,power_mw,717.003
+plc_top_spare,setup_slack_ns,0.003988
+plc_top_spare,synth_cells,35850
+plc_top_spare,timed_endpoints,62108
+plc_top_spare,wire_length_um,646617
