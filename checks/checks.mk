@@ -293,14 +293,14 @@ $(SCAN_DIR)/plc_lane_expect.sv: FORCE $(CHECK_EXPORTS)
 	@mkdir -p $(SCAN_DIR)
 	@python3 checks/scan_chains.py expect --top plc_lane --netlist $(call check_netlist,plc_lane) \
 	  $(addprefix --record ,$(wildcard $(BUILD)/plc_lane/scan_chains.txt)) \
-	  $(addprefix --off-chain ,$(SCAN_OFF_CHAIN_plc_lane)) --out $@
+	  $(foreach pattern,$(SCAN_OFF_CHAIN_plc_lane),--off-chain '$(pattern)') --out $@
 
 $(SCAN_DIR)/plc_top_expect.sv: FORCE $(CHECK_EXPORTS)
 	$(call require,$(SCAN_NETLISTS),scan_chains)
 	@mkdir -p $(SCAN_DIR)
 	@python3 checks/scan_chains.py expect --top plc_top --netlist $(SCAN_NETLISTS) \
 	  $(addprefix --record ,$(wildcard $(BUILD)/plc_top/scan_chains.txt)) \
-	  $(addprefix --off-chain ,$(SCAN_OFF_CHAIN_plc_top)) --out $@
+	  $(foreach pattern,$(SCAN_OFF_CHAIN_plc_top),--off-chain '$(pattern)') --out $@
 
 check-scan: check-scan-lane check-scan-top
 

@@ -140,6 +140,7 @@ foreach lane $lanes {
 # uncertainty), the repeaters' cell delays and the wire.
 set period [get_property [get_clocks clk] period]
 set references {}
+set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set lane [lindex [split $name /] 0]
@@ -147,8 +148,17 @@ foreach pin [all_registers -clock_pins] {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {$late eq "" || $early eq ""} continue
+
+  # Spare flops have their clock tied off, and their arrival is infinite
+  if {![string is double -strict $late] || ![string is double -strict $early] ||
+      abs($late) > 1e9 || abs($early) > 1e9} {
+    incr unclocked
+    continue
+  }
   dict lappend references $lane [expr {($late + $early) / 2.0}]
 }
+puts "flat_timing: $unclocked register clock pins in the lanes have no clock arrival and give no reference"
+
 foreach lane $lanes {
   if {![dict exists $references $lane]} {
     error "flat_timing: no clocked register in $lane to count its budgets from"

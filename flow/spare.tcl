@@ -324,6 +324,39 @@ if {[llength $unrouted]} {
   error "spare: [llength $unrouted] tie nets have no wire, first [lindex $unrouted 0]"
 }
 
+# Supply and signal connectivity, as the final stage reports it for the
+# flow gate
+set connectivity [open $build/reports/final_connectivity.rpt w]
+foreach net [$block getNets] {
+  set type [string tolower [$net getSigType]]
+  if {$type ni {power ground}} continue
+  set name [$net getName]
+  set faults $build/reports/final_supply_$name.rpt
+  file delete -force $faults
+  set state connected
+  if {[catch {check_power_grid -net $name -error_file $faults}]} {
+    set state [expr {[file exists $faults] ? "unconnected" : "unchecked"}]
+  }
+  puts $connectivity [format "%-24s %-8s %s" "supply $name" $type $state]
+}
+set routable 0
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr routable
+  if {[$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+puts $connectivity [format "%-24s %d" "routable nets" $routable]
+puts $connectivity [format "%-24s %d" "unrouted nets" [llength $open_nets]]
+puts $connectivity [format "%-24s %s" "routing complete" [expr {[design_is_routed -verbose] ? "yes" : "no"}]]
+foreach name [lrange $open_nets 0 19] {
+  puts $connectivity [format "%-24s %s" "unrouted net" $name]
+}
+close $connectivity
+
 # Spare list for the hand-off, in um
 set spare_list [open $build/spare_cells.tsv w]
 puts $spare_list [join {instance cell cluster x y} \t]

@@ -192,11 +192,11 @@ spare-view:
 	@ln -sfn $(realpath $(BUILD))/signoff/$(SPARE_LANE) $(SPARE_VIEW)/signoff/plc_lane
 	@ln -sfn $(realpath $(BUILD))/signoff/$(SPARE_TOP) $(SPARE_VIEW)/signoff/plc_top
 
-# The spare flops stay off the chains beside the top's reset synchronizer
-SPARE_OFF_CHAIN  := spare_* */spare_*
+# The spare flops stay off the chains beside the top's reset synchronizer:
+# the lane's own, and at the top its own and those inside the lanes
 SPARE_VIEW_ARGS   = BUILD=$(SPARE_VIEW) SOURCES_plc_top="$(SOURCES_$(ECO_LEVEL))" \
-                    SCAN_OFF_CHAIN_plc_lane="$(SPARE_OFF_CHAIN)" \
-                    SCAN_OFF_CHAIN_plc_top="u_axil_reset.g_async.u_stage? $(SPARE_OFF_CHAIN)" \
+                    SCAN_OFF_CHAIN_plc_lane="spare_*" \
+                    SCAN_OFF_CHAIN_plc_top="u_axil_reset.g_async.u_stage? spare_* */spare_*" \
                     LANE_VIEW_SOURCES="$(SPARE_LANE_BUILD)/6_final.odb $(SDC_plc_lane) $(FLOW_COMMON) \
                       flow/views.tcl $(SPARE_LANE_BUILD)/6_final_SS.spef" \
                     LANE_VIEW_SETTINGS=6_final
