@@ -7,8 +7,8 @@ holds eight instances of the hard partition ``plc_lane``. It is clocked by
 ``clk`` at 1.45 GHz, forwards its own AXI4-Lite clock and reset, and draws
 its supply from straps on M9. These notes give what the chip must provide
 around it beyond the ports and registers of the Interface Specification, and
-list the views that are handed off. The block is not signed off
-(section 8).
+list the views that are handed off. Release 1.2, with spare cells in
+every partition (section 10), is signed off (section 8).
 
 The figures below come from the builds that the final sign-off runs judged:
 the lane of run m3 (judged in F4) and the top of run T23 (judged in F6),
@@ -330,12 +330,11 @@ lane's reference, and on that wire, which is unchecked.
 8 Open items
 ============
 
-The top after ECO 1 (release 1.1, not tagged yet) is signed off on the
-1.0 top's layout (run E2), with the 1.0 lane. Both levels are signed off
-at release 1.0 (commit ``8003b2a``, tag ``v1.0``): ``make signoff`` in a clean checkout of that commit (run K1)
-gave SIGNOFF PASS at both levels, and the release bars pass at both (runs
-V3 and V4). The items below stand open with their figures and concern the
-chip.
+Release 1.2, the lane and the top with spare cells, is signed off (runs W6
+and W7, commit ``3114bcb``). Release 1.1, the top after ECO 1 with the 1.0
+lane, is commit ``7bd4b2f`` (run K3), and release 1.0 is commit
+``8003b2a`` (runs K1, V3 and V4). The items below stand open with their
+figures and concern the chip.
 
 .. table:: Open items
 

@@ -76,3 +76,68 @@ whose clock arrival lies nearest the mean, and the new wires changed the
 extracted arrivals enough that another register became that reference at
 FF, which moved the output budget by 1.1 ps. The top's "before" figures
 are those of the 1.1 top timed with the views of the lane with spares.
+
+3 Sign-off and own checks
+=========================
+
+W6 and W7 are the whole sign-off runs of ``plc_lane_spare`` and
+``plc_top_spare`` on the layouts of W5, with ``--record``. Both gave
+SIGNOFF PASS. Their ``frozen`` check compares each level with its start DEF
+and found no start cell moved, removed or resized, the ports, pins, pin
+order, outline, placement, clock tree and logic unchanged but for the
+``spare_*`` cells and nets, and at the top M8, V8 and M9 unchanged.
+
+.. table:: Sign-off figures, runs W6 and W7, against the start levels
+
+   ==============================  ====================  ====================
+   Figure                          Lane (1.0 / spares)   Top (1.1 / spares)
+   ==============================  ====================  ====================
+   Setup slack, worst mode at SS   +5.75 / +5.72 ps      +3.99 / +3.99 ps
+   Hold slack, worst mode          +1.86 / +1.86 ps      +3.67 / +3.67 ps
+   Cells added                     342 (goal <= 684)     836 (goal <= 1,672)
+   Cells moved, removed, resized   0, 0, 0               0, 0, 0
+   Nets rerouted or new            70                    125
+   Cell area                       4,648.2 / 4,692.0     8,890.6 / 8,997.7
+                                   um2                   um2
+   Wire length                     214,547 / 214,818 um  646,142 / 646,617 um
+   Power                           87.00 / 87.00 mW      717.00 / 717.00 mW
+   Static IR drop                  0.514%                1.89% (estimate)
+   DRC                             every window clean    sampled windows clean
+   ==============================  ====================  ====================
+
+Sign-off counts 70 nets of the lane and 125 of the top as rerouted or new,
+against the 36 and 88 tie nets that the stage routed. The detailed router
+also moved a few wires of start nets beside the windows (34 in the lane,
+37 at the top), and the frozen check allows that, since no wire layer is
+kept at those levels but the top's M8, V8 and M9. Their timing is in the
+slack figures above and in the stage's comparison of every endpoint.
+
+The own checks (``make spare-checks``) found these faults before they
+passed. The flat timing check stopped on the spare flops, whose clock is
+tied low and has an infinite arrival (C13), and now leaves out and counts
+register clock pins without an arrival. The flow gate found no
+connectivity report in the levels with spares (C13), which the spare stage
+now writes as the final stage does. The scan check's patterns reached the
+shell unquoted, and the lane was given the top's pattern for the lanes'
+flops, which matched nothing and failed the new count item (C14a). Q4 proved
+both levels with spares equivalent to their RTL.
+
+.. table:: Own checks on the levels with spares (C14a, C14b, Q4 and K5)
+
+   ==============================  ============================================
+   Check                           Result
+   ==============================  ============================================
+   Spare distance                  lane 28.6 um, top 28.8 um worst; every
+                                   cluster complete, every input tied, no
+                                   output used; the self-test fails without
+                                   cluster c2r1 of the lane (555 cells out of
+                                   reach)
+   Flat timing                     setup +1.8 ps (SS), hold +1.3 ps (FF)
+   Scan chains                     lane 4 chains, 36 spare flops off them;
+                                   top 36 chains, 88 own and 288 lane spare
+                                   flops and the 2 reset synchronizer flops
+                                   off them; every chain shifts
+   Hold cells, Vt mix              block 2.10%, SLVT 11.47%
+   Equivalence                     lane with spares against the 1.0 RTL, top
+                                   with spares against the patched RTL
+   ==============================  ============================================

@@ -10,21 +10,78 @@ register-file macros in each lane (80 in all).
 
 ![plc_top, routed](doc/images/plc_top.png)
 
-**Status: release 1.1 (ECO 1 on the layout of release 1.0) is signed
-off and tagged `v1.1` on commit `7bd4b2f`.** A clean-checkout `make
-signoff` (run K3, commit `4b5e240`, which differs from `7bd4b2f` only in
-the hand-off recipe and documents) gave SIGNOFF PASS for the lane (29
-passed), the 1.0 top (30 passed) and the top after ECO 1, sign-off
-configuration `plc_top_eco` (31 passed), and every own check passed; the
-release bars of `plc_top_eco` gave SIGNOFF PASS, 31 passed (V5, `--release`) on K3's build. The
-lane is unchanged. Release 1.0, commit `8003b2a` (tag `v1.0`), stays
-signed off at both levels (run K1). CI (`.ci/run`, with the ECO's layout, function checks,
-early sign-off and both equivalence runs) passed on a clean checkout of commit
-`211b386` in 979 s (run R9); the clean build of R6 gave the released
-1.0 GDS sums and the ECO GDS of the project build (`597e26f9...`). `signoff/pending` is empty (the file is absent). Figures that rest on
-the register files' typical-only timing and power views are estimates. The
-flow, synthesis, simulation and equivalence tools are given in
-`tools/README.rst`.
+**Status: release 1.2 (spare cells on the layouts of releases 1.0 and 1.1)
+is signed off on the build of commit `3114bcb`.** The lane with spares
+(`plc_lane_spare`) gave SIGNOFF PASS, 29 passed (run W6), and the top with
+spares (`plc_top_spare`) SIGNOFF PASS, 30 passed (run W7), both with
+`--record`; the spare distance check, flat timing, scan chains and shift,
+hold cells, Vt mix, reset, static drop estimate and equivalence pass on
+them. The release run K5 (`make signoff` with the release bars in a clean
+checkout of commit `c6e5225`) is recorded in the Release 1.2 table.
+Releases 1.1 (commit `7bd4b2f`) and 1.0 (commit `8003b2a`) stay signed off
+(runs K3 and K1); no release is tagged in this repository. `make lane top
+eco` gives their released GDS sums again (run W1). `signoff/pending` is
+empty (the file is absent). Figures that rest on the register files'
+typical-only timing and power views are estimates. The flow, synthesis,
+simulation and equivalence tools are given in `tools/README.rst`.
+
+## Release 1.2 (spare cells)
+
+| Item | Content |
+|---|---|
+| Commit | `c6e5225`, the commit of run K5; the later commits change only documents, run records and `tools/README.rst` |
+| Release run | K5: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of `c6e5225`, empty build and home folders |
+| Lane with spares | SIGNOFF PASS, 29 passed (W6, `--record`) |
+| Top with spares | SIGNOFF PASS, 30 passed (W7, `--record`) |
+| Own checks | spare distance of both levels, flat timing, clock report, hold cells, Vt mix, reset, scan chains and shift, static drop estimate, flow gate and equivalence (runs Q4, C14) |
+| Pending list | empty: `signoff/pending` is absent |
+| Hand-off | `make handoff` (W8) writes `build/handoff/plc_lane/` and `build/handoff/plc_top/` from the levels with spares, each with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of modes `func` and `shift`, the spare list `LEVEL_spares.tsv` and `manifest.tsv`; `make handoff-1.1` (W9) and `make handoff-1.0` give the earlier sets |
+| GDS | lane with spares `d5d1a9b6...02e6a37`, top with spares `516f0360...68f8ef` (W5); lane `15bfbf14...019de`, 1.0 top `782a7daf...f48d9e` and ECO top `597e26f9...f90230` as released (W1) |
+| Run record | `runs/spare_cells.rst` |
+
+Release 1.2 adds 18 clusters of 19 spare cells to the lane and 44 to the
+top, 3,572 spare cells in the block, so that a later fix can be made in
+the metal layers alone (Integration Notes, section 10). Each cluster holds
+inverters and buffers of two strengths, NAND2, NOR2, AOI22, OAI22, XOR2,
+XNOR2, two scan flops and two tie cells that hold every input low. A
+scripted stage (`flow/spare.tcl`) places the clusters on the released
+databases with every start cell locked, routes their tie nets and fills
+the windows again. The grid that `flow/spare_grid.py` plans puts every
+standard cell within 30 um of a complete cluster.
+
+![Lane with spares](doc/images/plc_lane_spare.png)
+
+The table gives the figures of sign-off runs W6 and W7 and of the own
+checks of runs Q4 and C14, all on the build of commit `3114bcb` (C14 with
+the checks of `c6e5225`).
+
+| Target | Limit | Lane with spares | Top with spares | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | W6, W7 |
+| Setup slack at SS | >= 0 | +5.72 ps (1.0: +5.75) | +3.99 ps (1.1: +3.99) | W6, W7 |
+| Hold slack | >= 0 | +1.86 ps (1.0: +1.86) | +3.67 ps (1.1: +3.67) | W6, W7 |
+| Start cells moved, removed | 0, 0 | 0, 0 (none resized) | 0, 0 (none resized) | W6, W7 (`frozen`) |
+| Cells added | <= 684 / <= 1,672 | 342 | 836 | W6, W7 |
+| Nets rerouted or new | | 70 (36 tie nets) | 125 (88 tie nets) | W6, W7 |
+| Ports, pins, pin order, outline, placement, clock tree, logic | unchanged but `spare_*` | unchanged | unchanged, M8, V8 and M9 too | W6, W7 (`frozen`) |
+| Spare distance | every cell within 30 um of a complete cluster | 28.6 um worst, 18 clusters complete, every input tied, no output used | 28.8 um worst, 44 clusters | C14 |
+| Flat timing across both levels | >= 0 | setup +1.8 ps (SS), hold +1.3 ps (FF) | | C14 |
+| Equivalence with the RTL | equivalent | with the 1.0 RTL, at sign-off and own | with the patched RTL, at sign-off and own | W6, W7, Q4 |
+| Static IR drop | <= 1.0% / <= 2.0% | 0.514% | 1.89% with each lane at 87.0 mW (estimate) | W6, W7 |
+| Power | | 87.0 mW | 717.0 mW | W6, W7 |
+| Hold cells, SLVT | < 7%, <= 35% | block 2.10%, 11.47% | | C14 |
+| Scan | every chain shifts | 4 chains shift; 36 spare flops off the chains | 36 chains shift; 88 own and 288 lane spare flops and the 2 reset synchronizer flops off the chains | C14 |
+| DRC | clean | every window | sampled windows clean; cluster windows counted in `runs/spare_cells.rst` | W6, W7 |
+
+Still open for release 1.2:
+
+- The spare flops' clocks are tied low, so sign-off and the flow do not
+  time them until an ECO connects them.
+- The top's DRC samples its windows, so not every cluster window was
+  checked (`runs/spare_cells.rst`, section 4).
+- The Integration Notes' cluster count was derived by the planner on the
+  released layouts in the same session as the first stage runs, not
+  before them.
 
 ## Release 1.1 (ECO 1)
 
@@ -37,7 +94,7 @@ flow, synthesis, simulation and equivalence tools are given in
 | Top after ECO 1 | SIGNOFF PASS, 31 passed (K3); release bars SIGNOFF PASS, 31 passed (V5, `--release`) |
 | Own checks in K3 | floorplan check 23 passed; flat timing, clock report, hold cells, Vt mix, reset, scan chains and shift, static drop estimate, flow gate and equivalence on both tops and the lane: all pass |
 | Pending list | empty: `signoff/pending` is absent |
-| Hand-off | `make handoff` (K4, commit `7bd4b2f` on K3's build) writes `build/handoff/plc_lane/` and `build/handoff/plc_top/` (the ECO top), each with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of modes `func` and `shift`, and `manifest.tsv` |
+| Hand-off | `make handoff` (K4, commit `7bd4b2f` on K3's build; now `make handoff-1.1`, into `build/handoff_1_1/`) writes `build/handoff/plc_lane/` and `build/handoff/plc_top/` (the ECO top), each with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of modes `func` and `shift`, and `manifest.tsv` |
 | GDS | lane `15bfbf14...019de` and 1.0 top `782a7daf...f48d9e` as released; ECO top `597e26f9...f90230`; the same in K3 and in the project build |
 | Run record | `runs/eco1.rst`, section 6 |
 
@@ -202,9 +259,13 @@ equivalence tools, their versions and the step that each runs are given in
 | `make eco` | ECO 1 on the 1.0 top: patched RTL, its synthesis, the new logic's synthesis, the ECO stage and the final stage to GDS |
 | `make test-eco` | every run of the ECO's testbench in the simulator, on the patched RTL |
 | `make eco-checks` | the own checks, the flow gate and equivalence on the ECO top with the 1.0 lanes |
-| `make signoff` | both 1.0 levels and the ECO from a clean build to GDS, then sign-off of the lane, the 1.0 top and the ECO top, then every own check on both tops |
-| `make handoff` | release 1.1 views: GDS, LEF, Liberty, netlist, SPEF and SDC of the lane and of the ECO top; `make handoff-1.0` gives release 1.0's |
-| `make ci` | what CI runs on every landing, the ECO's layout, function checks, early sign-off and equivalence included (979 s in run R9) |
+| `make spare` | the lane with spares on the 1.0 lane and the top with spares on the ECO top, each to GDS, with the lane's views |
+| `make spare-checks` | the spare distance check, the own checks, the flow gate and equivalence on both levels with spares |
+| `make check-spare-distance`, `make self-test-spare-distance` | every cell within 30 um of a complete cluster, every spare input tied; the self-test judges each level without one cluster and must fail |
+| `make spare-drc-seeds`, `make spare-drc-coverage` | further DRC draws of the top with spares, and which windows of its clusters some run checked |
+| `make signoff` | every level through 1.2 from a clean build to GDS, then sign-off of both levels with spares (`SIGNOFF_FLAGS=--release` for the release bars) and every own check on them; `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases |
+| `make handoff` | release 1.2 views: GDS, LEF, Liberty, netlist, SPEF, SDC and spare list of the lane and the top with spares; `make handoff-1.1` and `make handoff-1.0` give the earlier sets |
+| `make ci` | what CI runs on every landing: the layouts of every level through 1.2, function checks, early and design sign-off runs, the spare distance check and equivalence |
 | `make eco-drc-coverage` | the DRC windows that the ECO touched and which of them the runs in `ECO_DRC_RUNS` checked |
 
 ## Documents
@@ -232,4 +293,5 @@ Budgets, the Design Review Table and the Integration Notes beside it in
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything specific to the team's four tools |
 | `eco/` | ECO 1: RTL and testbench patches, the new logic, its make rules and scripts |
+| `spare/` | make rules of the spare-cell stages of release 1.2 (their scripts are in `flow/`) |
 | `designs/` | design files of the lane and of the ECO top for sign-off |
