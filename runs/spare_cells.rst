@@ -141,3 +141,49 @@ both levels with spares equivalent to their RTL.
    Equivalence                     lane with spares against the 1.0 RTL, top
                                    with spares against the patched RTL
    ==============================  ============================================
+
+4 DRC windows of the top's clusters
+===================================
+
+The lane's drc checks every window, so W6 covers each cluster of every
+lane instance. The top's drc draws 343 of its 1,715 windows, weighted by
+wiring. ``make spare-drc-seeds`` runs it with further seeds, each in its own
+folder, and keeps only the window layouts and results once a run is read.
+``make spare-drc-coverage`` lists the windows that hold a new cell or a new
+or rerouted net (110 windows) and finds which of them each run checked.
+
+.. table:: DRC runs of the top with spares
+
+   =====  ========  ========  ========================  =======
+   Run    Seed      Windows   Cluster windows checked   Result
+   =====  ========  ========  ========================  =======
+   W7     default   343       69 of 110                 clean
+   D10    2         343       75 of 110                 clean
+   D11    3         343       69 of 110                 clean
+   =====  ========  ========  ========================  =======
+
+Together the three runs checked 90 of the 110 windows (D12). These 20
+stay unchecked at the top, given as column and row of the 10 um windows:
+12,24 12,31 13,24 13,29 14,24 15,2 15,24 16,39 17,5 17,13 18,10 18,11
+18,21 20,20 20,24 21,3 22,5 22,10 22,26 23,42. They hold a cluster, a tie
+net or a rerouted wire of the top. W6 checked the same 19 cells in every
+window of the lane, but the top's own placement and wiring of them stay
+unchecked in these windows. D13, with seed 4, was stopped after 79 of its windows to leave
+the machine to the release run, and its results are not counted. D10 and
+D11 ran beside each other with four cores each and took 53 and 51 minutes.
+
+5 Not checked
+=============
+
+The spare flops' clocks are tied low, so no timing check reaches them
+until an ECO connects them. The sign-off's ``frozen`` check does not compare
+fillers, so the fillers that the clusters replaced are known only from the
+stage's report (2,109 lifted and 597 placed again in the lane, 11,139 and
+7,510 at the top). The top's "before" figures of the stage come from the
+1.1 top timed with the views of the lane with spares, and the 1.1 top was
+not signed off with those views. Twenty of the 110 cluster windows of the
+top were not drawn by any DRC run (section 4). The Integration Notes' count
+was derived with the planner on the released layouts in the same session
+as the first stage runs, not before them. ``make signoff-1.1`` and ``make
+signoff-1.0`` were not run after the change of the ``signoff`` target;
+their recipes are the former one split in two.
