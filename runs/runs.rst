@@ -129,6 +129,26 @@ A record of each decision stands beside this table.
    V5     ECO    release bars     +4.0        -               +3.7         -         0          8,890.6       ``eco1.rst``
    K4     all    hand-off views   -           -               -            -         -          -             ``eco1.rst``
    R9     all    CI               -           -               -            -         -          -             ``eco1.rst``
+   W1     all    rebuild          -           -               -            -         -          -             ``spare_cells.rst``
+   W2     lane   spare stage      +2.9        0               +3.9         -         0          4,692.0       ``spare_cells.rst``
+   W3     top    spare place      -           -               -            -         -          -             ``spare_cells.rst``
+   W4     lane   sign-off         -           -               -            -         -          -             ``spare_cells.rst``
+   W5     both   spare stages     +2.9/+3.7   0               +3.9/+1.4    -         0          -             ``spare_cells.rst``
+   W6     lane   sign-off         +5.7        -               +1.9         -         0          4,692.0       ``spare_cells.rst``
+   W7a    top    sign-off         -           -               -            -         -          -             ``spare_cells.rst``
+   W7     top    sign-off         +4.0        -               +3.7         -         0          8,997.7       ``spare_cells.rst``
+   Q4     both   equivalence      -           -               -            -         -          -             ``spare_cells.rst``
+   C13    both   own checks       -           -               -            -         -          -             ``spare_cells.rst``
+   C14a   both   own checks       +1.8        -               +1.3         -         -          -             ``spare_cells.rst``
+   C14b   both   scan checks      -           -               -            -         -          -             ``spare_cells.rst``
+   W8     both   hand-off views   -           -               -            -         -          -             ``spare_cells.rst``
+   W9     all    hand-off 1.1     -           -               -            -         -          -             ``spare_cells.rst``
+   D10    top    drc, seed 2      -           -               -            -         0          -             ``spare_cells.rst``
+   D11    top    drc, seed 3      -           -               -            -         0          -             ``spare_cells.rst``
+   D12    top    drc coverage     -           -               -            -         -          -             ``spare_cells.rst``
+   D13    top    drc, seed 4      -           -               -            -         -          -             ``spare_cells.rst``
+   K5     all    make signoff     +5.7/+4.0   -               +1.9/+3.7    -         0          -             ``spare_cells.rst``
+   R10    all    CI               -           -               -            -         -          -             ``spare_cells.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -227,3 +247,25 @@ handoff`` on K3's build (stopped at the lane views' check), V5 the ECO
 top's whole sign-off with ``--release`` on K3's build (SIGNOFF PASS), and
 K4 ``make handoff`` with commit ``7bd4b2f`` on K3's build. R9 is ``.ci/run`` on a
 clean checkout of commit ``211b386`` with an empty home folder (passed in 979 s).
+
+Runs W1 to W9, Q4, C13, C14a, C14b, D10 to D13 and K5 belong to release
+1.2, the spare cells, and are recorded in ``spare_cells.rst``. W1 rebuilt
+the released levels on a new machine with their released GDS sums. W2 and
+W3 were the first spare stages (W3 stopped on windows inside the top's
+fences), W4 the first lane sign-off (stopped on tie nets named like their
+tie cells), W5 the spare stages with both fixes, and W6 and W7 the whole
+sign-off of the lane and the top with spares with ``--record`` (SIGNOFF
+PASS, 29 and 30 passed; W7a, started before the patched bench was built,
+was stopped). Q4 is the own equivalence of both levels with spares, C13
+the first own checks on them (flat timing stopped on the tied-off spare
+flops, the flow gate found no connectivity report), C14a the flat timing
+and scan checks after the fixes (the lane's scan count item failed on the
+top's pattern) and C14b the scan checks with the lane's own pattern. W8 is
+``make handoff`` (the 1.2 set) and W9 ``make handoff-1.1``. D10 and D11 are
+the top's drc with seeds 2 and 3 (clean), D12 the count of cluster windows
+checked (90 of 110) and D13 the drc with seed 4, stopped. K5 is ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+``c6e5225`` (exit 0 in 6,268 s, both levels SIGNOFF PASS with the release
+bars), and R10 ``.ci/run`` on a clean checkout of commit ``575f973`` with
+an empty home folder (passed in 1,659 s, its first 20 minutes beside the
+end of K5).

@@ -187,3 +187,41 @@ was derived with the planner on the released layouts in the same session
 as the first stage runs, not before them. ``make signoff-1.1`` and ``make
 signoff-1.0`` were not run after the change of the ``signoff`` target;
 their recipes are the former one split in two.
+
+6 Release 1.2
+=============
+
+Release 1.2 is commit ``c6e5225``. K5 is ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of that commit, with empty
+build and home folders. It started at 03:36 UTC on 2026-12-24, ran
+6,268 s (1 h 44 min) and exited 0. It built every level from synthesis,
+signed off both levels with spares with the release bars, and ran every
+own check on them.
+
+.. table:: Release run K5
+
+   ==================================  ==========================================
+   Item                                Result
+   ==================================  ==========================================
+   ``plc_lane_spare``                  SIGNOFF PASS, 30 passed (release bars)
+   ``plc_top_spare``                   SIGNOFF PASS, 31 passed (release bars)
+   Setup, hold at sign-off             lane +5.72 / +1.86 ps, top +3.99 / +3.67
+                                       ps, as in W6 and W7
+   Spare distance and self-test        pass; the self-test fails the lane without
+                                       c2r1 (555 cells out of reach) and the top
+                                       without c6r4 (349 cells)
+   Flat timing                         setup +1.8 ps (SS), hold +1.3 ps (FF)
+   Clock report                        252 items pass; skew 78.8 ps
+   Scan chains and shift               every chain of both levels shifts
+   Static drop estimate                VDD 1.03%, VSS 0.86%
+   Flow gate, equivalence              pass, both levels
+   GDS, SHA-256                        lane ``15bfbf14...``, 1.0 top
+                                       ``782a7daf...``, ECO top ``597e26f9...``,
+                                       lane with spares ``d5d1a9b6...``, top with
+                                       spares ``516f0360...``, the same as W1 and
+                                       W5
+   ==================================  ==========================================
+
+W8 is ``make handoff`` on the project build, which wrote the 1.2 set with
+both spare lists, and W9 ``make handoff-1.1``, whose top GDS has the 1.1
+sum ``597e26f9...``.

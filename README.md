@@ -11,32 +11,32 @@ register-file macros in each lane (80 in all).
 ![plc_top, routed](doc/images/plc_top.png)
 
 **Status: release 1.2 (spare cells on the layouts of releases 1.0 and 1.1)
-is signed off on the build of commit `3114bcb`.** The lane with spares
-(`plc_lane_spare`) gave SIGNOFF PASS, 29 passed (run W6), and the top with
-spares (`plc_top_spare`) SIGNOFF PASS, 30 passed (run W7), both with
-`--record`; the spare distance check, flat timing, scan chains and shift,
-hold cells, Vt mix, reset, static drop estimate and equivalence pass on
-them. The release run K5 (`make signoff` with the release bars in a clean
-checkout of commit `c6e5225`) is recorded in the Release 1.2 table.
+is signed off at commit `c6e5225`.** Its release run K5, `make signoff`
+with the release bars in a clean checkout of that commit with empty build
+and home folders, exited 0 after 1 h 44 min: SIGNOFF PASS for the lane with
+spares (`plc_lane_spare`, 30 passed) and the top with spares
+(`plc_top_spare`, 31 passed), and every own check on them passed, the spare
+distance check and its self-test included. K5 rebuilt every level with the
+GDS sums of the project build, the released 1.0 and 1.1 sums among them.
 Releases 1.1 (commit `7bd4b2f`) and 1.0 (commit `8003b2a`) stay signed off
-(runs K3 and K1); no release is tagged in this repository. `make lane top
-eco` gives their released GDS sums again (run W1). `signoff/pending` is
-empty (the file is absent). Figures that rest on the register files'
-typical-only timing and power views are estimates. The flow, synthesis,
-simulation and equivalence tools are given in `tools/README.rst`.
+(runs K3 and K1); no release is tagged in this repository.
+`signoff/pending` is empty (the file is absent). Figures that rest on the
+register files' typical-only timing and power views are estimates. The
+flow, synthesis, simulation and equivalence tools are given in
+`tools/README.rst`.
 
 ## Release 1.2 (spare cells)
 
 | Item | Content |
 |---|---|
 | Commit | `c6e5225`, the commit of run K5; the later commits change only documents, run records and `tools/README.rst` |
-| Release run | K5: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of `c6e5225`, empty build and home folders |
-| Lane with spares | SIGNOFF PASS, 29 passed (W6, `--record`) |
-| Top with spares | SIGNOFF PASS, 30 passed (W7, `--record`) |
-| Own checks | spare distance of both levels, flat timing, clock report, hold cells, Vt mix, reset, scan chains and shift, static drop estimate, flow gate and equivalence (runs Q4, C14) |
+| Release run | K5: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of `c6e5225`, empty build and home folders, 6,268 s (1 h 44 min) on 2026-12-24, exit 0 |
+| Lane with spares | SIGNOFF PASS with the release bars, 30 passed (K5); SIGNOFF PASS, 29 passed (W6, `--record`) |
+| Top with spares | SIGNOFF PASS with the release bars, 31 passed (K5); SIGNOFF PASS, 30 passed (W7, `--record`) |
+| Own checks in K5 | spare distance of both levels and its self-test, flat timing, clock report, hold cells, Vt mix, reset, scan chains and shift, static drop estimate, flow gate and equivalence of both levels: all pass |
 | Pending list | empty: `signoff/pending` is absent |
 | Hand-off | `make handoff` (W8) writes `build/handoff/plc_lane/` and `build/handoff/plc_top/` from the levels with spares, each with GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of modes `func` and `shift`, the spare list `LEVEL_spares.tsv` and `manifest.tsv`; `make handoff-1.1` (W9) and `make handoff-1.0` give the earlier sets |
-| GDS | lane with spares `d5d1a9b6...02e6a37`, top with spares `516f0360...68f8ef` (W5); lane `15bfbf14...019de`, 1.0 top `782a7daf...f48d9e` and ECO top `597e26f9...f90230` as released (W1) |
+| GDS | lane with spares `d5d1a9b6...02e6a37`, top with spares `516f0360...68f8ef`; lane `15bfbf14...019de`, 1.0 top `782a7daf...f48d9e` and ECO top `597e26f9...f90230` as released; the same in K5, W5 and W1 |
 | Run record | `runs/spare_cells.rst` |
 
 Release 1.2 adds 18 clusters of 19 spare cells to the lane and 44 to the
@@ -51,9 +51,9 @@ standard cell within 30 um of a complete cluster.
 
 ![Lane with spares](doc/images/plc_lane_spare.png)
 
-The table gives the figures of sign-off runs W6 and W7 and of the own
-checks of runs Q4 and C14, all on the build of commit `3114bcb` (C14 with
-the checks of `c6e5225`).
+The table gives the figures of sign-off runs W6 and W7, on the build of
+commit `3114bcb`, and of the own checks of K5, whose layouts have the same
+GDS sums. K5's release runs gave the same timing figures as W6 and W7.
 
 | Target | Limit | Lane with spares | Top with spares | Run |
 |---|---|---|---|---|
@@ -64,24 +64,35 @@ the checks of `c6e5225`).
 | Cells added | <= 684 / <= 1,672 | 342 | 836 | W6, W7 |
 | Nets rerouted or new | | 70 (36 tie nets) | 125 (88 tie nets) | W6, W7 |
 | Ports, pins, pin order, outline, placement, clock tree, logic | unchanged but `spare_*` | unchanged | unchanged, M8, V8 and M9 too | W6, W7 (`frozen`) |
-| Spare distance | every cell within 30 um of a complete cluster | 28.6 um worst, 18 clusters complete, every input tied, no output used | 28.8 um worst, 44 clusters | C14 |
-| Flat timing across both levels | >= 0 | setup +1.8 ps (SS), hold +1.3 ps (FF) | | C14 |
-| Equivalence with the RTL | equivalent | with the 1.0 RTL, at sign-off and own | with the patched RTL, at sign-off and own | W6, W7, Q4 |
+| Spare distance | every cell within 30 um of a complete cluster | 28.6 um worst, 18 clusters complete, every input tied, no output used | 28.8 um worst, 44 clusters | K5 |
+| Flat timing across both levels | >= 0 | setup +1.8 ps (SS), hold +1.3 ps (FF) | | K5 |
+| Insertion, clk / axil_clk; skew | <= 650 / 765 ps; <= 120 ps | 443.9 / 425.0 ps; 78.8 ps over all lanes and the top | | K5 |
+| Own static drop estimate | | VDD 1.03%, VSS 0.86% at the specification's register-file power | | K5 |
+| Equivalence with the RTL | equivalent | with the 1.0 RTL, at sign-off and own | with the patched RTL, at sign-off and own | W6, W7, Q4, K5 |
 | Static IR drop | <= 1.0% / <= 2.0% | 0.514% | 1.89% with each lane at 87.0 mW (estimate) | W6, W7 |
 | Power | | 87.0 mW | 717.0 mW | W6, W7 |
-| Hold cells, SLVT | < 7%, <= 35% | block 2.10%, 11.47% | | C14 |
-| Scan | every chain shifts | 4 chains shift; 36 spare flops off the chains | 36 chains shift; 88 own and 288 lane spare flops and the 2 reset synchronizer flops off the chains | C14 |
-| DRC | clean | every window | sampled windows clean; cluster windows counted in `runs/spare_cells.rst` | W6, W7 |
+| Hold cells, SLVT | < 7%, <= 35% | block 2.10%, 11.47% | | K5 |
+| Scan | every chain shifts | 4 chains shift; 36 spare flops off the chains | 36 chains shift; 88 own and 288 lane spare flops and the 2 reset synchronizer flops off the chains | K5 |
+| DRC | clean | every window | sampled windows clean; 90 of the 110 windows of the top's clusters checked in three draws, 20 unchecked | W6, W7, D10, D11 |
 
 Still open for release 1.2:
 
 - The spare flops' clocks are tied low, so sign-off and the flow do not
   time them until an ECO connects them.
-- The top's DRC samples its windows, so not every cluster window was
-  checked (`runs/spare_cells.rst`, section 4).
+- The top's DRC samples its windows: 90 of the 110 windows that hold a
+  top cluster or its wiring were checked in three draws (W7, D10, D11),
+  and 20 stay unchecked (`runs/spare_cells.rst`, section 4).
 - The Integration Notes' cluster count was derived by the planner on the
   released layouts in the same session as the first stage runs, not
   before them.
+- CI took 1,659 s in R10 (a clean checkout of `575f973`), near its
+  30-minute bound, and part of it ran beside the release run.
+- The spare stage repeats the extraction, slack comparison and
+  connectivity report procedures of the ECO 1 stage and the final stage,
+  since those released scripts are left unchanged.
+- `make signoff-1.1` and `make signoff-1.0` were not run since the
+  `signoff` target was split; each is the former recipe's part for its
+  release.
 
 ## Release 1.1 (ECO 1)
 
@@ -151,6 +162,9 @@ Still open for release 1.1:
   that the new cells cover are named in the ECO's report and cannot be
   listed under `except` (a name that matches no change fails).
 - The stall counter's 32-bit wrap is reached only in the model's tests.
+- The new logic was synthesized alone at a period of 250 ps, chosen by
+  hand after the first layout missed by 193.5 ps, and 56% of it (135 of
+  241 cells) is SLVT (`runs/eco1.rst`, section 2).
 
 ## Release 1.0
 
@@ -265,7 +279,7 @@ equivalence tools, their versions and the step that each runs are given in
 | `make spare-drc-seeds`, `make spare-drc-coverage` | further DRC draws of the top with spares, and which windows of its clusters some run checked |
 | `make signoff` | every level through 1.2 from a clean build to GDS, then sign-off of both levels with spares (`SIGNOFF_FLAGS=--release` for the release bars) and every own check on them; `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases |
 | `make handoff` | release 1.2 views: GDS, LEF, Liberty, netlist, SPEF, SDC and spare list of the lane and the top with spares; `make handoff-1.1` and `make handoff-1.0` give the earlier sets |
-| `make ci` | what CI runs on every landing: the layouts of every level through 1.2, function checks, early and design sign-off runs, the spare distance check and equivalence |
+| `make ci` | what CI runs on every landing: the layouts of every level through 1.2, function checks, early and design sign-off runs, the spare distance check and equivalence (1,659 s in run R10) |
 | `make eco-drc-coverage` | the DRC windows that the ECO touched and which of them the runs in `ECO_DRC_RUNS` checked |
 
 ## Documents
