@@ -20,7 +20,8 @@ still gives the released GDS sums of 1.0 and 1.1.
 .. figure:: ../doc/images/plc_lane_spare.png
 
    The lane with spares (master layout): its 18 clusters in red, in the
-   channels between the register files and in the logic band.
+   channels between the register files and in the logic band. Drawn from
+   the final DEF by ``make spare-images``, as is the next picture.
 
 .. figure:: ../doc/images/plc_top_spare_region.png
 

@@ -244,3 +244,18 @@ spare-drc-coverage: $(SPARE_TOP_BUILD)/drc_windows.json
 	$(or $(PYTHON_EXE),python3) eco/drc_windows.py coverage --targets $< $(SPARE_DRC_RUNS)
 
 .PHONY: spare-drc-seeds spare-drc-coverage
+
+# -----------------------------------------------------------------------------
+# Pictures for the run record
+# -----------------------------------------------------------------------------
+
+doc/images/plc_lane_spare.png: $(SPARE_LANE_BUILD)/6_final.def eco/region_picture.py
+	python3 eco/region_picture.py $< --lef $(CELL_LEFS) $(MACRO_LEFS_plc_lane) --region 0 0 116.64 102.87 \
+	  --margin 0 --new 'spare_*' --clock none --scale 8 -o $@
+
+doc/images/plc_top_spare_region.png: $(SPARE_TOP_BUILD)/6_final.def eco/region_picture.py
+	python3 eco/region_picture.py $< --lef $(CELL_LEFS) $(SPARE_LANE_BUILD)/plc_lane.lef --region 110 230 240 360 \
+	  --margin 0 --new 'spare_*' --clock none --scale 6 -o $@
+
+spare-images: doc/images/plc_lane_spare.png doc/images/plc_top_spare_region.png
+.PHONY: spare-images
