@@ -214,7 +214,7 @@ with ``--record`` (SIGNOFF PASS at both levels).
 K1a is ``make signoff`` in a clean checkout of commit ``4dcdeb4``, which
 stopped before sign-off, and V3a a lane release run on its build in a
 checkout where the locked files could not be compared. K1 is ``make
-signoff`` in a clean checkout of commit ``8003b2a`` (tag ``v1.0``) with an
+signoff`` in a clean checkout of commit ``8003b2a`` with an
 empty build folder, SIGNOFF PASS at both levels with every own check
 passing; K2 is ``make handoff`` on K1's build, and V3 and V4 are the lane's
 and the top's whole sign-off runs with ``--release`` on it.
