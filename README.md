@@ -29,7 +29,7 @@ flow, synthesis, simulation and equivalence tools are given in
 
 | Item | Content |
 |---|---|
-| Commit | `c6e5225`, the commit of run K5; the later commits change only documents, run records and `tools/README.rst` |
+| Commit | `c6e5225`, the commit of run K5; the later commits change only documents, run records, `tools/README.rst` and the `spare-images` rule of `spare/spare.mk`, which draws the run record's pictures |
 | Release run | K5: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of `c6e5225`, empty build and home folders, 6,268 s (1 h 44 min) on 2026-12-24, exit 0 |
 | Lane with spares | SIGNOFF PASS with the release bars, 30 passed (K5); SIGNOFF PASS, 29 passed (W6, `--record`) |
 | Top with spares | SIGNOFF PASS with the release bars, 31 passed (K5); SIGNOFF PASS, 30 passed (W7, `--record`) |
