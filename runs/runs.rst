@@ -149,6 +149,7 @@ A record of each decision stands beside this table.
    D13    top    drc, seed 4      -           -               -            -         -          -             ``spare_cells.rst``
    K5     all    make signoff     +5.7/+4.0   -               +1.9/+3.7    -         0          -             ``spare_cells.rst``
    R10    all    CI               -           -               -            -         -          -             ``spare_cells.rst``
+   R11    all    CI               -           -               -            -         -          -             ``spare_cells.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -268,4 +269,5 @@ signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
 ``c6e5225`` (exit 0 in 6,268 s, both levels SIGNOFF PASS with the release
 bars), and R10 ``.ci/run`` on a clean checkout of commit ``575f973`` with
 an empty home folder (passed in 1,659 s, its first 20 minutes beside the
-end of K5).
+end of K5). R11 is ``.ci/run`` on a clean checkout of commit ``55fdef8``,
+alone on the machine, with an empty home folder (passed in 1,595 s).

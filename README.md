@@ -85,8 +85,8 @@ Still open for release 1.2:
 - The Integration Notes' cluster count was derived by the planner on the
   released layouts in the same session as the first stage runs, not
   before them.
-- CI took 1,659 s in R10 (a clean checkout of `575f973`), near its
-  30-minute bound, and part of it ran beside the release run.
+- CI took 1,595 s in R11 (a clean checkout of `55fdef8`, alone on the
+  machine) and 1,659 s in R10, near its 30-minute bound.
 - The spare stage repeats the extraction, slack comparison and
   connectivity report procedures of the ECO 1 stage and the final stage,
   since those released scripts are left unchanged.
@@ -279,7 +279,7 @@ equivalence tools, their versions and the step that each runs are given in
 | `make spare-drc-seeds`, `make spare-drc-coverage` | further DRC draws of the top with spares, and which windows of its clusters some run checked |
 | `make signoff` | every level through 1.2 from a clean build to GDS, then sign-off of both levels with spares (`SIGNOFF_FLAGS=--release` for the release bars) and every own check on them; `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases |
 | `make handoff` | release 1.2 views: GDS, LEF, Liberty, netlist, SPEF, SDC and spare list of the lane and the top with spares; `make handoff-1.1` and `make handoff-1.0` give the earlier sets |
-| `make ci` | what CI runs on every landing: the layouts of every level through 1.2, function checks, early and design sign-off runs, the spare distance check and equivalence (1,659 s in run R10) |
+| `make ci` | what CI runs on every landing: the layouts of every level through 1.2, function checks, early and design sign-off runs, the spare distance check and equivalence (1,595 s in run R11) |
 | `make eco-drc-coverage` | the DRC windows that the ECO touched and which of them the runs in `ECO_DRC_RUNS` checked |
 
 ## Documents
