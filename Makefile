@@ -195,7 +195,8 @@ SIGNOFF_SCRIPTS += equivalence
 # database, then the lane and the top with spares on the released databases.
 # Sign-off judges both levels with spares, and the own checks run on them;
 # the earlier releases have targets of their own. SIGNOFF_FLAGS=--release
-# applies the release bars in the same runs.
+# applies the release bars in the same runs, and every release target passes
+# SIGNOFF_FLAGS on (a core count, -j N, as well).
 SIGNOFF_FLAGS ?=
 SIGNOFF_BUILDS := $(foreach level,$(LEVELS) $(ECO_LEVEL) $(ECO_LOGIC) $(SPARE_LANE) $(SPARE_TOP), \
                     $(BUILD)/$(level)) $(BUILD)/eco_view $(BUILD)/spare_view
@@ -217,7 +218,7 @@ signoff-1.1:
 	$(MAKE) lane top
 	$(MAKE) eco eco-tb
 	status=0; \
-	for level in plc_lane $(ECO_LEVEL); do signoff run signoff/$$level.toml || status=1; done; \
+	for level in plc_lane $(ECO_LEVEL); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
@@ -226,7 +227,7 @@ signoff-1.0:
 	rm -rf $(SIGNOFF_BUILDS)
 	$(MAKE) lane top
 	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
 
