@@ -8,11 +8,15 @@ ports. This document gives everything that is seen at the ports of the two
 levels, ``plc_top`` and ``plc_lane``, and in the AXI4-Lite registers. The
 testbench is written from it.
 
-The block has two revisions. Revision 1 is release 1.0. Revision 2 is
+The block has three revisions. Revision 1 is release 1.0. Revision 2 is
 release 1.1, made by ECO 1 on the layout of release 1.0: it adds the stall
 counter ``CNT_STALLS`` and reads 2 as the version in ``ID``, and keeps all
-that revision 1 does (section 5.1). Where this document does not name a
-revision, it holds for both.
+that revision 1 does (section 5.1). Release 1.2 adds spare cells and no
+function, so it is revision 2 as well. Revision 3 is release 1.3, made by
+ECO 2 in the metal layers of release 1.2: it adds the status bit
+``STATUS.STALLED`` and reads 3 as the version in ``ID``, and keeps all that
+revision 2 does (section 5.2). Where this document does not name a
+revision, it holds for all three.
 
 1 Conventions
 =============
@@ -366,11 +370,12 @@ The registers are 32 bits wide and lie at the byte addresses below.
    =======  =================  ======  =================================================================
    Offset   Name               Access  Fields
    =======  =================  ======  =================================================================
-   0x000    ``ID``             RO      [31:8] 0x504C43, [7:4] version (1 in revision 1, 2 in revision 2),
-                                       [3:0] LANES
+   0x000    ``ID``             RO      [31:8] 0x504C43, [7:4] version (1 in revision 1, 2 in revision 2,
+                                       3 in revision 3), [3:0] LANES
    0x004    ``CTRL``           RW/W1   [0] ENABLE (RW, reset 1), [1] CLEAR (write 1), [2] FLUSH (write 1)
    0x008    ``STATUS``         RO      [0] FRAME_OPEN, [1] BUSY, [2] FLUSH_DONE, [3] POOL_EMPTY,
-                                       [4] OVERFLOW, [15:8] lane busy, one bit a lane
+                                       [4] OVERFLOW, [5] STALLED (revision 3 only, section 5.2; 0 in
+                                       revisions 1 and 2), [15:8] lane busy, one bit a lane
    0x00C    ``IRQ_ENABLE``     RW      [2:0], reset 0
    0x010    ``IRQ_STATUS``     W1C     [0] flush done, [1] pool empty, [2] overflow
    0x014    ``HEAD_BASE_LO``   RW      word address bits 31:0, reset 0
@@ -448,6 +453,57 @@ The cycles counted are exactly these:
   written.
 - An AXI4-Lite reset alone neither clears nor stops any counter: a read
   after it returns every cycle counted since the last core reset or CLEAR.
+
+5.2 Stall flag (revision 3)
+---------------------------
+
+``STATUS.STALLED`` tells whether the binner port is stalled now, without two
+reads of ``CNT_STALLS``. In this section a stall cycle is a cycle of ``clk``
+that ``CNT_STALLS`` would count by the first sentence of section 5.1:
+``bin_valid`` is high and ``bin_ready`` is low at its closing rising edge,
+and the binner port is not held in reset in it. Every rising edge of
+``axil_aclk`` is also a rising edge of ``clk``, and one cycle of
+``axil_aclk`` spans two cycles of ``clk``.
+
+A read of ``STATUS`` whose address is accepted at rising edge *k* of
+``clk`` (a rising edge of ``axil_aclk``) returns ``STALLED`` = 1 exactly
+when the cycle of ``clk`` that ends at edge *k* or the one that ends at edge
+*k* - 1 is a stall cycle, except that a cycle in which CLEAR copies the
+configuration never shows. So ``STALLED`` covers both cycles of ``clk`` of the
+cycle of ``axil_aclk`` that ends at the accepting edge, and a stall on
+every other cycle of ``clk`` reads 1 at every read, whichever edge of
+``clk`` the reads fall on. The value is held in ``axil_rdata[5]`` until the
+next read is accepted, like every read's data. Reads of other addresses
+return bit 5 as revision 2 does.
+
+Its relation to ``CNT_STALLS``:
+
+- A read of ``CNT_STALLS`` accepted at edge *k* returns the cycles counted
+  that ended at or before edge *k* - 2 (section 5.1). The two cycles that
+  ``STALLED`` covers at edge *k* are the next two that the count takes in:
+  with no CLEAR and no core reset between them, ``STALLED`` read at edge
+  *k* is 1 exactly when a read of ``CNT_STALLS`` at edge *k* + 2 would
+  return more than one at edge *k*.
+- Around CLEAR: the copying cycle is neither counted nor shown. The cycle
+  just before it is not counted either, since the counter is cleared with
+  its increment, but it does show in a read accepted at the edge that ends
+  the copying cycle. Reads accepted at later edges show only cycles that
+  the count takes in, such as the two cycles that a binner holding
+  ``bin_valid`` high through a CLEAR has counted before the first transfer
+  of the new frame.
+- Around a core reset: no cycle in which the binner port is held in reset
+  shows, and ``axil_aclk`` stops during the core reset. The first cycle
+  that can show is the first one that ``CNT_STALLS`` counts after the
+  reset (section 5.1). Since no frame is open after a core reset, a binner
+  that holds ``bin_valid`` high from then on reads ``STALLED`` = 1 at every
+  read until a frame opens and the port accepts.
+- An AXI4-Lite reset alone neither clears nor delays the flag: a read
+  accepted after it returns ``STALLED`` for the two cycles that end at its
+  accepting edge and at the edge before, as at any other read.
+- ``CTRL.ENABLE`` at 0 holds ``bin_ready`` low, so every cycle with
+  ``bin_valid`` high in such a pause is a stall cycle and shows. FLUSH, as
+  a command in progress, shows only through ``bin_ready``, as for the
+  count.
 
 6 Lane ports
 ============
