@@ -141,7 +141,7 @@ eco-checks: eco-view $(ECO_BUILD)/scan_chains.txt
 # a folder of its own. The lane views' stamp sums its sources under their
 # paths in the build folder, so the view's make gets those paths and not the
 # ones through the ECO view (which made every clean hand-off stop at the
-# lane). The current release's set is made by handoff, in spare/spare.mk.
+# lane). The current release's set is made by handoff, in eco2/eco2.mk.
 handoff-1.1: eco-view
 	$(MAKE) --no-print-directory handoff-levels $(ECO_VIEW_ARGS) HANDOFF_DIR=$(BUILD)/handoff_1_1 \
 	  LANE_VIEW_SOURCES="$(LANE_VIEW_SOURCES)"

@@ -209,11 +209,12 @@ spare-checks: spare-view $(SPARE_LANE_BUILD)/scan_chains.txt $(SPARE_TOP_BUILD)/
 	$(MAKE) --no-print-directory equivalence-$(SPARE_LANE) equivalence-$(SPARE_TOP) || status=1; \
 	exit $$status
 
-# Release 1.2 hands off both levels with spares and their spare lists.
-handoff: spare-view $(SPARE_LANE_BUILD)/scan_chains.txt $(SPARE_TOP_BUILD)/scan_chains.txt
-	$(MAKE) --no-print-directory handoff-levels $(SPARE_VIEW_ARGS) HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SPARES=1
+# Release 1.2 hands off both levels with spares and their spare lists. The
+# current release's set is made by handoff, in eco2/eco2.mk.
+handoff-1.2: spare-view $(SPARE_LANE_BUILD)/scan_chains.txt $(SPARE_TOP_BUILD)/scan_chains.txt
+	$(MAKE) --no-print-directory handoff-levels $(SPARE_VIEW_ARGS) HANDOFF_DIR=$(BUILD)/handoff_1_2 HANDOFF_SPARES=1
 
-.PHONY: spare-view spare-checks handoff
+.PHONY: spare-view spare-checks handoff-1.2
 
 # -----------------------------------------------------------------------------
 # DRC windows of the top's clusters
