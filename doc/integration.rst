@@ -563,3 +563,158 @@ the 1.2 final DEF and keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
 too), with ``logic`` and ``clock_tree`` listing the changed spares and the
 clock leaf that gains a sink under ``except``, and at the top ``M8``,
 ``V8`` and ``M9`` under ``layers``.
+
+11 ECO 2 (revision 3)
+=====================
+
+Release 1.3 is the 1.2 top with ECO 2, made in the metal layers alone with
+two spare cells of the top. It adds ``STATUS.STALLED`` and reads 3 as the
+version in ``ID`` (Interface Specification, section 5.2). The lane with
+spares is unchanged. The change is written as a plan of pin changes, which
+the ECO stage reads and checks against the 1.2 database before it edits
+anything.
+
+11.1 Change at the read-data path
+---------------------------------
+
+Revision 3 changes the read data in two bits and nowhere else: bit 4 of
+``ID`` returns to 1, and bit 5 of ``STATUS`` carries the stall flag. Every
+other register of the top keeps its next-state function, which the
+sign-off ``frozen`` check shows with ``logic`` kept and only the read-data
+registers of bits 4 and 5 and the two spares excepted. In the 1.2 netlist
+both bits already end in an ECO 1 gate (AO221) at the D pin of the
+read-data register, and the nets below hold every term that revision 3
+needs, so no new register is required.
+
+.. table:: Nets of the 1.2 top used by ECO 2
+
+   ========================  =================================================================
+   Net                       Function in 1.2
+   ========================  =================================================================
+   ``eco1_net078``           read accepted with ``axil_araddr[11:10]`` = 0 (ECO 1)
+   ``eco1_net084``           any of ``axil_araddr[9:2]`` set, so not the ``ID`` index (ECO 1)
+   ``eco1_net088``           ``axil_araddr[9:2]`` = 0, the inverse of ``eco1_net084`` (ECO 1)
+   ``_16660_``               read index of ``STATUS`` (``axil_araddr[11:2]`` = 2), 1.0 read mux
+   ``eco1_net114``           stall flag ``u_counters.stalls_q`` (inverted from its QN)
+   ``eco1_net207``           D net of the stall flag, with the core reset and CLEAR gating
+   ``_16814_``               bit 4 of the 1.0 read mux with the read-data hold
+   ``eco1_net087``           ``_16814_`` masked by the ``ID`` select (ECO 1, version 2)
+   ========================  =================================================================
+
+In 1.2 the gate of bit 5 (``eco1_268``) computes ``eco1_net078`` AND
+``eco1_net088`` (the ``ID`` select) OR the ``CNT_STALLS`` term OR the 1.0 mux
+bit. Bit 4 (``eco1_265``) takes the 1.0 mux bit masked by the ``ID``
+select, which makes the version read 2.
+
+11.2 Gate list
+--------------
+
+Revision 3 folds the stall term into the ``ID`` term of bit 5, because both
+share the read acceptance and ``axil_araddr[11:10]`` = 0 of ``eco1_net078``.
+The ``ID`` input of ``eco1_268`` becomes
+
+   ``ID index OR (STATUS index AND (stalls_q OR stalls_next))``
+
+which two gates give over 1.2 nets, and bit 4 drops its mask by a rewire
+alone. The read acceptance gates the new term through ``eco1_net078``, so
+the read data holds while a read is held, as ECO 1's terms do.
+
+.. table:: ECO 2 gates
+
+   ===========================  ========  ===============================================  ==========================
+   Spare                        Role      Function                                         Output net
+   ===========================  ========  ===============================================  ==========================
+   ``spare_c8r1_oai22_0``       OAI22     NOT(``_16660_`` AND (``eco1_net114`` OR          ``eco2_stall_status_n``
+                                          ``eco1_net207``)), A2 left on its tie net
+   ``spare_c8r1_nand2_0``       NAND2     NOT(``eco1_net084`` AND ``eco2_stall_status_n``)  ``eco2_id_or_stalled``
+   ===========================  ========  ===============================================  ==========================
+
+Both roles are held twice in every cluster, and the second OAI22 and NAND2
+of the cluster stay unused. Cluster ``c8r1`` has its centre at (209.3,
+83.9) um, 10.7 um from the gates of bits 4 and 5, and is the top's nearest
+cluster to the read-data logic. The next ones, ``c9r0`` and ``c7r0``, lie
+36 um and 41 um away.
+
+11.3 Pin changes
+----------------
+
+The table lists every pin that ECO 2 changes, in the order of the plan
+file. The two nets that lose their only load (``eco1_net087`` and
+``eco1_net088``) stay with their drivers, which then drive nothing.
+
+.. table:: ECO 2 pin changes
+
+   ========================  ====  ======================  ========================
+   Instance                  Pin   Net in 1.2              Net after ECO 2
+   ========================  ====  ======================  ========================
+   ``spare_c8r1_oai22_0``    A1    ``spare_c8r1_low_1``    ``_16660_``
+   ``spare_c8r1_oai22_0``    B1    ``spare_c8r1_low_1``    ``eco1_net114``
+   ``spare_c8r1_oai22_0``    B2    ``spare_c8r1_low_1``    ``eco1_net207``
+   ``spare_c8r1_oai22_0``    Y     open                    ``eco2_stall_status_n``
+   ``spare_c8r1_nand2_0``    A     ``spare_c8r1_low_0``    ``eco1_net084``
+   ``spare_c8r1_nand2_0``    B     ``spare_c8r1_low_0``    ``eco2_stall_status_n``
+   ``spare_c8r1_nand2_0``    Y     open                    ``eco2_id_or_stalled``
+   ``eco1_268``              A2    ``eco1_net088``         ``eco2_id_or_stalled``
+   ``eco1_265``              C     ``eco1_net087``         ``_16814_``
+   ========================  ====  ======================  ========================
+
+11.4 Budgets and estimates
+--------------------------
+
+The budget of each changed D pin is its 1.2 slack at SS. The late inputs
+from the AXI4-Lite port (``axil_araddr`` through ``eco1_net084``) meet one
+new stage, the NAND2, in place of the inverter that drove ``eco1_net088``,
+and the register-driven inputs (the stall flag and its D net) take the
+OAI22 in front of it. Bit 4 loses the AND2 stage on its mux path. The stall
+flag's D net gains a 42 um branch and the OAI22 pin, which costs the flag's
+own D pin setup but helps its thin hold at FF.
+
+The wire lengths below are the Manhattan distances between cell origins in
+the 1.2 DEF. The slacks are the ECO stage's own timing (flow timer, both
+corners in one session): before, on the 1.2 extraction; rewired, with the
+new wires estimated from placement before routing; routed, on the new
+extraction. All three come from stage run E1. Sign-off's figures for the
+1.2 top (run W7) at SS are +70.8 ps on bit 4 and +119.2 ps on bit 5, with
+its own margins.
+
+.. table:: New wires of ECO 2, estimated from the 1.2 DEF
+
+   ==========================  ==========================  =============
+   Net                         From, to                    Length (um)
+   ==========================  ==========================  =============
+   ``_16660_``                 ``_38179_``, OAI22          13.9
+   ``eco1_net114``             ``eco1_321``, OAI22         12.4
+   ``eco1_net207``             ``eco1_414``, OAI22         42.2
+   ``eco1_net084``             ``eco1_261``, NAND2         28.1
+   ``eco2_stall_status_n``     OAI22, NAND2                1.0
+   ``eco2_id_or_stalled``      NAND2, ``eco1_268``         5.9
+   ``_16814_``                 ``remap9663``, ``eco1_265``  5.0
+   ==========================  ==========================  =============
+
+.. table:: Slack of the changed D pins, stage run E1 (ps)
+
+   ================================  ======  ============  ============  ============
+   D pin                             Corner  1.2           Rewired       Routed
+   ================================  ======  ============  ============  ============
+   ``u_regs.axil_rdata[4]``          SS      setup +16.3   setup -0.6    setup +30.0
+   ``u_regs.axil_rdata[4]``          FF      hold +32.7    hold +39.0    hold +38.1
+   ``u_regs.axil_rdata[5]``          SS      setup +66.6   setup +3.0    setup +12.8
+   ``u_regs.axil_rdata[5]``          FF      hold +29.3    hold +31.1    hold +30.8
+   ``u_counters.stalls_q``           SS      setup +118.5  setup +72.9   setup +81.4
+   ``u_counters.stalls_q``           FF      hold +7.3     hold +18.2    hold +17.9
+   ================================  ======  ============  ============  ============
+
+The placement estimate prices every net of the top from placement, the
+1.2 wires included, so its figures lie below the extracted ones on both
+sides. The plan of pin changes and the gate list were derived from the
+netlist before the first stage run. This section and its tables were
+written after run E1, whose figures they quote.
+
+11.5 Spare use
+--------------
+
+ECO 2 uses 2 of the top's 836 spare cells, both in cluster ``c8r1``, and
+leaves 834. The hand-off list of the top marks each spare as used or
+spare. Cluster ``c8r1`` is no longer complete, so the cells that it served
+have an unused spare of every role in reach but no complete cluster
+(section 10.3 and the spare distance check).
