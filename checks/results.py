@@ -23,8 +23,10 @@ class Results:
             print(f"{'':<19}{line}")
         return passed
 
-    def note(self, text):
+    def note(self, text, detail=None):
         print(f"{'note':<5} {self.check_name:<12} {text}")
+        for line in detail or []:
+            print(f"{'':<19}{line}")
 
     def error(self, text):
         self.errors += 1

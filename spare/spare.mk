@@ -158,11 +158,12 @@ $(eval $(call spare_reference,$(SPARE_TOP)))
 
 SPARE_CHECK_LEFS_$(SPARE_LANE) := $(CELL_LEFS) $(MACRO_LEFS_plc_lane)
 SPARE_CHECK_LEFS_$(SPARE_TOP)  := $(CELL_LEFS) $(SPARE_LANE_BUILD)/plc_lane.lef
+SPARE_CHECK_LEFS_plc_top_eco2  := $(SPARE_CHECK_LEFS_$(SPARE_TOP))
 
 spare_distance = python3 checks/spare_distance.py --def $(BUILD)/$(1)/6_final.def \
                    --lef $(SPARE_CHECK_LEFS_$(1)) --cluster $(SPARE_CLUSTER) --level $(1)
 
-.PHONY: check-spare-distance self-test-spare-distance
+.PHONY: check-spare-distance self-test-spare-distance self-test-spare-roles
 check-spare-distance: $(SPARE_LANE_BUILD)/6_final.def $(SPARE_TOP_BUILD)/6_final.def
 	@status=0; \
 	$(call spare_distance,$(SPARE_LANE)) || status=1; \
@@ -175,6 +176,22 @@ self-test-spare-distance: $(SPARE_LANE_BUILD)/6_final.def $(SPARE_TOP_BUILD)/6_f
 	$(call spare_distance,$(SPARE_LANE)) --self-test || status=1; \
 	$(call spare_distance,$(SPARE_TOP)) --self-test || status=1; \
 	exit $$status
+
+# Each level judged again with one role of one cluster taken as used, which
+# must fail
+self-test-spare-roles: $(SPARE_LANE_BUILD)/6_final.def $(SPARE_TOP_BUILD)/6_final.def
+	@status=0; \
+	$(call spare_distance,$(SPARE_LANE)) --self-test-roles || status=1; \
+	$(call spare_distance,$(SPARE_TOP)) --self-test-roles || status=1; \
+	exit $$status
+
+# One level's final DEF as it stands (check-spare-distance-plc_top_eco2). The
+# DEF is not a prerequisite, so that the check never starts that level's
+# build, and a level needs its own SPARE_CHECK_LEFS_<level>.
+check-spare-distance-%: FORCE
+	@[ -n "$(SPARE_CHECK_LEFS_$*)" ] || { echo "no SPARE_CHECK_LEFS_$* is set: the spare distance of $* cannot be checked"; exit 1; }
+	@[ -f $(BUILD)/$*/6_final.def ] || { echo "$(BUILD)/$*/6_final.def is missing: the spare distance of $* cannot be checked"; exit 1; }
+	@$(call spare_distance,$*)
 
 # -----------------------------------------------------------------------------
 # Own checks, equivalence and hand-off of release 1.2

@@ -139,6 +139,12 @@ class Layout:
                 self.add_cluster(column, row, x, y)
         return self
 
+    def move(self, instance, pin, net):
+        for members in self.nets.values():
+            if (instance, pin) in members:
+                members.remove((instance, pin))
+        self.connect(net, instance, pin)
+
     def drop(self, instance):
         del self.components[instance]
         for members in self.nets.values():
@@ -185,6 +191,17 @@ def status(output, item):
     return None
 
 
+def note(output, item):
+    for line in output.splitlines():
+        if line.startswith("note") and f" plc_lane/{item}: " in line:
+            return line.split(f" plc_lane/{item}: ", 1)[1]
+    return None
+
+
+def cluster_size():
+    return sum(count for _, _, count, _ in cluster_roles())
+
+
 # ----------------------------------------------------------------------------
 # Passing layouts
 # ----------------------------------------------------------------------------
@@ -192,11 +209,12 @@ def status(output, item):
 def test_passing_layout(tmp_path, lef):
     code, output = run(Layout().passing().write(tmp_path / "good.def"), lef)
     assert code == 0, output
-    for item in ("clusters", "complete", "inputs_tied", "outputs_open", "tie_nets", "distance"):
+    for item in ("clusters", "complete", "inputs_tied", "outputs_open", "tie_nets", "roles"):
         assert status(output, item) == "PASS", output
-    size = sum(count for _, _, count, _ in cluster_roles())
-    assert f"4 clusters, {4 * size} spare cells" in output
-    assert "0 of 100 cells uncovered" in output
+    assert f"4 clusters, {4 * cluster_size()} spare cells" in output
+    assert "0 of 100 cells beyond reach of a role" in output
+    assert note(output, "used") == "0 spares used"
+    assert "0 of 100 cells beyond 30 um of a complete cluster (4 complete clusters)" in note(output, "cluster_reach")
 
 
 def test_passing_layout_at_other_units(tmp_path, lef):
@@ -214,6 +232,132 @@ def test_self_test_drops_central_cluster(tmp_path, lef):
     code, output = run(Layout().passing().write(tmp_path / "good.def"), lef, "--self-test")
     assert code == 0, output
     assert "self-test passed" in output
+    assert "FAIL  spare_distance plc_lane/roles" in output
+
+
+def test_self_test_takes_out_one_role(tmp_path, lef):
+    code, output = run(Layout().passing().write(tmp_path / "good.def"), lef, "--self-test-roles")
+    assert code == 0, output
+    assert "self-test passed" in output
+    lost = int(output.split("cells lost the role")[0].split(", ")[-1])
+    assert lost > 0
+    assert f"{lost} of 100 cells beyond reach of a role" in output
+    assert "FAIL  spare_distance plc_lane/roles" in output
+
+
+# ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+
+def test_input_moved_to_logic_net(tmp_path, lef):
+    layout = Layout().passing()
+    layout.move("spare_c0r0_nand2_0", "A", "n_u_logic\\[3\\]")
+    code, output = run(layout.write(tmp_path / "input.def"), lef)
+    assert code == 0, output
+    assert note(output, "used") == "1 spares used"
+    assert "spare_c0r0_nand2_0  nand2  c0r0  (A on n_u_logic\\[3\\])" in output
+    assert status(output, "inputs_tied") == "PASS"
+
+
+def test_output_driving_load(tmp_path, lef):
+    layout = Layout().passing()
+    layout.connect("spare_c0r0_inv1_0_Y", "u_logic\\[5\\]", "A")
+    code, output = run(layout.write(tmp_path / "output.def"), lef)
+    assert code == 0, output
+    assert "spare_c0r0_inv1_0  inv1  c0r0  (Y drives u_logic\\[5\\]/A)" in output
+    assert status(output, "outputs_open") == "PASS"
+
+
+def test_tie_driving_load(tmp_path, lef):
+    layout = Layout().passing()
+    layout.connect("spare_c1r1_low_0", "u_logic\\[5\\]", "A")
+    code, output = run(layout.write(tmp_path / "tie.def"), lef)
+    assert code == 0, output
+    assert "spare_c1r1_tie_0  tie  c1r1  (L drives u_logic\\[5\\]/A)" in output
+    assert status(output, "tie_nets") == "PASS"
+
+
+def test_input_on_other_tie_net_of_own_cluster_is_unused(tmp_path, lef):
+    layout = Layout().passing()
+    layout.move("spare_c1r0_aoi22_1", "B2", "spare_c1r0_low_0")
+    code, output = run(layout.write(tmp_path / "wrong_tie.def"), lef)
+    assert code == 1, output
+    assert note(output, "used") == "0 spares used"
+    assert status(output, "inputs_tied") == "FAIL"
+
+
+# ----------------------------------------------------------------------------
+# Roles in reach
+# ----------------------------------------------------------------------------
+
+# u_logic[0] at (1, 1) um has c0r0 alone in reach, and every other cluster
+# lies more than 30 um from it.
+
+def test_role_held_twice_with_one_used(tmp_path, lef):
+    layout = Layout().passing()
+    layout.move("spare_c0r0_nand2_0", "A", "n_u_logic\\[3\\]")
+    code, output = run(layout.write(tmp_path / "one_used.def"), lef)
+    assert code == 0, output
+    assert status(output, "roles") == "PASS"
+    assert "0 of 100 cells beyond reach of a role" in output
+
+
+def test_role_held_twice_with_both_used(tmp_path, lef):
+    layout = Layout().passing()
+    layout.move("spare_c0r0_nand2_0", "A", "n_u_logic\\[3\\]")
+    layout.connect("n_spare_c0r0_nand2_1", "spare_c0r0_nand2_1", "Y")
+    layout.connect("n_spare_c0r0_nand2_1", "u_logic\\[7\\]", "A")
+    code, output = run(layout.write(tmp_path / "both_used.def"), lef)
+    assert code == 1, output
+    assert note(output, "used") == "2 spares used"
+    assert status(output, "roles") == "FAIL"
+    line = next(line for line in output.splitlines() if "u_logic\\[0\\] (INVx1_ASAP7_75t_R)" in line)
+    assert "nand2 " in line and " um" in line
+    assert "inv1" not in line
+
+
+def test_role_held_once_and_used(tmp_path, lef):
+    layout = Layout().passing()
+    layout.move("spare_c0r0_xor2_0", "B", "n_u_logic\\[3\\]")
+    code, output = run(layout.write(tmp_path / "xor_used.def"), lef)
+    assert code == 1, output
+    assert status(output, "roles") == "FAIL"
+    assert "u_logic\\[0\\] (INVx1_ASAP7_75t_R) at (1.08, 1.14) um, xor2 " in output
+
+
+def test_take_role_option(tmp_path, lef):
+    path = Layout().passing().write(tmp_path / "good.def")
+    code, output = run(path, lef, "--take-role", "c0r0", "nand2")
+    assert code == 1, output
+    assert "every nand2 of cluster c0r0 taken as used (2 cells)" in output
+    assert "spare_c0r0_nand2_1  nand2  c0r0  (taken out by the self-test)" in output
+    assert status(output, "roles") == "FAIL"
+    code, output = run(path, lef, "--take-role", "c0r0", "mux2")
+    assert code == 1, output
+    assert "role mux2 is not in" in output
+
+
+# ----------------------------------------------------------------------------
+# Reach of complete clusters
+# ----------------------------------------------------------------------------
+
+def test_cluster_reach_reported_without_failing(tmp_path, lef):
+    layout = Layout().passing()
+    layout.move("spare_c0r0_nand2_0", "A", "n_u_logic\\[3\\]")
+    code, output = run(layout.write(tmp_path / "one_used.def"), lef)
+    assert code == 0, output
+    reach = note(output, "cluster_reach")
+    assert "beyond 30 um of a complete cluster (3 complete clusters)" in reach
+    assert not reach.split(", ")[1].startswith("0 of")
+    assert "u_logic\\[0\\] (INVx1_ASAP7_75t_R) at (1.08, 1.14) um, nearest complete cluster" in output
+
+
+def test_cluster_reach_counts_untied_cluster_out(tmp_path, lef):
+    layout = Layout().passing()
+    layout.nets["spare_c0r0_low_1"].remove(("spare_c0r0_flop_0", "CLK"))
+    code, output = run(layout.write(tmp_path / "untied.def"), lef)
+    assert code == 1, output
+    assert "(3 complete clusters)" in note(output, "cluster_reach")
 
 
 # ----------------------------------------------------------------------------
@@ -226,17 +370,18 @@ def test_cluster_removed(tmp_path, lef):
         layout.drop(name)
     code, output = run(layout.write(tmp_path / "removed.def"), lef)
     assert code == 1, output
-    assert status(output, "distance") == "FAIL"
+    assert status(output, "roles") == "FAIL"
     assert "u_logic\\[0\\] (INVx1_ASAP7_75t_R)" in output
     assert status(output, "complete") == "PASS"
+    assert "(3 complete clusters)" in note(output, "cluster_reach")
+    assert not note(output, "cluster_reach").split(", ")[1].startswith("0 of")
 
 
 def test_drop_cluster_option(tmp_path, lef):
     code, output = run(Layout().passing().write(tmp_path / "good.def"), lef, "--drop-cluster", "c0r0")
     assert code == 1, output
-    assert status(output, "distance") == "FAIL"
-    size = sum(count for _, _, count, _ in cluster_roles())
-    assert f"judged without cluster c0r0 ({size} cells)" in output
+    assert status(output, "roles") == "FAIL"
+    assert f"judged without cluster c0r0 ({cluster_size()} cells)" in output
 
 
 def test_drop_of_unknown_cluster(tmp_path, lef):
@@ -251,7 +396,7 @@ def test_no_cluster(tmp_path, lef):
     code, output = run(layout.write(tmp_path / "bare.def"), lef)
     assert code == 1, output
     assert status(output, "clusters") == "FAIL"
-    assert status(output, "distance") == "FAIL"
+    assert status(output, "roles") == "FAIL"
 
 
 def test_incomplete_cluster(tmp_path, lef):
@@ -298,22 +443,59 @@ def test_input_on_wrong_tie(tmp_path, lef):
     assert "spare_c1r0_aoi22_1/B2 is on spare_c1r0_low_0, not the net of spare_c1r0_tie_1" in output
 
 
-def test_connected_output(tmp_path, lef):
+def test_output_shorted_to_driver(tmp_path, lef):
     layout = Layout().passing()
-    layout.connect("spare_c0r0_inv1_0_Y", "u_logic\\[5\\]", "A")
+    layout.connect("spare_c0r0_inv1_0_Y", "u_logic\\[5\\]", "Y")
     code, output = run(layout.write(tmp_path / "output.def"), lef)
     assert code == 1, output
     assert status(output, "outputs_open") == "FAIL"
-    assert "spare_c0r0_inv1_0/Y shares spare_c0r0_inv1_0_Y with u_logic\\[5\\]/A" in output
+    assert "spare_c0r0_inv1_0/Y shares spare_c0r0_inv1_0_Y with u_logic\\[5\\]/Y" in output
 
 
-def test_foreign_pin_on_tie_net(tmp_path, lef):
+def test_driver_on_tie_net(tmp_path, lef):
     layout = Layout().passing()
-    layout.connect("spare_c1r1_low_0", "spare_c0r0_nand2_1", "A")
+    layout.connect("spare_c1r1_low_0", "u_logic\\[5\\]", "Y")
     code, output = run(layout.write(tmp_path / "foreign.def"), lef)
     assert code == 1, output
     assert status(output, "tie_nets") == "FAIL"
-    assert "spare_c1r1_low_0 also holds spare_c0r0_nand2_1/A" in output
+    assert "spare_c1r1_low_0 also holds u_logic\\[5\\]/Y" in output
+
+
+def test_spare_input_on_two_nets(tmp_path, lef):
+    layout = Layout().passing()
+    layout.connect("spare_c1r1_low_0", "spare_c0r0_nand2_1", "A")
+    code, output = run(layout.write(tmp_path / "two_nets.def"), lef)
+    assert code == 1, output
+    assert "spare_c0r0_nand2_1  nand2  c0r0  (A on spare_c1r1_low_0)" in output
+    assert status(output, "inputs_tied") == "FAIL"
+    assert "spare_c0r0_nand2_1/A is on 2 nets" in output
+
+
+# ----------------------------------------------------------------------------
+# Failing self-tests
+# ----------------------------------------------------------------------------
+
+def test_self_tests_on_failing_layout(tmp_path, lef):
+    layout = Layout().passing()
+    for name in [name for name in layout.components if name.startswith("spare_c0r0_")]:
+        layout.drop(name)
+    path = layout.write(tmp_path / "removed.def")
+    for option in ("--self-test", "--self-test-roles"):
+        code, output = run(path, lef, option)
+        assert code == 1, output
+        assert "self-test FAILED: the roles of the level as it is did not pass" in output
+
+
+def test_self_tests_without_a_sole_cluster(tmp_path, lef):
+    layout = Layout().passing()
+    for column, x in enumerate((6.0, 26.0)):
+        for row, y in enumerate((10.0, 30.0)):
+            layout.add_cluster(column, row + 2, x, y)
+    path = layout.write(tmp_path / "doubled.def")
+    for option in ("--self-test", "--self-test-roles"):
+        code, output = run(path, lef, option)
+        assert code == 1, output
+        assert "no cluster alone brings a role to any cell" in output
 
 
 # ----------------------------------------------------------------------------
@@ -344,6 +526,14 @@ def test_missing_nets_section(tmp_path, lef):
     code, output = run(path, lef)
     assert code == 1, output
     assert "has no NETS section" in output
+
+
+def test_net_pin_missing_from_lef(tmp_path, lef):
+    layout = Layout().passing()
+    layout.connect("spare_c0r0_inv1_0_Y", "u_logic\\[5\\]", "Z")
+    code, output = run(layout.write(tmp_path / "pin.def"), lef)
+    assert code == 1, output
+    assert "INVx1_ASAP7_75t_R has no pin Z in the LEF" in output
 
 
 def test_missing_file(tmp_path, lef):
