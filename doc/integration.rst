@@ -480,12 +480,13 @@ reach a few cells that the grid leaves out takes that point's name with
 10.3 Grid
 ---------
 
-Every placed standard cell (taps, fill and the spares aside) must have a
-complete cluster within 30 um, counted as the Manhattan distance from the
-cell's centre to the centre of each cell of the cluster. A cluster sits in
-a window of filler sites 6 um wide and 6 rows (1.62 um) high, so the grid
-point of a cluster may lie at most 30 - 3 - 0.81 = 26.2 um from any cell it
-serves.
+Every placed standard cell (taps, fill and the spares aside) must have an
+unused spare of every role within 30 um, counted as the Manhattan distance
+between cell centres. The grid gives more on the 1.2 layouts, where every
+such cell has a complete cluster within 30 um, counted to the centre of each
+cell of the cluster. A cluster sits in a window of filler sites 6 um wide
+and 6 rows (1.62 um) high, so the grid point of a cluster may lie at most
+30 - 3 - 0.81 = 26.2 um from any cell it serves.
 
 The grid is laid over the core, and a grid point is kept where it is the
 nearest point of some standard cell. The cluster then takes the nearest
@@ -556,6 +557,12 @@ database as follows.
    clock leaf must then be checked at FF.
 #. Destroy the wires of every net whose pins changed, route them by an
    incremental global route and a detailed route, and extract.
+
+The spare distance check of the changed level (``make
+check-spare-distance-LEVEL``) finds the used spares from the nets, lists
+them, and must still pass with every role in reach. A cluster that gave a
+cell is no longer complete, so the cells around it are reported beyond
+30 um of a complete cluster, which fails nothing.
 
 The sign-off configuration of such an ECO starts its ``[frozen]`` table from
 the 1.2 final DEF and keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
