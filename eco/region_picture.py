@@ -3,7 +3,9 @@
 # region_picture.py : PNG of the ECO region from the final DEF
 # =============================================================================
 """Draw the cells around the ECO region from a DEF, the new ones in red and
-the clock buffer in yellow, with the region's outline in white."""
+the clock buffer in yellow, with the region's outline in white. Cells whose
+pins changed can be drawn in orange, and the routed wires of named nets in
+cyan."""
 
 import argparse
 import fnmatch
@@ -11,7 +13,8 @@ import re
 import struct
 import zlib
 
-COLOURS = {"old": (110, 110, 120), "new": (230, 40, 40), "clock": (250, 220, 40), "edge": (255, 255, 255)}
+COLOURS = {"old": (110, 110, 120), "new": (230, 40, 40), "clock": (250, 220, 40), "edge": (255, 255, 255),
+           "rewired": (250, 150, 30), "wire": (40, 220, 230)}
 
 
 def cell_sizes(lefs):
@@ -50,6 +53,34 @@ def components(def_path):
                         yield name.replace("\\", ""), master, int(x) / units, int(y) / units
 
 
+def net_segments(def_path, names):
+    units = 1000.0
+    text = open(def_path).read()
+    match = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if match:
+        units = float(match.group(1))
+    start = text.index("\nNETS ")
+    body = text[start:text.index("\nEND NETS", start)]
+    found = set()
+    for match in re.finditer(r"\n\s*-\s+(\S+)\s(.*?);", body, re.S):
+        name = match.group(1).replace("\\", "")
+        if name not in names:
+            continue
+        found.add(name)
+        for route in re.finditer(r"(?:ROUTED|NEW)\s+M\d+\s+(?:\S+\s+)?((?:\(\s*[^)]*\)\s*)+)", match.group(2)):
+            previous = None
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", route.group(1)):
+                if previous is None:
+                    point = (int(x), int(y))
+                else:
+                    point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+                    yield tuple(value / units for value in previous + point)
+                previous = point
+    missing = set(names) - found
+    if missing:
+        raise SystemExit(f"region_picture: nets not in the DEF: {' '.join(sorted(missing))}")
+
+
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(row) for row in pixels)
     def chunk(kind, data):
@@ -69,6 +100,8 @@ def main():
     parser.add_argument("--margin", type=float, default=6.0)
     parser.add_argument("--new", nargs="+", required=True, help="name patterns of the new cells")
     parser.add_argument("--clock", default="clkbuf_eco1_clk")
+    parser.add_argument("--rewired", nargs="*", default=[], help="name patterns of cells whose pins changed")
+    parser.add_argument("--nets", nargs="*", default=[], help="nets whose routed wires are drawn")
     parser.add_argument("--scale", type=float, default=12.0, help="pixels per um")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -86,7 +119,8 @@ def main():
             for column in range(max(0, int((ax - left) * args.scale)), min(width, int((bx - left) * args.scale))):
                 pixels[row][3 * column:3 * column + 3] = colour
 
-    counts = {"old": 0, "new": 0, "clock": 0}
+    counts = {"old": 0, "new": 0, "clock": 0, "rewired": 0}
+    marked = []
     for name, master, x, y in components(args.def_path):
         if master.startswith(("FILLER", "TAPCELL")) or master not in sizes:
             continue
@@ -94,16 +128,26 @@ def main():
         if x + w < left or x > right or y + h < bottom or y > top:
             continue
         kind = "clock" if name == args.clock else \
-            "new" if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.new) else "old"
+            "new" if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.new) else \
+            "rewired" if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.rewired) else "old"
         counts[kind] += 1
-        fill(x + 0.02, y + 0.03, x + w - 0.02, y + h - 0.03, COLOURS[kind])
+        if kind == "old":
+            fill(x + 0.02, y + 0.03, x + w - 0.02, y + h - 0.03, COLOURS[kind])
+        else:
+            marked.append((x + 0.02, y + 0.03, x + w - 0.02, y + h - 0.03, COLOURS[kind]))
 
     line = 2.0 / args.scale
+    for ax, ay, bx, by in net_segments(args.def_path, set(args.nets)) if args.nets else ():
+        fill(min(ax, bx) - line / 2, min(ay, by) - line / 2, max(ax, bx) + line / 2, max(ay, by) + line / 2,
+             COLOURS["wire"])
+    for box in marked:
+        fill(*box)
     for ax, ay, bx, by in ((x0, y0, x1, y0 + line), (x0, y1 - line, x1, y1),
                            (x0, y0, x0 + line, y1), (x1 - line, y0, x1, y1)):
         fill(ax, ay, bx, by, COLOURS["edge"])
     write_png(args.output, width, height, pixels)
-    print(f"region_picture: {counts['new']} new cells, {counts['clock']} clock buffer, "
+    rewired = f"{counts['rewired']} rewired cells, " if args.rewired else ""
+    print(f"region_picture: {counts['new']} new cells, {counts['clock']} clock buffer, {rewired}"
           f"{counts['old']} release 1.0 cells drawn in {args.output}")
 
 

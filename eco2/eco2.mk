@@ -187,7 +187,8 @@ eco2-drc-coverage: $(ECO2_BUILD)/drc_windows.json
 
 doc/images/plc_top_eco2_region.png: $(ECO2_BUILD)/6_final.def eco/region_picture.py
 	python3 eco/region_picture.py $< --lef $(CELL_LEFS) $(SPARE_LANE_BUILD)/plc_lane.lef --region 188 52 222 92 \
-	  --margin 0 --new spare_c8r1_oai22_0 spare_c8r1_nand2_0 --clock none --scale 16 -o $@
+	  --margin 0 --new spare_c8r1_oai22_0 spare_c8r1_nand2_0 --rewired eco1_265 eco1_268 --clock none \
+	  --nets $(shell awk '!/^\#/ && NF == 4 && $$4 != "-" {print $$4}' $(ECO2_PLAN) | sort -u) --scale 16 -o $@
 
 eco2-images: doc/images/plc_top_eco2_region.png
 .PHONY: eco2-images
