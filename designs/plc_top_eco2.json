@@ -78,7 +78,7 @@
       "+test=reset_core",
       "+test=reset_axil",
       "+test=registers",
-      "+test=stalls"
+      "+test=stalls,stalled"
     ]
   },
   "spec": "doc/spec.rst",
