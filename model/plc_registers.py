@@ -1,5 +1,5 @@
 # ============================================================================
-# plc_registers.py : register map by revision and the stall counter
+# plc_registers.py : register map by revision, stall counter and stall flag
 # ============================================================================
 
 from collections import deque, namedtuple
@@ -11,8 +11,9 @@ SLVERR = 0b10
 
 ID_PREFIX = 0x504C43
 
-# Revision 1 is release 1.0, revision 2 is release 1.1 (ECO 1)
-REVISIONS = (1, 2)
+# Revision 1 is release 1.0, revision 2 is release 1.1 (ECO 1), revision 3
+# is ECO 2
+REVISIONS = (1, 2, 3)
 
 Register = namedtuple("Register", "name offset access reset")
 
@@ -44,7 +45,12 @@ COMMON_REGISTERS = (
 REVISION_REGISTERS = {
     1: COMMON_REGISTERS,
     2: COMMON_REGISTERS + (Register("CNT_STALLS", 0x058, "RO", 0x0),),
+    3: COMMON_REGISTERS + (Register("CNT_STALLS", 0x058, "RO", 0x0),),
 }
+
+# STATUS bits below the lane-busy byte
+STATUS_BITS = {"FRAME_OPEN": 0, "BUSY": 1, "FLUSH_DONE": 2, "POOL_EMPTY": 3, "OVERFLOW": 4, "STALLED": 5}
+STATUS_LANE_BUSY = 8
 
 COUNTERS = ("CNT_PRIMS", "CNT_RECORDS", "CNT_CLIPPED", "CNT_WORDS", "CNT_CHUNKS", "CNT_DROPPED",
             "CNT_STALLS")
@@ -77,6 +83,11 @@ def reset_value(revision, register, lanes):
 
 def counters(revision):
     return [register for register in REVISION_REGISTERS[revision] if register.name in COUNTERS]
+
+
+def status_bits(revision):
+    check_revision(revision)
+    return {name: bit for name, bit in STATUS_BITS.items() if name != "STALLED" or revision >= 3}
 
 
 # An address outside the map answers SLVERR, with read data 0
@@ -150,4 +161,42 @@ def trace_reads(trace):
     for edge in trace:
         counter.step(**edge)
         values.append(None if counter.interface_reset else counter.read())
+    return values
+
+
+# ----------------------------------------------------------------------------
+# Stall flag (revision 3)
+# ----------------------------------------------------------------------------
+
+class StallFlag:
+
+    def __init__(self):
+        self.edge = -1
+        self.shown = deque([False, False], maxlen=2)
+        self.interface_reset = True
+
+    # One rising edge of clk and the cycle that it closes, with the
+    # arguments of StallCounter.step. A cycle of the core reset and the
+    # copying cycle of a CLEAR never show.
+    def step(self, bin_valid, bin_ready, core_reset=False, clear=False, axil_reset=False):
+        self.edge += 1
+        self.shown.append(bool(bin_valid and not bin_ready and not core_reset and not clear))
+        self.interface_reset = core_reset or axil_reset
+
+    # STALLED of a read whose address is accepted at the last edge stepped:
+    # the cycles that end at that edge and at the one before
+    def read(self):
+        if self.interface_reset:
+            raise RuntimeError(f"edge {self.edge}: no read is accepted while the interface is in reset")
+        return int(any(self.shown))
+
+
+# STALLED that a read would return at every edge of a trace, or None where
+# no read is accepted
+def trace_stalled(trace):
+    flag = StallFlag()
+    values = []
+    for edge in trace:
+        flag.step(**edge)
+        values.append(None if flag.interface_reset else flag.read())
     return values

@@ -79,7 +79,7 @@ def test_id_reads_the_revision_as_version():
     assert id_value(2, 4) == 0x504C4324
     assert reset_value(2, register_map(2)[0x000], LANES) == 0x504C4328
     with pytest.raises(ValueError):
-        id_value(3, LANES)
+        id_value(4, LANES)
 
 
 @pytest.mark.parametrize("address", [0x058, 0x059, 0x05A, 0x05B])
