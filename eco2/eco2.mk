@@ -116,6 +116,24 @@ eco2-equiv-rewired: $(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/1_synth.v
 .PHONY: eco2-equiv-rewired
 
 # -----------------------------------------------------------------------------
+# M1 against the 1.2 top
+# -----------------------------------------------------------------------------
+
+# Sign-off's frozen layers take the V1 vias of every reconnected pin as M1
+# changes, so this check compares M1 without them: no M1 wire or patch may
+# change, and V1 vias only on the plan's nets.
+metal_only = python3 checks/metal_only.py --start $(SPARE_TOP_BUILD)/6_final.def \
+               --final $(ECO2_BUILD)/6_final.def --plan $(ECO2_PLAN)
+
+check-metal-only-$(ECO2_LEVEL): $(ECO2_BUILD)/6_final.def
+	$(metal_only)
+
+self-test-metal-only: $(ECO2_BUILD)/6_final.def
+	$(metal_only) --self-test
+
+.PHONY: check-metal-only-$(ECO2_LEVEL) self-test-metal-only
+
+# -----------------------------------------------------------------------------
 # Own checks, equivalence and hand-off of release 1.3
 # -----------------------------------------------------------------------------
 
@@ -141,6 +159,7 @@ ECO2_VIEW_ARGS = BUILD=$(ECO2_VIEW) SOURCES_plc_top="$(SOURCES_$(ECO2_LEVEL))" \
 eco2-checks: eco2-view $(SPARE_LANE_BUILD)/scan_chains.txt $(ECO2_BUILD)/scan_chains.txt
 	@status=0; \
 	$(MAKE) --no-print-directory check-spare-distance-$(ECO2_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory check-metal-only-$(ECO2_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory checks $(ECO2_VIEW_ARGS) || status=1; \
 	$(MAKE) --no-print-directory flow-gate $(ECO2_VIEW_ARGS) || status=1; \
 	$(MAKE) --no-print-directory equivalence-$(ECO2_LEVEL) || status=1; \
