@@ -218,6 +218,7 @@ signoff:
 	$(MAKE) -k eco2-checks || status=1; \
 	$(MAKE) self-test-spare-distance || status=1; \
 	$(MAKE) self-test-spare-roles || status=1; \
+	$(MAKE) self-test-metal-only || status=1; \
 	exit $$status
 
 # Release 1.2: the lane and the top with spares, with their own checks
@@ -270,7 +271,11 @@ CI_DIR := $(BUILD)/ci
 # and the ECO top's early run and equivalence beside the 1.0 checks, each
 # with its own log; each run's exit status is kept and judged at the end.
 # The levels with spares are then built through routing, and their design
-# and early runs go beside the spare distance check and equivalence.
+# and early runs go beside the spare distance check and equivalence. Last,
+# the ECO 2 stage runs on the top with spares, and its design and early runs
+# go beside the spare check by role, the metal-only check, equivalence before
+# routing and after, the revision 3 bench on the revision 2 RTL and the
+# revision 3 mutants.
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_SPARE    = lock,design
 
@@ -283,15 +288,16 @@ ci_judge      = for run in $(1); do \
 
 ci:
 	$(MAKE) test
-	$(MAKE) eco-rtl eco-tb
+	$(MAKE) eco-rtl eco-tb eco2-rtl eco2-tb
 	rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	status=0; \
 	$(call ci_background,plc_lane,--only $(CI_FUNCTION),plc_lane_function) \
 	$(call ci_background,plc_top,--only $(CI_FUNCTION),plc_top_function) \
 	$(call ci_background,$(ECO_LEVEL),--only $(CI_FUNCTION),$(ECO_LEVEL)_function) \
+	$(call ci_background,$(ECO2_LEVEL),--only $(CI_FUNCTION),$(ECO2_LEVEL)_function) \
 	$(MAKE) lane top eco || status=1; \
 	wait; \
-	$(call ci_judge,plc_lane_function plc_top_function $(ECO_LEVEL)_function); \
+	$(call ci_judge,plc_lane_function plc_top_function $(ECO_LEVEL)_function $(ECO2_LEVEL)_function); \
 	exit $$status
 	status=0; \
 	$(call ci_background,$(ECO_LEVEL),--early $(BUILD)/$(ECO_LEVEL)/eco1_final.def,$(ECO_LEVEL)_early) \
@@ -314,6 +320,20 @@ ci:
 	$(MAKE) equivalence-$(SPARE_LANE) equivalence-$(SPARE_TOP) || status=1; \
 	wait; \
 	$(call ci_judge,$(foreach level,$(SPARE_LANE) $(SPARE_TOP),$(level)_design $(level)_early)); \
+	exit $$status
+	$(MAKE) eco2 eco2-synth
+	status=0; \
+	$(call ci_background,$(ECO2_LEVEL),--only $(CI_SPARE),$(ECO2_LEVEL)_design) \
+	$(call ci_background,$(ECO2_LEVEL),--early $(BUILD)/$(ECO2_LEVEL)/6_final.def,$(ECO2_LEVEL)_early) \
+	$(MAKE) check-spare-distance-$(ECO2_LEVEL) || status=1; \
+	$(MAKE) self-test-spare-roles || status=1; \
+	$(MAKE) check-metal-only-$(ECO2_LEVEL) self-test-metal-only || status=1; \
+	$(MAKE) eco2-equiv-rewired || status=1; \
+	$(MAKE) equivalence-$(ECO2_LEVEL) || status=1; \
+	$(MAKE) eco2-bench-rev2 || status=1; \
+	$(MAKE) eco2-mutants || status=1; \
+	wait; \
+	$(call ci_judge,$(ECO2_LEVEL)_design $(ECO2_LEVEL)_early); \
 	exit $$status
 
 # -----------------------------------------------------------------------------
