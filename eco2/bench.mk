@@ -86,7 +86,9 @@ test-eco2: $(ECO2_BENCH_DIR)/figures.log
 # -----------------------------------------------------------------------------
 
 # Every run goes on after a failure. The target passes only when some run
-# fails, and lists the messages of the failed checks.
+# fails and every failed run ended in the bench's own BENCH FAIL, so that a
+# bench that does not build or crashes cannot pass for a caught revision. It
+# lists the messages of the failed checks.
 ECO2_REV2_DIR := $(ECO2_BUILD)/bench_rev2
 
 eco2-bench-rev2: BENCH_TOP     = $(ECO2_BENCH_TOP)
@@ -104,6 +106,10 @@ eco2-bench-rev2: $(ECO_RTL_DONE) $(ECO2_TB_DONE) FORCE
 	     failed="$$failed $(run)"; \
 	   fi;) \
 	 [ -n "$$failed" ] || { echo "the revision 3 bench passes on the revision 2 RTL"; exit 1; }; \
+	 for run in $$failed; do \
+	   grep -q '^BENCH FAIL' $(ECO2_REV2_DIR)/run$$run.log \
+	     || { tail -5 $(ECO2_REV2_DIR)/run$$run.log; echo "run $$run ended without a verdict of the bench"; exit 1; }; \
+	 done; \
 	 for run in $$failed; do \
 	   echo "run $$run ($$(sed -n 's/^run \(.*\), clock period.*/\1/p' $(ECO2_REV2_DIR)/run$$run.log)), $$(grep -c '^ERROR' $(ECO2_REV2_DIR)/run$$run.log) failed checks, the first three:"; \
 	   grep -h -m 3 '^ERROR' $(ECO2_REV2_DIR)/run$$run.log | sed 's/^ERROR: [^ ]* \([0-9.]* ns\)/  \1/'; \
