@@ -89,7 +89,7 @@ test-eco2: $(ECO2_BENCH_DIR)/figures.log
 # fails and every failed run ended in the bench's own BENCH FAIL, so that a
 # bench that does not build or crashes cannot pass for a caught revision. It
 # lists the messages of the failed checks.
-ECO2_REV2_DIR := $(ECO2_BUILD)/bench_rev2
+ECO2_REV2_DIR := $(ECO2_BENCH_DIR)/rev2
 
 eco2-bench-rev2: BENCH_TOP     = $(ECO2_BENCH_TOP)
 eco2-bench-rev2: BENCH_SOURCES = $(ECO_RTL_FILES) $(MACRO_MODELS) $(BENCH_MODELS) $(ECO2_BENCH_FILES)
