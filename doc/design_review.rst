@@ -207,3 +207,42 @@ each case with the check or run that covers it.
          along the spine are seldom drawn                        counts the cluster windows that some run      of cluster windows checked
                                                                  checked, the rest listed as unchecked
    ====  ============================================  ========  ============================================  ==============================
+
+6 ECO 2 findings
+================
+
+ECO 2 adds ``STATUS.STALLED`` and version 3 in the metal layers of the 1.2
+top (Integration Notes, section 11). Its plan was read against the
+Interface Specification, the spare cells of release 1.2, the ECO 1 logic
+and the sign-off configurations of 1.1 and 1.2, and all five cases changed
+it. The table gives each case with the test or run that shows it.
+
+.. table:: ECO 2 findings
+
+   ====  ============================================  ========  ============================================  ==============================
+   ID    Failing case                                  Severity  Fix                                           Test or run
+   ====  ============================================  ========  ============================================  ==============================
+   MO1   Reads are accepted on every second ``clk``    high      ``STALLED`` is the OR of the stall flag and   bench test ``stalled``: stalls
+         edge, so a flag of one ``clk`` cycle sees               its D net, so it covers both ``clk`` cycles   on every other cycle read at
+         one parity of cycles and misses a stall on              of the ``axil_clk`` cycle that ends at the    both phases; mutants
+         every other cycle                                       accepting edge (specification, 5.2)           ``flag_register_only`` and
+                                                                                                               ``flag_next_only`` caught
+   MO2   A term without the read's acceptance flips    medium    the stall term enters through the gate's      bench test ``stalled``:
+         ``axil_rdata[5]`` while a held read waits               ``ID`` term, which the read acceptance        back-to-back reads behind
+         and a later address selects ``STATUS``                  gates (``eco1_net078``); sign-off's ``equiv`` held responses with random
+                                                                 on the rewired database before routing        ``rready``; ``equiv`` of run Q5;
+                                                                                                               mutant
+                                                                                                               ``bit5_loaded_unaccepted``
+   MO3   Each spare stage adds 20 to 35 ps to a read   medium    budgets from the 1.2 slack of each D pin;     stage run E1 (rewired and
+         data pin that ECO 1 left with little slack,             the late address inputs meet one NAND2 in     routed slack of the changed
+         and a metal-only change cannot resize                   place of an inverter, the register-driven     pins); sign-off ``slack`` of
+                                                                 inputs the OAI22; bit 4 loses a stage         the ECO 2 top
+   MO4   A cluster that gives a cell leaves the cells  medium    the spare distance check judges each role,    spare distance check of the
+         it served without a complete cluster within             the complete-cluster reach stays a figure;    ECO 2 top and its role
+         30 um, so the check fails or is relaxed                 roles held twice are used (OAI22, NAND2)      self-test
+   MO5   ``frozen`` without ``logic`` and M1 passes    low       ``logic`` kept with only the two read-data    ``frozen`` of the ECO 2 top
+         an unplanned rewire or an M1 patch                      registers excepted, M1 with M8, V8 and M9     (logic passes); the M1 item
+                                                                 kept                                          is pending as a tool item and
+                                                                                                               the metal-only check stands
+                                                                                                               in for it
+   ====  ============================================  ========  ============================================  ==============================
