@@ -330,6 +330,7 @@ ci:
 	$(MAKE) check-metal-only-$(ECO2_LEVEL) self-test-metal-only || status=1; \
 	$(MAKE) eco2-equiv-rewired || status=1; \
 	$(MAKE) equivalence-$(ECO2_LEVEL) || status=1; \
+	$(MAKE) test-eco2 || status=1; \
 	$(MAKE) eco2-bench-rev2 || status=1; \
 	$(MAKE) eco2-mutants || status=1; \
 	wait; \
