@@ -63,6 +63,23 @@ plc_top_eco,setup_slack_ns,0.003987
 plc_top_eco,synth_cells,35850
 plc_top_eco,timed_endpoints,62108
 plc_top_eco,wire_length_um,646142
+plc_top_eco2,bench_farthest_lane_latency,5
+plc_top_eco2,bench_records_per_kcycle,8000
+plc_top_eco2,bench_words_per_kcycle,4000
+plc_top_eco2,cell_area_um2,8997.73
+plc_top_eco2,core_area_um2,166417
+plc_top_eco2,die_area_um2,170020
+plc_top_eco2,die_aspect,1.40005
+plc_top_eco2,excepted_endpoints,12
+plc_top_eco2,exceptions,3
+plc_top_eco2,hold_slack_ns,0.003666
+plc_top_eco2,max_delays_ns,0.69
+plc_top_eco2,period_ns,0.69
+plc_top_eco2,power_mw,717.004
+plc_top_eco2,setup_slack_ns,0.003924
+plc_top_eco2,synth_cells,35869
+plc_top_eco2,timed_endpoints,62108
+plc_top_eco2,wire_length_um,646642
 plc_top_spare,bench_farthest_lane_latency,5
 plc_top_spare,bench_records_per_kcycle,8000
 plc_top_spare,bench_words_per_kcycle,4000
