@@ -172,6 +172,10 @@ window of the lane, but the top's own placement and wiring of them stay
 unchecked in these windows. D13, with seed 4, was stopped after 79 of its windows to leave
 the machine to the release run, and its results are not counted. D10 and
 D11 ran beside each other with four cores each and took 53 and 51 minutes.
+In release 1.3, D15 drew seed 4 on the ECO 2 top, which holds the same
+shapes as the 1.2 top outside the 9 windows of ECO 2, and checked 5 more of
+these windows (13,29 18,11 18,21 20,20 20,24), all clean, so 95 of the 110
+are checked and 15 stay unchecked (ECO 2 run record, section 7).
 
 5 Not checked
 =============
