@@ -330,8 +330,12 @@ lane's reference, and on that wire, which is unchecked.
 8 Open items
 ============
 
-Release 1.2, the lane and the top with spare cells, is signed off (runs W6
-and W7, commit ``3114bcb``). Release 1.1, the top after ECO 1 with the 1.0
+Release 1.3, the lane with spare cells and the top after ECO 2, is signed
+off but for one item of the top's ``frozen`` check, whose M1 layer takes
+the V1 vias of every reconnected pin as M1 changes. That item is pending as
+a tool item, and an own check of M1 without those vias stands in for it
+(run records W11 and C15). Release 1.2, the lane and the top with spare
+cells, is signed off (runs W6 and W7, commit ``3114bcb``). Release 1.1, the top after ECO 1 with the 1.0
 lane, is commit ``7bd4b2f`` (run K3), and release 1.0 is commit
 ``8003b2a`` (runs K1, V3 and V4). The items below stand open with their
 figures and concern the chip.
@@ -357,11 +361,13 @@ Every timing and drop figure that involves them is an estimate.
 9 Hand-off views
 ================
 
-Release 1.2 hands off the lane and the top with spare cells, whose
-modules are still ``plc_lane`` and ``plc_top``. ``make handoff`` collects
-the views of both into ``build/handoff/plc_lane/`` and
-``build/handoff/plc_top/``, with each level's spare list. ``make
-handoff-1.1`` collects the release 1.1 set (the 1.0 lane and the top after
+Release 1.3 hands off the lane with spare cells and the top after ECO 2,
+whose modules are still ``plc_lane`` and ``plc_top``. ``make handoff``
+collects the views of both into ``build/handoff/plc_lane/`` and
+``build/handoff/plc_top/``, with each level's spare list, in which the
+top's marks the two spares that ECO 2 used. ``make handoff-1.2`` collects
+the release 1.2 set (both levels with spares) into ``build/handoff_1_2/``,
+``make handoff-1.1`` collects the release 1.1 set (the 1.0 lane and the top after
 ECO 1) into ``build/handoff_1_1/``, and ``make handoff-1.0`` the release
 1.0 set into ``build/handoff_1_0/``. Each
 target takes the views from the final databases of the layout flow, and
@@ -396,8 +402,9 @@ The names are those of the level (``plc_lane`` or ``plc_top``), the corner
                                                                            corner because the kit has one set of rules
    ``LEVEL_MODE.sdc``          constraints of the mode                     the level's constraints, read on the final
                                                                            database with its SPEF at all three corners
-   ``LEVEL_spares.tsv``        spare cells of release 1.2: instance,       the spare stage of the level
-                               cell, cluster and centre in um
+   ``LEVEL_spares.tsv``        spare cells: instance, cell, cluster and    the spare stage of the level, and for the
+                               centre in um, and for the ECO 2 top a       ECO 2 top the ECO 2 stage
+                               state, used or spare
    ``manifest.tsv``            list of the files above                     the files above
    ==========================  ==========================================  ==================================================
 

@@ -271,3 +271,28 @@ bars), and R10 ``.ci/run`` on a clean checkout of commit ``575f973`` with
 an empty home folder (passed in 1,659 s, its first 20 minutes beside the
 end of K5). R11 is ``.ci/run`` on a clean checkout of commit ``55fdef8``,
 alone on the machine, with an empty home folder (passed in 1,595 s).
+
+Runs S1, E1, E2, Q5, W10 to W12, C15, D14, D15, M1, K6 to K8 and R12
+belong to release 1.3, ECO 2, and are recorded in ``eco2.rst``. S1 is the
+synthesis of the revision 3 RTL, E1 the ECO 2 stage (16 s, 11 nets
+rerouted, no path negative) and E2 its GDS and views. Q5 is sign-off's
+``equiv`` on the database saved after the rewiring, before routing
+(passed). W10, a sign-off run without the function checks, reported
+``frozen`` and was then stopped by the out-of-memory killer with two
+release runs beside it. W11 is the whole sign-off of the ECO 2 top with
+``--record`` (SIGNOFF OPEN, 29 passed, ``frozen`` open on its pending M1
+tool item), W12 ``make handoff`` (the 1.3 set) and C15 ``make
+eco2-checks`` (all passed). D14 ran the 1.2 top's drc with seed 4 again and
+was stopped for memory before it ended; D15 is the ECO 2 top's drc with
+seed 4 (clean, the last ECO 2 window), its seed 5 stopped. M1 is ``make
+eco2-mutants`` on the listed survivor alone (it survived). K6 is ``make
+signoff-1.0 SIGNOFF_FLAGS="--release -j 5"`` in a clean checkout of commit
+``76f34e6`` (exit 0 in 6,112 s, lane and 1.0 top SIGNOFF PASS, every own
+check passed, the released GDS sums). K7 is ``make signoff-1.1`` the same
+way: its first attempt on ``76f34e6`` was stopped for memory, and the
+second, on ``5a0b81b``, had the lane SIGNOFF PASS and every own check of
+the ECO top passed, but the ECO top's sign-off was stopped by the
+out-of-memory killer after 27 checks had passed, before routing, levels,
+goals and record; K7b ran those checks on the same build. K8 is the
+release run of 1.3 and R12 ``.ci/run`` on a clean checkout of commit
+``93705f2``.
