@@ -10,20 +10,104 @@ register-file macros in each lane (80 in all).
 
 ![plc_top, routed](doc/images/plc_top.png)
 
-**Status: release 1.2 (spare cells on the layouts of releases 1.0 and 1.1)
-is signed off at commit `c6e5225`.** Its release run K5, `make signoff`
-with the release bars in a clean checkout of that commit with empty build
-and home folders, exited 0 after 1 h 44 min: SIGNOFF PASS for the lane with
-spares (`plc_lane_spare`, 30 passed) and the top with spares
-(`plc_top_spare`, 31 passed), and every own check on them passed, the spare
-distance check and its self-test included. K5 rebuilt every level with the
-GDS sums of the project build, the released 1.0 and 1.1 sums among them.
-Releases 1.1 (commit `7bd4b2f`) and 1.0 (commit `8003b2a`) stay signed off
-(runs K3 and K1); no release is tagged in this repository.
-`signoff/pending` is empty (the file is absent). Figures that rest on the
-register files' typical-only timing and power views are estimates. The
-flow, synthesis, simulation and equivalence tools are given in
-`tools/README.rst`.
+**Status: release 1.3 (ECO 2, metal-only on release 1.2) is commit
+`93705f2`.** Its release run K8, `make signoff` with the release bars in a
+clean checkout with empty build and home folders, passed every step and
+check but one: the ECO 2 top's `frozen` item on layer M1, pending as a tool
+item because sign-off counts the V1 vias of every reconnected pin as M1;
+an own metal-only check stands in and passes. The lane with spares is
+SIGNOFF PASS, and all GDS sums of 1.0, 1.1 and 1.2 are unchanged in K8.
+CI run R12 passed on `93705f2`. Releases 1.2 (`c6e5225`), 1.1 (`7bd4b2f`)
+and 1.0 (`8003b2a`) stay as released; no release is tagged. Figures that
+rest on the register files' typical-only views are estimates. The tools
+are given in `tools/README.rst`.
+
+## Release 1.3 (ECO 2)
+
+| Item | Content |
+|---|---|
+| Commit | `93705f2`, the commit of run K8; the later commits change only documents and run records |
+| Release run | K8: `make signoff SIGNOFF_FLAGS="--release -j 6"` in a clean checkout of `93705f2`, empty build and home folders, 6,182 s (1 h 43 min) on 2026-12-24, exit 2: every step and check passed but the ECO 2 top's `frozen` item below, which the release bars do not accept as pending |
+| Function | revision 3 of the Interface Specification: `STATUS[5]` `STALLED` (section 5.2) and version 3 in `ID`; every other register, bit, response and port as in revision 2 |
+| Lane with spares | unchanged from release 1.2; SIGNOFF PASS with the release bars (K8) |
+| ECO 2 top | SIGNOFF FAIL with the release bars, 30 passed, failed `frozen` on its pending M1 tool item alone (K8); SIGNOFF OPEN, 29 passed, open `frozen` (W11, `--record`) |
+| Pending list | `plc_top_eco2:frozen:layer/M1`, a tool item: sign-off's frozen layers take every V1 via, which the DEF writes on M1, as an M1 change; `checks/metal_only.py` stands in and passes |
+| Spares | 2 of the top's 836 used (`spare_c8r1_oai22_0`, `spare_c8r1_nand2_0`), 834 left; no cell added, removed, moved, resized or swapped |
+| Hand-off | `make handoff` (W12) writes `build/handoff/` from the lane with spares and the ECO 2 top, the top's spare list marking each spare used or spare; `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` give the earlier sets |
+| GDS | ECO 2 top `80dccccc...69e9fa4`; lane `15bfbf14...019de`, 1.0 top `782a7daf...f48d9e`, ECO top `597e26f9...f90230`, lane with spares `d5d1a9b6...02e6a37` and top with spares `516f0360...68f8ef` as released; all six the same in K8 |
+| Run record | `runs/eco2.rst` |
+
+ECO 2 is made in the metal layers alone on the 1.2 top. An OAI22 and a
+NAND2 of the spare cluster beside the read-data logic fold the stall flag
+and its D net, selected by the `STATUS` address, into the `ID` term of the
+bit 5 gate, which the read acceptance already gates, and bit 4 takes the
+1.0 read mux again without its version 2 mask. A scripted stage
+(`flow/eco2.tcl`) reads the plan of pin changes (`eco2/eco2_plan.tsv`),
+rewires, routes the 11 changed nets and extracts (Integration Notes,
+section 11).
+
+![ECO 2 region](doc/images/plc_top_eco2_region.png)
+
+The table gives the figures of sign-off run W11 (commit `b151585`) and of
+the own checks of run C15 (commit `93705f2`), on the same ECO 2 layout,
+whose GDS K8 rebuilt with the same sum, against those of release 1.2
+(runs W7 and K5).
+
+| Target | Limit | ECO 2 top | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, `frozen` open on its pending tool item | W11 |
+| Setup slack at SS | >= 0 | +3.92 ps (1.2: +3.99) | W11 |
+| Hold slack | >= 0 | +3.67 ps (1.2: +3.67) | W11 |
+| `axil_rdata[5]` D pin, setup at SS | >= 0 | +16.8 ps (1.2: +119.2), from `bin_valid` through the stall flag's D net | W11 |
+| `axil_rdata[4]` D pin, setup at SS | >= 0 | +88.7 ps (1.2: +70.8) | W11 |
+| Stall flag D pin, setup at SS, hold at FF | >= 0 | +82.7 ps (1.2: +119.4), +17.4 ps (1.2: +7.3) | W11 |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | W11 (`frozen`, goals) |
+| Nets rerouted | recorded | 11, the plan's | W11 |
+| Ports, pins, pin order, outline, placement, base layers, clock tree, logic | unchanged but the read-data registers of bits 4 and 5 | unchanged; M8, V8 and M9 unchanged | W11 (`frozen`) |
+| M1 | unchanged | no M1 wire or patch changed; V1 vias changed on the plan's 11 nets alone | C15 (`metal_only`); sign-off's item is pending |
+| Equivalence | equivalent to revision 3 | rewired database before routing (Q5), final netlist at sign-off and own | Q5, W11, C15 |
+| Spare distance by role | an unused spare of every role within 30 um of every cell | 28.8 um worst; 2 spares used; complete-cluster reach 40.8 um, 2,306 cells beyond 30 um (a figure) | C15 |
+| Flat timing across both levels | >= 0 | setup +1.8 ps (SS), hold +1.4 ps (FF) | C15 |
+| Insertion, clk / axil_clk | <= 650 / 765 ps | 439.4 / 425.0 ps | C15 |
+| Static IR drop | <= 2.0% | 1.89% with each lane at 87.0 mW (estimate) | W11 |
+| Power | | 717.0 mW | W11 |
+| Hold cells, SLVT | < 7%, <= 35% | block 2.10%, 11.47% | C15 |
+| Scan | every chain shifts | 36 top chains and 4 in each lane shift; the spares and the 2 reset synchronizer flops off the chains | C15 |
+| Bench | every run passes, figures of 1.0 | 12 runs pass; 1,537 `STATUS` reads judged in `stalls,stalled`; fails on revision 2 | W11, `make test-eco2`, `make eco2-bench-rev2` |
+| Mutants | bars of the limits; every revision 3 mutant caught | 28 of 30, 19 of 20 in control logic; 9 of 9 own, 1 listed survivor | W11, `make eco2-mutants` |
+| DRC | clean | sampled windows clean; all 9 windows of the changed wires checked in two draws | W11, D15 |
+
+Still open for release 1.3:
+
+- `plc_top_eco2:frozen:layer/M1` is pending as a tool item (above), with
+  the metal-only check standing in.
+- The revision 3 mutant that keeps the stall flag's next value through the
+  core reset survives every run, because no read can be accepted in or just
+  after the core reset (`runs/eco2.rst`, section 5). No proof was run.
+- The bench's copying-cycle part relies on the distance from a CLEAR's
+  write to its copying cycle, which the specification does not state.
+- The 1.2 top's cluster windows: 95 of 110 checked over 1.2 and 1.3
+  (D15 drew five more on the ECO 2 top, whose shapes equal 1.2's outside
+  the ECO's 9 windows); 15 stay unchecked (`runs/eco2.rst`, section 7).
+- `make signoff-1.1` (K7) did not complete in one run: the ECO top's
+  sign-off was stopped by the out-of-memory killer after 27 checks had
+  passed, and K7b ran the remaining ones (routing, levels, goals, record)
+  on the same build without the release bars, which refuse `--only`.
+  `make signoff-1.0` (K6) passed in one run.
+- The role self-test of `make signoff` runs on the levels with spares;
+  on the ECO 2 top it was run by hand (C16: 305 cells lost the `xor2` role
+  of cluster c6r4, and the check failed as it must).
+- The Integration Notes' section on ECO 2 was written after the first stage
+  run, E1, whose figures it quotes; the plan and the gate list were derived
+  before it.
+- The lane's port budgets take the register nearest the mean clock
+  arrival, and that choice flipped with the 1.2 extraction (1.1 ps on the
+  output budget, run W5). The lane is not changed in 1.3.
+- CI took 2,014 s in R12 (a clean checkout of `93705f2`, beside the end of
+  K8), within its 40-minute bound; it now also runs the revision 3 function
+  checks, the ECO 2 stage and its checks, and leaves out nothing it ran before.
+- K7b's `goals` item could not be judged with `--only`, because the goals
+  read figures of checks that it left out; K7's first run did not reach it.
 
 ## Release 1.2 (spare cells)
 
@@ -275,10 +359,17 @@ equivalence tools, their versions and the step that each runs are given in
 | `make eco-checks` | the own checks, the flow gate and equivalence on the ECO top with the 1.0 lanes |
 | `make spare` | the lane with spares on the 1.0 lane and the top with spares on the ECO top, each to GDS, with the lane's views |
 | `make spare-checks` | the spare distance check, the own checks, the flow gate and equivalence on both levels with spares |
-| `make check-spare-distance`, `make self-test-spare-distance` | every cell within 30 um of a complete cluster, every spare input tied; the self-test judges each level without one cluster and must fail |
+| `make check-spare-distance`, `make self-test-spare-distance`, `make self-test-spare-roles` | an unused spare of every role within 30 um of every cell, every unused spare input tied, the complete-cluster reach as a figure; the self-tests judge each level without one cluster, and without one role of one cluster, and must fail |
+| `make check-spare-distance-LEVEL` | the same check on `build/LEVEL/6_final.def` as it stands (set up for `plc_top_eco2`) |
+| `make eco2` | ECO 2 on the top with spares: revision 3 RTL, the stage of `flow/eco2.tcl` and the GDS |
+| `make test-eco2`, `make eco2-bench-rev2`, `make eco2-mutants` | every revision 3 bench run in the simulator with the figures of 1.0; the revision 3 bench on the revision 2 RTL, which must fail; the revision 3 mutants, each of which must be caught |
+| `make eco2-equiv-rewired` | sign-off's equivalence on the ECO 2 database saved after the rewiring, before routing |
+| `make check-metal-only-plc_top_eco2`, `make self-test-metal-only` | no M1 wire or patch changed against 1.2 and V1 vias changed only on the plan's nets; the self-test adds an M1 wire and must fail |
+| `make eco2-checks` | the spare check by role, the metal-only check, the own checks, the flow gate and equivalence on the ECO 2 top with the lanes with spares |
+| `make eco2-drc-seeds`, `make eco2-drc-coverage` | further DRC draws of the ECO 2 top, and which windows of its changed wires some run checked |
 | `make spare-drc-seeds`, `make spare-drc-coverage` | further DRC draws of the top with spares, and which windows of its clusters some run checked |
-| `make signoff` | every level through 1.2 from a clean build to GDS, then sign-off of both levels with spares (`SIGNOFF_FLAGS=--release` for the release bars) and every own check on them; `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases |
-| `make handoff` | release 1.2 views: GDS, LEF, Liberty, netlist, SPEF, SDC and spare list of the lane and the top with spares; `make handoff-1.1` and `make handoff-1.0` give the earlier sets |
+| `make signoff` | every level through 1.3 from a clean build to GDS, then sign-off of the lane with spares and the ECO 2 top (`SIGNOFF_FLAGS=--release` for the release bars) and every own check on them; `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases |
+| `make handoff` | release 1.3 views: GDS, LEF, Liberty, netlist, SPEF, SDC and spare list of the lane with spares and the ECO 2 top; `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` give the earlier sets |
 | `make ci` | what CI runs on every landing: the layouts of every level through 1.2, function checks, early and design sign-off runs, the spare distance check and equivalence (1,595 s in run R11) |
 | `make eco-drc-coverage` | the DRC windows that the ECO touched and which of them the runs in `ECO_DRC_RUNS` checked |
 
@@ -302,10 +393,11 @@ Budgets, the Design Review Table and the Integration Notes beside it in
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, clock tree, routing and final stages |
 | `checks/` | the project's own checks beside sign-off |
-| `signoff/` | sign-off configurations, locked limits and the pending list (`signoff/pending`, absent while nothing is pending) |
+| `signoff/` | sign-off configurations, locked limits and the pending list `signoff/pending` (one tool item of the ECO 2 top) |
 | `doc/` | specification and its chapters, review table, integration notes |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything specific to the team's four tools |
 | `eco/` | ECO 1: RTL and testbench patches, the new logic, its make rules and scripts |
+| `eco2/` | ECO 2: revision 3 RTL and testbench patches, the plan of pin changes, the mutants and make rules (its stage is `flow/eco2.tcl`) |
 | `spare/` | make rules of the spare-cell stages of release 1.2 (their scripts are in `flow/`) |
-| `designs/` | design files of the lane and of the ECO top for sign-off |
+| `designs/` | design files of the lane and of the ECO 1 and ECO 2 tops for sign-off |
