@@ -109,6 +109,8 @@ include tools/tools.mk
 -include spare/spare.mk
 -include eco2/eco2.mk
 -include eco2/bench.mk
+-include lp/lp.mk
+-include lp/bench.mk
 
 # Netlist that equivalence and sign-off take last; the layout flow may set it.
 LAST_NETLIST_plc_lane ?= $(BUILD)/plc_lane/1_synth.v
