@@ -13,7 +13,8 @@ empty :=
 space := $(empty) $(empty)
 
 .DEFAULT_GOAL := synth
-.PHONY: all synth lane top test test-model test-bench early signoff signoff-1.2 signoff-1.1 signoff-1.0 equivalence ci \
+.PHONY: all synth lane top test test-model test-bench early signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 \
+        equivalence ci \
         clean FORCE
 .SECONDEXPANSION:
 
@@ -183,7 +184,7 @@ $(BUILD)/bench/run%.log: FORCE
 
 # Runs of the sign-off command use most of the machine's memory, so they go
 # one at a time, the lane before the top.
-.NOTPARALLEL: early signoff signoff-1.2 signoff-1.1 signoff-1.0
+.NOTPARALLEL: early signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 
 early: $(EARLY_INPUT_plc_lane) $(EARLY_INPUT_plc_top)
 	signoff run signoff/plc_lane.toml --early $(EARLY_INPUT_plc_lane)
@@ -196,19 +197,31 @@ early: $(EARLY_INPUT_plc_lane) $(EARLY_INPUT_plc_top)
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_SCRIPTS += equivalence
 
-# Release 1.3: both levels of release 1.0, the ECO top on the 1.0 top's
-# database, the lane and the top with spares on the released databases, then
-# the metal-only ECO 2 on the top with spares. Sign-off judges the lane with
-# spares and the ECO 2 top, and the own checks run on them; the earlier
-# releases have targets of their own. SIGNOFF_FLAGS=--release applies the
-# release bars in the same runs, and every release target passes
+# Release 1.4: every level of releases 1.0 to 1.3, then the gated-clock lane
+# and top, a new implementation of revision 3 on the 1.3 floorplans.
+# Sign-off judges the gated-clock levels, and the own checks run on them;
+# the earlier releases have targets of their own. SIGNOFF_FLAGS=--release
+# applies the release bars in the same runs, and every release target passes
 # SIGNOFF_FLAGS on (a core count, -j N, as well).
 SIGNOFF_FLAGS ?=
-SIGNOFF_BUILDS := $(foreach level,$(LEVELS) $(ECO_LEVEL) $(ECO_LOGIC) $(SPARE_LANE) $(SPARE_TOP) $(ECO2_LEVEL), \
-                    $(BUILD)/$(level)) $(BUILD)/eco_view $(BUILD)/spare_view $(BUILD)/eco2_view \
-                    $(BUILD)/eco2_rewired_view
+SIGNOFF_BUILDS := $(foreach level,$(LEVELS) $(ECO_LEVEL) $(ECO_LOGIC) $(SPARE_LANE) $(SPARE_TOP) $(ECO2_LEVEL) \
+                    $(LP_LANE) $(LP_TOP),$(BUILD)/$(level)) $(BUILD)/eco_view $(BUILD)/spare_view \
+                    $(BUILD)/eco2_view $(BUILD)/eco2_rewired_view $(LP_BUILD)
 
 signoff:
+	rm -rf $(SIGNOFF_BUILDS)
+	$(MAKE) lane top
+	$(MAKE) eco eco-tb
+	$(MAKE) spare
+	$(MAKE) eco2 eco2-tb
+	$(MAKE) lp
+	status=0; \
+	for level in $(LP_LANE) $(LP_TOP); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	$(MAKE) -k lp-checks || status=1; \
+	exit $$status
+
+# Release 1.3: the lane with spares and the ECO 2 top, with their own checks
+signoff-1.3:
 	rm -rf $(SIGNOFF_BUILDS)
 	$(MAKE) lane top
 	$(MAKE) eco eco-tb
@@ -220,6 +233,7 @@ signoff:
 	$(MAKE) -k eco2-checks || status=1; \
 	$(MAKE) self-test-spare-distance || status=1; \
 	$(MAKE) self-test-spare-roles || status=1; \
+	$(MAKE) self-test-spare-roles-$(ECO2_LEVEL) || status=1; \
 	$(MAKE) self-test-metal-only || status=1; \
 	exit $$status
 
