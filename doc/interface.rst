@@ -15,8 +15,9 @@ that revision 1 does (section 5.1). Release 1.2 adds spare cells and no
 function, so it is revision 2 as well. Revision 3 is release 1.3, made by
 ECO 2 in the metal layers of release 1.2: it adds the status bit
 ``STATUS.STALLED`` and reads 3 as the version in ``ID``, and keeps all that
-revision 2 does (section 5.2). Where this document does not name a
-revision, it holds for all three.
+revision 2 does (section 5.2). Release 1.4 is revision 3 again, built anew
+with the register files' clocks gated (section 6.1). Where this document
+does not name a revision, it holds for all three.
 
 1 Conventions
 =============
@@ -555,3 +556,49 @@ idle, before a CLEAR. A grant or denial whose ``chunk_tag`` differs from the
 lane's frame tag, which toggles at each CLEAR, is discarded. The lane makes at
 most ``CHUNK_POOL_DEPTH`` requests beyond the chunks it holds, and the top
 answers each request once, in request order for each lane.
+
+6.1 Register-file clocks (release 1.4)
+--------------------------------------
+
+Release 1.4 is revision 3 with the register files' clocks gated. The ports
+of both levels, their order and timing, and every function and figure of
+revision 3 are unchanged. Each of the lane's ten register files has its
+read clock and its write clock driven by a clock gate of its own, so that a
+register file sees an edge of ``clk`` only in a cycle in which it may be
+accessed. Each gate's enable is a decode of register outputs and is high in
+every cycle in which the access enable of its clock pin (``ren_in`` or
+``wen_in``) is high.
+
+The 20 gates of each lane are listed below, with paths relative to the lane
+instance (``u_lane_0`` to ``u_lane_7`` in ``plc_top``). In the state
+register files, *b* is the bank (0 or 1) and *c* the macro of the row (0 to
+3, Lane Microarchitecture, section 3).
+
+.. table:: Register-file clock gates of a lane
+
+   ======================================================  =======  ==============================================
+   Gate instance                                           Pin      Enabled in a cycle with
+   ======================================================  =======  ==============================================
+   ``u_state.g_bank[b].g_macro[c].u_sram.u_read_gate``     rclk     a record of bank *b* waiting to read its state
+   ``u_state.g_bank[b].g_macro[c].u_sram.u_write_gate``    wclk     a record of bank *b* waiting to write its state
+   ``u_word_queue.u_sram_data.u_read_gate``                rclk     a word queue read
+   ``u_word_queue.u_sram_address.u_read_gate``             rclk     a word queue read
+   ``u_word_queue.u_sram_data.u_write_gate``               wclk     a word queue write
+   ``u_word_queue.u_sram_address.u_write_gate``            wclk     a word queue write
+   ======================================================  =======  ==============================================
+
+A state read or write happens only when the pipeline advances, and the
+state gates do not wait for that decision, so a cycle in which the pipeline
+stalls with a record waiting still gives that bank's four macros one edge.
+The word queue's gates are enabled exactly in the cycles of its accesses.
+
+A record whose tile has a newer valid record one to five stages ahead of it
+takes every state field from the forwarding paths, and release 1.4 issues
+no state read for it. Read data of a register file are used only in the
+cycle after a read, as in revision 3.
+
+The test enable of every gate is ``scan_en``. With ``scan_en`` at 1, as in
+mode ``shift``, every gate passes every edge of ``clk``, so the register
+files see each clock edge as in release 1.3, whatever their enables. With
+``scan_en`` at 0, in mode ``func`` and in at-speed capture, the enables
+decide. The register files are not on a scan chain.
