@@ -100,6 +100,7 @@ are given below.
 A step at a link slot with no chunk, no request outstanding and a denial of
 the current frame writes the overflow link and ends the record in that
 cycle. The macro read enable and write enable both include ``advance``.
+From release 1.4 the register files' clock enables do not (section 10.1).
 The register file's output is defined only in the cycle after a read, so
 when a record stops in the read stage the forwarding stage copies the row
 into its own hold register (``held_state``, behind a clock gate of its own)
@@ -158,6 +159,16 @@ after any V field is that vertex's v[31:8].
 The history register holds one record, as the write-back register moves into
 it on each advancing edge. A record in the write-back register for several
 cycles writes only once, on the edge at which it leaves.
+
+Every group of fields has a path from each of the five records ahead, so a
+record with a valid record of its tile one to five places ahead uses none of
+its macro row. From release 1.4 the issue stage issues no read for such a
+record. A fifth tile compare, against the read register (1 ahead), joins
+the four behind the selects, and the read request is the issue register's
+valid bit, an operation other than CLEAR and no match among the five. In the
+workload this halves the state reads of every lane, from 1,536 to between
+770 and 774 (run LR9). The read stage's hold register may then copy an
+undefined row, which no select takes.
 
 3 Tile state
 ============
@@ -366,6 +377,96 @@ chunk-pool entry, the data of every pipeline register, the merge stage's
 running state and the word queue's write and output registers. ``scan_out``
 is tied to 0 and ``scan_in`` is not read in the RTL, because the four chains
 are stitched in the layout.
+
+10.1 Register-file clock gates (release 1.4)
+--------------------------------------------
+
+The kit's register-file views charge every edge of ``rclk`` and ``wclk``,
+whether or not it reads or writes, and in release 1.3 every clock pin took
+every edge of ``clk``. In release 1.4 each of the 20 clock pins of a lane is
+driven by a ``plc_rf_clock_gate`` of its own inside the memory wrapper,
+``u_read_gate`` for ``rclk`` and ``u_write_gate`` for ``wclk``, beside
+``u_macro``. The wrappers take a clock enable for each port beside the
+access enable, which drives ``ren_in`` or ``wen_in`` as before. Each gate's
+test enable is ``scan_en``, brought down to the wrappers, so in mode
+``shift`` every gate passes every edge and the register files are clocked
+as in release 1.3.
+
+The clock enables below are decodes of register outputs. ``advance`` is left
+out, because it is decided late in the cycle from the word queue's space,
+the chunk pool and the link-slot test. It stays on ``ren_in`` and
+``wen_in``, so a clock enable is high in every cycle in which its access
+enable is high.
+
+.. table:: Register-file clock enables
+
+   ================  ====================================================  ==================================================
+   Clock pins        Clock enable                                          Source registers
+   ================  ====================================================  ==================================================
+   state ``rclk``    ``state_read_request`` and ``read_tile[7]`` = bank    ``issue_valid``, ``issue_record.op``,
+                                                                           ``state_read_tile[7]``, and the tile compares of
+                                                                           ``issue_record`` with the read, encode, offset,
+                                                                           merge and write-back registers (section 2.3)
+   state ``wclk``    ``writeback_valid`` and ``write_tile[7]`` = bank      ``writeback_valid``, ``writeback_address[7]``
+   queue ``rclk``    ``read``                                              ``stored``, ``credits``, ``credit_in``
+   queue ``wclk``    ``write_valid``                                       ``write_valid``
+   ================  ====================================================  ==================================================
+
+The word queue's read counts a credit that arrives in the same cycle, but
+that credit comes from the lane's port register ``credit_in``, so the exact
+read serves as the clock enable. The state enables are wider than the
+accesses by the stalled cycles in which a record waits in the issue or
+write-back register. Such a cycle gives the bank's four macros one edge
+without an access, after which the macro model's read data is undefined as
+after any such edge. The hold register of the read stage covers that, as in
+release 1.3.
+
+The workload run gave the shares below, over the 3,910 cycles that each
+lane's register files see and all eight lanes (run LR9). The stalled edges
+come mostly from the words phase, in which one record holds the merge stage
+for several word pushes. On average 6.0 of a lane's 20 clock pins take an
+edge in a cycle, against 20 in release 1.3, and 2.1 of those 6.0 are stalled
+edges of the state macros.
+
+.. table:: Clock edges and accesses in the workload (run LR9)
+
+   ==================  ====  ======================  ======================  =============================
+   Clock pins          Pins  Enabled, % of cycles    Access, % of cycles     Edges without an access, %
+   ==================  ====  ======================  ======================  =============================
+   state ``rclk``      8     22.6                    9.9                     56
+   state ``wclk``      8     39.2                    26.2                    33
+   queue ``rclk``      2     27.1                    27.1                    0
+   queue ``wclk``      2     27.1                    27.1                    0
+   ==================  ====  ======================  ======================  =============================
+
+The register file's clock pin loads its gate with 25 fF, and the view allows
+a transition of 227 ps. The gate is ``ICGx4_ASAP7_75t_R``, one for each pin,
+chosen from the kit's SS tables of its clock-gate cells (input slew 40 ps,
+rising output) below. It is the smallest cell that keeps the transition
+near half the limit with a short wire added, and it has the 2.06 fF clock
+pin of ``ICGx1`` and about the same enable setup (67 ps for a rising and
+51 ps for a falling enable). ``ICGx1``, the cell of ``plc_clock_gate``,
+exceeds the limit. The DC cells are faster but load the tree with 5.6 fF
+and need about 115 ps of enable setup.
+
+.. table:: Clock-gate cells at SS into one register-file clock pin
+
+   ===========  ==============  ===================  ==============  ===================
+   Cell         Delay, 23 fF    Transition, 23 fF    Delay, 46 fF    Transition, 46 fF
+   ===========  ==============  ===================  ==============  ===================
+   ICGx1        171 ps          329 ps               318 ps          653 ps
+   ICGx2        102 ps          167 ps               176 ps          330 ps
+   ICGx3        82 ps           115 ps               131 ps          223 ps
+   ICGx4        73 ps           88 ps                110 ps          169 ps
+   ICGx5        69 ps           74 ps                99 ps           139 ps
+   ICGx4DC      63 ps           87 ps                100 ps          167 ps
+   ===========  ==============  ===================  ==============  ===================
+
+Into 25 fF the x4 cell gives about 76 ps and a 95 ps transition, and into
+30 fF 84 ps and 113 ps. The gate's clock pin is placed on the lane's tree at
+the macro pin's release 1.3 arrival less that delay, so the macros keep
+their early branch. The state read enable carries an 8-bit tile compare and
+an OR of five matches, and must meet the gate's setup at that early clock.
 
 11 Points of interpretation
 ===========================
