@@ -27,3 +27,250 @@ $(LP_RTL_DONE): $(LP_BUILD)/rtl.stamp $(ECO2_RTL_DONE)
 
 .PHONY: lp-rtl
 lp-rtl: $(LP_RTL_DONE)
+
+# -----------------------------------------------------------------------------
+# Synthesis of the patched lane and top
+# -----------------------------------------------------------------------------
+
+# The same script and settings as the 1.0 levels, the top with the lane as a
+# black box
+LP_LANE_BUILD := $(BUILD)/$(LP_LANE)
+LP_TOP_BUILD  := $(BUILD)/$(LP_TOP)
+
+TOP_$(LP_LANE)        := plc_lane
+TOP_$(LP_TOP)         := plc_top
+SYNTH_SDC_$(LP_LANE)  := constraints/plc_lane_func.sdc
+SYNTH_SDC_$(LP_TOP)   := constraints/plc_top_func.sdc
+SOURCES_$(LP_LANE)    := $(call json_files,designs/plc_lane_lp.json)
+SOURCES_$(LP_TOP)     := $(call json_files,designs/plc_top_lp.json)
+SDC_$(LP_LANE)        := $(SDC_plc_lane)
+SDC_$(LP_TOP)         := $(SDC_plc_top)
+MACRO_LIBS_$(LP_LANE) := $(MACRO_LIBS_plc_lane)
+MACRO_LEFS_$(LP_LANE) := $(MACRO_LEFS_plc_lane)
+BLACKBOXES_$(LP_TOP)  := $(BLACKBOXES_plc_top)
+PARAMETERS_$(LP_TOP)  := $(PARAMETERS_plc_top)
+EQUIV_DIR_$(LP_LANE)  := $(realpath $(BUILD))/$(LP_LANE)/equivalence
+EQUIV_DIR_$(LP_TOP)   := $(realpath $(BUILD))/$(LP_TOP)/equivalence
+
+$(LP_LANE_BUILD)/1_synth.stamp $(LP_TOP_BUILD)/1_synth.stamp: | $(LP_RTL_DONE)
+
+.PHONY: lp-synth
+lp-synth: $(LP_LANE_BUILD)/1_synth.v $(LP_TOP_BUILD)/1_synth.v
+
+# -----------------------------------------------------------------------------
+# Layout flow folders
+# -----------------------------------------------------------------------------
+
+# Each level runs the flow's stages in a folder of its own under build/lp,
+# with the scripts of its base level and the floorplan of release 1.2. The
+# spare stage then writes the level's final database, GDS and views beside
+# its netlist, under the names that the top and sign-off read.
+LP_LANE_FLOW := $(LP_BUILD)/lane
+LP_TOP_FLOW  := $(LP_BUILD)/top
+
+LP_LANE_VIEWS := $(LP_LANE_BUILD)/plc_lane.lef \
+                 $(foreach corner,SS TT FF,$(LP_LANE_BUILD)/plc_lane_$(corner).lib)
+LP_TOP_VIEWS  := $(LP_TOP_BUILD)/plc_top.lef \
+                 $(foreach corner,SS TT FF,$(LP_TOP_BUILD)/plc_top_$(corner).lib)
+
+LP_BASE_$(LP_LANE_FLOW)     := plc_lane
+LP_BASE_$(LP_TOP_FLOW)      := plc_top
+LP_NETLIST_$(LP_LANE_FLOW)  := $(LP_LANE_BUILD)/1_synth.v
+LP_NETLIST_$(LP_TOP_FLOW)   := $(LP_TOP_BUILD)/1_synth.v
+LP_RELEASED_$(LP_LANE_FLOW) := $(BUILD)/plc_lane
+LP_RELEASED_$(LP_TOP_FLOW)  := $(BUILD)/plc_top
+
+# Views and inputs that every stage of a folder depends on
+LP_LEFS_$(LP_LANE_FLOW)    := $(FLOW_LEFS_plc_lane)
+LP_LEFS_$(LP_TOP_FLOW)     := $(TECH_LEF) $(CELL_LEFS) $(LP_LANE_BUILD)/plc_lane.lef
+lp_libs_$(LP_LANE_FLOW)     = $(call flow_libs_plc_lane,$(1))
+lp_libs_$(LP_TOP_FLOW)      = $(LIBS_$(1)) $(LP_LANE_BUILD)/plc_lane_$(1).lib
+LP_INPUTS_$(LP_LANE_FLOW)  := $(MACRO_LEFS_plc_lane)
+LP_INPUTS_$(LP_TOP_FLOW)   := $(LP_LANE_VIEWS)
+
+lp_env = $(call flow_env,$(LP_BASE_$(1))) BUILD_DIR=$(1) \
+         FLOW_LEFS="$(LP_LEFS_$(1))" \
+         FLOW_LIBS_SS="$(call lp_libs_$(1),SS)" \
+         FLOW_LIBS_TT="$(call lp_libs_$(1),TT)" \
+         FLOW_LIBS_FF="$(call lp_libs_$(1),FF)"
+lp_run = $(call flow_run,$(LP_BASE_$(1)))
+
+# Stage scripts of each folder. The lane's floorplan places the register
+# files' clock gates, and its clock tree hangs them on the early macro tree.
+LP_FLOORPLAN_COMMON         := flow/floorplan_lp.tcl flow/pins.py flow/scan_swap.tcl flow/taps_short_rows.tcl
+LP_FLOORPLAN_$(LP_LANE_FLOW) := $(LP_FLOORPLAN_COMMON) flow/macros_lane.tcl flow/pdn_lane.tcl flow/rf_gates.tcl
+LP_FLOORPLAN_$(LP_TOP_FLOW)  := $(LP_FLOORPLAN_COMMON) flow/lanes_top.tcl flow/pdn_top.tcl
+LP_CTS_$(LP_LANE_FLOW)       := flow/cts_gated.tcl flow/timing.tcl flow/gated_clocks_off.tcl flow/gated_tree.tcl
+LP_CTS_$(LP_TOP_FLOW)        := $(CTS_SCRIPTS)
+LP_CTS_SCRIPT_$(LP_LANE_FLOW) := flow/cts_gated.tcl
+LP_CTS_SCRIPT_$(LP_TOP_FLOW)  := flow/cts.tcl
+LP_RELEASED_FILES             = $(foreach name,geometry.json geometry.tcl measure.json pins.tcl,$(LP_RELEASED_$(1))/$(name))
+
+# -----------------------------------------------------------------------------
+# Stages 2 to 6 of one folder
+# -----------------------------------------------------------------------------
+
+define lp_flow
+$(1)/2_floorplan.stamp: FORCE | $(LP_NETLIST_$(1)) $(LP_RELEASED_$(1))/2_floorplan.odb $(LP_INPUTS_$(1))
+	$$(call update_stamp,$$@,$(LP_NETLIST_$(1)) $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(LP_FLOORPLAN_$(1)) \
+	  $(call LP_RELEASED_FILES,$(1)) $(LP_INPUTS_$(1)),$(LP_LEFS_$(1)) $(call lp_libs_$(1),SS) \
+	  $(FLOW_THREADS_$(LP_BASE_$(1))))
+
+$(1)/2_floorplan.odb $(1)/2_floorplan.def &: $(1)/2_floorplan.stamp
+	@echo "floorplan of $(1): $(1)/2_floorplan.log"
+	@$(call lp_env,$(1)) NETLIST=$(LP_NETLIST_$(1)) RELEASED_FLOORPLAN=$(LP_RELEASED_$(1)) \
+	  $(call lp_run,$(1)) flow/floorplan_lp.tcl > $(1)/2_floorplan.log 2>&1 \
+	  || { tail -20 $(1)/2_floorplan.log; rm -f $(1)/2_floorplan.odb; exit 1; }
+	@sed -n 's/^summary: //p' $(1)/2_floorplan.log
+
+$(1)/3_place.stamp: FORCE | $(1)/2_floorplan.odb
+	$$(call update_stamp,$$@,$(1)/2_floorplan.odb $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(PLACE_SCRIPTS) \
+	  $(LP_INPUTS_$(1)),$(FLOW_THREADS_$(LP_BASE_$(1))))
+
+$(1)/3_place.odb $(1)/3_place.def &: $(1)/3_place.stamp
+	@echo "placement of $(1): $(1)/3_place.log"
+	@$(call lp_env,$(1)) $(call lp_run,$(1)) flow/place.tcl > $(1)/3_place.log 2>&1 \
+	  || { tail -20 $(1)/3_place.log; rm -f $(1)/3_place.odb; exit 1; }
+	@grep -h -e '^worst slack' -e '^tns' -e '^Design area' $(1)/3_place.log
+
+$(1)/4_cts.stamp: FORCE | $(1)/3_place.odb
+	$$(call update_stamp,$$@,$(1)/3_place.odb $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(LP_CTS_$(1)) \
+	  $(LP_INPUTS_$(1)),$(FLOW_THREADS_$(LP_BASE_$(1))))
+
+$(1)/4_cts.odb $(1)/4_cts.def &: $(1)/4_cts.stamp
+	@echo "clock tree of $(1): $(1)/4_cts.log"
+	@$(call lp_env,$(1)) $(call lp_run,$(1)) $(LP_CTS_SCRIPT_$(1)) > $(1)/4_cts.log 2>&1 \
+	  || { tail -20 $(1)/4_cts.log; rm -f $(1)/4_cts.odb; exit 1; }
+	@sed -n 's/^summary: //p' $(1)/4_cts.log
+
+$(1)/5_1_grt.stamp: FORCE | $(1)/4_cts.odb
+	$$(call update_stamp,$$@,$(1)/4_cts.odb $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(GRT_SCRIPTS) \
+	  $(LP_INPUTS_$(1)),$(FLOW_THREADS_$(LP_BASE_$(1))))
+
+$(1)/5_1_grt.odb: $(1)/5_1_grt.stamp
+	@echo "global route of $(1): $(1)/5_1_grt.log"
+	@$(call lp_env,$(1)) $(call lp_run,$(1)) flow/global_route.tcl > $(1)/5_1_grt.log 2>&1 \
+	  || { tail -20 $(1)/5_1_grt.log; rm -f $$@; exit 1; }
+	@sed -n 's/^summary: //p' $(1)/5_1_grt.log
+	@overflow=$$$$($$(call global_overflow,$(1)/5_1_grt.log)); \
+	  echo "global route overflow: $$$$overflow"; \
+	  [ "$$$$overflow" = 0 ] || { rm -f $$@; exit 1; }
+
+$(1)/5_route.stamp: FORCE | $(1)/5_1_grt.odb
+	$$(call update_stamp,$$@,$(1)/5_1_grt.odb $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(DRT_SCRIPTS) \
+	  $(LP_INPUTS_$(1)),$(FLOW_THREADS_$(LP_BASE_$(1))))
+
+$(1)/5_route.odb $(1)/5_route.def &: $(1)/5_route.stamp
+	@echo "detailed route of $(1): $(1)/5_route.log"
+	@$(call lp_env,$(1)) $(call lp_run,$(1)) flow/detail_route.tcl > $(1)/5_route.log 2>&1 \
+	  || { tail -20 $(1)/5_route.log; rm -f $(1)/5_route.odb; exit 1; }
+	@violations=$$$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(1)/5_route.log | tail -1); \
+	  echo "detailed route violations: $$$${violations:-none}"; \
+	  [ -n "$$$$violations" ] || { rm -f $(1)/5_route.odb; exit 1; }
+
+$(1)/5_3_eco.stamp: FORCE | $(1)/5_route.odb
+	$$(call update_stamp,$$@,$(1)/5_route.odb $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(ECO_SCRIPTS) \
+	  $(LP_INPUTS_$(1)),$(FLOW_THREADS_$(LP_BASE_$(1))))
+
+$(1)/5_3_eco.odb $(1)/5_3_eco.def &: $(1)/5_3_eco.stamp
+	@echo "ECO of $(1): $(1)/5_3_eco.log, $(1)/reports/5_3_eco.rpt"
+	@$(call lp_env,$(1)) $(call lp_run,$(1)) flow/eco.tcl > $(1)/5_3_eco.log 2>&1 \
+	  || { tail -20 $(1)/5_3_eco.log; rm -f $(1)/5_3_eco.odb; exit 1; }
+	@sed -n 's/^summary: //p' $(1)/5_3_eco.log
+	@violations=$$$$(awk '/^router violations/ {print $$$$NF} /^ECO of .*unchanged/ {print 0}' \
+	    $(1)/reports/5_3_eco.rpt | tail -1); \
+	  echo "router violations after the ECO: $$$${violations:-none}"; \
+	  [ "$$$$violations" = 0 ] || { rm -f $(1)/5_3_eco.odb; exit 1; }
+
+$(1)/6_final.stamp: FORCE | $(1)/5_3_eco.odb
+	$$(call update_stamp,$$@,$(1)/5_3_eco.odb $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(FINAL_SCRIPTS) \
+	  $(LP_INPUTS_$(1)),$(FLOW_THREADS_$(LP_BASE_$(1))))
+
+$(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v &: $(1)/6_final.stamp
+	@echo "final stage of $(1): $(1)/6_final.log"
+	@$(call lp_env,$(1)) ROUTED_DB=$(1)/5_3_eco.odb $(call lp_run,$(1)) flow/final.tcl > $(1)/6_final.log 2>&1 \
+	  || { tail -20 $(1)/6_final.log; rm -f $(1)/6_final.odb; exit 1; }
+	@sed -n 's/^summary: //p' $(1)/6_final.log
+
+.SECONDARY: $(foreach stage,$(FLOW_STAGES),$(1)/$(stage).stamp)
+endef
+
+$(eval $(call lp_flow,$(LP_LANE_FLOW)))
+$(eval $(call lp_flow,$(LP_TOP_FLOW)))
+
+# -----------------------------------------------------------------------------
+# Spare clusters and views
+# -----------------------------------------------------------------------------
+
+# The spare stage and cluster grids of release 1.2, each on its level's
+# routed database, so that the spare plan and every role's reach are those
+# of 1.2. The top takes the views of the gated-clock lane.
+SPARE_BASE_$(LP_LANE)  := plc_lane
+SPARE_BASE_$(LP_TOP)   := plc_top
+SPARE_START_$(LP_LANE) := $(LP_LANE_FLOW)/6_final
+SPARE_START_$(LP_TOP)  := $(LP_TOP_FLOW)/6_final
+SPARE_GRID_$(LP_LANE)  := $(SPARE_GRID_$(SPARE_LANE))
+SPARE_GRID_$(LP_TOP)   := $(SPARE_GRID_$(SPARE_TOP))
+
+FLOW_LEFS_$(LP_LANE)  := $(LP_LEFS_$(LP_LANE_FLOW))
+FLOW_LEFS_$(LP_TOP)   := $(LP_LEFS_$(LP_TOP_FLOW))
+spare_libs_$(LP_LANE)  = $(call lp_libs_$(LP_LANE_FLOW),$(1))
+spare_libs_$(LP_TOP)   = $(call lp_libs_$(LP_TOP_FLOW),$(1))
+GDS_BLOCKS_$(LP_LANE) :=
+GDS_BLOCKS_$(LP_TOP)  := $(LP_LANE_BUILD)/6_final.gds
+GDS_FILES_$(LP_LANE)  := $(GDS_FILES_plc_lane)
+GDS_FILES_$(LP_TOP)   := $(GDS_FILES_plc_lane) $(GDS_BLOCKS_$(LP_TOP))
+
+$(eval $(call spare_level,$(LP_LANE),))
+$(eval $(call spare_level,$(LP_TOP),$(LP_LANE_VIEWS)))
+$(eval $(call spare_views,$(LP_LANE),$(LP_LANE_VIEWS)))
+$(eval $(call spare_views,$(LP_TOP),$(LP_TOP_VIEWS)))
+
+# The spares join no chain, so each level keeps its flow folder's record
+$(LP_LANE_BUILD)/scan_chains.txt: $(LP_LANE_FLOW)/3_place.odb
+	@cp $(LP_LANE_FLOW)/scan_chains.txt $@
+
+$(LP_TOP_BUILD)/scan_chains.txt: $(LP_TOP_FLOW)/3_place.odb
+	@cp $(LP_TOP_FLOW)/scan_chains.txt $@
+
+LAST_NETLIST_$(LP_LANE) := $(LP_LANE_BUILD)/6_final.v
+LAST_NETLIST_$(LP_TOP)  := $(LP_TOP_BUILD)/6_final.v
+SPARE_CHECK_LEFS_$(LP_LANE) := $(CELL_LEFS) $(MACRO_LEFS_plc_lane)
+SPARE_CHECK_LEFS_$(LP_TOP)  := $(CELL_LEFS) $(LP_LANE_BUILD)/plc_lane.lef
+
+# -----------------------------------------------------------------------------
+# Register-file clock gates
+# -----------------------------------------------------------------------------
+
+# Enable setup at SS, and hold and transition at every register-file clock
+# pin at FF, with the macro pins' insertion and skew: after placement (the
+# planned lead applied to ideal clocks), after the tree, and on the final
+# lane with spares on extracted wires
+LP_GATE_REPORTS := $(LP_LANE_FLOW)/reports/3_place_gates.rpt $(LP_LANE_FLOW)/reports/4_cts_gates.rpt \
+                   $(LP_LANE_BUILD)/reports/6_final_gates.rpt
+
+lp_gate_report = @mkdir -p $(dir $(3)); \
+	echo "register-file gates of $(1), $(2): $(3)"; \
+	$(call lp_env,$(LP_LANE_FLOW)) BUILD_DIR=$(1) REPORT_STAGE=$(2) REPORT_FILE=$(3) \
+	  $(call lp_run,$(LP_LANE_FLOW)) flow/rf_gates_report.tcl > $(3:.rpt=.log) 2>&1 \
+	  || { tail -20 $(3:.rpt=.log); rm -f $(3); exit 1; }; \
+	sed -n 's/^summary: //p' $(3:.rpt=.log)
+
+$(LP_LANE_FLOW)/reports/3_place_gates.rpt: $(LP_LANE_FLOW)/3_place.odb flow/rf_gates_report.tcl flow/timing.tcl
+	$(call lp_gate_report,$(LP_LANE_FLOW),3_place,$@)
+
+$(LP_LANE_FLOW)/reports/4_cts_gates.rpt: $(LP_LANE_FLOW)/4_cts.odb flow/rf_gates_report.tcl flow/timing.tcl
+	$(call lp_gate_report,$(LP_LANE_FLOW),4_cts,$@)
+
+$(LP_LANE_BUILD)/reports/6_final_gates.rpt: $(LP_LANE_BUILD)/6_final.odb flow/rf_gates_report.tcl flow/timing.tcl
+	$(call lp_gate_report,$(LP_LANE_BUILD),6_final,$@)
+
+# -----------------------------------------------------------------------------
+# Short names
+# -----------------------------------------------------------------------------
+
+.PHONY: lp lp-lane lp-top lp-gates
+lp-lane: $(LP_LANE_BUILD)/6_final.gds $(LP_LANE_VIEWS) $(LP_LANE_BUILD)/scan_chains.txt $(LP_GATE_REPORTS)
+lp-top: $(LP_TOP_BUILD)/6_final.gds $(LP_TOP_VIEWS) $(LP_TOP_BUILD)/scan_chains.txt
+lp: lp-lane lp-top
+lp-gates: $(LP_GATE_REPORTS)
