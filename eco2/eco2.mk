@@ -119,11 +119,12 @@ eco2-equiv-rewired: $(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/1_synth.v
 # M1 against the 1.2 top
 # -----------------------------------------------------------------------------
 
-# Sign-off's frozen layers take the V1 vias of every reconnected pin as M1
-# changes, so this check compares M1 without them: no M1 wire or patch may
-# change, and V1 vias only on the plan's nets.
-metal_only = python3 checks/metal_only.py --start $(SPARE_TOP_BUILD)/6_final.def \
-               --final $(ECO2_BUILD)/6_final.def --plan $(ECO2_PLAN)
+# Sign-off's frozen layers compare each net's M1 with its V1 vias, so a
+# reconnected pin fails there. This check compares the merged M1 of all
+# routing instead and holds every changed V1 via to the cell pin under it.
+metal_only = $(or $(PYTHON_EXE),python3) checks/metal_only.py --start $(SPARE_TOP_BUILD)/6_final.def \
+               --final $(ECO2_BUILD)/6_final.def --plan $(ECO2_PLAN) \
+               --lef $(TECH_LEF) $(SPARE_CHECK_LEFS_$(ECO2_LEVEL))
 
 check-metal-only-$(ECO2_LEVEL): $(ECO2_BUILD)/6_final.def
 	$(metal_only)

@@ -109,6 +109,37 @@ changed in any net or supply net, and VIA12 vias changed on 11 nets, all
 named by the plan. Its self-test adds an M1 wire and a VIA12 to a net
 outside the plan and fails both items.
 
+That check compared wires and patches but not the M1 enclosure of each
+VIA12, so it showed no more than ``frozen`` about the mask. It now also
+merges the M1 of all routing, via enclosures and supply rails included,
+compares the two layouts as one mask without regard to nets, and holds
+every new or removed V1 via to the M1 pin shapes of its own net's cells
+(Project Checks, section 2.9). A retry of ``frozen`` alone on the same
+build reported the same 9 VIA12 changes, so the pending row stays, now
+worded as what ``frozen`` compares. The table gives runs LFM1 (``make
+check-metal-only-plc_top_eco2``) and LFM2 (``make self-test-metal-only``),
+which took about one minute and two and a half.
+
+.. table:: Metal-only check of the ECO 2 top, runs LFM1 and LFM2
+
+   ==========================================  ==============================  ==============================  ==============================
+   Item                                        LFM1, ECO 2 top                 LFM2, M1 wire outside the plan  LFM2, VIA12 moved off its pin
+   ==========================================  ==============================  ==============================  ==============================
+   M1 wires and patches unchanged              pass, 0 nets changed            fail, 1 net                     pass
+   M1 vias changed only on the plan's nets     pass, 11 nets, 0 outside        fail, 1 outside                 pass, 11 nets, 0 outside
+   M1 mask unchanged                           pass, 0.006336 um2 new and      fail, 2 shapes off the pins     fail, 1 shape off the pins
+                                               gone, 0 off the pins
+   changed V1 vias inside their M1 pins        pass, 16 new, 16 gone, 0 off    pass                            fail, 1 of 17 new off
+   ==========================================  ==============================  ==============================  ==============================
+
+Every new and removed VIA12 of LFM1 lies on a pin of its own net, for
+example the new via at (208.737, 75.141) um on pin C of ``eco1_265`` and
+those of the tie nets on the inputs of ``spare_c8r1_oai22_1`` that the
+router reached again. The added M1 wire of LFM2 also fails the mask item,
+but its VIA12 lies where the net already had one, so the via item passes
+there. LFM2's moved via sits 18 nm east of the new via of ``eco1_net114``
+at (205.389, 75.141) um.
+
 5 Bench and mutants
 ===================
 
