@@ -226,6 +226,14 @@ the lanes with spares. All passed.
    Equivalence                     final netlist against the revision 3 RTL
    ==============================  ============================================
 
+The role self-test ran on the 1.2 levels only inside the release run.
+LFR1 is ``make self-test-spare-roles-plc_top_eco2`` on the same build. The
+ECO 2 top passed as it stands (worst 28.8 um, 2 spares used), and with
+``xor2`` of cluster ``c6r4`` taken out the roles item missed on 305 cells,
+exactly those to which that cluster alone brought the role, worst 42.1 um.
+LFR2, the same target on ``plc_lane_spare``, took ``flop`` of cluster
+``c2r1`` and missed on its 138 cells, worst 31.4 um.
+
 7 DRC windows
 =============
 

@@ -193,6 +193,14 @@ check-spare-distance-%: FORCE
 	@[ -f $(BUILD)/$*/6_final.def ] || { echo "$(BUILD)/$*/6_final.def is missing: the spare distance of $* cannot be checked"; exit 1; }
 	@$(call spare_distance,$*)
 
+# The role self-test on one level's final DEF as it stands
+# (self-test-spare-roles-plc_top_eco2), with the same conditions. A level
+# whose ECO used spares is judged with them left out, as its check does.
+self-test-spare-roles-%: FORCE
+	@[ -n "$(SPARE_CHECK_LEFS_$*)" ] || { echo "no SPARE_CHECK_LEFS_$* is set: the role self-test of $* cannot run"; exit 1; }
+	@[ -f $(BUILD)/$*/6_final.def ] || { echo "$(BUILD)/$*/6_final.def is missing: the role self-test of $* cannot run"; exit 1; }
+	@$(call spare_distance,$*) --self-test-roles
+
 # -----------------------------------------------------------------------------
 # Own checks, equivalence and hand-off of release 1.2
 # -----------------------------------------------------------------------------
