@@ -626,7 +626,7 @@ def main():
         if args.self_test:
             return self_test(start, final, nets, library)
         compare(start, final, nets, results)
-    except (FormatError, OSError, ValueError, IndexError, KeyError, AttributeError) as error:
+    except (FormatError, ImportError, OSError, ValueError, IndexError, KeyError, AttributeError) as error:
         results.error(f"{type(error).__name__}: {error}")
     return results.finish()
 
