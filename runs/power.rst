@@ -11,7 +11,8 @@ top, 40% below 1.3 at each level, which the locked limits of
 record breaks both figures down before any change, and ranks the levers of
 release 1.4 by their expected saving.
 
-Three runs made it. LA1 is ``make power-breakdown-1.3``, which runs
+Three runs made it, and five more tried the static drop estimate of
+release 1.4 (section 9.5). LA1 is ``make power-breakdown-1.3``, which runs
 ``checks/power_breakdown.py`` on the sign-off folders of W6 and W11 and
 writes every table of sections 1 to 8 and the bounds of section 9 into
 ``runs/power_1_3.rst``, the generated fragment that this record includes.
@@ -276,7 +277,7 @@ to about 307.6 mW, both inside their goals; L4, L5, L7 and L8 bring the lane
 to about 28.6 mW and the top to about 250 mW (estimates). L1 and L2 already
 carry the 8.2 mW of stalled edges that case PW1 accepts (section 4). Whether
 a register could close a gate one cycle ahead of a stall was not studied, so
-that power is not ranked (section 9.5). L9's saving was not measured, and
+that power is not ranked (section 9.6). L9's saving was not measured, and
 its figure is an assumption. L10 and L11 save nothing measurable at TT and
 are recorded as dropped. The gates and the enables of L1 to L4 match those
 of the Lane Microarchitecture, sections 2.3 and 10.1, whose run LR9 gives
@@ -466,7 +467,40 @@ reason below, so the self-test passed.
    First activity line garbled         ``activity.tcl:1: cannot read 'set ::so::activity(chunk_deny)" ...``
    ==================================  =================================================================
 
-9.5 Not measured
+9.5 Static drop at the stated register-file power
+--------------------------------------------------
+
+Once the clocks are gated, a register file's Liberty power can fall below
+the 2.0 and 1.2 mW that the power grid was derived for. With L1 to L8,
+state macro 3 of bank 0 takes 816 ``rclk`` and 694 ``wclk`` pin-cycles in
+LA2, about 1.51 mW, and with its leakage 1.64 mW, so sign-off's drop would
+no longer be the conservative figure (design review case PW3). The
+project's own estimate, ``checks/ir_estimate.tcl``, sets each register file
+to the stated power and solves a level's grid. It was tried on the 1.3
+levels with the parameters that the 1.4 levels need: the lane fed along its
+M6 supply pins against its 1.0% share, and the top fed at the points of its
+sign-off configuration, with each lane at its own run's power and its
+register files at the stated power, against 2.0%.
+
+.. table:: Static drop estimates on the 1.3 levels (runs LA4 to LA8)
+
+   =====  ========================  ==============================  =========  ========  =======
+   Run    Level                     Register files (mW)             Drop (%)   Limit     Verdict
+   =====  ========================  ==============================  =========  ========  =======
+   LA4    ``plc_lane_spare``        2.0 and 1.2, stated             0.696      1.0       PASS
+   LA5    ``plc_lane_spare``        40 and 24, twenty times         0.804      1.0       PASS
+   LA6    ``plc_lane_spare``        100 and 60, fifty times         2.009      1.0       FAIL
+   LA7    ``plc_top_eco2``          2.0 and 1.2, stated             1.027      2.0       PASS
+   LA8    ``plc_top_eco2``          40 and 24, twenty times         3.114      2.0       FAIL
+   =====  ========================  ==============================  =========  ========  =======
+
+The lane's worst point at the stated power is a clock buffer of the macro
+branch (4.87 mV on VSS); its register files add about 0.14 mV for each mW,
+so the lane misses its 1.0% only above about 50 mW a register file. A
+self-test of the lane's estimate therefore needs fifty times the stated
+power, where the top's fails at twenty times.
+
+9.6 Not measured
 ----------------
 
 - Downsizing: the sign-off folders hold no slack for each cell, so L10
