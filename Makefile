@@ -105,6 +105,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include checks/checks.mk
 -include checks/ir.mk
+-include checks/power.mk
 -include eco/eco.mk
 -include eco/bench.mk
 -include spare/spare.mk
