@@ -126,12 +126,19 @@ proc early_tree {kind sinks measured lead} {
     estimate_parasitics -placement
   }
 
-  set first [$block findInst [expr {$delays ? "early_${kind}_delay_0" : "early_${kind}_root"}]]
-  set feeds [expr {$delays ? [list [[$first findITerm A] getNet]] : [list $root_net $port_net]}]
+  # The last delay buffer may also be left out. A delay buffer moves the
+  # sinks by about 20 ps, which the root's sizes cannot always make up: in
+  # run LL3 two delays left the port sinks 15 ps ahead for a lead of 25.
+  if {$delays} {
+    set last  [$block findInst early_${kind}_delay_[expr {$delays - 1}]]
+    set feeds [list [[$last findITerm Y] getNet] [[$last findITerm A] getNet]]
+  } else {
+    set feeds [list $root_net $port_net]
+  }
   set best {}
   foreach feed $feeds {
-    [$first findITerm A] disconnect
-    [$first findITerm A] connect $feed
+    [$early_root findITerm A] disconnect
+    [$early_root findITerm A] connect $feed
     foreach master [expr {$kind eq "macro" ? $macro_buffers : $early_buffers}] {
       $early_root swapMaster [$db findMaster $master]
       estimate_parasitics -placement
@@ -140,9 +147,15 @@ proc early_tree {kind sinks measured lead} {
     }
   }
   lassign $best miss master feed
-  [$first findITerm A] disconnect
-  [$first findITerm A] connect $feed
+  [$early_root findITerm A] disconnect
+  [$early_root findITerm A] connect $feed
   $early_root swapMaster [$db findMaster $master]
+  if {$delays && $feed ne [[$last findITerm Y] getNet]} {
+    set unused [[$last findITerm Y] getNet]
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $unused
+    incr delays -1
+  }
   estimate_parasitics -placement
 
   lassign [arrival_spread [register_clock_pins] SS] - register_mean -
