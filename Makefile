@@ -113,6 +113,7 @@ include tools/tools.mk
 -include eco2/bench.mk
 -include lp/lp.mk
 -include lp/bench.mk
+-include lp/checks.mk
 
 # Netlist that equivalence and sign-off take last; the layout flow may set it.
 LAST_NETLIST_plc_lane ?= $(BUILD)/plc_lane/1_synth.v
@@ -366,4 +367,4 @@ ci:
 
 clean:
 	rm -rf $(SIGNOFF_BUILDS) $(BUILD)/bench $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_1_0 \
-	  $(BUILD)/handoff_1_1
+	  $(BUILD)/handoff_1_1 $(BUILD)/handoff_1_2 $(BUILD)/handoff_1_3 $(BUILD)/lp_view

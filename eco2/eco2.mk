@@ -168,10 +168,10 @@ eco2-checks: eco2-view $(SPARE_LANE_BUILD)/scan_chains.txt $(ECO2_BUILD)/scan_ch
 
 # Release 1.3 hands off the lane with spares and the ECO 2 top, with the
 # spares that the ECO used and those left
-handoff: eco2-view $(SPARE_LANE_BUILD)/scan_chains.txt $(ECO2_BUILD)/scan_chains.txt
-	$(MAKE) --no-print-directory handoff-levels $(ECO2_VIEW_ARGS) HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SPARES=1
+handoff-1.3: eco2-view $(SPARE_LANE_BUILD)/scan_chains.txt $(ECO2_BUILD)/scan_chains.txt
+	$(MAKE) --no-print-directory handoff-levels $(ECO2_VIEW_ARGS) HANDOFF_DIR=$(BUILD)/handoff_1_3 HANDOFF_SPARES=1
 
-.PHONY: eco2-view eco2-checks handoff
+.PHONY: eco2-view eco2-checks handoff-1.3
 
 # -----------------------------------------------------------------------------
 # DRC windows of the changed wires

@@ -1,0 +1,61 @@
+# =============================================================================
+# checks.mk : own checks and hand-off of release 1.4
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# View folder
+# -----------------------------------------------------------------------------
+
+# As for the earlier releases, a view folder holds the gated-clock lane and
+# top under the names that the checks and the hand-off read.
+LP_VIEW := $(BUILD)/lp_view
+
+lp-view:
+	@mkdir -p $(LP_VIEW)/signoff
+	@ln -sfn $(realpath $(BUILD))/$(LP_LANE) $(LP_VIEW)/plc_lane
+	@ln -sfn $(realpath $(BUILD))/$(LP_TOP) $(LP_VIEW)/plc_top
+	@mkdir -p $(BUILD)/signoff/$(LP_LANE) $(BUILD)/signoff/$(LP_TOP)
+	@ln -sfn $(realpath $(BUILD))/signoff/$(LP_LANE) $(LP_VIEW)/signoff/plc_lane
+	@ln -sfn $(realpath $(BUILD))/signoff/$(LP_TOP) $(LP_VIEW)/signoff/plc_top
+
+LP_VIEW_ARGS = BUILD=$(LP_VIEW) SOURCES_plc_lane="$(SOURCES_$(LP_LANE))" SOURCES_plc_top="$(SOURCES_$(LP_TOP))" \
+               SCAN_OFF_CHAIN_plc_lane="spare_*" \
+               SCAN_OFF_CHAIN_plc_top="u_axil_reset.g_async.u_stage? spare_* */spare_*" \
+               LANE_VIEW_SOURCES="$(LP_LANE_BUILD)/6_final.odb $(SDC_plc_lane) $(FLOW_COMMON) \
+                 flow/views.tcl $(LP_LANE_BUILD)/6_final_SS.spef" \
+               LANE_VIEW_SETTINGS=6_final
+
+# -----------------------------------------------------------------------------
+# Own checks
+# -----------------------------------------------------------------------------
+
+# Every own check of release 1.3 on the gated-clock levels, and the static
+# drop with the register files at the specification's power at both levels
+LP_LEVEL_CHECKS := $(foreach level,$(LP_LANE) $(LP_TOP),check-spare-distance-$(level) \
+                     self-test-spare-roles-$(level) check-ir-estimate-$(level) self-test-ir-estimate-$(level) \
+                     equivalence-$(level))
+
+lp-checks: lp-view $(LP_LANE_BUILD)/scan_chains.txt $(LP_TOP_BUILD)/scan_chains.txt
+	@status=0; \
+	for target in $(LP_LEVEL_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	$(MAKE) --no-print-directory checks $(LP_VIEW_ARGS) || status=1; \
+	$(MAKE) --no-print-directory flow-gate $(LP_VIEW_ARGS) || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+
+# Release 1.4 hands off the gated-clock lane and top with their spares, and
+# the power breakdown of both levels from their sign-off runs
+LP_POWER_INPUTS := $(foreach level,$(LP_LANE) $(LP_TOP),$(BUILD)/signoff/$(level)/report.json \
+                     $(BUILD)/signoff/$(level)/power/instances.tsv $(BUILD)/$(level)/6_final.v)
+
+handoff: lp-view $(LP_LANE_BUILD)/scan_chains.txt $(LP_TOP_BUILD)/scan_chains.txt
+	$(MAKE) --no-print-directory handoff-levels $(LP_VIEW_ARGS) HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SPARES=1
+	$(call require,$(LP_POWER_INPUTS),handoff)
+	@$(power_breakdown) --lane $(LP_LANE)=sign-off --top $(LP_TOP)=sign-off $(POWER_GOALS) \
+	  --output $(BUILD)/handoff/power_breakdown.rst
+	@echo "hand-off 1.4: $(BUILD)/handoff, power breakdown in $(BUILD)/handoff/power_breakdown.rst"
+
+.PHONY: lp-view lp-checks handoff
