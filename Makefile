@@ -285,15 +285,20 @@ equivalence-%: $$(LAST_NETLIST_$$*) $(BUILD)/%/1_synth.v FORCE
 # equivalence run, in under a minute.
 CI_DIR := $(BUILD)/ci
 
-# The function checks of every level run beside the layout of both levels,
-# and the ECO top's early run and equivalence beside the 1.0 checks, each
-# with its own log; each run's exit status is kept and judged at the end.
-# The levels with spares are then built through routing, and their design
-# and early runs go beside the spare distance check and equivalence. Last,
-# the ECO 2 stage runs on the top with spares, and its design and early runs
-# go beside the spare check by role, the metal-only check, equivalence before
-# routing and after, the revision 3 bench on the revision 2 RTL and the
-# revision 3 mutants.
+# The function checks of the lane, the ECO 2 top and both gated-clock levels
+# run beside the layout of both 1.0 levels, and the ECO top's early run and
+# equivalence beside the 1.0 checks, each with its own log; each run's exit
+# status is kept and judged at the end. The levels with spares are then built
+# through routing, and their design and early runs go beside the spare
+# distance check and equivalence. Next, the ECO 2 stage runs on the top with
+# spares, and its design and early runs go beside the spare check by role,
+# the metal-only check, equivalence before routing and after, the revision 3
+# bench on the revision 2 RTL and the revision 3 mutants. Last, the
+# gated-clock lane and top are built through routing, and their early runs
+# go beside the locked bench on the patched RTL against revision 3 and the
+# spare distance check of both levels. The function checks of the 1.0 top
+# and the ECO 1 top (RTL revisions 1 and 2, locked and unchanged since their
+# releases) are left to their release targets, to keep CI within 40 minutes.
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_SPARE    = lock,design
 
@@ -306,16 +311,16 @@ ci_judge      = for run in $(1); do \
 
 ci:
 	$(MAKE) test
-	$(MAKE) eco-rtl eco-tb eco2-rtl eco2-tb
+	$(MAKE) eco-rtl eco-tb eco2-rtl eco2-tb lp-rtl
 	rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	status=0; \
 	$(call ci_background,plc_lane,--only $(CI_FUNCTION),plc_lane_function) \
-	$(call ci_background,plc_top,--only $(CI_FUNCTION),plc_top_function) \
-	$(call ci_background,$(ECO_LEVEL),--only $(CI_FUNCTION),$(ECO_LEVEL)_function) \
 	$(call ci_background,$(ECO2_LEVEL),--only $(CI_FUNCTION),$(ECO2_LEVEL)_function) \
+	$(call ci_background,$(LP_LANE),--only $(CI_FUNCTION),$(LP_LANE)_function) \
+	$(call ci_background,$(LP_TOP),--only $(CI_FUNCTION),$(LP_TOP)_function) \
 	$(MAKE) lane top eco || status=1; \
 	wait; \
-	$(call ci_judge,plc_lane_function plc_top_function $(ECO_LEVEL)_function $(ECO2_LEVEL)_function); \
+	$(call ci_judge,plc_lane_function $(ECO2_LEVEL)_function $(LP_LANE)_function $(LP_TOP)_function); \
 	exit $$status
 	status=0; \
 	$(call ci_background,$(ECO_LEVEL),--early $(BUILD)/$(ECO_LEVEL)/eco1_final.def,$(ECO_LEVEL)_early) \
@@ -353,6 +358,15 @@ ci:
 	$(MAKE) eco2-mutants || status=1; \
 	wait; \
 	$(call ci_judge,$(ECO2_LEVEL)_design $(ECO2_LEVEL)_early); \
+	exit $$status
+	$(MAKE) lp
+	status=0; \
+	$(foreach level,$(LP_LANE) $(LP_TOP), \
+	  $(call ci_background,$(level),--early $(BUILD)/$(level)/6_final.def,$(level)_early)) \
+	$(MAKE) check-spare-distance-$(LP_LANE) check-spare-distance-$(LP_TOP) || status=1; \
+	$(MAKE) test-lp || status=1; \
+	wait; \
+	$(call ci_judge,$(foreach level,$(LP_LANE) $(LP_TOP),$(level)_early)); \
 	exit $$status
 
 # -----------------------------------------------------------------------------
