@@ -70,6 +70,11 @@ endef
 # synthesis stages guide the search; tools/guide_names.py points their
 # register table at the netlist's instance names, which an ECO netlist takes
 # from the 1.0 synthesis (without that the ECO top's run had no answer).
+# EQUIV_GOLDEN_X_NAME (dont_care) and EQUIV_CONSTANTS_NAME (held inputs, none
+# when set empty) change the claim for one unit, such as a memory wrapper
+# whose model leaves read data unknown after an edge without a read, and
+# EQUIV_BUDGET_S_NAME its time limit, and EQUIV_KEYS_NAME adds job keys
+# (key=value).
 define equivalence
 	@rm -rf $(EQUIV_DIR_$(1))
 	@mkdir -p $(EQUIV_DIR_$(1))/in
@@ -93,14 +98,15 @@ define equivalence
 	   echo "verilog_design2_top: '$(call level_top,$(1))'"; \
 	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(LIBS_SS) $(MACRO_LIBS_$(1))))]"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: $(or $(EQUIV_GOLDEN_X_$(1)),free)"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk']"; \
 	   $(if $(filter plc_top,$(call level_top,$(1))),echo "control_rule: off";) \
-	   echo "constants: {scan_en: 0}"; \
+	   echo "constants: {$(if $(filter undefined,$(origin EQUIV_CONSTANTS_$(1))),scan_en: 0,$(EQUIV_CONSTANTS_$(1)))}"; \
+	   $(foreach key,$(EQUIV_KEYS_$(1)),echo "$(subst =,: ,$(key))";) \
 	   echo "hints: ['in/stages']"; \
 	   echo "threads: $(THREADS)"; \
-	   echo "budget_wall_s: 3600"; \
+	   echo "budget_wall_s: $(or $(EQUIV_BUDGET_S_$(1)),3600)"; \
 	   echo "report_json: 'report.json'"; } > $(EQUIV_DIR_$(1))/job.yaml
 	@echo "equivalence of $(1): $(LAST_NETLIST_$(1)) against the RTL"
 	@cd $(EQUIV_DIR_$(1)) && $(EQUIV_EXE) --config job.yaml > equivalence.log 2>&1 \
