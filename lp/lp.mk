@@ -263,6 +263,12 @@ endef
 
 $(eval $(call lp_spare_level,$(LP_LANE),))
 $(eval $(call lp_spare_level,$(LP_TOP),$(LP_LANE_VIEWS)))
+
+# The spare checks judge each level against its own cluster file; for every
+# other level that is the 1.2 cluster, as before
+spare_distance = python3 checks/spare_distance.py --def $(BUILD)/$(1)/6_final.def \
+                   --lef $(SPARE_CHECK_LEFS_$(1)) --cluster $(or $(LP_SPARE_CLUSTER_$(1)),$(SPARE_CLUSTER)) \
+                   --level $(1)
 $(eval $(call spare_views,$(LP_LANE),$(LP_LANE_VIEWS)))
 $(eval $(call spare_views,$(LP_TOP),$(LP_TOP_VIEWS)))
 

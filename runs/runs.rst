@@ -150,6 +150,18 @@ A record of each decision stands beside this table.
    K5     all    make signoff     +5.7/+4.0   -               +1.9/+3.7    -         0          -             ``spare_cells.rst``
    R10    all    CI               -           -               -            -         -          -             ``spare_cells.rst``
    R11    all    CI               -           -               -            -         -          -             ``spare_cells.rst``
+   LL1    lane   clock tree       -13.5       -148.1          -0.6         -         -          4,584.3       ``lp_layout.rst``
+   LL2    lane   clock tree       -15.0       -614.4          +0.1         -         -          4,578.4       ``lp_layout.rst``
+   LL3    lane   global route     -22.9       -998.6          -3.3         3         -          4,586.3       ``lp_layout.rst``
+   LL4    lane   global route     -14.3       -172.1          -1.3         1         -          4,602.3       ``lp_layout.rst``
+   LL5    lane   global route     -12.8       -72.9           +0.5         2         -          -             ``lp_layout.rst``
+   LL6    lane   global route     -25.3       -819.0          +0.2         1         -          -             ``lp_layout.rst``
+   LL7    lane   global route     -33.3       -211.9          -3.4         2         -          -             ``lp_layout.rst``
+   LL8    lane   spare stage      -4.4        -4.4            +2.9         1         0          4,652.2       ``lp_layout.rst``
+   LL9    lane   spare stage      -4.4        -4.4            +2.9         1         0          4,652.2       ``lp_layout.rst``
+   LT1    top    spare stage      +3.0        0               +5.0         0         0          8,858.2       ``lp_layout.rst``
+   LV1    lane   lever, grt       -           -               -            -         -          -             ``lp_layout.rst``
+   LV2    lane   lever, grt       -           -               -            -         -          -             ``lp_layout.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -296,3 +308,10 @@ out-of-memory killer after 27 checks had passed, before routing, levels,
 goals and record; K7b ran those checks on the same build. K8 is the
 release run of 1.3 and R12 ``.ci/run`` on a clean checkout of commit
 ``93705f2``.
+
+LL1 to LL9 and LT1 are the gated-clock lane and top of release 1.4 on the
+patched RTL, LL1 to LL7 the variants of the lane's macro branch and port
+tree, LL8 the first lane to GDS and views, LL9 the same build in the
+renamed flow folders (byte-identical GDS), and LT1 the top on LL9's views.
+LV1 and LV2 are standard-cell levers measured in one session on LL9's
+global route. Their figures are in the run record.
