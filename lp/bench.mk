@@ -196,3 +196,180 @@ lp-mutants: $(foreach mutant,unchanged $(LP_MUTANTS) $(LP_SURVIVORS),$(LP_MUTANT
 	 echo "$(words $(LP_MUTANTS)) mutants killed, $(words $(LP_SURVIVORS)) listed survivors survived"
 
 .PHONY: lp-mutants
+
+# -----------------------------------------------------------------------------
+# Equivalence with revision 3
+# -----------------------------------------------------------------------------
+
+# Each unit is synthesized from the patched RTL in UNIT/synth and proved
+# against the revision 3 RTL in UNIT, with the project's equivalence
+# settings. The units:
+#   lane         register files as boxes compared at their pins
+#   lane_models  register files as logic, from the proof models
+#   top          the lane as a box
+#   sram_128x64  one memory wrapper with its model, under the access rule
+#   sram_64x64   of the gates (see the proof harness below)
+LP_EQUIV       := lp/equiv
+LP_EQUIV_UNITS := lane lane_models top sram_128x64 sram_64x64
+LP_PROOF_MODELS := tb/proof_models/fakeregfile_128x64.v tb/proof_models/fakeregfile_64x64.v
+
+LP_LANE_SOURCES   := $(call json_files,designs/plc_lane_lp.json)
+LP_TOP_SOURCES    := $(LP_RTL_FILES)
+REV3_LANE_SOURCES := $(patsubst rtl/%,$(ECO2_RTL_DIR)/%,$(SOURCES_plc_lane))
+REV3_TOP_SOURCES  := $(ECO2_RTL_FILES)
+
+lp_unit_dir = $(LP_EQUIV)/$(1)
+lp_unit_net = $(BUILD)/$(LP_EQUIV)/$(1)/synth/1_synth.v
+
+# Settings of a unit: $(call lp_unit,UNIT,TOP,PATCHED,REV3,MACRO_LIBS,BOXES,PARAMETERS,SDC)
+define lp_unit
+TOP_$(LP_EQUIV)/$(1)/synth        := $(2)
+SOURCES_$(LP_EQUIV)/$(1)/synth    := $(3)
+MACRO_LIBS_$(LP_EQUIV)/$(1)/synth := $(5)
+MACRO_LEFS_$(LP_EQUIV)/$(1)/synth := $(MACRO_LEFS_plc_lane)
+BLACKBOXES_$(LP_EQUIV)/$(1)/synth := $(6)
+PARAMETERS_$(LP_EQUIV)/$(1)/synth := $(7)
+SYNTH_SDC_$(LP_EQUIV)/$(1)/synth  := $(8)
+
+TOP_$(LP_EQUIV)/$(1)          := $(2)
+SOURCES_$(LP_EQUIV)/$(1)      := $(4)
+MACRO_LIBS_$(LP_EQUIV)/$(1)   := $(5)
+BLACKBOXES_$(LP_EQUIV)/$(1)   := $(6)
+PARAMETERS_$(LP_EQUIV)/$(1)   := $(7)
+LAST_NETLIST_$(LP_EQUIV)/$(1) := $(call lp_unit_net,$(1))
+EQUIV_DIR_$(LP_EQUIV)/$(1)    := $(realpath $(BUILD))/$(LP_EQUIV)/$(1)/equivalence
+endef
+
+$(eval $(call lp_unit,lane,plc_lane,$(LP_LANE_SOURCES),$(REV3_LANE_SOURCES),$(MACRO_LIBS_plc_lane),,, \
+  constraints/plc_lane_func.sdc))
+$(eval $(call lp_unit,lane_models,plc_lane,$(LP_LANE_SOURCES) $(LP_PROOF_MODELS), \
+  $(REV3_LANE_SOURCES) $(LP_PROOF_MODELS),,,,constraints/plc_lane_func.sdc))
+$(eval $(call lp_unit,top,plc_top,$(LP_TOP_SOURCES),$(REV3_TOP_SOURCES),,$(BLACKBOXES_plc_top), \
+  $(PARAMETERS_plc_top),constraints/plc_top_func.sdc))
+
+# The proof models leave read data unknown after an edge without a read, as
+# the register files' views do, and a gated edge keeps the last data
+# instead, which no checker pairs with an unknown. Both sides therefore take
+# a copy of the proof model that keeps its read data on such an edge, and
+# the harness shows the read data only in the cycle after a read, where the
+# two models agree. The harness raises each clock enable in every cycle of
+# its access enable, and in any other cycle as the extra inputs choose,
+# which is the rule that the Interface Specification sets on the gates.
+# scan_en is left free, so shift is proved as well as func.
+LP_SRAM_DIR := $(BUILD)/$(LP_EQUIV)/harness
+
+# $(call lp_harness,SIZE,ADDRESS_WIDTH,CONNECTIONS)
+define lp_harness
+module plc_sram_$(1)_proof (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        read_clock_extra,
+  input  logic        read_enable,
+  input  logic [$(2)-1:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_clock_extra,
+  input  logic        write_enable,
+  input  logic [$(2)-1:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  logic [63:0] macro_data;
+  logic        read_valid;
+
+  always_ff @(posedge clk) begin
+    read_valid <= read_enable;
+  end
+
+  assign read_data = read_valid ? macro_data : 64'd0;
+
+  plc_sram_$(1) u_sram (
+    .clk           (clk),$(3)
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (macro_data),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data)
+  );
+
+endmodule
+endef
+
+define lp_gated_connections
+
+    .test_enable        (scan_en),
+    .read_clock_enable  (read_enable || read_clock_extra),
+    .write_clock_enable (write_enable || write_clock_extra),
+endef
+
+$(LP_SRAM_DIR)/%_rev3.sv: FORCE
+	$(shell mkdir -p $(dir $@))$(file >$@.new,$(call lp_harness,$*,$(if $(filter 128x64,$*),7,6),))
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(LP_SRAM_DIR)/%_gated.sv: FORCE
+	$(shell mkdir -p $(dir $@))$(file >$@.new,$(call lp_harness,$*,$(if $(filter 128x64,$*),7,6),$(lp_gated_connections)))
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(LP_SRAM_DIR)/fakeregfile_%_hold.v: tb/proof_models/fakeregfile_%.v
+	@mkdir -p $(dir $@)
+	@sed 's/read_data <= {64{1.bx}};/read_data <= read_data;/' $< > $@
+	@! cmp -s $< $@ || { echo "$< has no unknown read data to replace"; rm $@; exit 1; }
+
+$(LP_SRAM_DIR)/sram.sdc:
+	@mkdir -p $(dir $@)
+	@echo "create_clock -name clk -period 690 [get_ports clk]" > $@
+
+define lp_sram_unit
+$$(eval $$(call lp_unit,sram_$(1),plc_sram_$(1)_proof, \
+  $(LP_RTL_DIR)/common/plc_rf_clock_gate.sv $(LP_RTL_DIR)/common/plc_sram_$(1).sv \
+    $(LP_SRAM_DIR)/fakeregfile_$(1)_hold.v $(LP_SRAM_DIR)/$(1)_gated.sv, \
+  $(ECO2_RTL_DIR)/common/plc_sram_$(1).sv $(LP_SRAM_DIR)/fakeregfile_$(1)_hold.v $(LP_SRAM_DIR)/$(1)_rev3.sv, \
+  ,,,$(LP_SRAM_DIR)/sram.sdc))
+EQUIV_CONSTANTS_$(LP_EQUIV)/sram_$(1) :=
+EQUIV_KEYS_$(LP_EQUIV)/sram_$(1)      := clock_gates=as_enables
+$(call lp_unit_net,sram_$(1)): $(LP_SRAM_DIR)/$(1)_gated.sv $(LP_SRAM_DIR)/$(1)_rev3.sv $(LP_SRAM_DIR)/sram.sdc \
+  $(LP_SRAM_DIR)/fakeregfile_$(1)_hold.v
+endef
+
+$(eval $(call lp_sram_unit,128x64))
+$(eval $(call lp_sram_unit,64x64))
+
+# The lane's search with the register files as logic had no answer after
+# 46 minutes on the 1.0 RTL, so it gets half an hour.
+EQUIV_BUDGET_S_$(LP_EQUIV)/lane_models := 1800
+
+# Synthesis of the patched unit, then the proof in a folder that holds a
+# copy of the synthesis stages. The result is kept, passed or not, and the
+# target fails on any unit that was not proved.
+$(BUILD)/$(LP_EQUIV)/%/synth/1_synth.v: $(LP_RTL_DONE) $(ECO2_RTL_DONE)
+	$(call synthesize,$(LP_EQUIV)/$*/synth)
+
+$(BUILD)/$(LP_EQUIV)/%/verdict.txt: $(BUILD)/$(LP_EQUIV)/%/synth/1_synth.v FORCE
+	@rm -rf $(BUILD)/$(LP_EQUIV)/$*/1_synth_stages $(EQUIV_DIR_$(LP_EQUIV)/$*) $@
+	@cp -r $(BUILD)/$(LP_EQUIV)/$*/synth/1_synth_stages $(BUILD)/$(LP_EQUIV)/$*/
+	@echo "equivalence of $(LP_EQUIV)/$* with revision 3: $(BUILD)/$(LP_EQUIV)/$*/run.log"
+	@$(MAKE) --no-print-directory lp-equiv-run-$* > $(BUILD)/$(LP_EQUIV)/$*/run.log 2>&1; \
+	 code=$$(sed -n 's/.*Verdict: .*(exit \([0-9]*\)).*/\1/p' $(EQUIV_DIR_$(LP_EQUIV)/$*)/equivalence.log 2>/dev/null | tail -1); \
+	 verdict=$$(sed -n 's/.*Verdict: \([A-Z-]*\).*/\1/p' $(EQUIV_DIR_$(LP_EQUIV)/$*)/equivalence.log 2>/dev/null | tail -1); \
+	 echo "$* $${verdict:-NO-VERDICT} $${code:-none}" > $@; \
+	 cat $@
+
+lp-equiv-run-%:
+	$(call equivalence,$(LP_EQUIV)/$*)
+
+lp-equiv-rtl: $(foreach unit,$(LP_EQUIV_UNITS),$(BUILD)/$(LP_EQUIV)/$(unit)/verdict.txt)
+	@printf '%-14s %-18s %s\n' "Unit" "Verdict" "Exit"
+	@status=0; \
+	 for unit in $(LP_EQUIV_UNITS); do \
+	   read name verdict code < $(BUILD)/$(LP_EQUIV)/$$unit/verdict.txt; \
+	   printf '%-14s %-18s %s\n' $$name $$verdict $$code; \
+	   [ "$$verdict" = EQUIVALENT ] && [ "$$code" = 0 ] || status=1; \
+	 done; \
+	 [ $$status = 0 ] || { echo "some units are not proved equal to revision 3"; exit 1; }
+	@echo "every unit proved equal to revision 3"
+
+lp-equiv-%: $(BUILD)/$(LP_EQUIV)/%/verdict.txt
+	@cat $<
+
+.PHONY: lp-equiv-rtl
+.SECONDARY: $(foreach unit,$(LP_EQUIV_UNITS),$(call lp_unit_net,$(unit)))
