@@ -339,12 +339,13 @@ $(eval $(call lp_sram_unit,64x64))
 EQUIV_BUDGET_S_$(LP_EQUIV)/lane_models := 1800
 
 # Synthesis of the patched unit, then the proof in a folder that holds a
-# copy of the synthesis stages. The result is kept, passed or not, and the
-# target fails on any unit that was not proved.
+# copy of the synthesis stages. The verdict is kept, passed or not, and is
+# made again when the netlist, the revision 3 RTL or the recipe changes.
+# The target fails on any unit that was not proved.
 $(BUILD)/$(LP_EQUIV)/%/synth/1_synth.v: $(LP_RTL_DONE) $(ECO2_RTL_DONE)
 	$(call synthesize,$(LP_EQUIV)/$*/synth)
 
-$(BUILD)/$(LP_EQUIV)/%/verdict.txt: $(BUILD)/$(LP_EQUIV)/%/synth/1_synth.v FORCE
+$(BUILD)/$(LP_EQUIV)/%/verdict.txt: $(BUILD)/$(LP_EQUIV)/%/synth/1_synth.v $(ECO2_RTL_DONE) tools/tools.mk
 	@rm -rf $(BUILD)/$(LP_EQUIV)/$*/1_synth_stages $(EQUIV_DIR_$(LP_EQUIV)/$*) $@
 	@cp -r $(BUILD)/$(LP_EQUIV)/$*/synth/1_synth_stages $(BUILD)/$(LP_EQUIV)/$*/
 	@echo "equivalence of $(LP_EQUIV)/$* with revision 3: $(BUILD)/$(LP_EQUIV)/$*/run.log"
@@ -369,7 +370,8 @@ lp-equiv-rtl: $(foreach unit,$(LP_EQUIV_UNITS),$(BUILD)/$(LP_EQUIV)/$(unit)/verd
 	@echo "every unit proved equal to revision 3"
 
 lp-equiv-%: $(BUILD)/$(LP_EQUIV)/%/verdict.txt
-	@cat $<
+	@read name verdict code < $<; [ "$$verdict" = EQUIVALENT ] && [ "$$code" = 0 ] \
+	  || { echo "$$name is not proved equal to revision 3"; exit 1; }
 
 .PHONY: lp-equiv-rtl
 .SECONDARY: $(foreach unit,$(LP_EQUIV_UNITS),$(call lp_unit_net,$(unit)))
