@@ -547,7 +547,8 @@ def outside_wire(final, nets):
 
 def via_off_pin(start, final, nets):
     """A second VIA12 beside a new via of the plan, moved until its enclosure
-    leaves the pin, on the same net so that only the pin test can see it."""
+    leaves the pin. It stays on the plan's net, so the net items pass and
+    only the mask and via items can see it."""
     new = sorted(key for key in set(final.v1_vias) - set(start.v1_vias) if key[0] == "VIA12")
     for via, x, y in new:
         for net, _ in final.v1_vias[(via, x, y)]:
