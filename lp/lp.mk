@@ -208,6 +208,28 @@ $(eval $(call lp_flow,$(LP_LANE_FLOW)))
 $(eval $(call lp_flow,$(LP_TOP_FLOW)))
 
 # -----------------------------------------------------------------------------
+# Flavour swaps on the routed lane
+# -----------------------------------------------------------------------------
+
+# The last setup misses of the routed lane are fixed by swapping cells for
+# another flavour of the same footprint, each named in the plan with its
+# reason, before the spare clusters are added.
+LP_LANE_ECO_PLAN := lp/lane_eco.tsv
+
+$(LP_LANE_FLOW)/7_eco.stamp: FORCE | $(LP_LANE_FLOW)/6_final.odb
+	$(call update_stamp,$@,$(LP_LANE_FLOW)/6_final.odb $(LP_LANE_ECO_PLAN) $(FLOW_COMMON) flow/lp_eco.tcl, \
+	  $(FLOW_THREADS_plc_lane))
+
+$(LP_LANE_FLOW)/7_eco.odb $(LP_LANE_FLOW)/7_eco.def &: $(LP_LANE_FLOW)/7_eco.stamp
+	@echo "flavour swaps of $(LP_LANE_FLOW): $(LP_LANE_FLOW)/7_eco.log"
+	@$(call lp_env,$(LP_LANE_FLOW)) START_DB=$(LP_LANE_FLOW)/6_final.odb ECO_PLAN=$(LP_LANE_ECO_PLAN) \
+	  $(call lp_run,$(LP_LANE_FLOW)) flow/lp_eco.tcl > $(LP_LANE_FLOW)/7_eco.log 2>&1 \
+	  || { tail -20 $(LP_LANE_FLOW)/7_eco.log; rm -f $(LP_LANE_FLOW)/7_eco.odb; exit 1; }
+	@sed -n 's/^summary: //p' $(LP_LANE_FLOW)/7_eco.log
+
+.SECONDARY: $(LP_LANE_FLOW)/7_eco.stamp
+
+# -----------------------------------------------------------------------------
 # Spare clusters and views
 # -----------------------------------------------------------------------------
 
@@ -216,7 +238,7 @@ $(eval $(call lp_flow,$(LP_TOP_FLOW)))
 # of 1.2. The top takes the views of the gated-clock lane.
 SPARE_BASE_$(LP_LANE)  := plc_lane
 SPARE_BASE_$(LP_TOP)   := plc_top
-SPARE_START_$(LP_LANE) := $(LP_LANE_FLOW)/6_final
+SPARE_START_$(LP_LANE) := $(LP_LANE_FLOW)/7_eco
 SPARE_START_$(LP_TOP)  := $(LP_TOP_FLOW)/6_final
 SPARE_GRID_$(LP_LANE)  := $(SPARE_GRID_$(SPARE_LANE))
 SPARE_GRID_$(LP_TOP)   := $(SPARE_GRID_$(SPARE_TOP))
