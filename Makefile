@@ -364,6 +364,7 @@ ci:
 	$(foreach level,$(LP_LANE) $(LP_TOP), \
 	  $(call ci_background,$(level),--early $(BUILD)/$(level)/6_final.def,$(level)_early)) \
 	$(MAKE) check-spare-distance-$(LP_LANE) check-spare-distance-$(LP_TOP) || status=1; \
+	$(MAKE) check-gate-test-enable self-test-gate-test-enable || status=1; \
 	$(MAKE) test-lp || status=1; \
 	wait; \
 	$(call ci_judge,$(foreach level,$(LP_LANE) $(LP_TOP),$(level)_early)); \

@@ -33,7 +33,8 @@ LP_VIEW_ARGS = BUILD=$(LP_VIEW) SOURCES_plc_lane="$(SOURCES_$(LP_LANE))" SOURCES
 # drop with the register files at the specification's power at both levels
 LP_LEVEL_CHECKS := $(foreach level,$(LP_LANE) $(LP_TOP),check-spare-distance-$(level) \
                      self-test-spare-roles-$(level) check-ir-estimate-$(level) self-test-ir-estimate-$(level) \
-                     equivalence-$(level))
+                     equivalence-$(level)) \
+                   check-gate-test-enable self-test-gate-test-enable
 
 lp-checks: lp-view $(LP_LANE_BUILD)/scan_chains.txt $(LP_TOP_BUILD)/scan_chains.txt
 	@status=0; \
@@ -41,6 +42,20 @@ lp-checks: lp-view $(LP_LANE_BUILD)/scan_chains.txt $(LP_TOP_BUILD)/scan_chains.
 	$(MAKE) --no-print-directory checks $(LP_VIEW_ARGS) || status=1; \
 	$(MAKE) --no-print-directory flow-gate $(LP_VIEW_ARGS) || status=1; \
 	exit $$status
+
+# Each register-file clock pin behind its own gate, whose test enable is
+# scan_en. The locked bench never drives shift, so a test enable tied low
+# would be seen by no other check.
+gate_test_enable = python3 checks/gate_test_enable.py $(LP_LANE_BUILD)/6_final.v
+
+check-gate-test-enable: $(LP_LANE_BUILD)/6_final.v
+	$(gate_test_enable)
+
+self-test-gate-test-enable: $(LP_LANE_BUILD)/6_final.v
+	@mkdir -p $(SELF_TEST_DIR)/gates
+	$(gate_test_enable) --self-test $(SELF_TEST_DIR)/gates
+
+.PHONY: check-gate-test-enable self-test-gate-test-enable
 
 # -----------------------------------------------------------------------------
 # Hand-off
