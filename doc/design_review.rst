@@ -246,3 +246,41 @@ it. The table gives each case with the test or run that shows it.
                                                                                                                the metal-only check stands
                                                                                                                in for it
    ====  ============================================  ========  ============================================  ==============================
+
+7 Power recovery findings
+=========================
+
+Release 1.4 gates every register-file clock of the lane by its access and is
+built anew on the 1.3 floorplans. Its plan was read against the register
+files' Liberty views, the kit's clock-gate tables at SS and the 1.3 lane, and
+all four cases changed it. The table gives each case with the test or run
+that shows it.
+
+.. table:: Power recovery findings
+
+   ====  ============================================  ========  ============================================  ==============================
+   ID    Failing case                                  Severity  Fix                                           Test or run
+   ====  ============================================  ========  ============================================  ==============================
+   PW1   The access enables carry ``advance``, which   high      the gates' enables come from registers: a     gate enable setup at SS: +0.4
+         arrives late in the cycle and would meet the            read from the issue stage's valid, operation  ps after placement, +36.2 ps
+         gate's enable setup at a clock pin ahead of             and bank bit, less the forwarded records      after routing (LL9); sign-off
+         the early macro pin                                     (from the tile registers of the five stages   ``slack`` of the lane (G2);
+                                                                 ahead); a write from the write-back valid     locked bench on the patched
+                                                                 and bank bit; the word queue from its         RTL, figures equal to
+                                                                 registered push and pop; ``advance`` stays    revision 3 (LV1); mutants on
+                                                                 on ``ren_in`` and ``wen_in``                  the gating (LV2, LV6)
+   PW2   ``ICGx1`` into one register-file clock pin    high      one ``ICGx4`` for each clock pin, fixed       transition at the pins 76.8
+         exceeds the pin's 227 ps transition at SS,              beside it before placement, hung on a         ps at SS, worst input hold
+         and a gate behind the early branch would                hand-built early branch that brings the       +14.3 ps at FF, 1,369 hold
+         cost the register files their 60 ps lead                macro pins to 1.3's arrival                   cells against 1,367 (LL9);
+                                                                                                               sign-off ``electrical`` and
+                                                                                                               ``slack`` (G2)
+   PW3   With gated clocks a register file's Liberty   medium    static drop also estimated with each          ``check-ir-estimate`` of both
+         power can fall below the specification's                register file at 2.0 and 1.2 mW at both       1.4 levels and their
+         2.0 mW, so sign-off's drop is no longer the             levels, as a pass-or-fail own check           self-tests, which fail at
+         conservative figure                                                                                   raised macro power
+   PW4   A goal 30% below 1.3 was within reach of a    medium    goals 40% below 1.3 (52.2 and 430.2 mW);      ``power_mw`` of both 1.4
+         lane busy on every cycle, and left the top              standard-cell power reported at each level    sign-off runs and the Power
+         little for its own cells                                with an aim of 10% below 1.3                  Analysis of Release 1.3,
+                                                                                                               section 9
+   ====  ============================================  ========  ============================================  ==============================
