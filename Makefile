@@ -185,7 +185,11 @@ $(BUILD)/bench/run%.log: FORCE
 # -----------------------------------------------------------------------------
 
 # Runs of the sign-off command use most of the machine's memory, so they go
-# one at a time, the lane before the top.
+# one at a time, the lane before the top. A top's run with four workers
+# peaked near 23 GB (run K9), and two at once were stopped for memory on a
+# machine of 47 GB, so every release target runs its levels in turn with
+# SIGNOFF_JOBS workers; a -j in SIGNOFF_FLAGS comes later and overrides it.
+SIGNOFF_JOBS ?= 4
 .NOTPARALLEL: early signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 
 early: $(EARLY_INPUT_plc_lane) $(EARLY_INPUT_plc_top)
@@ -218,7 +222,7 @@ signoff:
 	$(MAKE) eco2 eco2-tb
 	$(MAKE) lp
 	status=0; \
-	for level in $(LP_LANE) $(LP_TOP); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	for level in $(LP_LANE) $(LP_TOP); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k lp-checks || status=1; \
 	exit $$status
 
@@ -231,7 +235,7 @@ signoff-1.3:
 	$(MAKE) eco2 eco2-tb
 	status=0; \
 	$(MAKE) eco2-equiv-rewired || status=1; \
-	for level in $(SPARE_LANE) $(ECO2_LEVEL); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	for level in $(SPARE_LANE) $(ECO2_LEVEL); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k eco2-checks || status=1; \
 	$(MAKE) self-test-spare-distance || status=1; \
 	$(MAKE) self-test-spare-roles || status=1; \
@@ -246,7 +250,7 @@ signoff-1.2:
 	$(MAKE) eco eco-tb
 	$(MAKE) spare
 	status=0; \
-	for level in $(SPARE_LANE) $(SPARE_TOP); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	for level in $(SPARE_LANE) $(SPARE_TOP); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k spare-checks || status=1; \
 	$(MAKE) self-test-spare-distance || status=1; \
 	exit $$status
@@ -257,7 +261,7 @@ signoff-1.1:
 	$(MAKE) lane top
 	$(MAKE) eco eco-tb
 	status=0; \
-	for level in plc_lane $(ECO_LEVEL); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	for level in plc_lane $(ECO_LEVEL); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
@@ -266,7 +270,7 @@ signoff-1.0:
 	rm -rf $(SIGNOFF_BUILDS)
 	$(MAKE) lane top
 	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
 
