@@ -14,6 +14,21 @@ plc_lane,setup_slack_ns,0.00575
 plc_lane,synth_cells,19801
 plc_lane,timed_endpoints,32850
 plc_lane,wire_length_um,214547
+plc_lane_lp,bench_farthest_lane_latency,5
+plc_lane_lp,bench_records_per_kcycle,8000
+plc_lane_lp,bench_words_per_kcycle,4000
+plc_lane_lp,cell_area_um2,4684.92
+plc_lane_lp,core_area_um2,11069.1
+plc_lane_lp,die_area_um2,11998.8
+plc_lane_lp,excepted_endpoints,0
+plc_lane_lp,exceptions,1
+plc_lane_lp,hold_slack_ns,0.001867
+plc_lane_lp,period_ns,0.69
+plc_lane_lp,power_mw,31.9088
+plc_lane_lp,setup_slack_ns,0.004422
+plc_lane_lp,synth_cells,19807
+plc_lane_lp,timed_endpoints,32890
+plc_lane_lp,wire_length_um,216953
 plc_lane_spare,bench_farthest_lane_latency,5
 plc_lane_spare,bench_records_per_kcycle,8000
 plc_lane_spare,bench_words_per_kcycle,4000
