@@ -18,7 +18,10 @@ lp-view:
 	@ln -sfn $(realpath $(BUILD))/signoff/$(LP_LANE) $(LP_VIEW)/signoff/plc_lane
 	@ln -sfn $(realpath $(BUILD))/signoff/$(LP_TOP) $(LP_VIEW)/signoff/plc_top
 
+# The register-file gates' cell is simulated with the bench's clock-gate
+# model under its own name, as in the release 1.4 bench runs.
 LP_VIEW_ARGS = BUILD=$(LP_VIEW) SOURCES_plc_lane="$(SOURCES_$(LP_LANE))" SOURCES_plc_top="$(SOURCES_$(LP_TOP))" \
+               BENCH_MODELS="$(BENCH_MODELS) $(LP_GATE_MODELS)" \
                SCAN_OFF_CHAIN_plc_lane="spare_*" \
                SCAN_OFF_CHAIN_plc_top="u_axil_reset.g_async.u_stage? spare_* */spare_*" \
                LANE_VIEW_SOURCES="$(LP_LANE_BUILD)/6_final.odb $(SDC_plc_lane) $(FLOW_COMMON) \
@@ -36,7 +39,7 @@ LP_LEVEL_CHECKS := $(foreach level,$(LP_LANE) $(LP_TOP),check-spare-distance-$(l
                      equivalence-$(level)) \
                    check-gate-test-enable self-test-gate-test-enable
 
-lp-checks: lp-view $(LP_LANE_BUILD)/scan_chains.txt $(LP_TOP_BUILD)/scan_chains.txt
+lp-checks: lp-view $(LP_LANE_BUILD)/scan_chains.txt $(LP_TOP_BUILD)/scan_chains.txt $(LP_GATE_MODELS)
 	@status=0; \
 	for target in $(LP_LEVEL_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	$(MAKE) --no-print-directory checks $(LP_VIEW_ARGS) || status=1; \
