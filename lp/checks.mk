@@ -77,3 +77,21 @@ handoff: lp-view $(LP_LANE_BUILD)/scan_chains.txt $(LP_TOP_BUILD)/scan_chains.tx
 	@echo "hand-off 1.4: $(BUILD)/handoff, power breakdown in $(BUILD)/handoff/power_breakdown.rst"
 
 .PHONY: lp-view lp-checks handoff
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+# The lane with its 20 register-file clock gates in red and the early macro
+# branch in yellow; the top as routed, whose lanes hold the same gates
+doc/images/plc_lane_lp.png: $(LP_LANE_BUILD)/6_final.def eco/region_picture.py
+	python3 eco/region_picture.py $< --lef $(CELL_LEFS) $(MACRO_LEFS_plc_lane) --region 0 0 116.64 102.87 \
+	  --margin 0 --new '*u_read_gate*' '*u_write_gate*' --clock 'early_macro_*' --scale 8 -o $@
+
+doc/images/plc_top_lp.png: $(LP_TOP_BUILD)/6_final.def flow/image.tcl
+	@$(call lp_env,$(LP_TOP_FLOW)) BUILD_DIR=$(LP_TOP_BUILD) QT_QPA_PLATFORM=offscreen IMAGE=$@ IMAGE_STAGE=6_final \
+	  openroad -no_init -no_splash -threads 1 -exit flow/image.tcl > $(LP_TOP_BUILD)/image.log 2>&1 \
+	  || { tail -20 $(LP_TOP_BUILD)/image.log; exit 1; }
+
+lp-images: doc/images/plc_lane_lp.png doc/images/plc_top_lp.png
+.PHONY: lp-images
