@@ -177,10 +177,10 @@ one session. The session routes again without the flow's pin-edge
 obstructions and trunk rule, so its timing differs from the flow's
 (-98.5 ps against -14.3 ps); only the difference counts.
 
-.. table:: Levers at global route, runs LV1 and LV2
+.. table:: Levers at global route, runs LW1 and LW2
 
    ==========================================  ==========  ==========  ==========
-   Figure                                      Before      LV1         LV2
+   Figure                                      Before      LW1         LW2
    ==========================================  ==========  ==========  ==========
    Standard cells (mW)                         28.365      28.087      28.109
    Clock network (mW)                          2.933       2.933       2.936
@@ -191,8 +191,8 @@ obstructions and trunk rule, so its timing differs from the flow's
    SLVT cells                                  2,185       1,292       818
    ==========================================  ==========  ==========  ==========
 
-LV1 is the resizer's power recovery on every path with slack (downsizing and
-Vt swaps), LV2 the swap of every SLVT cell with 30 ps of setup slack to its
+LW1 is the resizer's power recovery on every path with slack (downsizing and
+Vt swaps), LW2 the swap of every SLVT cell with 30 ps of setup slack to its
 LVT twin (1,367 cells). Each saves about 0.26 to 0.28 mW (1%) at this
 activity, and the 1.3 breakdown puts the lane's whole SLVT leakage at
 0.020 mW on the workload, so on the workload either is worth well under
@@ -227,8 +227,8 @@ varied.
    LL8     LL4 with overflow passed to the detailed route, to GDS and views
    LL9     LL8 in the renamed folders, byte-identical GDS and SS view
    LT1     top on LL9's views, to GDS, views and chain record
-   LV1     power recovery at LL9's global route
-   LV2     SLVT to LVT swaps at LL9's global route
+   LW1     power recovery at LL9's global route
+   LW2     SLVT to LVT swaps at LL9's global route
    ======  =========================================================================
 
 7 Open items
@@ -242,7 +242,7 @@ varied.
 - The state read enables are 12 logic levels deep; at placement they had
   +0.4 ps with the planned lead, +36 ps after routing.
 - The top's insertion grew by about 18 ps, with its cause not traced.
-- The levers LV1 and LV2 are measured but not in the flow, and no lever was
+- The levers LW1 and LW2 are measured but not in the flow, and no lever was
   judged on the workload's activity.
 - The lane's spare cluster uses ``AOI22x1_ASAP7_75t_SL`` for the aoi22 role
   (``flow/spare_cluster_lp.txt``), because the spare stage requires every

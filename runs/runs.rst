@@ -160,8 +160,8 @@ A record of each decision stands beside this table.
    LL8    lane   spare stage      -4.4        -4.4            +2.9         1         0          4,652.2       ``lp_layout.rst``
    LL9    lane   spare stage      -4.4        -4.4            +2.9         1         0          4,652.2       ``lp_layout.rst``
    LT1    top    spare stage      +3.0        0               +5.0         0         0          8,858.2       ``lp_layout.rst``
-   LV1    lane   lever, grt       -           -               -            -         -          -             ``lp_layout.rst``
-   LV2    lane   lever, grt       -           -               -            -         -          -             ``lp_layout.rst``
+   LW1    lane   lever, grt       -           -               -            -         -          -             ``lp_layout.rst``
+   LW2    lane   lever, grt       -           -               -            -         -          -             ``lp_layout.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -313,5 +313,5 @@ LL1 to LL9 and LT1 are the gated-clock lane and top of release 1.4 on the
 patched RTL, LL1 to LL7 the variants of the lane's macro branch and port
 tree, LL8 the first lane to GDS and views, LL9 the same build in the
 renamed flow folders (byte-identical GDS), and LT1 the top on LL9's views.
-LV1 and LV2 are standard-cell levers measured in one session on LL9's
+LW1 and LW2 are standard-cell levers measured in one session on LL9's
 global route. Their figures are in the run record.
