@@ -262,6 +262,8 @@ unchecked (``spare_cells.rst``, section 4). Five of those 20 windows lay in
 D15's draw (13,29 18,11 18,21 20,20 20,24), none of them among the 9 ECO 2
 windows, which makes 95 of 110. These 15 stay unchecked: 12,24 12,31 13,24
 14,24 15,2 15,24 16,39 17,5 17,13 18,10 21,3 22,5 22,10 22,26 23,42.
+Runs LF1 and LF2, with seeds 6 and 7 on the 1.2 top, later checked five
+of them (Run record: spare cells, section 4).
 
 8 Not checked
 ==============

@@ -177,6 +177,41 @@ shapes as the 1.2 top outside the 9 windows of ECO 2, and checked 5 more of
 these windows (13,29 18,11 18,21 20,20 20,24), all clean, so 95 of the 110
 are checked and 15 stay unchecked (ECO 2 run record, section 7).
 
+Runs LF1 and LF2 then drew seeds 6 and 7 on the 1.2 top, one at a time
+with four threads (``make spare-drc-seeds SPARE_DRC_SEEDS=6 THREADS=4``),
+since seeds 2 to 5 had been drawn before. ``make spare-drc-coverage`` was
+run after each. Both were clean and took 58 and 54 minutes. Each drew 69
+of the 110 cluster windows, most of them already checked, as the weighting
+by wiring favours the same busy windows.
+
+.. table:: Further DRC runs of the top with spares
+
+   =====  ====  ========  ========================  ==============================  =======
+   Run    Seed  Windows   Cluster windows checked   Of the 15 unchecked before      Result
+   =====  ====  ========  ========================  ==============================  =======
+   LF1    6     343       69 of 110                 12,31 17,13 22,10               clean
+   LF2    7     343       69 of 110                 13,24 21,3                      clean
+   =====  ====  ========  ========================  ==============================  =======
+
+Both runs reported no violation of a judged rule. The markers of the rules
+that stock blocks also break (282,885 in LF1 and 266,494 in LF2) are not
+judged, as in every earlier run. The count of checked cluster windows
+moved as the table below gives.
+
+.. table:: Cluster windows of the top checked by some DRC run
+
+   ========================  =======  =========
+   After                     Checked  Unchecked
+   ========================  =======  =========
+   D15 (release 1.3)         95       15
+   LF1                       98       12
+   LF2                       100      10
+   ========================  =======  =========
+
+These 10 stay unchecked: 12,24 14,24 15,2 15,24 16,39 17,5 18,10 22,5
+22,26 23,42. Further seeds would be needed to reach them, each drawing about
+a fifth of the die.
+
 5 Not checked
 =============
 
@@ -186,8 +221,8 @@ fillers, so the fillers that the clusters replaced are known only from the
 stage's report (2,109 lifted and 597 placed again in the lane, 11,139 and
 7,510 at the top). The top's "before" figures of the stage come from the
 1.1 top timed with the views of the lane with spares, and the 1.1 top was
-not signed off with those views. Twenty of the 110 cluster windows of the
-top were not drawn by any DRC run (section 4). The Integration Notes' count
+not signed off with those views. Ten of the 110 cluster windows of the
+top were not drawn by any DRC run up to LF2 (section 4). The Integration Notes' count
 was derived with the planner on the released layouts in the same session
 as the first stage runs, not before them. ``make signoff-1.1`` and ``make
 signoff-1.0`` were not run after the change of the ``signoff`` target;
