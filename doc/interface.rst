@@ -492,6 +492,15 @@ Its relation to ``CNT_STALLS``:
   the count takes in, such as the two cycles that a binner holding
   ``bin_valid`` high through a CLEAR has counted before the first transfer
   of the new frame.
+- Distance from a CLEAR to its copying cycle: on an idle frame (no record,
+  chunk request or word in flight, ``CTRL.ENABLE`` at 1 and no other
+  command pending), the copying cycle ends a fixed number of rising edges
+  of ``clk`` after the edge that accepts the CLEAR's write, the same for
+  every CLEAR written in those conditions with the same configuration. With
+  eight lanes the distance is 36 edges, as measured in the revision 3
+  testbench runs, which take it from one CLEAR and rely on it for the next.
+  The distance was measured, not derived from the RTL's stages, and a
+  frame with traffic in flight lengthens it by the drain time.
 - Around a core reset: no cycle in which the binner port is held in reset
   shows, and ``axil_aclk`` stops during the core reset. The first cycle
   that can show is the first one that ``CNT_STALLS`` counts after the
