@@ -209,7 +209,7 @@ moved as the table below gives.
    ========================  =======  =========
 
 These 10 stay unchecked: 12,24 14,24 15,2 15,24 16,39 17,5 18,10 22,5
-22,26 23,42. LF3, with seed 8, was stopped after 116 of its 343 windows,
+22,26 23,42. LF3, with seed 8, was stopped after 120 of its 343 windows,
 when the two and a half hours set for these runs had passed, and like D13
 its results are not counted. Further seeds are needed to reach the 10
 windows, each drawing about a fifth of the die.
