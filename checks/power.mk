@@ -28,3 +28,14 @@ self-test-power-breakdown:
 	@$(power_breakdown) --lane plc_lane_spare=W6 --self-test $(SELF_TEST_DIR)/power
 
 SELF_TESTS += self-test-power-breakdown
+
+# Release 1.4 beside 1.3, from the sign-off runs of both releases
+POWER_LEVELS_1_4 := --lane plc_lane_spare=W6 --top plc_top_eco2=W11 --lane plc_lane_lp=G2 --top plc_top_lp=G3
+POWER_INPUTS_1_4 := $(POWER_INPUTS_1_3) $(foreach level,plc_lane_lp plc_top_lp,$(BUILD)/signoff/$(level)/report.json \
+                      $(BUILD)/signoff/$(level)/power/instances.tsv $(BUILD)/$(level)/6_final.v)
+
+power-breakdown-1.4:
+	$(call require,$(POWER_INPUTS_1_4),power_breakdown)
+	@$(power_breakdown) $(POWER_LEVELS_1_4) $(POWER_GOALS) --output runs/power_1_4.rst
+
+.PHONY: power-breakdown-1.4

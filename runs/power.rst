@@ -516,3 +516,109 @@ power, where the top's fails at twenty times.
 - The stalled edges of the state macros' gates, 8.2 mW a lane at most,
   which a gate could save only with a register that knows of a stall one
   cycle ahead.
+
+10 Release 1.4 beside 1.3
+=========================
+
+Release 1.4 draws 31.9 mW a lane (sign-off run G2) and 275.8 mW for the
+block (G3), against 87.0 and 717.0 mW in 1.3 and the locked goals of 52.2
+and 430.2 mW. Sign-off counts each lane of the top at the power of the
+lane's own run (31.91 mW), so the top's configuration gives the lane no
+``macro_mw``. LA9 is ``make power-breakdown-1.4``, which writes the tables
+below into ``runs/power_1_4.rst`` from the sign-off folders of W6, W11, G2
+and G3.
+
+The whole saving rests on the register files' typical-only views, which
+charge a disabled edge of ``rclk`` or ``wclk`` in full. The gates remove
+those edges, so the figures here count every removed edge at 1.345 pJ. A
+real register file spends less on a disabled edge than the view says, so
+silicon would save less than these figures.
+
+10.1 Totals
+-----------
+
+The table gives both releases at each level.
+
+.. include:: power_1_4.rst
+   :start-after: .. begin-totals
+   :end-before: .. end-totals
+
+10.2 Register files
+-------------------
+
+Each state macro's ``rclk`` now takes 0.81 to 0.96 mW and its ``wclk`` 1.18
+to 1.88 mW, against 3.90 mW each in 1.3, and the word queue's clock pins
+1.06 mW against 3.90 mW. The register files of a lane draw 24.98 mW against
+79.41 mW. Bank 1 draws more than bank 0 because the workload's tiles fall
+more often in its half.
+
+.. include:: power_1_4.rst
+   :start-after: .. begin-register-files
+   :end-before: .. end-register-files
+
+10.3 Clock tree and gating
+--------------------------
+
+The lane's tree lost 245 buffers, since the register files' clock pins now
+hang on a branch of 20 gates, and its clock tree draws 5.04 mW against
+5.66 mW. The 20 gates add to the lane's count of clock gates (83 against
+63). The flops' coverage and efficiency are those of 1.3, because no flop
+gating was added.
+
+.. include:: power_1_4.rst
+   :start-after: .. begin-clock-tree
+   :end-before: .. end-clock-tree
+
+.. include:: power_1_4.rst
+   :start-after: .. begin-gating
+   :end-before: .. end-gating
+
+10.4 Standard cells
+-------------------
+
+The lane's standard cells draw 6.928 mW against 7.587 mW (8.7% less) and
+the top's own 20.535 mW against 21.004 mW (2.2% less). Neither level
+reaches the plan's aim of 10% below 1.3; neither is above 1.3.
+
+.. include:: power_1_4.rst
+   :start-after: .. begin-standard-cells
+   :end-before: .. end-standard-cells
+
+10.5 Levers taken and dropped
+-----------------------------
+
+The table gives each lever of section 9.1 and what release 1.4 did with it.
+
+.. table:: Levers in release 1.4
+
+   ====  =============================================  ==========================================================
+   ID    Lever                                          Release 1.4
+   ====  =============================================  ==========================================================
+   L1    State ``rclk`` gates                           taken; 0.81 to 0.96 mW a pin (G2)
+   L2    State ``wclk`` gates                           taken; 1.18 to 1.88 mW a pin (G2)
+   L3    Word queue's clock gates                       taken; 1.06 mW a pin (G2)
+   L4    No state read for a forwarded record           taken; the read gates close for it (Lane Microarchitecture,
+                                                        section 2.3)
+   L5    No macro 0 access on FLUSH steps               not taken
+   L6    Gating of ungated flops                        not taken; needs RTL or synthesis changes
+   L7    No macro 3 write for an unmoved pointer        not taken; rests on an invariant of the memory contents
+   L8    No macro 2 write for an unchanged word         not taken
+   L9    Clock tree structure                           not tried
+   L10   SLVT to LVT, downsizing                        measured at about 1% of the lane's standard-cell power at
+                                                        global route (runs LW1 and LW2), not in the flow
+   L11   Fewer hold cells                               dropped: 1,369 against 1,367 in the lane
+   ====  =============================================  ==========================================================
+
+10.6 Static drop at the stated register-file power
+--------------------------------------------------
+
+Own check run C2 estimates the static drop with each register file at the
+specification's 2.0 and 1.2 mW (design review case PW3). The lane reads
+1.029% against its 1.0% and fails: its worst point is the north row buffer
+of the hand-built early macro branch, ``early_macro_north`` at (59.3,
+98.6) um, which stands between the register files at the centre of its
+gates, where the lane's grid is farthest from its supply pins. The same
+estimate on the 1.3 lane read 0.696% (LA4), whose cells there are fewer.
+Moving the row buffers toward the logic band would answer it; it was not
+done in this release. The top reads 0.842% against its 2.0% and passes
+(C2). Each self-test failed at raised register-file power, as it must.
