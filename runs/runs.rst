@@ -315,3 +315,19 @@ tree, LL8 the first lane to GDS and views, LL9 the same build in the
 renamed flow folders (byte-identical GDS), and LT1 the top on LL9's views.
 LW1 and LW2 are standard-cell levers measured in one session on LL9's
 global route. Their figures are in the run record.
+
+Runs LR1 to LR13 (RTL), LV0 to LV12 (bench, mutants and equivalence), LA1
+to LA9 (power analysis), LF1 to LF3, LFM1, LFM2, LFR1 and LFR2 (release 1.3
+findings) belong to release 1.4 and are recorded in ``lp_bench.rst``,
+``power.rst``, ``spare_cells.rst`` and ``eco2.rst``. LE1 is the flavour
+swap of the routed gated-clock lane (``lp/lane_eco.tsv``), followed by the
+spare stage, the views and the top rebuilt on them (LT2: setup +5.9 ps,
+hold +5.0 ps in the flow, no overflow, no router violation). G1 to G3 are
+the sign-off runs of the gated-clock lane and top and C1 and C2 their own
+checks (``lp_signoff.rst``): G2 SIGNOFF OPEN with the lane's mutants
+pending, G3 SIGNOFF OPEN on ``levels`` alone. K9 is ``make signoff-1.1``
+with the release bars in a clean checkout of commit ``7c765dc`` (exit 0 in
+7,225 s, both levels SIGNOFF PASS, the released GDS sums). R13 is
+``.ci/run`` on a clean checkout of commit ``b15a0bd`` (passed in 3,425 s,
+beside G3 and a DRC run). RL1 is the release run of 1.4.
+
