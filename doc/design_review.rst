@@ -278,9 +278,11 @@ that shows it.
    PW3   With gated clocks a register file's Liberty   medium    static drop also estimated with each          ``check-ir-estimate`` of both
          power can fall below the specification's                register file at 2.0 and 1.2 mW at both       1.4 levels and their
          2.0 mW, so sign-off's drop is no longer the             levels, as a pass-or-fail own check           self-tests, which fail at
-         conservative figure                                                                                   raised macro power
+         conservative figure                                                                                   raised macro power; C2: lane
+                                                                                                               1.029% (fails), top 0.842%
    PW4   A goal 30% below 1.3 was within reach of a    medium    goals 40% below 1.3 (52.2 and 430.2 mW);      ``power_mw`` of both 1.4
-         lane busy on every cycle, and left the top              standard-cell power reported at each level    sign-off runs and the Power
-         little for its own cells                                with an aim of 10% below 1.3                  Analysis of Release 1.3,
-                                                                                                               section 9
+         lane busy on every cycle, and left the top              standard-cell power reported at each level    sign-off runs (G2 31.9 mW,
+         little for its own cells                                with an aim of 10% below 1.3                  G3 275.8 mW) and the Power
+                                                                                                               Analysis of Release 1.3,
+                                                                                                               sections 9 and 10
    ====  ============================================  ========  ============================================  ==============================
