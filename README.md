@@ -10,17 +10,121 @@ register-file macros in each lane (80 in all).
 
 ![plc_top, routed](doc/images/plc_top.png)
 
-**Status: release 1.3 (ECO 2, metal-only on release 1.2) is commit
-`93705f2`.** Its release run K8, `make signoff` with the release bars in a
-clean checkout with empty build and home folders, passed every step and
-check but one: the ECO 2 top's `frozen` item on layer M1, pending as a tool
-item because sign-off counts the V1 vias of every reconnected pin as M1;
-an own metal-only check stands in and passes. The lane with spares is
-SIGNOFF PASS, and all GDS sums of 1.0, 1.1 and 1.2 are unchanged in K8.
-CI run R12 passed on `93705f2`. Releases 1.2 (`c6e5225`), 1.1 (`7bd4b2f`)
-and 1.0 (`8003b2a`) stay as released; no release is tagged. Figures that
-rest on the register files' typical-only views are estimates. The tools
-are given in `tools/README.rst`.
+**Status: release 1.4 (gated register-file clocks, `plc_lane_lp` and
+`plc_top_lp`) is commit `4b9ce95`.** Its release run RL1, `make signoff
+SIGNOFF_FLAGS=--release` in a clean checkout with empty build and home
+folders, is reported below with its result. Neither 1.4 level is SIGNOFF
+PASS: the lane is SIGNOFF OPEN (G2) with its mutant score on the pending
+list, and the top SIGNOFF OPEN (G3) only because the lane's run is open.
+Both power goals are met: 31.9 mW against 52.2 mW a lane, 275.8 mW
+against 430.2 mW for the block. The saving rests on the register files'
+typical-only views, which charge a disabled clock edge in full, so silicon
+would save less. CI run R13 passed on `b15a0bd`. Releases 1.3 (`93705f2`),
+1.2 (`c6e5225`), 1.1 (`7bd4b2f`) and 1.0 (`8003b2a`) stay as released; no
+release is tagged. Figures that rest on the register files' typical-only
+views are estimates. The tools are given in `tools/README.rst`.
+
+## Release 1.4 (gated register-file clocks)
+
+| Item | Content |
+|---|---|
+| Commit | `4b9ce95`, the commit of run RL1; the later commits change only documents and run records |
+| Release run | RL1: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of `4b9ce95`, empty build and home folders; result below |
+| Function | revision 3 unchanged; the third RTL patch `lp/rtl.patch` puts every register file's `rclk` and `wclk` behind its own `ICGx4` gate (20 a lane), enabled from registers, with `scan_en` as test enable, and issues no state read for a record whose tile the forwarding paths serve (Interface Specification, section 6.1; Lane Microarchitecture, sections 2.3 and 10.1) |
+| Gated-clock lane | SIGNOFF OPEN, 28 passed, mutants open on the pending list (G2, `--record`); setup +4.4 ps, hold +1.9 ps |
+| Gated-clock top | SIGNOFF OPEN, 29 passed, `levels` open because the lane's run is open (G3, `--record`); setup +8.5 ps, hold +3.4 ps |
+| Power, workload at TT | lane 31.9 mW (goal 52.2, 1.3: 87.0); block 275.8 mW (goal 430.2, 1.3: 717.0), each lane at its own run's 31.91 mW by sign-off's link (G2, G3) |
+| Standard-cell power | lane 6.928 mW (1.3: 7.587, 8.7% less); top's own 20.535 mW (1.3: 21.004, 2.2% less); the aim of 10% less is missed at both |
+| Pending list | `plc_lane_lp:mutants:all` (25 of 30 caught; two survivors change only power) and the 1.3 tool item `plc_top_eco2:frozen:layer/M1` |
+| Bench | the locked bench passes all 12 runs on the patched RTL with every printed line and the figures of revision 3 (8,000 records and 4,000 words a kcycle, latency 5; LV1) |
+| Own checks | every 1.3 own check on both levels passes but one: the lane's static drop at the stated register-file power, 1.029% against 1.0% (C2) |
+| Hand-off | `make handoff` (H1) writes `build/handoff/` from both 1.4 levels with `power_breakdown.rst`; `make handoff-1.3` gives the 1.3 set |
+| GDS | gated-clock lane `32f25ef4...0d19`, top `b1dc0b12...f575` (project build of G2 and G3); the earlier six as released |
+| Run records | `runs/power.rst` (analysis of 1.3 and section 10 for 1.4), `runs/lp_layout.rst`, `runs/lp_bench.rst`, `runs/lp_signoff.rst` |
+
+Each register file's clock pins now see an edge only in a cycle that may
+access it: a state macro's read clock on the issue stage's valid, operation
+and bank bit, less the records that the forwarding paths serve; its write
+clock on the write-back valid and bank bit; the word queue's on its
+registered push and pop. `advance` stays on `ren_in` and `wen_in`, so a
+stalled cycle costs one edge. Each gate is fixed beside its pin before
+placement and hangs on a hand-built early branch that gives the register
+files their 1.3 arrival (177.3 ps at SS, 64 ps ahead of the flops). The
+last setup miss of the lane (G1, -3.8 ps on `scan_in[3]`) was fixed by a
+scripted flavour swap on the routed lane (`lp/lane_eco.tsv`).
+
+![plc_lane_lp, gates in red](doc/images/plc_lane_lp.png)
+
+![plc_top_lp, routed](doc/images/plc_top_lp.png)
+
+The table gives the figures of sign-off runs G2 and G3 and own-check run C2
+on the builds of commit `ecc8106`, which later commits leave unchanged,
+against release 1.3 (W6, W11, C15).
+
+| Target | Limit | 1.4 | 1.3 | Run |
+|---|---|---|---|---|
+| Lane power | <= 52.2 mW | 31.9 mW | 87.0 mW | G2 |
+| Block power | <= 430.2 mW | 275.8 mW | 717.0 mW | G3 |
+| Register files of a lane | recorded | 24.98 mW | 79.41 mW | G2 |
+| Lane setup, hold | >= 0 | +4.4, +1.9 ps | +5.7, +1.9 ps | G2 |
+| Top setup, hold | >= 0 | +8.5, +3.4 ps | +3.9, +3.7 ps | G3 |
+| Flat timing | >= 0 | setup +2.7 ps (SS), hold +1.4 ps (FF) | +1.8, +1.4 ps | C2 |
+| Gate enables, setup at SS | >= 0 | +0.4 ps placed, +36.2 ps routed (flow) | n/a | LL9 |
+| Register-file pins, transition at SS, hold at FF | <= 227 ps, >= 0 | 76.8 ps, +14.3 ps (flow) | n/a | LL9 |
+| Clock skew, block | <= 120 ps | 90.1 ps | | C2 |
+| Hold cells, SLVT | < 7%, <= 35% | block 2.10%, 10.04% | 2.10%, 11.47% | C2 |
+| Spare distance by role | <= 30 um | lane 27.2 um, top 27.5 um | 28.8 um | C2 |
+| Static drop, Liberty power | <= 1.0%, 2.0% | lane 0.84%, top 0.80% | | G2, G3 |
+| Static drop, stated register-file power | <= 1.0%, 2.0% | lane 1.029% (fails), top 0.842% | | C2 |
+| Outline, pins, pin order | as 1.3 | unchanged | | G2, G3 (`frozen`) |
+| Mutants | bars of the limits | lane 25 of 30 (pending), top passes | | G2, G3 |
+
+Still open for release 1.4:
+
+- The lane's mutant score, 25 of 30 against 26: two survivors are the
+  gating's own and change only power (a gate's test enable stuck high, a
+  state read issued for a forwarded record), and three survived in 1.3.
+  The bench stays as locked. Because of it neither level is SIGNOFF PASS
+  and the release run cannot exit 0.
+- The lane's static drop with the register files at the specification's
+  power fails, 1.029% against 1.0%, at the early macro branch's north row
+  buffer between the register files (Power Analysis, section 10.6); moving
+  the row buffers toward the logic band was not done.
+- The project's equivalence proves the memory wrappers and the top equal
+  to revision 3, but not the lane: with the register files as boxes the
+  gated clock pins differ by design, and with their models the proof had no
+  answer in 30 minutes (LV11). The lane rests on the bench and mutants.
+- A gate's test enable tied low is seen by no locked check, since the
+  bench never drives shift; the own check `make check-gate-test-enable`
+  stands in.
+- The state read gates' enables pass through the forwarding compare (about
+  12 logic levels from registers), not only the issue stage's valid,
+  operation and bank bit; they meet setup by +36.2 ps routed.
+- The lane's global route leaves one track of overflow, and the flow
+  passes up to three to the detailed route, which ends clean.
+- The standard-cell aim of 10% below 1.3 is missed (8.7% lane, 2.2% top);
+  the SLVT-to-LVT and power-recovery levers measured about 1% each at
+  global route (LW1, LW2) and are not in the flow.
+- The 1.2 top's cluster windows: 100 of 110 checked after LF1 and LF2; 10
+  stay unchecked.
+- CI took 3,425 s in R13 beside a top sign-off and a DRC run; it was not
+  timed alone. It no longer runs the function checks of the 1.0 top and
+  the ECO 1 top, whose RTL is locked and unchanged; their release targets
+  still run them.
+- The power analysis landed (commit `95d8a93`) after the first layout runs
+  of the plumbing (LL1 to LL4) had started on the empty and the first
+  patch.
+
+Closed here from the 1.3 findings: the metal-only check now compares the
+merged M1 mask and every changed V1 via's enclosure (LFM1, LFM2), and the
+pending row says what sign-off compares; the frozen item still fails on
+retry. `make signoff-1.1` ran once whole with the release bars (K9, exit
+0, 7,225 s, GDS sums unchanged). The role self-test of the ECO 2 top runs in
+`make signoff-1.3`, and that of both 1.4 levels in `make signoff`. The
+Interface Specification states the distance from a CLEAR's write to its
+copying cycle (section 5.2). Release targets run each sign-off in turn with
+four workers (`SIGNOFF_JOBS`), since one top run needs most of the machine
+(runs/lp_signoff.rst, section 5).
 
 ## Release 1.3 (ECO 2)
 
@@ -368,9 +472,13 @@ equivalence tools, their versions and the step that each runs are given in
 | `make eco2-checks` | the spare check by role, the metal-only check, the own checks, the flow gate and equivalence on the ECO 2 top with the lanes with spares |
 | `make eco2-drc-seeds`, `make eco2-drc-coverage` | further DRC draws of the ECO 2 top, and which windows of its changed wires some run checked |
 | `make spare-drc-seeds`, `make spare-drc-coverage` | further DRC draws of the top with spares, and which windows of its clusters some run checked |
-| `make signoff` | every level through 1.3 from a clean build to GDS, then sign-off of the lane with spares and the ECO 2 top (`SIGNOFF_FLAGS=--release` for the release bars) and every own check on them; `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases |
-| `make handoff` | release 1.3 views: GDS, LEF, Liberty, netlist, SPEF, SDC and spare list of the lane with spares and the ECO 2 top; `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` give the earlier sets |
-| `make ci` | what CI runs on every landing: the layouts of every level through 1.2, function checks, early and design sign-off runs, the spare distance check and equivalence (1,595 s in run R11) |
+| `make signoff` | every level through 1.4 from a clean build to GDS, then sign-off of the gated-clock lane and top (`SIGNOFF_FLAGS=--release` for the release bars, `SIGNOFF_JOBS` workers, 4 by default) and every own check on them; `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases |
+| `make handoff` | release 1.4 views: GDS, LEF, Liberty, netlist, SPEF, SDC and spare list of the gated-clock lane and top, and their power breakdown; `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` give the earlier sets |
+| `make lp`, `make lp-rtl`, `make lp-synth` | the gated-clock lane and top to GDS and views; the patched revision 3 RTL; its synthesis |
+| `make test-lp`, `make lp-mutants`, `make lp-equiv-rtl` | the locked bench on the patched RTL against revision 3; the gating mutants; the equivalence of the patched RTL with revision 3 (fails on the lane, listed) |
+| `make lp-checks` | every own check on the 1.4 levels, with the static drop at the stated register-file power (`check-ir-estimate-LEVEL`) and the gates' test enable (`check-gate-test-enable`) |
+| `make power-breakdown-1.3`, `make power-breakdown-1.4` | the power tables of the run record from the sign-off runs |
+| `make ci` | what CI runs on every landing: function checks of the lane, the ECO 2 top and both 1.4 levels, the layouts of every level through 1.4, early and design sign-off runs, the spare checks, equivalence and the 1.4 bench (3,425 s in run R13, beside other runs) |
 | `make eco-drc-coverage` | the DRC windows that the ECO touched and which of them the runs in `ECO_DRC_RUNS` checked |
 
 ## Documents
@@ -393,11 +501,12 @@ Budgets, the Design Review Table and the Integration Notes beside it in
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, clock tree, routing and final stages |
 | `checks/` | the project's own checks beside sign-off |
-| `signoff/` | sign-off configurations, locked limits and the pending list `signoff/pending` (one tool item of the ECO 2 top) |
+| `signoff/` | sign-off configurations, locked limits and the pending list `signoff/pending` (the tool item of the ECO 2 top and the gated-clock lane's mutants) |
 | `doc/` | specification and its chapters, review table, integration notes |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything specific to the team's four tools |
 | `eco/` | ECO 1: RTL and testbench patches, the new logic, its make rules and scripts |
+| `lp/` | release 1.4: the third RTL patch, its bench runs, mutants and survivors, the lane's flavour-swap plan, make rules of the gated-clock levels and their own checks |
 | `eco2/` | ECO 2: revision 3 RTL and testbench patches, the plan of pin changes, the mutants and make rules (its stage is `flow/eco2.tcl`) |
 | `spare/` | make rules of the spare-cell stages of release 1.2 (their scripts are in `flow/`) |
 | `designs/` | design files of the lane and of the ECO 1 and ECO 2 tops for sign-off |
