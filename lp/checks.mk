@@ -72,7 +72,7 @@ LP_POWER_INPUTS := $(foreach level,$(LP_LANE) $(LP_TOP),$(BUILD)/signoff/$(level
 handoff: lp-view $(LP_LANE_BUILD)/scan_chains.txt $(LP_TOP_BUILD)/scan_chains.txt
 	$(MAKE) --no-print-directory handoff-levels $(LP_VIEW_ARGS) HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SPARES=1
 	$(call require,$(LP_POWER_INPUTS),handoff)
-	@$(power_breakdown) --lane $(LP_LANE)=sign-off --top $(LP_TOP)=sign-off $(POWER_GOALS) \
+	@$(power_breakdown) --lane $(LP_LANE)=handoff --top $(LP_TOP)=handoff $(POWER_GOALS) \
 	  --output $(BUILD)/handoff/power_breakdown.rst
 	@echo "hand-off 1.4: $(BUILD)/handoff, power breakdown in $(BUILD)/handoff/power_breakdown.rst"
 

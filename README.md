@@ -28,7 +28,7 @@ views are estimates. The tools are given in `tools/README.rst`.
 
 | Item | Content |
 |---|---|
-| Commit | `4b9ce95`, the commit of run RL1; the later commits change only documents and run records |
+| Commit | `4b9ce95`, the commit of run RL1; the later commits change documents and run records, and the label that `make handoff` gives its power tables (the release run does not make the hand-off) |
 | Release run | RL1: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of `4b9ce95`, empty build and home folders; result below |
 | Function | revision 3 unchanged; the third RTL patch `lp/rtl.patch` puts every register file's `rclk` and `wclk` behind its own `ICGx4` gate (20 a lane), enabled from registers, with `scan_en` as test enable, and issues no state read for a record whose tile the forwarding paths serve (Interface Specification, section 6.1; Lane Microarchitecture, sections 2.3 and 10.1) |
 | Gated-clock lane | SIGNOFF OPEN, 28 passed, mutants open on the pending list (G2, `--record`); setup +4.4 ps, hold +1.9 ps |
