@@ -329,5 +329,8 @@ pending, G3 SIGNOFF OPEN on ``levels`` alone. K9 is ``make signoff-1.1``
 with the release bars in a clean checkout of commit ``7c765dc`` (exit 0 in
 7,225 s, both levels SIGNOFF PASS, the released GDS sums). R13 is
 ``.ci/run`` on a clean checkout of commit ``b15a0bd`` (passed in 3,425 s,
-beside G3 and a DRC run). RL1 is the release run of 1.4.
+beside G3 and a DRC run). RL1 is the release run of 1.4 on commit ``4b9ce95``: every level built
+with the released GDS sums and the 1.4 sums of the project build, the lane
+SIGNOFF FAIL on its pending mutant item alone, the top's sign-off still
+running when recorded.
 

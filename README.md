@@ -13,7 +13,10 @@ register-file macros in each lane (80 in all).
 **Status: release 1.4 (gated register-file clocks, `plc_lane_lp` and
 `plc_top_lp`) is commit `4b9ce95`.** Its release run RL1, `make signoff
 SIGNOFF_FLAGS=--release` in a clean checkout with empty build and home
-folders, is reported below with its result. Neither 1.4 level is SIGNOFF
+folders, made every level with the GDS sums of the project build (the six
+earlier ones as released) and failed the lane's sign-off on its pending
+mutant item alone, which the release bars refuse; its top sign-off and own
+checks were still running when this was written. Neither 1.4 level is SIGNOFF
 PASS: the lane is SIGNOFF OPEN (G2) with its mutant score on the pending
 list, and the top SIGNOFF OPEN (G3) only because the lane's run is open.
 Both power goals are met: 31.9 mW against 52.2 mW a lane, 275.8 mW
@@ -29,7 +32,7 @@ views are estimates. The tools are given in `tools/README.rst`.
 | Item | Content |
 |---|---|
 | Commit | `4b9ce95`, the commit of run RL1; the later commits change documents and run records, and the label that `make handoff` gives its power tables (the release run does not make the hand-off) |
-| Release run | RL1: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of `4b9ce95`, empty build and home folders; result below |
+| Release run | RL1: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of `4b9ce95`, empty build and home folders, from 18:55 UTC: all levels built in 22 minutes with the eight GDS sums below; lane SIGNOFF FAIL, 29 passed, failed `mutants` (its pending item, refused by the release bars); the top's sign-off passed 27 checks by 21:05 and was still running, with the own checks after it |
 | Function | revision 3 unchanged; the third RTL patch `lp/rtl.patch` puts every register file's `rclk` and `wclk` behind its own `ICGx4` gate (20 a lane), enabled from registers, with `scan_en` as test enable, and issues no state read for a record whose tile the forwarding paths serve (Interface Specification, section 6.1; Lane Microarchitecture, sections 2.3 and 10.1) |
 | Gated-clock lane | SIGNOFF OPEN, 28 passed, mutants open on the pending list (G2, `--record`); setup +4.4 ps, hold +1.9 ps |
 | Gated-clock top | SIGNOFF OPEN, 29 passed, `levels` open because the lane's run is open (G3, `--record`); setup +8.5 ps, hold +3.4 ps |
@@ -39,7 +42,7 @@ views are estimates. The tools are given in `tools/README.rst`.
 | Bench | the locked bench passes all 12 runs on the patched RTL with every printed line and the figures of revision 3 (8,000 records and 4,000 words a kcycle, latency 5; LV1) |
 | Own checks | every 1.3 own check on both levels passes but one: the lane's static drop at the stated register-file power, 1.029% against 1.0% (C2) |
 | Hand-off | `make handoff` (H1) writes `build/handoff/` from both 1.4 levels with `power_breakdown.rst`; `make handoff-1.3` gives the 1.3 set |
-| GDS | gated-clock lane `32f25ef4...0d19`, top `b1dc0b12...f575` (project build of G2 and G3); the earlier six as released |
+| GDS | gated-clock lane `32f25ef4...0d19`, top `b1dc0b12...f575`, the same in the project build (G2, G3) and in RL1; lane `15bfbf14...`, 1.0 top `782a7daf...`, ECO top `597e26f9...`, lane with spares `d5d1a9b6...`, top with spares `516f0360...` and ECO 2 top `80dccccc...` as released (RL1) |
 | Run records | `runs/power.rst` (analysis of 1.3 and section 10 for 1.4), `runs/lp_layout.rst`, `runs/lp_bench.rst`, `runs/lp_signoff.rst` |
 
 Each register file's clock pins now see an edge only in a cycle that may
