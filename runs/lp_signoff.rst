@@ -111,7 +111,8 @@ sign-off and a top layout beside it; its three largest processes held 12.6,
 11.5 and 4.8 GB. During G3 it peaked at 44.4 GB with CI run R13 and a DRC
 run beside it, 3 GB short of the machine's 47 GB; the three largest
 processes held 12.4, 10.5 and 5.3 GB. The samples were taken every 10 s
-for the whole machine, so a top sign-off's own peak was not separated.
+for the whole machine. In RL1, with no other run beside it, the top's
+sign-off took the machine to 27.0 GB, its main process alone to 23.7 GB.
 Two top sign-offs at once cannot fit, so every release target runs its
 levels in turn with four workers (``SIGNOFF_JOBS``). K9 ran ``make
 signoff-1.1`` whole with the release bars in 7,225 s: the lane and the
