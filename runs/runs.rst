@@ -331,6 +331,6 @@ with the release bars in a clean checkout of commit ``7c765dc`` (exit 0 in
 ``.ci/run`` on a clean checkout of commit ``b15a0bd`` (passed in 3,425 s,
 beside G3 and a DRC run). RL1 is the release run of 1.4 on commit ``4b9ce95``: every level built
 with the released GDS sums and the 1.4 sums of the project build, the lane
-SIGNOFF FAIL on its pending mutant item alone, the top's sign-off still
-running when recorded.
+SIGNOFF FAIL on its pending mutant item alone, the top SIGNOFF FAIL on
+``levels`` alone (30 passed), the own checks as in C2, exit 2 in 8,521 s.
 

@@ -14,9 +14,10 @@ register-file macros in each lane (80 in all).
 `plc_top_lp`) is commit `4b9ce95`.** Its release run RL1, `make signoff
 SIGNOFF_FLAGS=--release` in a clean checkout with empty build and home
 folders, made every level with the GDS sums of the project build (the six
-earlier ones as released) and failed the lane's sign-off on its pending
-mutant item alone, which the release bars refuse; its top sign-off and own
-checks were still running when this was written. Neither 1.4 level is SIGNOFF
+earlier ones as released) and exited 2 after 8,521 s: the lane's sign-off
+failed on its pending mutant item alone, which the release bars refuse, the
+top's on `levels` alone (the lane's run failed), and the own checks passed
+but the lane's static drop at the stated register-file power. Neither 1.4 level is SIGNOFF
 PASS: the lane is SIGNOFF OPEN (G2) with its mutant score on the pending
 list, and the top SIGNOFF OPEN (G3) only because the lane's run is open.
 Both power goals are met: 31.9 mW against 52.2 mW a lane, 275.8 mW
@@ -32,7 +33,7 @@ views are estimates. The tools are given in `tools/README.rst`.
 | Item | Content |
 |---|---|
 | Commit | `4b9ce95`, the commit of run RL1; the later commits change documents and run records, and the label that `make handoff` gives its power tables (the release run does not make the hand-off) |
-| Release run | RL1: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of `4b9ce95`, empty build and home folders, from 18:55 UTC: all levels built in 22 minutes with the eight GDS sums below; lane SIGNOFF FAIL, 29 passed, failed `mutants` (its pending item, refused by the release bars); the top's sign-off passed 27 checks by 21:05 and was still running, with the own checks after it |
+| Release run | RL1: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of `4b9ce95`, empty build and home folders, from 18:55 UTC: all levels built in 22 minutes with the eight GDS sums below; exit 2 in 8,521 s; lane SIGNOFF FAIL, 29 passed, failed `mutants` (its pending item, refused by the release bars); top SIGNOFF FAIL, 30 passed, failed `levels` (the lane's run); own checks as C2, the lane's static drop at stated power failing at 1.029% |
 | Function | revision 3 unchanged; the third RTL patch `lp/rtl.patch` puts every register file's `rclk` and `wclk` behind its own `ICGx4` gate (20 a lane), enabled from registers, with `scan_en` as test enable, and issues no state read for a record whose tile the forwarding paths serve (Interface Specification, section 6.1; Lane Microarchitecture, sections 2.3 and 10.1) |
 | Gated-clock lane | SIGNOFF OPEN, 28 passed, mutants open on the pending list (G2, `--record`); setup +4.4 ps, hold +1.9 ps |
 | Gated-clock top | SIGNOFF OPEN, 29 passed, `levels` open because the lane's run is open (G3, `--record`); setup +8.5 ps, hold +3.4 ps |
