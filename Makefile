@@ -290,19 +290,21 @@ equivalence-%: $$(LAST_NETLIST_$$*) $(BUILD)/%/1_synth.v FORCE
 CI_DIR := $(BUILD)/ci
 
 # The function checks of the lane, the ECO 2 top and both gated-clock levels
-# run beside the layout of both 1.0 levels, and the ECO top's early run and
-# equivalence beside the 1.0 checks, each with its own log; each run's exit
-# status is kept and judged at the end. The levels with spares are then built
-# through routing, and their design and early runs go beside the spare
-# distance check and equivalence. Next, the ECO 2 stage runs on the top with
-# spares, and its design and early runs go beside the spare check by role,
-# the metal-only check, equivalence before routing and after, the revision 3
-# bench on the revision 2 RTL and the revision 3 mutants. Last, the
-# gated-clock lane and top are built through routing, and their early runs
-# go beside the locked bench on the patched RTL against revision 3 and the
-# spare distance check of both levels. The function checks of the 1.0 top
-# and the ECO 1 top (RTL revisions 1 and 2, locked and unchanged since their
-# releases) are left to their release targets, to keep CI within 40 minutes.
+# run beside the layout of both 1.0 levels and the ECO top, and the ECO top's
+# early run and equivalence beside the 1.0 checks, each with its own log;
+# each run's exit status is kept and judged at the end. The levels with
+# spares are then built through routing, and their design and early runs go
+# beside the spare distance check and equivalence. Next, the ECO 2 stage runs
+# on the top with spares, and its design and early runs go beside the spare
+# check by role, the metal-only check, equivalence before routing and after,
+# the revision 3 bench on the revision 2 RTL and the revision 3 mutants.
+# Last, the gated-clock lane and top are built through routing, and their
+# early runs go beside the locked bench on the patched RTL against revision 3
+# and the spare distance check of both levels. The flow gate judges every
+# routed level beside that level's early run, each later level through the
+# view folder of its own checks. The function checks of the 1.0 top and the
+# ECO 1 top (RTL revisions 1 and 2, locked and unchanged since their
+# releases) are left to their release targets because of CI's time aim.
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_SPARE    = lock,design
 
@@ -332,6 +334,7 @@ ci:
 	$(MAKE) early || status=1; \
 	$(MAKE) flow-check || status=1; \
 	$(MAKE) flow-gate || status=1; \
+	$(MAKE) flow-gate-eco || status=1; \
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) equivalence-$(ECO_LEVEL) || status=1; \
 	wait; \
@@ -342,6 +345,7 @@ ci:
 	$(foreach level,$(SPARE_LANE) $(SPARE_TOP), \
 	  $(call ci_background,$(level),--only $(CI_SPARE),$(level)_design) \
 	  $(call ci_background,$(level),--early $(BUILD)/$(level)/6_final.def,$(level)_early)) \
+	$(MAKE) flow-gate-spare || status=1; \
 	$(MAKE) check-spare-distance || status=1; \
 	$(MAKE) self-test-spare-distance || status=1; \
 	$(MAKE) equivalence-$(SPARE_LANE) equivalence-$(SPARE_TOP) || status=1; \
@@ -352,6 +356,7 @@ ci:
 	status=0; \
 	$(call ci_background,$(ECO2_LEVEL),--only $(CI_SPARE),$(ECO2_LEVEL)_design) \
 	$(call ci_background,$(ECO2_LEVEL),--early $(BUILD)/$(ECO2_LEVEL)/6_final.def,$(ECO2_LEVEL)_early) \
+	$(MAKE) flow-gate-eco2 || status=1; \
 	$(MAKE) check-spare-distance-$(ECO2_LEVEL) || status=1; \
 	$(MAKE) self-test-spare-roles || status=1; \
 	$(MAKE) check-metal-only-$(ECO2_LEVEL) self-test-metal-only || status=1; \
@@ -367,6 +372,7 @@ ci:
 	status=0; \
 	$(foreach level,$(LP_LANE) $(LP_TOP), \
 	  $(call ci_background,$(level),--early $(BUILD)/$(level)/6_final.def,$(level)_early)) \
+	$(MAKE) flow-gate-lp || status=1; \
 	$(MAKE) check-spare-distance-$(LP_LANE) check-spare-distance-$(LP_TOP) || status=1; \
 	$(MAKE) check-gate-test-enable self-test-gate-test-enable || status=1; \
 	$(MAKE) test-lp || status=1; \

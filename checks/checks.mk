@@ -374,12 +374,25 @@ self-test-scan-enable: $(SCAN_MODELS) $(SCAN_DIR)/plc_lane_expect.sv
 # CI gate on the flow's final reports
 # -----------------------------------------------------------------------------
 
-.PHONY: flow-gate self-test-flow-gate
+.PHONY: flow-gate flow-gate-eco flow-gate-spare flow-gate-eco2 flow-gate-lp self-test-flow-gate
 
 flow-gate:
 	python3 checks/flow_gate.py --build $(BUILD) --pending signoff/pending
 
 SIGNOFF_SCRIPTS += flow-gate
+
+# Later levels through the view folders and arguments of their own checks
+flow-gate-eco: eco-view
+	@$(MAKE) --no-print-directory flow-gate $(ECO_VIEW_ARGS)
+
+flow-gate-spare: spare-view
+	@$(MAKE) --no-print-directory flow-gate $(SPARE_VIEW_ARGS)
+
+flow-gate-eco2: eco2-view
+	@$(MAKE) --no-print-directory flow-gate $(ECO2_VIEW_ARGS)
+
+flow-gate-lp: lp-view
+	@$(MAKE) --no-print-directory flow-gate $(LP_VIEW_ARGS)
 
 # Self-test: written summaries and reports with one fault each, then the
 # final stage run again on copies of the lane's routed DEF, one without a

@@ -171,6 +171,17 @@ def gate(level, summary_path, pending):
     return failures
 
 
+# A view folder links a later release's level under a 1.0 name, so the level
+# is named after the link's target, in its lines and in its pending keys.
+def gate_build(build, levels, pending):
+    failures = 0
+    for level in levels:
+        folder = build / level
+        name = folder.resolve().name if folder.is_symlink() else level
+        failures += gate(name, folder / "reports" / "6_final_summary.txt", pending)
+    return failures
+
+
 # -----------------------------------------------------------------------------
 # Broken copies of a routed DEF
 # -----------------------------------------------------------------------------
@@ -342,6 +353,20 @@ def text_self_test(work):
         failures = gate("selftest", text_case(work, name, summary, report), pending)
         results.append((name, (failures == 0) == passes))
     results.append(("no_summary", gate("selftest", work / "missing" / "6_final_summary.txt", set()) != 0))
+
+    # A view folder links a level with negative setup slack, which only the
+    # linked level's own pending key may excuse
+    view = work / "view"
+    shutil.rmtree(view, ignore_errors=True)
+    view.mkdir()
+    negative = clean.replace("setup WNS SS 0.0", "setup WNS SS -4.4")
+    linked = text_case(view / "selftest_lp", "reports", negative, CLEAN_CONNECTIVITY).parent.parent
+    (view / "selftest").symlink_to(linked.resolve())
+    for name, pending, passes in [("view_setup",        set(),                      False),
+                                  ("view_listed_alias", {"selftest_flow_setup"},    False),
+                                  ("view_listed",       {"selftest_lp_flow_setup"}, True)]:
+        print(f"-- view case {name}")
+        results.append((name, (gate_build(view, ["selftest"], pending) == 0) == passes))
     return results
 
 
@@ -428,10 +453,7 @@ def main():
             parser.error("--routed-def needs --lef and --router")
         return self_test(Path(args.build) / "checks" / "flow_gate", args)
 
-    pending = read_pending(Path(args.pending))
-    failures = 0
-    for level in args.levels:
-        failures += gate(level, Path(args.build) / level / "reports" / "6_final_summary.txt", pending)
+    failures = gate_build(Path(args.build), args.levels, read_pending(Path(args.pending)))
     print(f"flow gate: {failures} unlisted failure(s)")
     return 1 if failures else 0
 
