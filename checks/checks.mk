@@ -16,6 +16,7 @@ CHECK_THREADS ?= 4
 CHECK_DIR     := $(BUILD)/checks/$(CHECK_STAGE)
 CHECK_LANES   := $(foreach lane,$(shell seq 0 $$(($(LANES) - 1))),u_lane_$(lane))
 CHECK_MODES   := func shift
+TOP_SDC       ?= constraints/plc_top_MODE.sdc
 CHECK_CORNERS := SS FF
 CHECK_LEFS     = $(CELL_LEFS) $(MACRO_LEFS_plc_lane) $(BUILD)/plc_lane/plc_lane.lef
 
@@ -107,7 +108,7 @@ define flat_time
 	  FLAT_TOP_NETLIST=$(call check_netlist,plc_top) \
 	  FLAT_LANE_SPEF=$(3) \
 	  FLAT_TOP_SPEF=$(call check_spef,plc_top,$(2)) \
-	  FLAT_SDC=constraints/plc_top_$(1).sdc \
+	  FLAT_SDC=$(subst MODE,$(1),$(TOP_SDC)) \
 	  FLAT_OUT=$(4) \
 	  $(check_run) checks/flat_timing.tcl > $(4:.tsv=.log) 2>&1 \
 	  || { tail -20 $(4:.tsv=.log); echo "ERROR flat timing of mode $(1) at $(2) stopped"; exit 1; }

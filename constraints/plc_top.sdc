@@ -85,10 +85,15 @@ set core [at_mean_arrival clk]
 
 # rst_n and axil_rst_n have no clock and each enters a synchroniser. The bound
 # of one core period keeps the port-to-synchroniser wire short, so that the
-# synchroniser takes the edge within a cycle of its arrival.
+# synchroniser takes the edge within a cycle of its arrival. Written from the
+# ports alone, it also covers the paths through the AXI4-Lite reset stages
+# into the registers of the releases up to 1.4. A top that sets
+# reset_paths_narrow bounds only its synchroniser inputs instead.
 set resets [get_ports {rst_n axil_rst_n}]
-set_max_delay 690 -ignore_clock_latency -from $resets
+if {![info exists reset_paths_narrow]} {
+    set_max_delay 690 -ignore_clock_latency -from $resets
 
-# The synchronisers accept an edge in any cycle, so the resets carry no hold
-# requirement.
-set_false_path -hold -from $resets
+    # The synchronisers accept an edge in any cycle, so the resets carry no
+    # hold requirement.
+    set_false_path -hold -from $resets
+}

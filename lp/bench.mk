@@ -62,7 +62,19 @@ $(LP_BENCH_DIR)/run%.log: $(LP_RTL_DONE) $(LP_GATE_MODELS) $(ECO2_TB_DONE) FORCE
 	@echo "release 1.4 bench run $*: $(call lp_plusargs,$*)"
 	@$(call simulate,$*,$(call lp_plusargs,$*),$@)
 
-# The same bench on the revision 3 RTL, in a folder of its own
+# The same bench on the release 1.4 RTL before its repair and on the
+# revision 3 RTL, each in a folder of its own
+LP_BENCH14_DIR := $(LP_BUILD)/bench_1_4
+
+$(LP_BENCH14_DIR)/run%.log: BENCH_TOP     = $(LP_BENCH_TOP)
+$(LP_BENCH14_DIR)/run%.log: BENCH_SOURCES = $(patsubst $(LP_RTL_DIR)/%,$(LP_RTL14_DIR)/%,$(LP_RTL_FILES)) \
+                                            $(LP_MODELS) $(LP_BENCH_FILES)
+
+$(LP_BENCH14_DIR)/run%.log: $(LP_RTL14_DONE) $(LP_GATE_MODELS) $(ECO2_TB_DONE) FORCE
+	@mkdir -p $(dir $@)
+	@echo "release 1.4 bench run $* before the repair: $(call lp_plusargs,$*)"
+	@$(call simulate,$*,$(call lp_plusargs,$*),$@)
+
 $(LP_REV3_DIR)/run%.log: BENCH_TOP     = $(LP_BENCH_TOP)
 $(LP_REV3_DIR)/run%.log: BENCH_SOURCES = $(ECO2_RTL_FILES) $(MACRO_MODELS) $(BENCH_MODELS) $(LP_BENCH_FILES)
 
@@ -75,24 +87,28 @@ $(LP_REV3_DIR)/run%.log: $(ECO2_RTL_DONE) $(ECO2_TB_DONE) FORCE
 # Comparison with revision 3
 # -----------------------------------------------------------------------------
 
-# The clock gates change no port, so each run must print exactly what it
-# prints on revision 3, cycle numbers included. The simulator's own messages
-# name the RTL folder and are left out of the comparison.
+# The clock gates change no port, so each run of the release 1.4 RTL before
+# its repair must print exactly what it prints on revision 3, cycle numbers
+# included. The repair makes STATUS.BUSY wait out the drain filter, so the
+# repaired RTL must pass every run with the figures of revision 3, while
+# lines after a BUSY poll move by the filter's cycles. The simulator's own
+# messages name the RTL folder and are left out of the comparison.
 LP_FIGURES := workload:records_per_kcycle workload:words_per_kcycle latency:farthest_lane_latency
 
-$(LP_BENCH_DIR)/compare.log: $(foreach run,$(LP_BENCH_RUNS),$(LP_BENCH_DIR)/run$(run).log $(LP_REV3_DIR)/run$(run).log)
+$(LP_BENCH_DIR)/compare.log: $(foreach run,$(LP_BENCH_RUNS),$(LP_BENCH_DIR)/run$(run).log \
+                               $(LP_BENCH14_DIR)/run$(run).log $(LP_REV3_DIR)/run$(run).log)
 	@rm -f $@ $@.new
 	@status=0; \
 	 for run in $(LP_BENCH_RUNS); do \
-	   for side in $(LP_BENCH_DIR) $(LP_REV3_DIR); do \
+	   for side in $(LP_BENCH14_DIR) $(LP_REV3_DIR); do \
 	     grep -v -E '^[^ ]+\.s?v:[0-9]+:' $$side/run$$run.log > $$side/run$$run.bench; \
 	   done; \
-	   name=$$(sed -n 's/^run \(.*\), clock period.*/\1/p' $(LP_BENCH_DIR)/run$$run.log); \
-	   if diff $(LP_REV3_DIR)/run$$run.bench $(LP_BENCH_DIR)/run$$run.bench > $(LP_BENCH_DIR)/run$$run.diff; then \
-	     echo "run $$run ($$name): $$(wc -l < $(LP_BENCH_DIR)/run$$run.bench) bench lines equal to revision 3" >> $@.new; \
+	   name=$$(sed -n 's/^run \(.*\), clock period.*/\1/p' $(LP_BENCH14_DIR)/run$$run.log); \
+	   if diff $(LP_REV3_DIR)/run$$run.bench $(LP_BENCH14_DIR)/run$$run.bench > $(LP_BENCH14_DIR)/run$$run.diff; then \
+	     echo "run $$run ($$name): $$(wc -l < $(LP_BENCH14_DIR)/run$$run.bench) bench lines before the repair equal to revision 3" >> $@.new; \
 	   else \
-	     head -20 $(LP_BENCH_DIR)/run$$run.diff; \
-	     echo "run $$run ($$name): bench lines differ from revision 3" | tee -a $@.new; status=1; \
+	     head -20 $(LP_BENCH14_DIR)/run$$run.diff; \
+	     echo "run $$run ($$name): bench lines before the repair differ from revision 3" | tee -a $@.new; status=1; \
 	   fi; \
 	 done; \
 	 for figure in $(LP_FIGURES); do \
@@ -103,9 +119,9 @@ $(LP_BENCH_DIR)/compare.log: $(foreach run,$(LP_BENCH_RUNS),$(LP_BENCH_DIR)/run$
 	   after=$$(sed -n "s/^FIGURE $$key //p" $$log); \
 	   [ -n "$$before" ] && [ -n "$$after" ] || { echo "run $$name printed no FIGURE $$key"; exit 1; }; \
 	   if [ "$$before" = "$$after" ]; then \
-	     printf '%-26s revision 3 %-8s release 1.4 %-8s equal\n' $$key $$before $$after >> $@.new; \
+	     printf '%-26s revision 3 %-8s repaired 1.4 %-8s equal\n' $$key $$before $$after >> $@.new; \
 	   else \
-	     printf '%-26s revision 3 %-8s release 1.4 %-8s DIFFERENT\n' $$key $$before $$after | tee -a $@.new; status=1; \
+	     printf '%-26s revision 3 %-8s repaired 1.4 %-8s DIFFERENT\n' $$key $$before $$after | tee -a $@.new; status=1; \
 	   fi; \
 	 done; \
 	 [ $$status = 0 ] || { echo "release 1.4 changes what the bench sees"; exit 1; }
@@ -114,7 +130,7 @@ $(LP_BENCH_DIR)/compare.log: $(foreach run,$(LP_BENCH_RUNS),$(LP_BENCH_DIR)/run$
 
 test-lp: $(LP_BENCH_DIR)/compare.log
 	@[ -n "$(LP_BENCH_RUNS)" ] || { echo "$(LP_DESIGN) names no bench runs"; exit 1; }
-	@echo "$(words $(LP_BENCH_RUNS)) release 1.4 bench runs passed, equal to revision 3"
+	@echo "$(words $(LP_BENCH_RUNS)) bench runs of the repaired release 1.4 passed with the figures of revision 3, and before the repair equal to revision 3"
 
 .PHONY: test-lp
 

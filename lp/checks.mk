@@ -26,7 +26,8 @@ LP_VIEW_ARGS = BUILD=$(LP_VIEW) SOURCES_plc_lane="$(SOURCES_$(LP_LANE))" SOURCES
                SCAN_OFF_CHAIN_plc_top="u_axil_reset.g_async.u_stage? spare_* */spare_*" \
                LANE_VIEW_SOURCES="$(LP_LANE_BUILD)/6_final.odb $(SDC_plc_lane) $(FLOW_COMMON) \
                  flow/views.tcl $(LP_LANE_BUILD)/6_final_SS.spef" \
-               LANE_VIEW_SETTINGS=6_final
+               LANE_VIEW_SETTINGS=6_final \
+               TOP_SDC=constraints/lp/plc_top_MODE.sdc HANDOFF_SDC_DIR_plc_top=constraints/lp
 
 # -----------------------------------------------------------------------------
 # Own checks
@@ -37,7 +38,7 @@ LP_VIEW_ARGS = BUILD=$(LP_VIEW) SOURCES_plc_lane="$(SOURCES_$(LP_LANE))" SOURCES
 LP_LEVEL_CHECKS := $(foreach level,$(LP_LANE) $(LP_TOP),check-spare-distance-$(level) \
                      self-test-spare-roles-$(level) check-ir-estimate-$(level) self-test-ir-estimate-$(level) \
                      equivalence-$(level)) \
-                   check-gate-test-enable self-test-gate-test-enable
+                   check-gate-test-enable self-test-gate-test-enable check-reset-paths self-test-reset-paths
 
 lp-checks: lp-view $(LP_LANE_BUILD)/scan_chains.txt $(LP_TOP_BUILD)/scan_chains.txt $(LP_GATE_MODELS)
 	@status=0; \
@@ -59,6 +60,35 @@ self-test-gate-test-enable: $(LP_LANE_BUILD)/6_final.v
 	$(gate_test_enable) --self-test $(SELF_TEST_DIR)/gates
 
 .PHONY: check-gate-test-enable self-test-gate-test-enable
+
+# -----------------------------------------------------------------------------
+# Paths from the reset ports
+# -----------------------------------------------------------------------------
+
+# Preset and clear arcs timed, every path from rst_n or axil_rst_n must end
+# at a pin that the top's reset exceptions name. The self-test runs the
+# check with the same constraints on the 1.3 top, whose AXI4-Lite reset
+# stages reach the core through logic, and passes only if it fails there on
+# the intake and command registers.
+LP_RESET_DIR := $(LP_BUILD)/reset_paths
+LP_RESET_SDC := constraints/lp/plc_top_func.sdc
+
+reset_paths = @mkdir -p $(LP_RESET_DIR) && RESET_LIBERTY="$(LIBS_SS) $(2)" RESET_NETLISTS=$(1) \
+                RESET_SDC=$(LP_RESET_SDC) RESET_OUT=$(LP_RESET_DIR)/$(3).txt \
+                $(check_run) checks/reset_paths.tcl > $(LP_RESET_DIR)/$(3).log 2>&1 \
+                || { tail -n 5 $(LP_RESET_DIR)/$(3).log; echo "reset paths: the timing run stopped"; exit 1; }
+
+check-reset-paths: $(LP_TOP_BUILD)/6_final.v $(LP_LANE_BUILD)/plc_lane_SS.lib
+	$(call reset_paths,$(LP_TOP_BUILD)/6_final.v,$(LP_LANE_BUILD)/plc_lane_SS.lib,$(LP_TOP))
+	python3 checks/reset_paths.py $(LP_RESET_DIR)/$(LP_TOP).txt
+
+self-test-reset-paths: $(BUILD)/$(ECO2_LEVEL)/6_final.v $(BUILD)/$(SPARE_LANE)/plc_lane_SS.lib
+	$(call reset_paths,$(BUILD)/$(ECO2_LEVEL)/6_final.v,$(BUILD)/$(SPARE_LANE)/plc_lane_SS.lib,$(ECO2_LEVEL))
+	python3 checks/reset_paths.py $(LP_RESET_DIR)/$(ECO2_LEVEL).txt \
+	  --expect-unconstrained 'u_expander\..*bin_ready' --expect-unconstrained 'u_cmd\..*clear_pending' \
+	  --expect-unconstrained 'u_cmd\..*flush_pending' --expect-unconstrained 'u_cmd\..*clear_first'
+
+.PHONY: check-reset-paths self-test-reset-paths
 
 # -----------------------------------------------------------------------------
 # Hand-off

@@ -10,20 +10,37 @@ LP_BUILD := $(BUILD)/lp
 # Revision 3 RTL with the gated register-file clocks
 # -----------------------------------------------------------------------------
 
-# A copy of the revision 3 RTL with the third patch
+# A copy of the revision 3 RTL with the third patch and its repair
 LP_RTL_DIR  := $(LP_BUILD)/rtl
 LP_RTL_DONE := $(LP_RTL_DIR)/patched.stamp
 
 $(LP_BUILD)/rtl.stamp: FORCE
-	$(call update_stamp,$@,$(sort $(shell find rtl -type f)) eco/rtl.patch eco2/rtl.patch lp/rtl.patch,)
+	$(call update_stamp,$@,$(sort $(shell find rtl -type f)) eco/rtl.patch eco2/rtl.patch lp/rtl.patch lp/rtl_fix.patch,)
 
 $(LP_RTL_DONE): $(LP_BUILD)/rtl.stamp $(ECO2_RTL_DONE)
 	@rm -rf $(LP_RTL_DIR)
 	@cp -r $(ECO2_RTL_DIR) $(LP_RTL_DIR)
-	@rm -f $(LP_RTL_DIR)/patched.stamp
-	@patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_RTL_DIR) < lp/rtl.patch > $(LP_BUILD)/rtl_patch.log \
-	  || { cat $(LP_BUILD)/rtl_patch.log; rm -rf $(LP_RTL_DIR); exit 1; }
+	@rm -f $(LP_RTL_DIR)/patched.stamp $(LP_BUILD)/rtl_patch.log
+	@for patch in lp/rtl.patch lp/rtl_fix.patch; do \
+	   patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_RTL_DIR) < $$patch >> $(LP_BUILD)/rtl_patch.log \
+	     || { cat $(LP_BUILD)/rtl_patch.log; rm -rf $(LP_RTL_DIR); exit 1; }; \
+	 done
 	@touch $@
+
+# The release 1.4 RTL before its repair, for the tests that must fail on it
+LP_RTL14_DIR  := $(LP_BUILD)/rtl_1_4
+LP_RTL14_DONE := $(LP_RTL14_DIR)/patched.stamp
+
+$(LP_RTL14_DONE): $(LP_BUILD)/rtl.stamp $(ECO2_RTL_DONE)
+	@rm -rf $(LP_RTL14_DIR)
+	@cp -r $(ECO2_RTL_DIR) $(LP_RTL14_DIR)
+	@rm -f $(LP_RTL14_DIR)/patched.stamp
+	@patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_RTL14_DIR) < lp/rtl.patch > $(LP_BUILD)/rtl_1_4_patch.log \
+	  || { cat $(LP_BUILD)/rtl_1_4_patch.log; rm -rf $(LP_RTL14_DIR); exit 1; }
+	@touch $@
+
+.PHONY: lp-rtl-1-4
+lp-rtl-1-4: $(LP_RTL14_DONE)
 
 .PHONY: lp-rtl
 lp-rtl: $(LP_RTL_DONE)
@@ -40,11 +57,11 @@ LP_TOP_BUILD  := $(BUILD)/$(LP_TOP)
 TOP_$(LP_LANE)        := plc_lane
 TOP_$(LP_TOP)         := plc_top
 SYNTH_SDC_$(LP_LANE)  := constraints/plc_lane_func.sdc
-SYNTH_SDC_$(LP_TOP)   := constraints/plc_top_func.sdc
+SYNTH_SDC_$(LP_TOP)   := constraints/lp/plc_top_func.sdc
 SOURCES_$(LP_LANE)    := $(call json_files,designs/plc_lane_lp.json)
 SOURCES_$(LP_TOP)     := $(call json_files,designs/plc_top_lp.json)
 SDC_$(LP_LANE)        := $(SDC_plc_lane)
-SDC_$(LP_TOP)         := $(SDC_plc_top)
+SDC_$(LP_TOP)         := $(SDC_plc_top) $(wildcard constraints/lp/*.sdc)
 MACRO_LIBS_$(LP_LANE) := $(MACRO_LIBS_plc_lane)
 MACRO_LEFS_$(LP_LANE) := $(MACRO_LEFS_plc_lane)
 BLACKBOXES_$(LP_TOP)  := $(BLACKBOXES_plc_top)
@@ -75,6 +92,14 @@ LP_LANE_VIEWS := $(LP_LANE_BUILD)/plc_lane.lef \
 LP_TOP_VIEWS  := $(LP_TOP_BUILD)/plc_top.lef \
                  $(foreach corner,SS TT FF,$(LP_TOP_BUILD)/plc_top_$(corner).lib)
 
+# The repaired top reads constraints of its own, which bound the reset
+# ports' paths only up to the synchroniser inputs
+LP_TOP_SDC                  := constraints/lp/plc_top_func.sdc
+SDC_FILE_$(LP_TOP_FLOW)     := $(LP_TOP_SDC)
+SDC_FILE_$(LP_TOP)          := $(LP_TOP_SDC)
+SDC_FILES_$(LP_TOP_FLOW)    := $(wildcard constraints/lp/*.sdc)
+SDC_FILES_$(LP_TOP)         := $(wildcard constraints/lp/*.sdc)
+
 LP_BASE_$(LP_LANE_FLOW)     := plc_lane
 LP_BASE_$(LP_TOP_FLOW)      := plc_top
 LP_NETLIST_$(LP_LANE_FLOW)  := $(LP_LANE_BUILD)/1_synth.v
@@ -91,6 +116,7 @@ LP_INPUTS_$(LP_LANE_FLOW)  := $(MACRO_LEFS_plc_lane)
 LP_INPUTS_$(LP_TOP_FLOW)   := $(LP_LANE_VIEWS)
 
 lp_env = $(call flow_env,$(LP_BASE_$(1))) BUILD_DIR=$(1) \
+         $(if $(SDC_FILE_$(1)),SDC_FILE=$(SDC_FILE_$(1))) \
          FLOW_LEFS="$(LP_LEFS_$(1))" \
          FLOW_LIBS_SS="$(call lp_libs_$(1),SS)" \
          FLOW_LIBS_TT="$(call lp_libs_$(1),TT)" \
@@ -121,7 +147,7 @@ LP_OVERFLOW_PASSED := 3
 
 define lp_flow
 $(1)/2_floorplan.stamp: FORCE | $(LP_NETLIST_$(1)) $(LP_RELEASED_$(1))/2_floorplan.odb $(LP_INPUTS_$(1))
-	$$(call update_stamp,$$@,$(LP_NETLIST_$(1)) $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(LP_FLOORPLAN_$(1)) \
+	$$(call update_stamp,$$@,$(LP_NETLIST_$(1)) $(SDC_$(LP_BASE_$(1))) $(SDC_FILES_$(1)) $(FLOW_COMMON) $(LP_FLOORPLAN_$(1)) \
 	  $(call LP_RELEASED_FILES,$(1)) $(LP_INPUTS_$(1)),$(LP_LEFS_$(1)) $(call lp_libs_$(1),SS) \
 	  $(FLOW_THREADS_$(LP_BASE_$(1))))
 
@@ -133,7 +159,7 @@ $(1)/2_floorplan.odb $(1)/2_floorplan.def &: $(1)/2_floorplan.stamp
 	@sed -n 's/^summary: //p' $(1)/2_floorplan.log
 
 $(1)/3_place.stamp: FORCE | $(1)/2_floorplan.odb
-	$$(call update_stamp,$$@,$(1)/2_floorplan.odb $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(PLACE_SCRIPTS) \
+	$$(call update_stamp,$$@,$(1)/2_floorplan.odb $(SDC_$(LP_BASE_$(1))) $(SDC_FILES_$(1)) $(FLOW_COMMON) $(PLACE_SCRIPTS) \
 	  $(LP_INPUTS_$(1)),$(FLOW_THREADS_$(LP_BASE_$(1))))
 
 $(1)/3_place.odb $(1)/3_place.def &: $(1)/3_place.stamp
@@ -143,7 +169,7 @@ $(1)/3_place.odb $(1)/3_place.def &: $(1)/3_place.stamp
 	@grep -h -e '^worst slack' -e '^tns' -e '^Design area' $(1)/3_place.log
 
 $(1)/4_cts.stamp: FORCE | $(1)/3_place.odb
-	$$(call update_stamp,$$@,$(1)/3_place.odb $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(LP_CTS_$(1)) \
+	$$(call update_stamp,$$@,$(1)/3_place.odb $(SDC_$(LP_BASE_$(1))) $(SDC_FILES_$(1)) $(FLOW_COMMON) $(LP_CTS_$(1)) \
 	  $(LP_INPUTS_$(1)),$(FLOW_THREADS_$(LP_BASE_$(1))))
 
 $(1)/4_cts.odb $(1)/4_cts.def &: $(1)/4_cts.stamp
@@ -153,7 +179,7 @@ $(1)/4_cts.odb $(1)/4_cts.def &: $(1)/4_cts.stamp
 	@sed -n 's/^summary: //p' $(1)/4_cts.log
 
 $(1)/5_1_grt.stamp: FORCE | $(1)/4_cts.odb
-	$$(call update_stamp,$$@,$(1)/4_cts.odb $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(GRT_SCRIPTS) \
+	$$(call update_stamp,$$@,$(1)/4_cts.odb $(SDC_$(LP_BASE_$(1))) $(SDC_FILES_$(1)) $(FLOW_COMMON) $(GRT_SCRIPTS) \
 	  $(LP_INPUTS_$(1)),$(FLOW_THREADS_$(LP_BASE_$(1))))
 
 $(1)/5_1_grt.odb: $(1)/5_1_grt.stamp
@@ -166,7 +192,7 @@ $(1)/5_1_grt.odb: $(1)/5_1_grt.stamp
 	  [ "$$$$overflow" != none ] && [ "$$$$overflow" -le $(LP_OVERFLOW_PASSED) ] || { rm -f $$@; exit 1; }
 
 $(1)/5_route.stamp: FORCE | $(1)/5_1_grt.odb
-	$$(call update_stamp,$$@,$(1)/5_1_grt.odb $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(DRT_SCRIPTS) \
+	$$(call update_stamp,$$@,$(1)/5_1_grt.odb $(SDC_$(LP_BASE_$(1))) $(SDC_FILES_$(1)) $(FLOW_COMMON) $(DRT_SCRIPTS) \
 	  $(LP_INPUTS_$(1)),$(FLOW_THREADS_$(LP_BASE_$(1))))
 
 $(1)/5_route.odb $(1)/5_route.def &: $(1)/5_route.stamp
@@ -178,7 +204,7 @@ $(1)/5_route.odb $(1)/5_route.def &: $(1)/5_route.stamp
 	  [ -n "$$$$violations" ] || { rm -f $(1)/5_route.odb; exit 1; }
 
 $(1)/5_3_eco.stamp: FORCE | $(1)/5_route.odb
-	$$(call update_stamp,$$@,$(1)/5_route.odb $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(ECO_SCRIPTS) \
+	$$(call update_stamp,$$@,$(1)/5_route.odb $(SDC_$(LP_BASE_$(1))) $(SDC_FILES_$(1)) $(FLOW_COMMON) $(ECO_SCRIPTS) \
 	  $(LP_INPUTS_$(1)),$(FLOW_THREADS_$(LP_BASE_$(1))))
 
 $(1)/5_3_eco.odb $(1)/5_3_eco.def &: $(1)/5_3_eco.stamp
@@ -192,7 +218,7 @@ $(1)/5_3_eco.odb $(1)/5_3_eco.def &: $(1)/5_3_eco.stamp
 	  [ "$$$$violations" = 0 ] || { rm -f $(1)/5_3_eco.odb; exit 1; }
 
 $(1)/6_final.stamp: FORCE | $(1)/5_3_eco.odb
-	$$(call update_stamp,$$@,$(1)/5_3_eco.odb $(SDC_$(LP_BASE_$(1))) $(FLOW_COMMON) $(FINAL_SCRIPTS) \
+	$$(call update_stamp,$$@,$(1)/5_3_eco.odb $(SDC_$(LP_BASE_$(1))) $(SDC_FILES_$(1)) $(FLOW_COMMON) $(FINAL_SCRIPTS) \
 	  $(LP_INPUTS_$(1)),$(FLOW_THREADS_$(LP_BASE_$(1))))
 
 $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v &: $(1)/6_final.stamp
@@ -266,7 +292,7 @@ $(BUILD)/$(1)/spare_plan.tcl: $(SPARE_START_$(1)).def flow/spare_grid.py $(LP_SP
 
 $(BUILD)/$(1)/spare.stamp: FORCE | $(SPARE_START_$(1)).odb $(BUILD)/$(1)/spare_plan.tcl $(2)
 	$$(call update_stamp,$$@,$(SPARE_START_$(1)).odb $(BUILD)/$(1)/spare_plan.tcl $(2) \
-	  $(SDC_$(SPARE_BASE_$(1))) $(FLOW_COMMON) flow/spare.tcl flow/timing.tcl $(LP_SPARE_CLUSTER_$(1)), \
+	  $(SDC_$(SPARE_BASE_$(1))) $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/spare.tcl flow/timing.tcl $(LP_SPARE_CLUSTER_$(1)), \
 	  $(FLOW_THREADS_$(SPARE_BASE_$(1))))
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/spare.stamp

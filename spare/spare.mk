@@ -38,6 +38,7 @@ spare_libs_$(SPARE_LANE) = $(call flow_libs_plc_lane,$(1))
 spare_libs_$(SPARE_TOP)  = $(LIBS_$(1)) $(SPARE_LANE_BUILD)/plc_lane_$(1).lib
 
 spare_env = $(call flow_env,$(SPARE_BASE_$(1))) BUILD_DIR=$(BUILD)/$(1) \
+            $(if $(SDC_FILE_$(1)),SDC_FILE=$(SDC_FILE_$(1))) \
             FLOW_LEFS="$(FLOW_LEFS_$(1))" \
             FLOW_LIBS_SS="$(call spare_libs_$(1),SS)" \
             FLOW_LIBS_TT="$(call spare_libs_$(1),TT)" \
@@ -68,7 +69,7 @@ $(BUILD)/$(1)/spare_plan.tcl: $(SPARE_START_$(1)).def flow/spare_grid.py $(SPARE
 
 $(BUILD)/$(1)/spare.stamp: FORCE | $(SPARE_START_$(1)).odb $(BUILD)/$(1)/spare_plan.tcl $(2)
 	$$(call update_stamp,$$@,$(SPARE_START_$(1)).odb $(BUILD)/$(1)/spare_plan.tcl $(2) \
-	  $(SDC_$(SPARE_BASE_$(1))) $(FLOW_COMMON) $(SPARE_SCRIPTS),$(FLOW_THREADS_$(SPARE_BASE_$(1))))
+	  $(SDC_$(SPARE_BASE_$(1))) $(SDC_FILES_$(1)) $(FLOW_COMMON) $(SPARE_SCRIPTS),$(FLOW_THREADS_$(SPARE_BASE_$(1))))
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/spare.stamp
 	@echo "spare clusters of $(1): $(BUILD)/$(1)/spare.log, $(BUILD)/$(1)/reports/spare.rpt"
@@ -96,7 +97,7 @@ LAST_NETLIST_$(SPARE_TOP)  := $(SPARE_TOP_BUILD)/6_final.v
 
 define spare_views
 $(BUILD)/$(1)/views.stamp: FORCE | $(BUILD)/$(1)/6_final.odb
-	$$(call update_stamp,$$@,$(BUILD)/$(1)/6_final.odb $(SDC_$(SPARE_BASE_$(1))) $(FLOW_COMMON) flow/views.tcl \
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/6_final.odb $(SDC_$(SPARE_BASE_$(1))) $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/views.tcl \
 	  $$(wildcard $(BUILD)/$(1)/6_final_SS.spef),6_final)
 
 $(2) &: $(BUILD)/$(1)/views.stamp
