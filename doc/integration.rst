@@ -29,8 +29,13 @@ holds one chunk per tile and starts at ``HEAD_BASE``. The pool starts at
    Region       Size in 64-bit words                 Alignment
    ===========  ===================================  =========================================
    Head         ``256 * LANES * 2**CHUNK_LOG2``      ``2**CHUNK_LOG2`` words
-   Pool         software's choice                    ``2**CHUNK_LOG2`` words
+   Pool         the lists' chunks plus               ``2**CHUNK_LOG2`` words
+                ``4 * LANES`` chunks
    ===========  ===================================  =========================================
+
+Each lane keeps up to four granted chunks in hand (``CHUNK_POOL_DEPTH``), so
+up to ``4 * LANES`` chunks of a frame are granted and never written. They
+count in ``CNT_CHUNKS`` (Interface Specification, section 4.8).
 
 Each word address is written at most once per frame, and the write ports may
 deliver words in any order, so the L2 need not order writes between ports.
@@ -41,8 +46,12 @@ deliver words in any order, so the L2 need not order writes between ports.
 A frame is run as follows.
 
 #. Write ``HEAD_BASE``, ``POOL_BASE``, ``POOL_LIMIT`` and ``CHUNK_LOG2``.
-#. Write ``CTRL.CLEAR``. The configuration is copied when the CLEAR is
-   issued, so later register writes do not disturb the frame.
+#. Write ``CTRL.CLEAR``. The configuration is copied when the CLEAR's drain
+   ends (Interface Specification, section 4.3), 36 edges of ``clk`` after
+   the write on an idle frame and later with traffic, so the configuration
+   registers must keep the frame's values until then. A ``STATUS`` read
+   accepted after the CLEAR's write that returns BUSY 0 shows that the copy
+   has been made.
 #. Let the binner send the frame's primitives.
 #. Write ``CTRL.FLUSH`` once the binner has sent the last primitive, and
    wait for ``STATUS.FLUSH_DONE`` or the flush-done interrupt.
@@ -124,7 +133,9 @@ The chip must meet the following conditions.
    held low for at least four rising edges of ``clk``, by which every
    control output holds its reset value.
 #. A later ``rst_n`` pulse acts if one rising edge of ``clk`` samples it low.
-   The block stretches it internally, whatever its length.
+   The block stretches it internally, whatever its length. A pulse that no
+   rising edge samples low acts as ``axil_rst_n`` alone: the register side
+   and ``axil_aresetn`` are reset, and the frame and the counters run on.
 #. ``bin_ready`` stays low until the logic of every lane has left reset, so
    the binner needs no reset sequence of its own beyond the valid/ready
    handshake.

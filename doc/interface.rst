@@ -16,8 +16,12 @@ function, so it is revision 2 as well. Revision 3 is release 1.3, made by
 ECO 2 in the metal layers of release 1.2: it adds the status bit
 ``STATUS.STALLED`` and reads 3 as the version in ``ID``, and keeps all that
 revision 2 does (section 5.2). Release 1.4 is revision 3 again, built anew
-with the register files' clocks gated (section 6.1). Where this document
-does not name a revision, it holds for all three.
+with the register files' clocks gated (section 6.1). It also differs from
+releases 1.0 to 1.3 in ``STATUS.BUSY`` (section 5) and in the release of
+``axil_aresetn`` after a short core reset (section 2.3), where those releases
+can read BUSY 0 with a word in flight or release one ``axil_aclk`` edge
+early. Where this document does not name a revision or release, it holds for
+all of them.
 
 1 Conventions
 =============
@@ -75,9 +79,16 @@ whose latency matches the block's mean insertion delay at every corner
 
 A primitive is transferred when ``bin_valid`` and ``bin_ready`` are both high.
 ``bin_ready`` comes straight from a register. It is low during a core reset,
-while no frame is open, while ``CTRL.ENABLE`` is 0, and while the block
-cannot take a further primitive. ``bin_valid`` may be asserted at any time and
-the binner may change its payload while ``bin_ready`` is low.
+while no frame is open, while ``CTRL.ENABLE`` is 0, while a command waits or
+runs, and while the block cannot take a further primitive. ``bin_valid`` may
+be asserted at any time and the binner may change its payload while
+``bin_ready`` is low.
+
+``CTRL.ENABLE`` acts on ``bin_ready`` alone, and CLEAR and FLUSH act whatever
+its value. A write reaches the port with a delay: a primitive can still be
+transferred up to two rising edges of ``clk`` after the edge that accepts a
+CLEAR or FLUSH write, and up to one after the edge that accepts a write of
+ENABLE 0. Such primitives belong to the frame before the command.
 
 The rectangle is inclusive and given in tiles. A primitive whose rectangle
 has ``x_min > x_max`` or ``y_min > y_max`` is accepted, issues no record and
@@ -90,7 +101,8 @@ is counted in ``CNT_PRIMS`` only. Tiles of the rectangle outside the bin grid
 Each of the four write ports carries one 64-bit word and its word address.
 A word is transferred when ``wrN_valid`` and ``wrN_ready`` are both high.
 ``wrN_valid``, ``wrN_addr`` and ``wrN_data`` are held while ``wrN_ready`` is
-low. ``wrN_ready`` may be low for any number of cycles.
+low. ``wrN_ready`` may be low for any number of cycles. A port held not
+ready stops only its own words, and the other ports go on.
 
 Each L2 word address is written at most once per frame. Words of one frame
 leave on any port and in any order, and the order of words across ports is
@@ -103,7 +115,8 @@ every word of the frame has been transferred.
 The AXI4-Lite slave runs on ``axil_clk``, which the block forwards to the
 master as ``axil_aclk``. ``axil_aresetn`` is the slave's own reset, low while
 either reset input is low and for at least two ``axil_aclk`` rising edges
-after the core reset sequence has ended in the top and every lane. The master
+after the core reset sequence has ended in the top and every lane, however
+short the ``rst_n`` pulse (Top-Level Microarchitecture, section 10). The master
 must be held in reset while ``axil_aresetn`` is low, so that no transfer is
 outstanding across a reset of the block.
 
@@ -113,9 +126,11 @@ While ``axil_aresetn`` is low, ``axil_awready``, ``axil_wready``,
 The slave accepts a write when ``axil_awvalid`` and ``axil_wvalid`` are both
 high; the address and data channels may arrive in either order and are then
 held by the master. ``axil_awready`` and ``axil_wready`` rise together for
-one cycle, and ``axil_bvalid`` follows and is held until ``axil_bready``.
-A read is accepted when ``axil_arvalid`` is high and no read response is
-pending, and ``axil_rvalid`` follows and is held until ``axil_rready``. One
+one cycle, and ``axil_bvalid`` rises at the edge that accepts the write and
+is held until ``axil_bready``. A read is accepted when ``axil_arvalid`` is
+high and no read response is pending. ``axil_rvalid`` rises at the edge that
+accepts the read and is held until ``axil_rready``, and ``axil_rdata`` holds
+the registers as sampled at that edge. One
 write and one read can be accepted in the same cycle. If both name the same
 register, the read returns the value before the write. The low two address
 bits are ignored. ``axil_wstrb`` selects the bytes written in read-write
@@ -139,7 +154,9 @@ given below.
                                  core reset is synchronised, stretched to at least 16 cycles and
                                  pipelined to every lane. ``axil_aclk`` stops while it is held.
                                  After it ends no frame is open and every register holds its reset
-                                 value.
+                                 value. A pulse that no rising edge of ``clk`` samples low acts as
+                                 ``axil_rst_n`` alone: the register side and ``axil_aresetn`` are
+                                 reset, and the frame and the counters run on.
    ``axil_rst_n`` low alone      Resets the AXI4-Lite interface and registers. A frame in progress
                                  continues on the configuration it copied at its CLEAR, and the
                                  counters keep counting. A command or interrupt event that has not
@@ -200,7 +217,8 @@ independently of each other.
 -----------------------
 
 A frame begins with CLEAR and ends with FLUSH. A CLEAR written to ``CTRL``
-stops the binner port, waits until every record issued so far has been
+stops the binner port, finishes every primitive already accepted, waits
+until every record issued so far has been
 processed, every chunk request answered and every word written, then copies
 ``HEAD_BASE``, ``POOL_BASE``, ``POOL_LIMIT`` and ``CHUNK_LOG2``, restarts the
 chunk allocator, clears the counters and sends CLEAR to every lane. The frame
@@ -209,8 +227,9 @@ each lane's chunk pool and invalidates each lane's dictionary before the
 first record of the new frame is encoded. A CLEAR while a frame is open
 abandons that frame's lists.
 
-A FLUSH written to ``CTRL`` while a frame is open stops the binner port
-after the primitive in progress, sends FLUSH to every lane, and sets
+A FLUSH written to ``CTRL`` while a frame is open stops the binner port,
+finishes every primitive already accepted (the one waiting in the input
+buffer included, as CLEAR does), sends FLUSH to every lane, and sets
 ``STATUS.FLUSH_DONE`` once every lane has written the end of every list and
 every word of the frame has left the write ports. The frame is closed from
 then on. A FLUSH while no frame is open is ignored. A command written while
@@ -357,6 +376,11 @@ so the discarded word may also take whole codes of earlier records with it. Whic
 first depends on timing, but every overflowed list is a prefix of the list
 that an unlimited pool would give, and every other list is unchanged.
 
+Each lane keeps up to ``CHUNK_POOL_DEPTH`` (4) granted chunks in hand and
+requests a new one after each use, so up to ``4 * LANES`` granted chunks stay
+unused at the end of a frame. They count in ``CNT_CHUNKS``. A pool that must
+not overflow holds the chunks of the lists plus ``4 * LANES``.
+
 ``STATUS.POOL_EMPTY`` is set at the first denial of a frame and
 ``STATUS.OVERFLOW`` at the first overflow. Neither stops the flow of records
 or commands, so the block never deadlocks on an exhausted pool.
@@ -405,9 +429,44 @@ A lane makes no chunk request before its first CLEAR. It prefetches
 pool holds that many chunks, before any list needs one.
 
 ``STATUS.BUSY`` is high while a command is waiting or in progress, or while
-any record or word is in flight. ``STATUS.FLUSH_DONE`` is set when a FLUSH
-completes and cleared by the next CLEAR. ``POOL_EMPTY`` and ``OVERFLOW`` are
-cleared by CLEAR.
+any record or word is in flight. It is high in a read of ``STATUS`` accepted
+at the first ``axil_aclk`` edge after the edge that accepts a CLEAR or FLUSH
+write, and falls only after the drain conditions of Top-Level
+Microarchitecture section 7 have held for 32 cycles in a row, so BUSY 0
+after a CLEAR shows that the CLEAR has copied the configuration and sent its
+CLEAR to every lane. After a core reset with nothing in flight it reads 0.
+``STATUS.FLUSH_DONE`` is set when a FLUSH completes and cleared by the next
+CLEAR. BUSY falls one rising edge of ``clk`` after FLUSH_DONE is set, so the
+first read that returns FLUSH_DONE 1 may still return BUSY 1. ``POOL_EMPTY``
+and ``OVERFLOW`` are cleared by CLEAR. ``FRAME_OPEN`` is set when a CLEAR
+opens the frame and cleared when a FLUSH closes it. A CLEAR that abandons an
+open frame leaves it at 1 through the drain and into the new frame.
+
+A count reaches its register a fixed number of rising edges of ``clk`` after
+the event, so a read accepted at edge *k* returns the events counted up to
+the edge given below. Every counter is exact once ``FLUSH_DONE`` is set. R
+is the number of rows, ceil(``LANES`` / 2).
+
+.. table:: Counter latency
+
+   ===============  ==========================================  ==========================
+   Counter          Event at edge *e*                           Counted in reads from edge
+   ===============  ==========================================  ==========================
+   ``CNT_PRIMS``    a transfer on the binner port               *e* + 2
+   ``CNT_RECORDS``  a window issued by the expander             *e* + 2
+   ``CNT_CLIPPED``  a window issued by the expander             *e* + 2
+   ``CNT_WORDS``    a transfer on a write port                  *e* + 4 + R
+   ``CNT_CHUNKS``   a grant of the chunk allocator              *e* + 4 + R
+   ``CNT_DROPPED``  a ``stat_drop`` pulse of a lane in row *r*  *e* + 4 + *r*
+   ``CNT_STALLS``   a stall cycle that ends at edge *e*         *e* + 2
+   ===============  ==========================================  ==========================
+
+The expander issues the first window of a primitive one edge after its
+transfer when nothing holds it (Top-Level Microarchitecture, section 2.3),
+so ``CNT_RECORDS`` takes the records of a one-window primitive in reads from
+three edges after the transfer. A write-port transfer counts from edge
+*e* + 8 with eight lanes and *e* + 6 with four. The grant is the allocator's
+answer register of Top-Level Microarchitecture, section 6.
 
 Each ``IRQ_STATUS`` bit is set by its event (the rise of the matching
 ``STATUS`` bit) and cleared by writing 1. If an event and a clearing write
@@ -441,7 +500,7 @@ The cycles counted are exactly these:
   configuration, like the other counters. That cycle and every earlier one
   are not counted; the next cycle is the first counted. With
   ``CTRL.ENABLE`` at 1 and no further command written, ``bin_ready`` rises
-  at the third rising edge of ``clk`` after the copying cycle ends, so a
+  at the second rising edge of ``clk`` after the copying cycle ends, so a
   binner that holds ``bin_valid`` high through a CLEAR has exactly two
   cycles counted before the first transfer of the new frame.
 - The count of a cycle reaches the register two rising edges of ``clk``
@@ -497,8 +556,9 @@ Its relation to ``CNT_STALLS``:
   command pending), the copying cycle ends a fixed number of rising edges
   of ``clk`` after the edge that accepts the CLEAR's write, the same for
   every CLEAR written in those conditions with the same configuration. With
-  eight lanes the distance is 36 edges, as measured in the revision 3
-  testbench runs, which take it from one CLEAR and rely on it for the next.
+  eight lanes and with four the distance is 36 edges, as measured in the
+  revision 3 testbench runs, which take it from one CLEAR and rely on it for
+  the next.
   The distance was measured, not derived from the RTL's stages, and a
   frame with traffic in flight lengthens it by the drain time.
 - Around a core reset: no cycle in which the binner port is held in reset

@@ -353,8 +353,15 @@ before any lane can ask for a chunk of the new frame.
            lane have held for 32 cycles, then set ``FLUSH_DONE``.
    ======  ==================================================================
 
-``STATUS.BUSY`` is high while a command waits or runs, or while the drain
-conditions do not hold. ``POOL_EMPTY`` is set by the first denial and
+``STATUS.BUSY`` is high from the first core cycle after a command's write,
+while a command waits or runs, and until the drain conditions of the CLEAR
+sequence have held for 32 cycles in a row, as a drain waits for them. A word
+that has left its lane but not yet reached its word buffer, or whose arrival
+the north end's idle flag has not yet reported at the south end, is covered
+by that filter. The idle flag's pipeline reads busy for a few cycles after a
+core reset, so the filter starts only once the flag has first read idle, and
+BUSY reads 0 after a reset with nothing in flight. ``POOL_EMPTY`` is set by
+the first denial and
 ``OVERFLOW`` by the first ``stat_overflow`` pulse of a frame. The rise of
 ``FLUSH_DONE``, ``POOL_EMPTY`` or ``OVERFLOW`` sets its ``IRQ_STATUS`` bit.
 
@@ -365,7 +372,10 @@ The AXI4-Lite slave runs on ``axil_clk``. ``axil_awready`` and ``axil_wready``
 rise together for one cycle in the cycle after ``axil_awvalid`` and
 ``axil_wvalid`` are both seen with no write response pending, and the write
 takes effect at the edge that completes the handshake. ``axil_arready`` rises
-likewise for a read with no read response pending. A read samples the
+likewise for a read with no read response pending. A response counts as
+pending up to the edge at which the master takes it, so ``axil_awready``
+(``axil_arready``) rises at the earliest in the second cycle after that edge.
+A read samples the
 registers at its handshake edge, so a read and a write of one register at the
 same edge return the old value. A write to a read-only register is answered
 ``OKAY`` and has no effect. ``CHUNK_LOG2`` reads back as written, and the
@@ -414,22 +424,25 @@ the stretched reset itself. The top's own logic takes a copy delayed as far
 as the logic of row 3, one at the south end and one at the north end, so it
 leaves reset at the same edge as the farthest lanes and no credit, word or
 request from before the reset survives. The table counts edges from E, the
-first ``clk`` edge that samples ``rst_n`` high, and was checked in a
-simulation of the top.
+first ``clk`` edge that samples ``rst_n`` high, for R = ceil(``LANES`` / 2)
+rows, and was checked in a simulation of the top with eight lanes.
 
 .. table:: Release of the core reset
 
-   =========  ==============================================================
-   Edge       Event
-   =========  ==============================================================
-   E + 1      synchronised reset released
-   E + 18     stretched reset released, row 0 lanes' ``rst_n`` high (row r
-              at E + 18 + r)
-   E + 19     row 0 lanes' logic leaves reset (row r at E + 19 + r)
-   E + 22     row 3 lanes' logic and top logic leave reset, divider starts
-   E + 24     first ``axil_clk`` edge
-   E + 26     ``axil_aresetn`` high (second ``axil_clk`` edge)
-   =========  ==============================================================
+   ==========  ==============================================================
+   Edge        Event
+   ==========  ==============================================================
+   E + 1       synchronised reset released
+   E + 18      stretched reset released, row 0 lanes' ``rst_n`` high (row r
+               at E + 18 + r)
+   E + 19      row 0 lanes' logic leaves reset (row r at E + 19 + r)
+   E + 18 + R  last row's lanes' logic and top logic leave reset, divider
+               starts (E + 22 with eight lanes, E + 20 with four)
+   E + 20 + R  first ``axil_clk`` edge (E + 24 with eight lanes, E + 22 with
+               four)
+   E + 22 + R  ``axil_aresetn`` high after the second ``axil_clk`` edge (E + 26
+               with eight lanes, E + 24 with four)
+   ==========  ==============================================================
 
 When ``rst_n`` falls, the first edge that samples it low is F. The
 synchronised reset is low after F + 1. Every stage of the stretcher and of
@@ -455,9 +468,12 @@ scan. Either reset input low clears them at once, without a clock. They
 release ``axil_aresetn`` two ``axil_clk`` edges after both inputs are high and
 the top logic has left reset. The top's ready signal must be high at both
 of these edges. If it is low at the second, the reset stays asserted and the
-two edges are counted again. This matters after a ``rst_n`` pulse of one
-cycle, when the ready signal can still be high at one ``axil_clk`` edge
-before the core reset has reached the top. While it is low, ``axil_awready``,
+two edges are counted again. After a ``rst_n`` pulse of one or two cycles
+the ready signal can still be high at one ``axil_clk`` edge before the core
+reset has reached the top, and ``axil_clk`` then stops for the whole core
+reset. The ready signal therefore also clears the first stage while it is
+low, so that a sample taken before the core reset reached the top does not
+count as the first edge. While ``axil_aresetn`` is low, ``axil_awready``,
 ``axil_wready``, ``axil_bvalid``, ``axil_arready``, ``axil_rvalid`` and
 ``axil_irq`` are forced low by gates after their registers, because
 ``axil_clk`` is stopped during a core reset and the registers cannot clear.
@@ -465,6 +481,17 @@ An AXI4-Lite reset alone clears the registers, drops a command or interrupt
 event that has not yet reached the core or the register, and leaves the
 frame, the counters and the core's copy of the configuration as they are.
 While it is asserted the core takes ``CTRL.ENABLE`` as 1, its reset value.
+
+The register side and the core take the AXI4-Lite reset only through a
+two-stage synchroniser on ``clk`` (``u_axil_reset_core``), so that each of
+their registers sees it at a clock edge and takes either the old or the new
+value. Only the masked outputs and ``axil_aresetn`` follow the asynchronous
+assertion. The register side therefore enters and leaves reset two ``clk``
+edges after ``axil_aresetn``, which no transfer can see, since the master
+may assert a valid only after it has sampled ``axil_aresetn`` high. The
+top's constraints bound only the synchroniser inputs from the reset ports
+and leave every other path from them unconstrained, so that any such path
+shows in timing.
 
 Every functional register of the top has a synchronous reset or none. The
 data registers of the spine, the buffers and the configuration copies have
@@ -488,3 +515,8 @@ top's own chains, and finds them by the name ``u_scan_pipe``.
 
 Bits 4 x ``LANES`` to 4 x ``LANES`` + 3 belong to the top's own four chains,
 which are stitched in the layout. Their ``scan_out`` bits are 0 in the RTL.
+
+Shift loads every register with chain data, so the functional invariants
+that the RTL's assertions check do not hold in mode ``shift`` or in the
+capture cycles after it. Every assertion of the top and the lane stops at an
+edge with ``scan_en`` high and is armed again by the next reset.
