@@ -375,6 +375,8 @@ ci:
 	$(MAKE) flow-gate-lp || status=1; \
 	$(MAKE) check-spare-distance-$(LP_LANE) check-spare-distance-$(LP_TOP) || status=1; \
 	$(MAKE) check-gate-test-enable self-test-gate-test-enable || status=1; \
+	$(MAKE) check-reset-paths self-test-reset-paths || status=1; \
+	$(MAKE) test-lp-repair self-test-lp-repair || status=1; \
 	$(MAKE) test-lp || status=1; \
 	wait; \
 	$(call ci_judge,$(foreach level,$(LP_LANE) $(LP_TOP),$(level)_early)); \

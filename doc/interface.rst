@@ -431,7 +431,8 @@ pool holds that many chunks, before any list needs one.
 ``STATUS.BUSY`` is high while a command is waiting or in progress, or while
 any record or word is in flight. It is high in a read of ``STATUS`` accepted
 at the first ``axil_aclk`` edge after the edge that accepts a CLEAR or FLUSH
-write, and falls only after the drain conditions of Top-Level
+write, and in reads accepted from two rising edges of ``clk`` after a
+binner transfer, and falls only after the drain conditions of Top-Level
 Microarchitecture section 7 have held for 32 cycles in a row, so BUSY 0
 after a CLEAR shows that the CLEAR has copied the configuration and sent its
 CLEAR to every lane. After a core reset with nothing in flight it reads 0.

@@ -487,9 +487,9 @@ two-stage synchroniser on ``clk`` (``u_axil_reset_core``), so that each of
 their registers sees it at a clock edge and takes either the old or the new
 value. Only the masked outputs and ``axil_aresetn`` follow the asynchronous
 assertion. The register side therefore enters and leaves reset two ``clk``
-edges after ``axil_aresetn``, which no transfer can see, since the master
-may assert a valid only after it has sampled ``axil_aresetn`` high. The
-top's constraints bound only the synchroniser inputs from the reset ports
+edges after ``axil_aresetn``, so an access whose valid is high from the
+first ``axil_aclk`` edge after the release is taken one ``axil_aclk`` cycle
+later than in releases 1.0 to 1.3. The top's constraints bound only the synchroniser inputs from the reset ports
 and leave every other path from them unconstrained, so that any such path
 shows in timing.
 

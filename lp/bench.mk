@@ -222,7 +222,9 @@ lp-mutants: $(foreach mutant,unchanged $(LP_MUTANTS) $(LP_SURVIVORS),$(LP_MUTANT
 # settings. The units:
 #   lane         register files as boxes compared at their pins
 #   lane_models  register files as logic, from the proof models
-#   top          the lane as a box
+#   top          the lane as a box, from the RTL before its repair, which
+#                changes the top's function (STATUS.BUSY and the AXI4-Lite
+#                reset's path into the core)
 #   sram_128x64  one memory wrapper with its model, under the access rule
 #   sram_64x64   of the gates (see the proof harness below)
 LP_EQUIV       := lp/equiv
@@ -230,7 +232,7 @@ LP_EQUIV_UNITS := lane lane_models top sram_128x64 sram_64x64
 LP_PROOF_MODELS := tb/proof_models/fakeregfile_128x64.v tb/proof_models/fakeregfile_64x64.v
 
 LP_LANE_SOURCES   := $(call json_files,designs/plc_lane_lp.json)
-LP_TOP_SOURCES    := $(LP_RTL_FILES)
+LP_TOP_SOURCES    := $(patsubst $(LP_RTL_DIR)/%,$(LP_RTL14_DIR)/%,$(LP_RTL_FILES))
 REV3_LANE_SOURCES := $(patsubst rtl/%,$(ECO2_RTL_DIR)/%,$(SOURCES_plc_lane))
 REV3_TOP_SOURCES  := $(ECO2_RTL_FILES)
 
@@ -358,7 +360,7 @@ EQUIV_BUDGET_S_$(LP_EQUIV)/lane_models := 1800
 # copy of the synthesis stages. The verdict is kept, passed or not, and is
 # made again when the netlist, the revision 3 RTL or the recipe changes.
 # The target fails on any unit that was not proved.
-$(BUILD)/$(LP_EQUIV)/%/synth/1_synth.v: $(LP_RTL_DONE) $(ECO2_RTL_DONE)
+$(BUILD)/$(LP_EQUIV)/%/synth/1_synth.v: $(LP_RTL_DONE) $(LP_RTL14_DONE) $(ECO2_RTL_DONE)
 	$(call synthesize,$(LP_EQUIV)/$*/synth)
 
 $(BUILD)/$(LP_EQUIV)/%/verdict.txt: $(BUILD)/$(LP_EQUIV)/%/synth/1_synth.v $(ECO2_RTL_DONE) tools/tools.mk

@@ -368,3 +368,5 @@ lp-lane: $(LP_LANE_BUILD)/6_final.gds $(LP_LANE_VIEWS) $(LP_LANE_BUILD)/scan_cha
 lp-top: $(LP_TOP_BUILD)/6_final.gds $(LP_TOP_VIEWS) $(LP_TOP_BUILD)/scan_chains.txt
 lp: lp-lane lp-top
 lp-gates: $(LP_GATE_REPORTS)
+
+include lp/repair.mk
