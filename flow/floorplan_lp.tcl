@@ -51,6 +51,7 @@ if {$level eq "plc_lane"} {
   source $flow_dir/macros_lane.tcl
 } else {
   source $flow_dir/lanes_top.tcl
+  source $flow_dir/channels_top.tcl
 }
 
 # ----------------------------------------------------------------------------

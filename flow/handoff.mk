@@ -15,8 +15,8 @@ HANDOFF_DIR     ?= $(BUILD)/handoff_1_0
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
-HANDOFF_SDC_DIR_plc_lane ?= constraints
-HANDOFF_SDC_DIR_plc_top  ?= constraints
+HANDOFF_SDC_plc_lane ?= constraints/plc_lane_MODE.sdc
+HANDOFF_SDC_plc_top  ?= constraints/plc_top_MODE.sdc
 
 # Set for a release with spare cells, whose lists are handed off too
 HANDOFF_SPARES  ?=
@@ -63,7 +63,7 @@ handoff_spefs   = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/6_final_$(co
 handoff_entries = $(foreach pair,$(handoff_copies),$(lastword $(subst :, ,$(pair)))=copy=$(firstword $(subst :, ,$(pair)))) \
                   $(foreach name,$(handoff_written),$(name)=flow/handoff_views.tcl=$(call handoff_join, \
                     $(BUILD)/$(1)/6_final.odb \
-                    $(if $(filter %.sdc,$(name)),$(handoff_spefs) $(HANDOFF_SDC_DIR_$(1))/$(name)) \
+                    $(if $(filter %.sdc,$(name)),$(handoff_spefs) $(subst MODE,$(patsubst $(1)_%.sdc,%,$(name)),$(HANDOFF_SDC_$(1)))) \
                     $(if $(filter %.lib,$(name)),$(BUILD)/$(1)/6_final_$(patsubst $(1)_%.lib,%,$(name)).spef \
                       $(HANDOFF_DIR)/$(1)/$(1)_func.sdc)))
 
@@ -111,7 +111,7 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc): \
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/inputs.stamp
 	@mkdir -p $$(dir $$@) $(HANDOFF_WORK)/$(1)
 	@echo "hand-off SDC of $(1), $$*: $(HANDOFF_WORK)/$(1)/$$*_sdc.log"
-	@HANDOFF_VIEW=sdc HANDOFF_OUTPUT=$$@ HANDOFF_SDC=$(HANDOFF_SDC_DIR_$(1))/$(1)_$$*.sdc \
+	@HANDOFF_VIEW=sdc HANDOFF_OUTPUT=$$@ HANDOFF_SDC=$(subst MODE,$$*,$(HANDOFF_SDC_$(1))) \
 	  $(call handoff_run,$(1)) > $(HANDOFF_WORK)/$(1)/$$*_sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/$$*_sdc.log; rm -f $$@; exit 1; }
 

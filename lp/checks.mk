@@ -27,7 +27,7 @@ LP_VIEW_ARGS = BUILD=$(LP_VIEW) SOURCES_plc_lane="$(SOURCES_$(LP_LANE))" SOURCES
                LANE_VIEW_SOURCES="$(LP_LANE_BUILD)/6_final.odb $(SDC_plc_lane) $(FLOW_COMMON) \
                  flow/views.tcl $(LP_LANE_BUILD)/6_final_SS.spef" \
                LANE_VIEW_SETTINGS=6_final \
-               TOP_SDC=constraints/lp/plc_top_MODE.sdc HANDOFF_SDC_DIR_plc_top=constraints/lp
+               TOP_SDC=constraints/lp_top_MODE.sdc HANDOFF_SDC_plc_top=constraints/lp_top_MODE.sdc
 
 # -----------------------------------------------------------------------------
 # Own checks
@@ -71,7 +71,7 @@ self-test-gate-test-enable: $(LP_LANE_BUILD)/6_final.v
 # stages reach the core through logic, and passes only if it fails there on
 # the intake and command registers.
 LP_RESET_DIR := $(LP_BUILD)/reset_paths
-LP_RESET_SDC := constraints/lp/plc_top_func.sdc
+LP_RESET_SDC := constraints/lp_top_func.sdc
 
 reset_paths = @mkdir -p $(LP_RESET_DIR) && RESET_LIBERTY="$(LIBS_SS) $(2)" RESET_NETLISTS=$(1) \
                 RESET_SDC=$(LP_RESET_SDC) RESET_OUT=$(LP_RESET_DIR)/$(3).txt \

@@ -57,11 +57,11 @@ LP_TOP_BUILD  := $(BUILD)/$(LP_TOP)
 TOP_$(LP_LANE)        := plc_lane
 TOP_$(LP_TOP)         := plc_top
 SYNTH_SDC_$(LP_LANE)  := constraints/plc_lane_func.sdc
-SYNTH_SDC_$(LP_TOP)   := constraints/lp/plc_top_func.sdc
+SYNTH_SDC_$(LP_TOP)   := constraints/lp_top_func.sdc
 SOURCES_$(LP_LANE)    := $(call json_files,designs/plc_lane_lp.json)
 SOURCES_$(LP_TOP)     := $(call json_files,designs/plc_top_lp.json)
 SDC_$(LP_LANE)        := $(SDC_plc_lane)
-SDC_$(LP_TOP)         := $(SDC_plc_top) $(wildcard constraints/lp/*.sdc)
+SDC_$(LP_TOP)         := $(SDC_plc_top) $(wildcard constraints/lp_*.sdc)
 MACRO_LIBS_$(LP_LANE) := $(MACRO_LIBS_plc_lane)
 MACRO_LEFS_$(LP_LANE) := $(MACRO_LEFS_plc_lane)
 BLACKBOXES_$(LP_TOP)  := $(BLACKBOXES_plc_top)
@@ -94,11 +94,11 @@ LP_TOP_VIEWS  := $(LP_TOP_BUILD)/plc_top.lef \
 
 # The repaired top reads constraints of its own, which bound the reset
 # ports' paths only up to the synchroniser inputs
-LP_TOP_SDC                  := constraints/lp/plc_top_func.sdc
+LP_TOP_SDC                  := constraints/lp_top_func.sdc
 SDC_FILE_$(LP_TOP_FLOW)     := $(LP_TOP_SDC)
 SDC_FILE_$(LP_TOP)          := $(LP_TOP_SDC)
-SDC_FILES_$(LP_TOP_FLOW)    := $(wildcard constraints/lp/*.sdc)
-SDC_FILES_$(LP_TOP)         := $(wildcard constraints/lp/*.sdc)
+SDC_FILES_$(LP_TOP_FLOW)    := $(wildcard constraints/lp_*.sdc)
+SDC_FILES_$(LP_TOP)         := $(wildcard constraints/lp_*.sdc)
 
 LP_BASE_$(LP_LANE_FLOW)     := plc_lane
 LP_BASE_$(LP_TOP_FLOW)      := plc_top
@@ -127,7 +127,7 @@ lp_run = $(call flow_run,$(LP_BASE_$(1)))
 # files' clock gates, and its clock tree hangs them on the early macro tree.
 LP_FLOORPLAN_COMMON         := flow/floorplan_lp.tcl flow/pins.py flow/scan_swap.tcl flow/taps_short_rows.tcl
 LP_FLOORPLAN_$(LP_LANE_FLOW) := $(LP_FLOORPLAN_COMMON) flow/macros_lane.tcl flow/pdn_lane.tcl flow/rf_gates.tcl
-LP_FLOORPLAN_$(LP_TOP_FLOW)  := $(LP_FLOORPLAN_COMMON) flow/lanes_top.tcl flow/pdn_top.tcl
+LP_FLOORPLAN_$(LP_TOP_FLOW)  := $(LP_FLOORPLAN_COMMON) flow/lanes_top.tcl flow/channels_top.tcl flow/pdn_top.tcl
 LP_CTS_$(LP_LANE_FLOW)       := flow/cts_gated.tcl flow/timing.tcl flow/gated_clocks_off.tcl flow/gated_tree.tcl
 LP_CTS_$(LP_TOP_FLOW)        := $(CTS_SCRIPTS)
 LP_CTS_SCRIPT_$(LP_LANE_FLOW) := flow/cts_gated.tcl

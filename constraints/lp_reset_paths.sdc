@@ -1,5 +1,5 @@
 # =============================================================================
-# reset_paths.sdc : reset exceptions of the repaired gated-clock top
+# lp_reset_paths.sdc : reset exceptions of the repaired gated-clock top
 # =============================================================================
 
 # The bound applies only where a reset port is meant to arrive, so that a
