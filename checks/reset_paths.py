@@ -13,6 +13,7 @@ PORTS = ("rst_n", "axil_rst_n")
 def read_report(path):
     counts = {}
     bounded = []
+    masked = []
     unconstrained = []
     with open(path) as report:
         for number, line in enumerate(report, 1):
@@ -21,6 +22,8 @@ def read_report(path):
                 counts[fields[1]] = int(fields[2])
             elif len(fields) == 4 and fields[0] == "bounded" and fields[1] in PORTS:
                 bounded.append((fields[1], fields[2], float(fields[3])))
+            elif len(fields) == 3 and fields[0] == "masked" and fields[1] in PORTS:
+                masked.append((fields[1], fields[2]))
             elif len(fields) == 3 and fields[0] == "unconstrained" and fields[1] in PORTS:
                 unconstrained.append((fields[1], fields[2]))
             else:
@@ -29,10 +32,10 @@ def read_report(path):
     if missing:
         sys.exit(f"reset_paths: {path} has no paths section for {', '.join(missing)}")
     for port in PORTS:
-        found = sum(1 for entry in bounded + unconstrained if entry[0] == port)
+        found = sum(1 for entry in bounded + masked + unconstrained if entry[0] == port)
         if found != counts[port] or found == 0:
             sys.exit(f"reset_paths: {path}: {port} lists {found} paths of {counts[port]}")
-    return bounded, unconstrained
+    return bounded, masked, unconstrained
 
 
 def main():
@@ -42,13 +45,12 @@ def main():
                         help="self-test: pass only if unconstrained endpoints match every pattern")
     args = parser.parse_args()
 
-    bounded, unconstrained = read_report(args.report)
+    bounded, masked, unconstrained = read_report(args.report)
     worst = min(slack for _, _, slack in bounded) if bounded else None
     for port, pin in unconstrained[:20]:
         print(f"unconstrained path from {port} to {pin}")
-    print(f"reset paths: {len(bounded)} bounded (worst slack {worst:.1f} ps), "
-          f"{len(unconstrained)} unconstrained" if worst is not None else
-          f"reset paths: none bounded, {len(unconstrained)} unconstrained")
+    bound = f"{len(bounded)} bounded (worst slack {worst:.1f} ps)" if worst is not None else "none bounded"
+    print(f"reset paths: {bound}, {len(masked)} to masked outputs, {len(unconstrained)} unconstrained")
 
     if args.expect_unconstrained:
         for pattern in args.expect_unconstrained:

@@ -37,6 +37,12 @@ set_input_delay 0 -clock clk [get_ports {rst_n axil_rst_n}]
 # Paths from each reset port
 # ----------------------------------------------------------------------------
 
+# The reset-masked outputs that the constraints list
+set masked {}
+foreach port $reset_outputs {
+  lappend masked [get_full_name $port]
+}
+
 set report [open $::env(RESET_OUT).partial w]
 foreach port {rst_n axil_rst_n} {
   set ends [find_timing_paths -from [get_ports $port] -group_path_count 1000000 \
@@ -46,6 +52,8 @@ foreach port {rst_n axil_rst_n} {
     set pin [get_full_name [$end pin]]
     if {[$end is_path_delay]} {
       puts $report "bounded $port $pin [format %.1f [expr {[$end slack] * 1e12}]]"
+    } elseif {[lsearch -exact $masked $pin] >= 0} {
+      puts $report "masked $port $pin"
     } else {
       puts $report "unconstrained $port $pin"
     }

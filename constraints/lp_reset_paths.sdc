@@ -24,12 +24,12 @@ set reset_sync_pins [get_pins {u_core_reset.u_sync.g_sync.stage1*/D
 # -----------------------------------------------------------------------------
 
 # axil_aresetn and the handshake and interrupt outputs fall as soon as
-# either reset is asserted, because the port must be quiet in reset. They
-# rise again only from registers on axil_clk, so the asynchronous fall has
-# no timing relationship with any clock.
+# either reset is asserted, because the port must be quiet in reset, and
+# rise again only from registers on axil_clk. Timing traces no path through
+# the reset stages' set and clear arcs, so these outputs get no exception.
+# The reset path check times those arcs and takes them by this list.
 set reset_outputs [get_ports {axil_aresetn axil_awready axil_wready axil_bvalid
                               axil_arready axil_rvalid axil_irq}]
-set_false_path -from $resets -to $reset_outputs
 
 # -----------------------------------------------------------------------------
 # Bound
