@@ -299,8 +299,10 @@ CI_DIR := $(BUILD)/ci
 # check by role, the metal-only check, equivalence before routing and after,
 # the revision 3 bench on the revision 2 RTL and the revision 3 mutants.
 # Last, the gated-clock lane and top are built through routing, and their
-# early runs go beside the locked bench on the patched RTL against revision 3
-# and the spare distance check of both levels. The flow gate judges every
+# early runs go beside the locked bench on the repaired RTL against revision
+# 3, the repair's own bench and its self-test on the RTL before the repair,
+# the reset path check of the top with its self-test, the gate test enable
+# check and the spare distance check of both levels. The flow gate judges every
 # routed level beside that level's early run, each later level through the
 # view folder of its own checks. The function checks of the 1.0 top and the
 # ECO 1 top (RTL revisions 1 and 2, locked and unchanged since their

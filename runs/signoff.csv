@@ -24,7 +24,7 @@ plc_lane_lp,excepted_endpoints,0
 plc_lane_lp,exceptions,1
 plc_lane_lp,hold_slack_ns,0.001867
 plc_lane_lp,period_ns,0.69
-plc_lane_lp,power_mw,31.9088
+plc_lane_lp,power_mw,31.4578
 plc_lane_lp,setup_slack_ns,0.004422
 plc_lane_lp,synth_cells,19807
 plc_lane_lp,timed_endpoints,32890
