@@ -162,6 +162,11 @@ A record of each decision stands beside this table.
    LT1    top    spare stage      +3.0        0               +5.0         0         0          8,858.2       ``lp_layout.rst``
    LW1    lane   lever, grt       -           -               -            -         -          -             ``lp_layout.rst``
    LW2    lane   lever, grt       -           -               -            -         -          -             ``lp_layout.rst``
+   B2     top    spare plan       -7.7        -8.1            +5.0         0         0          8,690.3       ``lp_repair.rst``
+   B3     top    placement        -           -               -            -         -          -             ``lp_repair.rst``
+   B4     top    spare stage      -34.2       -837.5          +5.1         0         0          8,834.1       ``lp_repair.rst``
+   B5     top    spare stage      +4.6        0               +4.2         0         0          8,844.7       ``lp_repair.rst``
+   B6     top    spare stage      +3.1        0               +4.5         0         0          8,795.2       ``lp_repair.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,

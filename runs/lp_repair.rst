@@ -1,0 +1,120 @@
+==================================================
+Run record: Repair of Release 1.4 and its New Top
+==================================================
+
+1 Defects and repair
+====================
+
+Four defects of the release 1.4 RTL were mended by a fourth RTL patch,
+``lp/rtl_fix.patch``, on the release 1.4 RTL. The earlier releases keep
+their RTL and patches.
+
+.. table:: Defects and repair
+
+   ==  =========================================  ===============================================
+   #   Defect                                     Repair
+   ==  =========================================  ===============================================
+   1   The AXI4-Lite reset stage's asynchronous   A two-stage synchroniser on ``clk``
+       output reached ``enable_core``, the CLEAR  (``u_axil_reset_core``) gives the register side
+       and FLUSH requests and every register of   and the core the reset. Only ``axil_aresetn`` and
+       the register side through logic            the masked AXI4-Lite outputs follow the
+                                                  asynchronous assertion
+   2   After a one- or two-edge ``rst_n`` pulse   The ready signal also clears the first stage
+       on an ``axil_aclk`` edge, a stale sample   while it is low
+       of the ready signal counted as the first
+       release edge (E + 24, not E + 26)
+   3   ``STATUS.BUSY`` read 0 with a word on its  BUSY also takes the requests themselves and
+       way north, and one ``axil_aclk`` edge      stays high until the drain conditions have held
+       late after a command write                 for 32 cycles, the filter starting once the
+                                                  north idle flag first reads idle after a reset
+   4   The design's assertions fired in mode      Each assertion stops at an edge with
+       ``shift``                                  ``scan_en`` high until the next reset
+   ==  =========================================  ===============================================
+
+The register side now enters and leaves reset two ``clk`` edges after
+``axil_aresetn``. The repair's own bench (``runs/lp_repair_bench.rst``)
+shows that the first access after a reset is taken one ``axil_aclk`` cycle
+later than before, which the locked bench accepts in all 12 runs.
+
+2 Constraints and the reset path check
+======================================
+
+The common top constraints bounded every path from ``rst_n`` and
+``axil_rst_n`` by one core period and took them off hold. Written from the
+ports alone, the bound also covered the paths through the asynchronous set
+of the AXI4-Lite reset stage into the core, so no check saw them. The
+repaired top reads ``constraints/lp_top_func.sdc`` and ``lp_top_shift.sdc``,
+which set ``reset_paths_narrow`` before the common file and add
+``lp_reset_paths.sdc``: the bound runs only to the five synchroniser input
+pins. The earlier tops read the common file as before; their layouts were
+rebuilt on it with the same GDS sums (run B2).
+
+A first version also made the seven reset-masked AXI4-Lite outputs false
+paths from the reset ports. The sign-off subset S2 (``--only
+exceptions,constrained,sdc,crossings`` on B5, 35 minutes) failed it: the
+exception matched no path in any mode, because timing traces no path
+through the reset stages' set and clear arcs. The outputs now keep only a
+named list in the constraints, which the own check reads, and S2 passed
+``constrained``, ``sdc`` and ``crossings``.
+
+OpenSTA times no path through a preset or clear arc by default, so the
+own check ``make check-reset-paths`` (``checks/reset_paths.tcl`` and
+``checks/reset_paths.py``) turns those arcs on, gives the reset ports a
+clocked arrival and lists every path from them. A path that ends anywhere
+but at a pin that the exceptions name fails the check.
+
+.. table:: Reset path check
+
+   =====  ==========================================  ========================  =============
+   Run    Netlist, with the repaired top's SDC        Paths                     Verdict
+   =====  ==========================================  ========================  =============
+   RP1    1.3 top, final (self-test)                  11 bounded, 306 other     fails, as the
+                                                      (``u_regs``, intake and   self-test
+                                                      command registers)        requires
+   RP2    repaired top, synthesis                     13 bounded, 0 other       passes
+   RP3    repaired top, final (B6)                    13 bounded (worst slack   passes
+                                                      379.1 ps), 14 to masked
+                                                      outputs, 0 other
+   =====  ==========================================  ========================  =============
+
+3 Layout of the repaired top
+============================
+
+The lane's netlist is the same as in release 1.4, since the lane's part of
+the repair changes assertions alone, and its layout was not redone (GDS
+``32f25ef4``). The top was laid out anew on the same floorplan.
+
+.. table:: Layout runs of the repaired top
+
+   =====  ===============================================  ==============  ==========  =================
+   Run    Change                                           Setup SS (ps)   Hold FF     Spares
+   =====  ===============================================  ==============  ==========  =================
+   B2     repaired RTL, common SDC in synthesis            -7.7            +5.0        71 cells out of
+                                                                                       reach (62.2 um)
+   B3     hard blockages over the lane channels            placement fails on the channels' tap cells
+   B4     soft blockages, SDC from ``constraints/lp/``      -34.2           +5.1        worst 29.9 um
+   B5     soft blockages, SDC beside the common files      +4.6            +4.2        worst 29.9 um
+   B6     as B5, no exception on the masked outputs         +3.1            +4.5        worst 29.9 um
+   =====  ===============================================  ==============  ==========  =================
+
+In B2 the placer and the resizer put 11 cells (clock buffers, an inverter
+and a repair buffer) into the 10 um channels between lanes stacked one
+above the other. The spare plan keeps clusters out of those channels, so
+the grid point at column 4, row 5 lost its window and the planner left 71
+cells out of reach. ``flow/channels_top.tcl`` lays a soft placement
+blockage over each of the six channels of the gated-clock top, and B5 has
+no cell in any of them. In B4 the repaired top had been synthesized with no
+clock, because synthesis reads an SDC only in its own folder and the
+sign-off helper's, and ``constraints/lp/plc_top_func.sdc`` could not source
+the common file. Its worst path, ``bin_rect[2]`` to
+``u_expander.x_edge[3]``, missed by 34.2 ps. With the files beside the
+common ones (B5) synthesis is timed again (worst slack -1.7 ps before
+layout).
+
+The flow's figures of B6, the layout that is signed off, are setup +3.1 ps
+at SS and hold +4.5 ps at FF on extracted wires, no global-route overflow
+and no router violation, with 45 spare clusters (855 cells) and GDS
+``2bc4bea2``. Synthesis gave -20.3 ps before layout in B6 against -1.7 ps
+in B5, for the same RTL, after the exception on the outputs was dropped. No ECO script of release 1.4 became unneeded:
+the lane's flavour swap (``lp/lane_eco.tsv``) still makes its final
+database, and the top has none.
