@@ -519,4 +519,6 @@ which are stitched in the layout. Their ``scan_out`` bits are 0 in the RTL.
 Shift loads every register with chain data, so the functional invariants
 that the RTL's assertions check do not hold in mode ``shift`` or in the
 capture cycles after it. Every assertion of the top and the lane stops at an
-edge with ``scan_en`` high and is armed again by the next reset.
+edge with ``scan_en`` high and is armed again by the next reset, at its
+fourth edge, since a power-up state can pulse the reset pipeline for up to
+three edges.

@@ -86,16 +86,15 @@ the repair changes assertions alone, and its layout was not redone (GDS
 
 .. table:: Layout runs of the repaired top
 
-   =====  ===============================================  ==============  ==========  =================
-   Run    Change                                           Setup SS (ps)   Hold FF     Spares
-   =====  ===============================================  ==============  ==========  =================
-   B2     repaired RTL, common SDC in synthesis            -7.7            +5.0        71 cells out of
-                                                                                       reach (62.2 um)
-   B3     hard blockages over the lane channels            placement fails on the channels' tap cells
-   B4     soft blockages, SDC from ``constraints/lp/``      -34.2           +5.1        worst 29.9 um
-   B5     soft blockages, SDC beside the common files      +4.6            +4.2        worst 29.9 um
-   B6     as B5, no exception on the masked outputs         +3.1            +4.5        worst 29.9 um
-   =====  ===============================================  ==============  ==========  =================
+   ===  ===========================================  =============  ============  ==========================================
+   Run  Change                                       Setup SS (ps)  Hold FF (ps)  Spares
+   ===  ===========================================  =============  ============  ==========================================
+   B2   repaired RTL, common SDC in synthesis        -7.7           +5.0          71 cells out of reach (62.2 um)
+   B3   hard blockages over the lane channels        -              -             placement fails on the channels' tap cells
+   B4   soft blockages, SDC in ``constraints/lp/``   -34.2          +5.1          worst 29.9 um
+   B5   soft blockages, SDC beside the common files  +4.6           +4.2          worst 29.9 um
+   B6   as B5, no exception on the masked outputs    +3.1           +4.5          worst 29.9 um
+   ===  ===========================================  =============  ============  ==========================================
 
 In B2 the placer and the resizer put 11 cells (clock buffers, an inverter
 and a repair buffer) into the 10 um channels between lanes stacked one
@@ -118,3 +117,84 @@ and no router violation, with 45 spare clusters (855 cells) and GDS
 in B5, for the same RTL, after the exception on the outputs was dropped. No ECO script of release 1.4 became unneeded:
 the lane's flavour swap (``lp/lane_eco.tsv``) still makes its final
 database, and the top has none.
+
+4 Sign-off
+==========
+
+The lane was signed off on the repaired RTL in G4: SIGNOFF OPEN, 28 passed,
+``mutants`` open on the pending list as in G2. Its layout is that of G2.
+
+The first sign-off of the repaired top, G5 (on B6), failed ``gatesim`` on
+all 12 runs of seed 2 (seed 1 passed), each at 2 ns:
+
+.. code-block:: text
+
+   FAIL  gatesim      12 of 24 items passed, 951 s
+     fail final/test=smoke: fails from seed2: %Error: plc_lane_chunk_pool.sv:137:
+     Assertion failed in plc_tb.dut.u_u_lane_4.u_chunk_pool.a_answer_expected
+
+Gate simulation starts from a random state. The core reset pipeline held
+random bits for its first edges and handed lane 4 a one-edge reset before
+the real reset arrived. The lane's checks armed on that edge, and the top's
+random chunk answer register, not yet reset, then fired
+``a_answer_expected``. The checks armed at the first edge with their reset
+asserted, which such a pulse satisfies. The pipeline's random bits reach a
+lane for at most three edges, while the real core reset holds every lane's
+and the top's reset for at least 17 and the lane bench holds the lane's for
+8, so the checks now arm at the fourth edge in a row. The netlists are
+unchanged (B7), G5 was stopped before its end, and the lane was signed off
+again.
+
+S3, ``--only gatesim`` on the repaired top with the new arming, passed
+24 of 24. G6 signed off the lane again (SIGNOFF OPEN, 28 passed,
+``mutants`` pending, setup +4.4 ps, hold +1.9 ps, 31.46 mW). G7 signed off
+the top (B6):
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 3478 s
+   FAIL  electrical   12 of 13 items passed, 3474 s
+     fail port_buffers: 3 ports meet logic with no buffer or pad between:
+     axil_arready, axil_bvalid, axil_rvalid
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL plc_top_lp (not signed off): 28 passed; failed: electrical; open: levels
+
+The three outputs are the ones that the reset masks (``x & port_reset_n``).
+The flow buffers every input port at placement but leaves the outputs to
+electrical repair, which put a buffer before these three in the first
+build and none in B6, where the AND gates drive the 10 fF port load within
+their limits. The item went on the pending list after G7. The fix, a
+buffer on every logic-driven output in the placement stage of the
+gated-clock top and a new layout and sign-off, did not fit the session.
+
+.. table:: Sign-off of the repaired release
+
+   ==========================  =================  =============  ===============
+   Figure                      Repaired (G6, G7)  First build    Limit or goal
+                                                  (G2, G3)
+   ==========================  =================  =============  ===============
+   Lane setup, hold            +4.4, +1.9 ps      +4.4, +1.9 ps  >= 0
+   Top setup, hold             +8.6, +4.5 ps      +8.5, +3.4 ps  >= 0
+   Lane power                  31.46 mW           31.91 mW       <= 52.2 mW
+   Block power                 272.14 mW          275.81 mW      <= 430.2 mW
+   Register files of a lane    24.61 mW           24.98 mW       recorded
+   Top static drop             1.122 %            0.80 %         <= 2.0 %
+   ==========================  =================  =============  ===============
+
+The power of both levels falls a little because the bench's CLEAR and FLUSH
+polls now wait out the BUSY filter, with the blocks idle.
+
+5 Own checks
+============
+
+``make -k lp-checks`` (C3) on the signed-off builds passed every check but
+two. The lane's static drop with the register files at the stated power
+reads 1.026% against 1.0% at ``early_macro_north``, as in the first build
+(1.029% in C2). Flat timing of the block misses setup at SS by 0.6 ps from
+``g_port[2].u_port.wr_addr[36]`` to the port ``wr2_addr[36]``, where
+sign-off's timing of the top passed with +8.6 ps; the difference between
+the two was not looked into. The reset path check passed (13 bounded, 14
+to masked outputs), the top's static drop at stated power reads 1.161%
+against 2.0%, the block's clock skew 86.4 ps, hold cells 2.04% and SLVT
+10.40%, and the spare distance by role 27.2 um in the lane and 27.9 um in
+the top.

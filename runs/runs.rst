@@ -337,5 +337,14 @@ with the release bars in a clean checkout of commit ``7c765dc`` (exit 0 in
 beside G3 and a DRC run). RL1 is the release run of 1.4 on commit ``4b9ce95``: every level built
 with the released GDS sums and the 1.4 sums of the project build, the lane
 SIGNOFF FAIL on its pending mutant item alone, the top SIGNOFF FAIL on
-``levels`` alone (30 passed), the own checks as in C2, exit 2 in 8,521 s.
-
+``levels`` alone (30 passed), the own checks as in C2, exit 2 in 8,521 s. B2 to B6 are the layouts of
+the repaired gated-clock top (``lp_repair.rst``): B2 failed the spare plan
+with 71 cells out of reach, B3 placement on hard channel blockages, B4 was
+synthesized without a clock, B5 and B6 closed, and B6 is signed off. S2
+(``--only exceptions,constrained,sdc,crossings`` on B5) and S3 (``--only
+gatesim`` on B6) are sign-off subsets. G4 and G6 are sign-off runs of the
+gated-clock lane on the repaired RTL (SIGNOFF OPEN, mutants pending), G5 a
+run of the repaired top stopped after ``gatesim`` failed, and G7 the
+repaired top's run (SIGNOFF FAIL on ``electrical``, ``port_buffers``, with
+``levels`` open). R15 is ``.ci/run`` on a clean checkout of commit
+``ebd21dd`` (passed in 3,161 s, beside G6 and G7).

@@ -11,20 +11,22 @@ register-file macros in each lane (80 in all).
 ![plc_top, routed](doc/images/plc_top.png)
 
 **Status: release 1.4 (gated register-file clocks, `plc_lane_lp` and
-`plc_top_lp`) is commit `4b9ce95`.** Its release run RL1, `make signoff
-SIGNOFF_FLAGS=--release` in a clean checkout with empty build and home
-folders, made every level with the GDS sums of the project build (the six
-earlier ones as released) and exited 2 after 8,521 s: the lane's sign-off
-failed on its pending mutant item alone, which the release bars refuse, the
-top's on `levels` alone (the lane's run failed), and the own checks passed
-but the lane's static drop at the stated register-file power. Neither 1.4 level is SIGNOFF
-PASS: the lane is SIGNOFF OPEN (G2) with its mutant score on the pending
-list, and the top SIGNOFF OPEN (G3) only because the lane's run is open.
-Both power goals are met: 31.9 mW against 52.2 mW a lane, 275.8 mW
-against 430.2 mW for the block. The saving rests on the register files'
-typical-only views, which charge a disabled clock edge in full, so silicon
-would save less. CI run R13 passed on `b15a0bd`. Releases 1.3 (`93705f2`),
-1.2 (`c6e5225`), 1.1 (`7bd4b2f`) and 1.0 (`8003b2a`) stay as released; no
+`plc_top_lp`) with its repair is commit `ebd21dd`.** The repair mends four
+defects of the first 1.4 build (commit `4b9ce95`): the AXI4-Lite reset
+reached the core through logic, `axil_aresetn` rose one `axil_aclk` edge
+early after a short `rst_n` pulse, `STATUS.BUSY` had two holes, and the
+design's assertions fired in mode `shift`. The lane's netlist and layout are
+unchanged; the top is a new layout. Neither 1.4 level is SIGNOFF PASS: the
+lane is SIGNOFF OPEN (G6) with its mutant score on the pending list, and the
+top SIGNOFF FAIL (G7) on `electrical` alone, three reset-masked AXI4-Lite
+outputs without a port buffer, now on the pending list, with `levels` open
+through the lane. Both power goals are met: 31.5 mW against 52.2 mW a lane,
+272.1 mW against 430.2 mW for the block. The saving rests on the register
+files' typical-only views, which charge a disabled clock edge in full, so
+silicon would save less. CI run R15 passed on `ebd21dd` in 3,161 s, beside
+sign-off runs, against an aim of 30 minutes. Releases 1.3 (`93705f2`), 1.2
+(`c6e5225`), 1.1 (`7bd4b2f`) and 1.0 (`8003b2a`) stay as released, with the
+defects above where they apply (Interface Specification, introduction); no
 release is tagged. Figures that rest on the register files' typical-only
 views are estimates. The tools are given in `tools/README.rst`.
 
@@ -32,19 +34,18 @@ views are estimates. The tools are given in `tools/README.rst`.
 
 | Item | Content |
 |---|---|
-| Commit | `4b9ce95`, the commit of run RL1; the later commits change documents and run records, and the label that `make handoff` gives its power tables (the release run does not make the hand-off) |
-| Release run | RL1: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of `4b9ce95`, empty build and home folders, from 18:55 UTC: all levels built in 22 minutes with the eight GDS sums below; exit 2 in 8,521 s; lane SIGNOFF FAIL, 29 passed, failed `mutants` (its pending item, refused by the release bars); top SIGNOFF FAIL, 30 passed, failed `levels` (the lane's run); own checks as C2, the lane's static drop at stated power failing at 1.029% |
-| Function | revision 3 unchanged; the third RTL patch `lp/rtl.patch` puts every register file's `rclk` and `wclk` behind its own `ICGx4` gate (20 a lane), enabled from registers, with `scan_en` as test enable, and issues no state read for a record whose tile the forwarding paths serve (Interface Specification, section 6.1; Lane Microarchitecture, sections 2.3 and 10.1) |
-| Gated-clock lane | SIGNOFF OPEN, 28 passed, mutants open on the pending list (G2, `--record`); setup +4.4 ps, hold +1.9 ps |
-| Gated-clock top | SIGNOFF OPEN, 29 passed, `levels` open because the lane's run is open (G3, `--record`); setup +8.5 ps, hold +3.4 ps |
-| Power, workload at TT | lane 31.9 mW (goal 52.2, 1.3: 87.0); block 275.8 mW (goal 430.2, 1.3: 717.0), each lane at its own run's 31.91 mW by sign-off's link (G2, G3) |
-| Standard-cell power | lane 6.928 mW (1.3: 7.587, 8.7% less); top's own 20.535 mW (1.3: 21.004, 2.2% less); the aim of 10% less is missed at both |
-| Pending list | `plc_lane_lp:mutants:all` (25 of 30 caught; two survivors change only power) and the 1.3 tool item `plc_top_eco2:frozen:layer/M1` |
-| Bench | the locked bench passes all 12 runs on the patched RTL with every printed line and the figures of revision 3 (8,000 records and 4,000 words a kcycle, latency 5; LV1) |
-| Own checks | every 1.3 own check on both levels passes but one: the lane's static drop at the stated register-file power, 1.029% against 1.0% (C2) |
-| Hand-off | `make handoff` (H1) writes `build/handoff/` from both 1.4 levels with `power_breakdown.rst`; `make handoff-1.3` gives the 1.3 set |
-| GDS | gated-clock lane `32f25ef4...0d19`, top `b1dc0b12...f575`, the same in the project build (G2, G3) and in RL1; lane `15bfbf14...`, 1.0 top `782a7daf...`, ECO top `597e26f9...`, lane with spares `d5d1a9b6...`, top with spares `516f0360...` and ECO 2 top `80dccccc...` as released (RL1) |
-| Run records | `runs/power.rst` (analysis of 1.3 and section 10 for 1.4), `runs/lp_layout.rst`, `runs/lp_bench.rst`, `runs/lp_signoff.rst` |
+| Commit | `ebd21dd`, the repaired release; the later commits change documents and run records. The first 1.4 build is commit `4b9ce95` (release run RL1) |
+| Function | revision 3; the third RTL patch `lp/rtl.patch` puts every register file's `rclk` and `wclk` behind its own `ICGx4` gate (20 a lane), enabled from registers, with `scan_en` as test enable, and issues no state read for a record whose tile the forwarding paths serve (Interface Specification, section 6.1; Lane Microarchitecture, sections 2.3 and 10.1). The fourth, `lp/rtl_fix.patch`, is the repair below |
+| Gated-clock lane | SIGNOFF OPEN, 28 passed, mutants open on the pending list (G6, `--record`, on the final repaired RTL; G4 on its first version gave the same); setup +4.4 ps, hold +1.9 ps, as in G2, since the layout is unchanged |
+| Gated-clock top | repaired layout B6: SIGNOFF FAIL, 28 passed, failed `electrical` (`port_buffers`: `axil_arready`, `axil_bvalid` and `axil_rvalid` driven straight by their masking gates), `levels` open because the lane's run is open (G7, `--record`); setup +8.6 ps, hold +4.5 ps; the `electrical` item is on the pending list since G7 |
+| Power, workload at TT | lane 31.5 mW (goal 52.2, 1.3: 87.0); block 272.1 mW (goal 430.2, 1.3: 717.0), each lane at its own run's 31.46 mW by sign-off's link (G6, G7) |
+| Standard-cell power | lane 6.846 mW (1.3: 7.587, 9.8% less); top's own 20.475 mW (1.3: 21.004, 2.5% less); the aim of 10% less is missed at both (G6, G7, power less the register files or the lanes) |
+| Pending list | `plc_lane_lp:mutants:all` (25 of 30 caught; two survivors change only power), `plc_top_lp:electrical:port_buffers` (G7) and the 1.3 tool item `plc_top_eco2:frozen:layer/M1` |
+| Bench | the locked bench passes all 12 runs on the repaired RTL with the figures of revision 3 (8,000 records and 4,000 words a kcycle, latency 5), and on the RTL before the repair with every line of revision 3 (T2); the repair's own bench passes 12 runs and each of its defect tests fails before the repair (LB3 to LB5) |
+| Own checks | every 1.3 own check and the reset path check on both levels pass but two (C3): the lane's static drop at the stated register-file power, 1.026% against 1.0%, and flat timing at SS, setup -0.6 ps on `wr2_addr[36]` of the top |
+| Hand-off | `make handoff` writes `build/handoff/` from both 1.4 levels with `power_breakdown.rst` (run H1 on the first build; not run on the repaired top); `make handoff-1.3` gives the 1.3 set |
+| GDS | gated-clock lane `32f25ef4...`, repaired top `2bc4bea2...` (B6, G7); first 1.4 top `b1dc0b12...` (RL1); lane `15bfbf14...`, 1.0 top `782a7daf...`, ECO top `597e26f9...`, lane with spares `d5d1a9b6...`, top with spares `516f0360...` and ECO 2 top `80dccccc...` as released, also when rebuilt on the changed common constraints (B2) |
+| Run records | `runs/lp_repair.rst`, `runs/lp_repair_bench.rst`, `runs/ci_flow_gate.rst`; for the first build `runs/power.rst` (section 10), `runs/lp_layout.rst`, `runs/lp_bench.rst`, `runs/lp_signoff.rst` |
 
 Each register file's clock pins now see an edge only in a cycle that may
 access it: a state macro's read clock on the issue stage's valid, operation
@@ -61,43 +62,89 @@ scripted flavour swap on the routed lane (`lp/lane_eco.tsv`).
 
 ![plc_top_lp, routed](doc/images/plc_top_lp.png)
 
-The table gives the figures of sign-off runs G2 and G3 and own-check run C2
-on the builds of commit `ecc8106`, which later commits leave unchanged,
-against release 1.3 (W6, W11, C15).
+### Repair of release 1.4
 
-| Target | Limit | 1.4 | 1.3 | Run |
-|---|---|---|---|---|
-| Lane power | <= 52.2 mW | 31.9 mW | 87.0 mW | G2 |
-| Block power | <= 430.2 mW | 275.8 mW | 717.0 mW | G3 |
-| Register files of a lane | recorded | 24.98 mW | 79.41 mW | G2 |
-| Lane setup, hold | >= 0 | +4.4, +1.9 ps | +5.7, +1.9 ps | G2 |
-| Top setup, hold | >= 0 | +8.5, +3.4 ps | +3.9, +3.7 ps | G3 |
-| Flat timing | >= 0 | setup +2.7 ps (SS), hold +1.4 ps (FF) | +1.8, +1.4 ps | C2 |
-| Gate enables, setup at SS | >= 0 | +0.4 ps placed, +36.2 ps routed (flow) | n/a | LL9 |
-| Register-file pins, transition at SS, hold at FF | <= 227 ps, >= 0 | 76.8 ps, +14.3 ps (flow) | n/a | LL9 |
-| Clock skew, block | <= 120 ps | 90.1 ps | | C2 |
-| Hold cells, SLVT | < 7%, <= 35% | block 2.10%, 10.04% | 2.10%, 11.47% | C2 |
-| Spare distance by role | <= 30 um | lane 27.2 um, top 27.5 um | 28.8 um | C2 |
-| Static drop, Liberty power | <= 1.0%, 2.0% | lane 0.84%, top 0.80% | | G2, G3 |
-| Static drop, stated register-file power | <= 1.0%, 2.0% | lane 1.029% (fails), top 0.842% | | C2 |
-| Outline, pins, pin order | as 1.3 | unchanged | | G2, G3 (`frozen`) |
-| Mutants | bars of the limits | lane 25 of 30 (pending), top passes | | G2, G3 |
+Four defects of the first 1.4 build were mended by the fourth RTL patch,
+`lp/rtl_fix.patch` (`runs/lp_repair.rst`). Each has a test that fails on
+the RTL before the repair and passes after it, or for the first, which no
+zero-delay simulation shows, a check on the narrowed constraints that fails
+on the earlier top.
+
+| Defect | Repair | Test |
+|---|---|---|
+| The AXI4-Lite reset stage's asynchronous output reached `enable_core`, the CLEAR and FLUSH requests and every register of the register side through logic, and the constraints' blanket bound from the reset ports hid it | the register side and the core take that reset through a two-stage synchroniser on `clk` (`u_axil_reset_core`); the repaired top's constraints bound the reset ports only up to the synchroniser inputs (`constraints/lp_*.sdc`) | `make check-reset-paths`: 0 other paths on the repaired top, 306 on the 1.3 top (its self-test) |
+| `axil_aresetn` rose one `axil_aclk` edge early after a one- or two-edge `rst_n` pulse | the top's ready signal also clears the first reset stage while it is low | `reset_pulse` of the repair's bench |
+| `STATUS.BUSY` read 0 with a word on its way north and in the first read after a command write | BUSY takes the requests and waits for the drain conditions to hold 32 cycles | `busy_record`, `busy_command`, and the guard `busy_reset` |
+| The design's assertions fired in mode `shift` | every assertion stops at an edge with `scan_en` high until the next reset, and arms at its fourth edge, since a power-up state pulsed a lane's reset for one edge in the top's gate simulation (G5) | `scan_shift`, `scan_armed`; sign-off's `gatesim` (S3, G7) |
+
+The repair changes what a user sees in three ways, which the documents
+state: BUSY stays high for 32 cycles after the last traffic, so the locked
+bench's lines after a BUSY poll move (its figures do not); the register
+side leaves reset two `clk` edges after `axil_aresetn`, so a first access
+is taken one `axil_aclk` cycle later than before; and the Interface
+Specification names where releases 1.0 to 1.3 differ. The lane's part of
+the repair changes assertions alone, so its netlist and layout are those of
+the first build. The top was laid out anew (B6) with soft placement
+blockages over the channels between stacked lanes, since the first repaired
+layout put cells there that no spare cluster reached. No ECO script became
+unneeded: the lane's flavour swap still runs, and the top has none.
+
+The table gives the figures of sign-off runs G6 and G7 and own-check run C3
+on the builds of commit `ebd21dd` (lane layout of the first build, top
+layout B6), against the first 1.4 build (G2, G3, C2) and release 1.3 (W6,
+W11, C15).
+
+| Target | Limit | 1.4 repaired | 1.4 first build | 1.3 | Run |
+|---|---|---|---|---|---|
+| Lane power | <= 52.2 mW | 31.5 mW | 31.9 mW | 87.0 mW | G6 |
+| Block power | <= 430.2 mW | 272.1 mW | 275.8 mW | 717.0 mW | G7 |
+| Register files of a lane | recorded | 24.61 mW | 24.98 mW | 79.41 mW | G6 |
+| Lane setup, hold | >= 0 | +4.4, +1.9 ps | +4.4, +1.9 ps | +5.7, +1.9 ps | G6 |
+| Top setup, hold | >= 0 | +8.6, +4.5 ps | +8.5, +3.4 ps | +3.9, +3.7 ps | G7 |
+| Top port buffers | a buffer at every switching port | 3 outputs without (fails, pending) | passed | passed | G7 |
+| Flat timing | >= 0 | setup -0.6 ps (SS, fails, `wr2_addr[36]`), hold +14.4 ps (SS) | setup +2.7 ps, hold +1.4 ps | +1.8, +1.4 ps | C3 |
+| Gate enables, setup at SS | >= 0 | as the first build (lane unchanged) | +0.4 ps placed, +36.2 ps routed (flow) | n/a | LL9 |
+| Clock skew, block | <= 120 ps | 86.4 ps | 90.1 ps | | C3 |
+| Hold cells, SLVT | < 7%, <= 35% | block 2.04%, 10.40% | 2.10%, 10.04% | 2.10%, 11.47% | C3 |
+| Spare distance by role | <= 30 um | lane 27.2 um, top 27.9 um | 27.2 um, 27.5 um | 28.8 um | C3 |
+| Static drop, Liberty power | <= 1.0%, 2.0% | lane 0.84%, top 1.12% | 0.84%, 0.80% | | G6, G7 |
+| Static drop, stated register-file power | <= 1.0%, 2.0% | lane 1.026% (fails), top 1.161% | 1.029% (fails), 0.842% | | C3 |
+| Reset paths | none but to the named pins | 0 (13 bounded, 14 to masked outputs) | n/a | 306 (self-test) | C3 |
+| Outline, pins, pin order | as 1.3 | unchanged | unchanged | | G6, G7 (`frozen`) |
+| Mutants | bars of the limits | lane 25 of 30 (pending), top passes | the same | | G6, G7 |
 
 Still open for release 1.4:
 
+- No release run (`make signoff SIGNOFF_FLAGS=--release`) and no hand-off
+  (`make handoff`) were made on the repaired release; the release run
+  cannot exit 0 while items are pending.
+- The repaired top fails sign-off's `electrical` on `port_buffers` (G7):
+  `axil_arready`, `axil_bvalid` and `axil_rvalid` are driven straight by
+  the gates that mask them in reset. The flow buffers every input port
+  and leaves outputs to electrical repair, which buffered them in the first
+  build and not in B6. The item is on the pending list; buffering each
+  logic-driven output in the placement stage, with a new layout and
+  sign-off, was not done.
 - The lane's mutant score, 25 of 30 against 26: two survivors are the
   gating's own and change only power (a gate's test enable stuck high, a
   state read issued for a forwarded record), and three survived in 1.3.
   The bench stays as locked. Because of it neither level is SIGNOFF PASS
   and the release run cannot exit 0.
+- Flat timing of the repaired block misses setup at SS by 0.6 ps on the
+  output `wr2_addr[36]` (C3), where sign-off's own timing of the top passes
+  with +8.6 ps (G7); the cause was not looked into.
 - The lane's static drop with the register files at the specification's
-  power fails, 1.029% against 1.0%, at the early macro branch's north row
+  power fails, 1.026% against 1.0% (C3; 1.029% in C2), at the early macro branch's north row
   buffer between the register files (Power Analysis, section 10.6); moving
   the row buffers toward the logic band was not done.
-- The project's equivalence proves the memory wrappers and the top equal
-  to revision 3, but not the lane: with the register files as boxes the
-  gated clock pins differ by design, and with their models the proof had no
-  answer in 30 minutes (LV11). The lane rests on the bench and mutants.
+- The project's equivalence proves the memory wrappers and the top before
+  the repair equal to revision 3 (first build, LV11), but not the lane:
+  with the register files as boxes the gated clock pins differ by design,
+  and with their models the proof had no answer in 30 minutes. The lane
+  rests on the bench and mutants. The repair changes the top's function,
+  and no proof covers the change; it rests on the locked bench, the
+  repair's bench and the reset path check. `make lp-equiv-rtl` was not run
+  again on the repair.
 - A gate's test enable tied low is seen by no locked check, since the
   bench never drives shift; the own check `make check-gate-test-enable`
   stands in.
@@ -111,10 +158,28 @@ Still open for release 1.4:
   global route (LW1, LW2) and are not in the flow.
 - The 1.2 top's cluster windows: 100 of 110 checked after LF1 and LF2; 10
   stay unchecked.
-- CI took 3,425 s in R13 beside a top sign-off and a DRC run; it was not
-  timed alone. It no longer runs the function checks of the 1.0 top and
-  the ECO 1 top, whose RTL is locked and unchanged; their release targets
-  still run them.
+- CI misses its aim of 30 minutes: R15 took 3,161 s on commit `ebd21dd`,
+  beside the sign-off runs G6 and G7 (R13 took 3,425 s on the first build);
+  it was not timed alone. The flow gate of every routed level adds about
+  34 s (CG2 to CG5), so no level is left ungated for time. CI does not run
+  the function checks of the 1.0 top and the ECO 1 top, whose RTL is
+  locked and unchanged; their release targets still run them.
+- Releases 1.0 to 1.3 keep the four defects that the repair mends, where
+  their RTL has them, and their constraints keep the blanket bound from
+  the reset ports.
+- The repair's tests: `busy_reset` passes on the RTL before the repair with
+  four lanes, so it stands as a guard with a planted fault, not as a test
+  that fails before the repair; only two assertions (one of a lane, one of
+  the top) are shown to be armed again after a shift; the runs use one
+  seed. The reset path check relies on its own clocked arrival at the
+  reset ports and on set and clear arcs, which sign-off's timing does not
+  trace, so the reset-masked outputs are named in the constraints with no
+  exception.
+- The channel blockages are soft: B6 has no cell in a channel, and the
+  spare distance check would see one that a later layout put there.
+- Synthesis of the same repaired RTL gave -1.7 ps (B5) and -20.3 ps (B6)
+  before layout, with only the exception on the masked outputs changed;
+  the layout closed either way (+4.6 and +3.1 ps).
 - The power analysis landed (commit `95d8a93`) after the first layout runs
   of the plumbing (LL1 to LL4) had started on the empty and the first
   patch.
@@ -460,7 +525,8 @@ equivalence tools, their versions and the step that each runs are given in
 | `make lane`, `make top` | layout of each level to GDS |
 | `make early` | early sign-off of each level's constraints and taps |
 | `make checks` | the project's own checks (flat timing, clocks, hold cells, Vt mix, reset, scan) |
-| `make flow-check`, `make flow-gate` | floorplan and scan targets; the flow's final reports against `signoff/pending` |
+| `make flow-check`, `make flow-gate` | floorplan and scan targets; the flow's final reports of the 1.0 levels against `signoff/pending` |
+| `make flow-gate-eco`, `make flow-gate-spare`, `make flow-gate-eco2`, `make flow-gate-lp` | the flow gate of each later release's levels through its view folder; a level's item is listed under its own name (`plc_top_lp_flow_setup`) |
 | `make equivalence` | equivalence of each level's final netlist with the RTL |
 | `make eco` | ECO 1 on the 1.0 top: patched RTL, its synthesis, the new logic's synthesis, the ECO stage and the final stage to GDS |
 | `make test-eco` | every run of the ECO's testbench in the simulator, on the patched RTL |
@@ -478,11 +544,13 @@ equivalence tools, their versions and the step that each runs are given in
 | `make spare-drc-seeds`, `make spare-drc-coverage` | further DRC draws of the top with spares, and which windows of its clusters some run checked |
 | `make signoff` | every level through 1.4 from a clean build to GDS, then sign-off of the gated-clock lane and top (`SIGNOFF_FLAGS=--release` for the release bars, `SIGNOFF_JOBS` workers, 4 by default) and every own check on them; `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases |
 | `make handoff` | release 1.4 views: GDS, LEF, Liberty, netlist, SPEF, SDC and spare list of the gated-clock lane and top, and their power breakdown; `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` give the earlier sets |
-| `make lp`, `make lp-rtl`, `make lp-synth` | the gated-clock lane and top to GDS and views; the patched revision 3 RTL; its synthesis |
-| `make test-lp`, `make lp-mutants`, `make lp-equiv-rtl` | the locked bench on the patched RTL against revision 3; the gating mutants; the equivalence of the patched RTL with revision 3 (fails on the lane, listed) |
+| `make lp`, `make lp-rtl`, `make lp-synth` | the gated-clock lane and top to GDS and views; the revision 3 RTL with the third patch and its repair; its synthesis |
+| `make test-lp`, `make lp-mutants`, `make lp-equiv-rtl` | the locked bench on the repaired RTL with the figures of revision 3, and before the repair line for line against revision 3; the gating mutants; the equivalence of the patched RTL with revision 3, the top before the repair (fails on the lane, listed) |
+| `make test-lp-repair`, `make self-test-lp-repair` | the repair's own bench with eight and four lanes on the repaired RTL, which must pass, and on the release 1.4 RTL before the repair, where each defect's test must fail for its own reason |
+| `make check-reset-paths`, `make self-test-reset-paths` | every path from `rst_n` and `axil_rst_n`, set and clear arcs timed, must end at a synchroniser input or a reset-masked output that the constraints name; the self-test runs it on the 1.3 top and must fail |
 | `make lp-checks` | every own check on the 1.4 levels, with the static drop at the stated register-file power (`check-ir-estimate-LEVEL`) and the gates' test enable (`check-gate-test-enable`) |
 | `make power-breakdown-1.3`, `make power-breakdown-1.4` | the power tables of the run record from the sign-off runs |
-| `make ci` | what CI runs on every landing: function checks of the lane, the ECO 2 top and both 1.4 levels, the layouts of every level through 1.4, early and design sign-off runs, the spare checks, equivalence and the 1.4 bench (3,425 s in run R13, beside other runs) |
+| `make ci` | what CI runs on every landing: function checks of the lane, the ECO 2 top and both 1.4 levels, the layouts of every level through 1.4, early and design sign-off runs, the flow gate of every routed level, the spare checks, equivalence, the 1.4 bench, the repair's bench and the reset path check (3,161 s in run R15, beside sign-off runs) |
 | `make eco-drc-coverage` | the DRC windows that the ECO touched and which of them the runs in `ECO_DRC_RUNS` checked |
 
 ## Documents
@@ -502,15 +570,15 @@ Budgets, the Design Review Table and the Integration Notes beside it in
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and case generator |
 | `tests/` | model tests and generated cases |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode; `lp_*.sdc` are the repaired gated-clock top's, on the common top files |
 | `flow/` | floorplan, power grid, placement, clock tree, routing and final stages |
 | `checks/` | the project's own checks beside sign-off |
-| `signoff/` | sign-off configurations, locked limits and the pending list `signoff/pending` (the tool item of the ECO 2 top and the gated-clock lane's mutants) |
+| `signoff/` | sign-off configurations, locked limits and the pending list `signoff/pending` (the tool item of the ECO 2 top, the gated-clock lane's mutants and the repaired top's port buffers) |
 | `doc/` | specification and its chapters, review table, integration notes |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything specific to the team's four tools |
 | `eco/` | ECO 1: RTL and testbench patches, the new logic, its make rules and scripts |
-| `lp/` | release 1.4: the third RTL patch, its bench runs, mutants and survivors, the lane's flavour-swap plan, make rules of the gated-clock levels and their own checks |
+| `lp/` | release 1.4: the third RTL patch and its repair (`rtl_fix.patch`), their bench runs, the repair's bench patch (`tb.patch`, `repair.mk`), mutants and survivors, the lane's flavour-swap plan, make rules of the gated-clock levels and their own checks |
 | `eco2/` | ECO 2: revision 3 RTL and testbench patches, the plan of pin changes, the mutants and make rules (its stage is `flow/eco2.tcl`) |
 | `spare/` | make rules of the spare-cell stages of release 1.2 (their scripts are in `flow/`) |
 | `designs/` | design files of the lane and of the ECO 1 and ECO 2 tops for sign-off |
