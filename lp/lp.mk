@@ -256,6 +256,32 @@ $(LP_LANE_FLOW)/7_eco.odb $(LP_LANE_FLOW)/7_eco.def &: $(LP_LANE_FLOW)/7_eco.sta
 .SECONDARY: $(LP_LANE_FLOW)/7_eco.stamp
 
 # -----------------------------------------------------------------------------
+# Output port buffers on the routed top
+# -----------------------------------------------------------------------------
+
+# Placement buffers the input ports only, and an output port whose driving
+# gate met the port's load kept no buffer. A scripted ECO on the routed top
+# puts a buffer before each output port that logic drives, before the spare
+# clusters are added (flow/port_buffers_eco.tcl).
+LP_TOP_ECO_SCRIPTS := flow/port_buffers_eco.tcl flow/timing.tcl
+
+$(LP_TOP_FLOW)/7_eco.stamp: FORCE | $(LP_TOP_FLOW)/6_final.odb
+	$(call update_stamp,$@,$(LP_TOP_FLOW)/6_final.odb $(SDC_plc_top) $(SDC_FILES_$(LP_TOP_FLOW)) $(FLOW_COMMON) \
+	  $(LP_TOP_ECO_SCRIPTS) $(LP_INPUTS_$(LP_TOP_FLOW)),$(FLOW_THREADS_plc_top))
+
+$(LP_TOP_FLOW)/7_eco.odb $(LP_TOP_FLOW)/7_eco.def &: $(LP_TOP_FLOW)/7_eco.stamp
+	@echo "output port buffers of $(LP_TOP_FLOW): $(LP_TOP_FLOW)/7_eco.log, $(LP_TOP_FLOW)/reports/7_eco.rpt"
+	@$(call lp_env,$(LP_TOP_FLOW)) START_DB=$(LP_TOP_FLOW)/6_final.odb \
+	  $(call lp_run,$(LP_TOP_FLOW)) flow/port_buffers_eco.tcl > $(LP_TOP_FLOW)/7_eco.log 2>&1 \
+	  || { tail -20 $(LP_TOP_FLOW)/7_eco.log; rm -f $(LP_TOP_FLOW)/7_eco.odb; exit 1; }
+	@sed -n 's/^summary: //p' $(LP_TOP_FLOW)/7_eco.log
+	@violations=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(LP_TOP_FLOW)/7_eco.log | tail -1); \
+	  echo "detailed route violations: $${violations:-none}"; \
+	  [ "$$violations" = 0 ] || { rm -f $(LP_TOP_FLOW)/7_eco.odb; exit 1; }
+
+.SECONDARY: $(LP_TOP_FLOW)/7_eco.stamp
+
+# -----------------------------------------------------------------------------
 # Spare clusters and views
 # -----------------------------------------------------------------------------
 
@@ -265,7 +291,7 @@ $(LP_LANE_FLOW)/7_eco.odb $(LP_LANE_FLOW)/7_eco.def &: $(LP_LANE_FLOW)/7_eco.sta
 SPARE_BASE_$(LP_LANE)  := plc_lane
 SPARE_BASE_$(LP_TOP)   := plc_top
 SPARE_START_$(LP_LANE) := $(LP_LANE_FLOW)/7_eco
-SPARE_START_$(LP_TOP)  := $(LP_TOP_FLOW)/6_final
+SPARE_START_$(LP_TOP)  := $(LP_TOP_FLOW)/7_eco
 SPARE_GRID_$(LP_LANE)  := $(SPARE_GRID_$(SPARE_LANE))
 SPARE_GRID_$(LP_TOP)   := $(SPARE_GRID_$(SPARE_TOP))
 
