@@ -116,7 +116,8 @@ and no router violation, with 45 spare clusters (855 cells) and GDS
 ``2bc4bea2``. Synthesis gave -20.3 ps before layout in B6 against -1.7 ps
 in B5, for the same RTL, after the exception on the outputs was dropped. No ECO script of release 1.4 became unneeded:
 the lane's flavour swap (``lp/lane_eco.tsv``) still makes its final
-database, and the top has none.
+database. B6 is the routed database on which the top's output buffer stage
+of section 6 runs (B8).
 
 4 Sign-off
 ==========
@@ -163,9 +164,8 @@ The three outputs are the ones that the reset masks (``x & port_reset_n``).
 The flow buffers every input port at placement but leaves the outputs to
 electrical repair, which put a buffer before these three in the first
 build and none in B6, where the AND gates drive the 10 fF port load within
-their limits. The item went on the pending list after G7. The fix, a
-buffer on every logic-driven output in the placement stage of the
-gated-clock top and a new layout and sign-off, did not fit the session.
+their limits. The item went on the pending list after G7 and was
+mended by a scripted ECO on B6 (section 6).
 
 .. table:: Sign-off of the repaired release
 
@@ -198,3 +198,110 @@ to masked outputs), the top's static drop at stated power reads 1.161%
 against 2.0%, the block's clock skew 86.4 ps, hold cells 2.04% and SLVT
 10.40%, and the spare distance by role 27.2 um in the lane and 27.9 um in
 the top.
+
+C5 repeated ``make -k lp-checks`` on B8 after G9 with the same results and
+the same two failures; only the top's cell counts moved by the three
+buffers. A first attempt, C4, ran while G8 had emptied the top's sign-off
+folder, and its static drop estimate of the top stopped for want of
+sign-off's power table, as the check must. ``make handoff`` (H4) wrote the
+hand-off of both repaired levels from G6 and G9, with the power breakdown
+of 31.458 mW a lane and 272.137 mW for the block.
+
+6 Output port buffers
+=====================
+
+Placement buffers every input port, and an output port gets a buffer only
+where electrical repair puts one for the port's load. In B6 the three
+masked outputs are driven by ``AND2x2`` cells that meet the 10 fF load, so
+repair left them alone. A scripted ECO on the routed top,
+``flow/port_buffers_eco.tcl``, now runs between the top's final stage and
+its spare stage. It finds every output port whose driver is not a buffer,
+places a ``BUFx3_ASAP7_75t_R`` beside the driver with every other cell
+locked, and routes the two nets of each such port again. The port keeps
+its net. The stage stops if a start cell moves, if a buffer net has no
+wire, or if an endpoint whose slack moved by 0.5 ps or more ends negative.
+It also stops on an input port that meets anything but a single buffer or
+hold buffer, which the placement stage rules out.
+
+B8 is the stage on B6's routed database, followed by the release 1.4 spare
+stage:
+
+.. code-block:: text
+
+   output ports driven by logic: 3
+     axil_arready         _36812_ (AND2x2_ASAP7_75t_L)
+     axil_bvalid          _36806_ (AND2x2_ASAP7_75t_L)
+     axil_rvalid          _36804_ (AND2x2_ASAP7_75t_L)
+   slack max  axil_arready          352.5    328.9
+   slack min  axil_arready           60.3     69.0
+   endpoints with slack moved by 0.5 ps or more: 8, negative: 0
+   summary: 3 output ports buffered, 697 fillers lifted, setup WNS SS 3.1 to 3.1 ps,
+     hold WNS FF 4.5 to 4.5 ps, 8 endpoints moved, 0 negative
+   detailed route violations: 0
+
+.. table:: Top before and after the output buffers
+
+   ==============================  ==============  ==============
+   Figure (flow, extracted)        B6              B8
+   ==============================  ==============  ==============
+   Setup WNS at SS                 +3.1 ps         +3.1 ps
+   Hold WNS at FF                  +4.5 ps         +4.5 ps
+   Outputs without a buffer        3               0
+   Standard cell area              8,795.2 um2     8,795.4 um2
+   Spare clusters, worst reach     45, 29.9 um     45, 29.9 um
+   Router violations               0               0
+   GDS                             ``2bc4bea2``    ``85d3a72d``
+   ==============================  ==============  ==============
+
+G8, the first sign-off of B8, passed ``port_buffers``, and its
+``electrical`` check failed only because the pending row of G7 had
+nothing left to judge. The run was stopped there, after 35 minutes, with
+every check up to ``slack`` passed, and the row was taken off the list.
+
+G9 signed off B8 again with the row gone:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2414 s
+   PASS  slack        48 of 48 items passed, 2426 s
+   PASS  power        3 of 3 items passed, 3264 s
+   PASS  ir           2 of 2 items passed, 4220 s
+   OPEN  levels       0 of 1 items passed, 0 s
+     fail plc_lane: build/signoff/plc_lane_lp/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN plc_top_lp (not signed off): 29 passed; open: levels
+
+Its figures are those of G7: setup +8.6 ps, hold +4.5 ps, 272.14 mW,
+static drop 1.122% on VSS and 1.060% on VDD. The top is open only through
+the lane's mutant item.
+
+7 Lane mutants
+==============
+
+The lane catches 25 of the 30 mutants of its draw, one short of the bar. Two
+survivors belong to the gating and change only power (mutants 9 and 12).
+A probe bench of the lane alone (run M1), written from the specifications
+and kept out of the tree and of sign-off, looked for traffic that catches
+one of the other three:
+
+- Mutants 2 (``encode_state`` bit 215, ``last_id`` bit 14, stuck at 0)
+  and 18 (the FLUSH branch of the encoder field update never taken) change
+  only the encoder fields that a FLUSH writes back. Only a later record of
+  the same tile reads them, and records after a FLUSH without a CLEAR are
+  not supported (Lane Microarchitecture, section 11).
+- Mutant 5 (``!denied`` stuck at 0 in ``wait_for_answer``) differs only
+  while the pool holds no chunk and has neither a request outstanding nor
+  a denial. Outside the passage of a CLEAR from the FIFO to the merge
+  stage, the lane then always has a request out. M1 reached the case by
+  leaving four requests unanswered across a CLEAR and answering them with
+  the old tag while a later CLEAR waited behind a record at a link slot.
+  The mutant then wrote an overflow link with no denial. The lane as built
+  waited at the link slot with nothing left to wait for, until M1 reset it
+  at cycle 1034.
+
+The top sends a CLEAR only after every chunk request has been answered
+(Interface Specification, section 4.3), so the block never produces the
+traffic of M1. Lane Microarchitecture, section 11, now states the rule at
+the lane's ports. M1 was not added to the lane's sign-off, because it
+rests on traffic that the top rules out and passes on the lane as built
+only by resetting a lane that waits. The mutant item stays on the pending
+list.

@@ -167,6 +167,12 @@ A record of each decision stands beside this table.
    B4     top    spare stage      -34.2       -837.5          +5.1         0         0          8,834.1       ``lp_repair.rst``
    B5     top    spare stage      +4.6        0               +4.2         0         0          8,844.7       ``lp_repair.rst``
    B6     top    spare stage      +3.1        0               +4.5         0         0          8,795.2       ``lp_repair.rst``
+   B8     top    output buffers   +3.1        0               +4.5         0         0          8,795.4       ``lp_repair.rst``
+   G8     top    whole sign-off   -           -               -            -         -          -             ``lp_repair.rst``
+   G9     top    whole sign-off   +8.6        -               +4.5         -         0          8,799.8       ``lp_repair.rst``
+   C5     both   own checks       -0.6 flat   -               +14.4 flat   -         -          -             ``lp_repair.rst``
+   H4     both   hand-off views   -           -               -            -         -          -             ``lp_repair.rst``
+   M1     lane   mutant probe     -           -               -            -         -          -             ``lp_repair.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -347,4 +353,13 @@ gated-clock lane on the repaired RTL (SIGNOFF OPEN, mutants pending), G5 a
 run of the repaired top stopped after ``gatesim`` failed, and G7 the
 repaired top's run (SIGNOFF FAIL on ``electrical``, ``port_buffers``, with
 ``levels`` open). R15 is ``.ci/run`` on a clean checkout of commit
-``ebd21dd`` (passed in 3,161 s, beside G6 and G7).
+``ebd21dd`` (passed in 3,161 s, beside G6 and G7). B8 is the scripted
+ECO that buffers the top's logic-driven outputs on B6, followed by the
+spare stage. G8 was stopped after its ``electrical`` check failed on the
+stale pending row alone, and G9, on commit ``5d7694b``, is the repaired
+top's run of record (SIGNOFF OPEN, ``levels`` open through the lane). C5
+is ``make -k lp-checks`` on B8 (C4 ran while G8 held the sign-off folder
+and is not counted), H4 the hand-off of both levels, and M1 a probe bench
+of the lane for its mutant survivors, kept out of the tree. R16 is
+``.ci/run`` on a clean checkout of commit ``7d3049b`` (passed in 3,347 s,
+beside G9).

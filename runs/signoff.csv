@@ -98,7 +98,7 @@ plc_top_eco2,wire_length_um,646642
 plc_top_lp,bench_farthest_lane_latency,5
 plc_top_lp,bench_records_per_kcycle,8000
 plc_top_lp,bench_words_per_kcycle,4000
-plc_top_lp,cell_area_um2,8799.51
+plc_top_lp,cell_area_um2,8799.77
 plc_top_lp,core_area_um2,166417
 plc_top_lp,die_area_um2,170020
 plc_top_lp,die_aspect,1.40005
@@ -111,7 +111,7 @@ plc_top_lp,power_mw,272.137
 plc_top_lp,setup_slack_ns,0.008645
 plc_top_lp,synth_cells,35777
 plc_top_lp,timed_endpoints,62144
-plc_top_lp,wire_length_um,634684
+plc_top_lp,wire_length_um,634686
 plc_top_spare,bench_farthest_lane_latency,5
 plc_top_spare,bench_records_per_kcycle,8000
 plc_top_spare,bench_words_per_kcycle,4000
