@@ -480,6 +480,11 @@ stated.
 - A FLUSH leaves each tile's pointer on the word that holds END. Records
   after a FLUSH without a CLEAR would rewrite that word and are not
   supported.
+- A CLEAR must reach the lane only after every chunk request of the lane
+  has been answered, as the top sends it (Interface Specification,
+  section 4.3). The lane requests nothing while a CLEAR is on its way to
+  the merge stage, so a record ahead of the CLEAR that needs a chunk after
+  the last open request was answered with an old tag waits until a reset.
 - A ``rec_op`` of 3 takes an entry and returns its credit, and does nothing
   else.
 - ``cfg_chunk_log2`` is held between 2 and 8 inside the lane as well.
