@@ -259,19 +259,38 @@ $(LP_LANE_FLOW)/7_eco.odb $(LP_LANE_FLOW)/7_eco.def &: $(LP_LANE_FLOW)/7_eco.sta
 # Output port buffers on the routed top
 # -----------------------------------------------------------------------------
 
+# The flat timing's last setup miss of the routed top is fixed by flavour
+# swaps of the same footprint, in a folder of their own, since the swap
+# script writes 7_eco
+LP_TOP_ECO_PLAN := lp/top_eco.tsv
+LP_TOP_SWAPS    := $(LP_TOP_FLOW)/flavour
+
+$(LP_TOP_SWAPS)/7_eco.stamp: FORCE | $(LP_TOP_FLOW)/6_final.odb
+	$(call update_stamp,$@,$(LP_TOP_FLOW)/6_final.odb $(LP_TOP_ECO_PLAN) $(FLOW_COMMON) flow/lp_eco.tcl \
+	  $(LP_INPUTS_$(LP_TOP_FLOW)),$(FLOW_THREADS_plc_top))
+
+$(LP_TOP_SWAPS)/7_eco.odb $(LP_TOP_SWAPS)/7_eco.def &: $(LP_TOP_SWAPS)/7_eco.stamp
+	@echo "flavour swaps of $(LP_TOP_FLOW): $(LP_TOP_SWAPS)/7_eco.log"
+	@$(call lp_env,$(LP_TOP_FLOW)) BUILD_DIR=$(LP_TOP_SWAPS) START_DB=$(LP_TOP_FLOW)/6_final.odb \
+	  ECO_PLAN=$(LP_TOP_ECO_PLAN) $(call lp_run,$(LP_TOP_FLOW)) flow/lp_eco.tcl > $(LP_TOP_SWAPS)/7_eco.log 2>&1 \
+	  || { tail -20 $(LP_TOP_SWAPS)/7_eco.log; rm -f $(LP_TOP_SWAPS)/7_eco.odb; exit 1; }
+	@sed -n 's/^summary: //p' $(LP_TOP_SWAPS)/7_eco.log
+
+.SECONDARY: $(LP_TOP_SWAPS)/7_eco.stamp
+
 # Placement buffers the input ports only, and an output port whose driving
 # gate met the port's load kept no buffer. A scripted ECO on the routed top
 # puts a buffer before each output port that logic drives, before the spare
 # clusters are added (flow/port_buffers_eco.tcl).
 LP_TOP_ECO_SCRIPTS := flow/port_buffers_eco.tcl flow/timing.tcl
 
-$(LP_TOP_FLOW)/7_eco.stamp: FORCE | $(LP_TOP_FLOW)/6_final.odb
-	$(call update_stamp,$@,$(LP_TOP_FLOW)/6_final.odb $(SDC_plc_top) $(SDC_FILES_$(LP_TOP_FLOW)) $(FLOW_COMMON) \
+$(LP_TOP_FLOW)/7_eco.stamp: FORCE | $(LP_TOP_SWAPS)/7_eco.odb
+	$(call update_stamp,$@,$(LP_TOP_SWAPS)/7_eco.odb $(SDC_plc_top) $(SDC_FILES_$(LP_TOP_FLOW)) $(FLOW_COMMON) \
 	  $(LP_TOP_ECO_SCRIPTS) $(LP_INPUTS_$(LP_TOP_FLOW)),$(FLOW_THREADS_plc_top))
 
 $(LP_TOP_FLOW)/7_eco.odb $(LP_TOP_FLOW)/7_eco.def &: $(LP_TOP_FLOW)/7_eco.stamp
 	@echo "output port buffers of $(LP_TOP_FLOW): $(LP_TOP_FLOW)/7_eco.log, $(LP_TOP_FLOW)/reports/7_eco.rpt"
-	@$(call lp_env,$(LP_TOP_FLOW)) START_DB=$(LP_TOP_FLOW)/6_final.odb \
+	@$(call lp_env,$(LP_TOP_FLOW)) START_DB=$(LP_TOP_SWAPS)/7_eco.odb \
 	  $(call lp_run,$(LP_TOP_FLOW)) flow/port_buffers_eco.tcl > $(LP_TOP_FLOW)/7_eco.log 2>&1 \
 	  || { tail -20 $(LP_TOP_FLOW)/7_eco.log; rm -f $(LP_TOP_FLOW)/7_eco.odb; exit 1; }
 	@sed -n 's/^summary: //p' $(LP_TOP_FLOW)/7_eco.log
