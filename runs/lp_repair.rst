@@ -207,6 +207,11 @@ sign-off's power table, as the check must. ``make handoff`` (H4) wrote the
 hand-off of both repaired levels from G6 and G9, with the power breakdown
 of 31.458 mW a lane and 272.137 mW for the block.
 
+C6 ran ``make -k lp-checks`` on B9 after G10. Flat timing now passes
+(setup +3.1 ps at SS, hold +2.8 ps at FF), and only the lane's static drop
+at the stated register-file power still fails (1.026%). H5 wrote the
+hand-off again from G6 and G10.
+
 6 Output port buffers
 =====================
 
@@ -241,17 +246,18 @@ stage:
 
 .. table:: Top before and after the output buffers
 
-   ==============================  ==============  ==============
-   Figure (flow, extracted)        B6              B8
-   ==============================  ==============  ==============
-   Setup WNS at SS                 +3.1 ps         +3.1 ps
-   Hold WNS at FF                  +4.5 ps         +4.5 ps
-   Outputs without a buffer        3               0
-   Standard cell area              8,795.2 um2     8,795.4 um2
-   Spare clusters, worst reach     45, 29.9 um     45, 29.9 um
-   Router violations               0               0
-   GDS                             ``2bc4bea2``    ``85d3a72d``
-   ==============================  ==============  ==============
+   ==============================  ==============  ==============  ==============
+   Figure (flow, extracted)        B6              B8              B9
+   ==============================  ==============  ==============  ==============
+   Setup WNS at SS                 +3.1 ps         +3.1 ps         +3.1 ps
+   Hold WNS at FF                  +4.5 ps         +4.5 ps         +4.5 ps
+   Outputs without a buffer        3               0               0
+   Flavour swaps (section 7)       0               0               3
+   Standard cell area              8,795.2 um2     8,795.4 um2     8,795.4 um2
+   Spare clusters, worst reach     45, 29.9 um     45, 29.9 um     45, 29.9 um
+   Router violations               0               0               0
+   GDS                             ``2bc4bea2``    ``85d3a72d``    ``87ddb3a7``
+   ==============================  ==============  ==============  ==============
 
 G8, the first sign-off of B8, passed ``port_buffers``, and its
 ``electrical`` check failed only because the pending row of G7 had
@@ -274,7 +280,38 @@ Its figures are those of G7: setup +8.6 ps, hold +4.5 ps, 272.14 mW,
 static drop 1.122% on VSS and 1.060% on VDD. The top is open only through
 the lane's mutant item.
 
-7 Lane mutants
+7 Flat timing of the block
+==========================
+
+The flat timing of the own checks (C3 on B6, C5 on B8) missed setup at SS
+by 0.6 ps from ``g_port[2].u_port.wr_addr[36]`` to the port
+``wr2_addr[36]``, where sign-off timed the same path with +57.8 ps (G9).
+A probe of the flat run showed the cause. The port budgets count from the
+register clock pin nearest the mean arrival of all registers on ``clk``.
+Timed flat, that mean is the block's, and nearly every register sits in a
+lane, so the reference was a lane flop at 396.8 ps, against a top flop in
+sign-off's timing of the top with the lanes as timing views:
+
+.. code-block:: text
+
+   1086.8 ^ u_lane_3/u_dictionary.g_entry[27].vtx0[24]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   -380.0  694.2   output external delay
+           -0.6   slack (VIOLATED)
+
+The flat budget is the block's own, so the path was mended and the check
+left as it is. The top's plan ``lp/top_eco.tsv`` swaps the path's inverter
+and two buffers for SLVT cells of the same footprint on the routed top,
+before the output buffers (B9, flow/lp_eco.tcl in a folder of its own).
+The next output paths in the flat run had +6.8 ps (``wr2_addr[6]``) and
+more, and no other path was negative. A probe of the flat run on B9 put
+``wr2_addr[36]`` above +20 ps, with ``wr2_addr[6]`` still the worst
+output.
+
+G10 signed off B9 with the figures of G9 (SIGNOFF OPEN, 29 passed, only
+``levels`` open; setup +8.6 ps, hold +4.5 ps, 272.14 mW, static drop
+1.122%). CI run R18 passed on commit ``970f3e7`` in 3,623 s, beside G10.
+
+8 Lane mutants
 ==============
 
 The lane catches 25 of the 30 mutants of its draw, one short of the bar. Two

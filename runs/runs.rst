@@ -173,6 +173,10 @@ A record of each decision stands beside this table.
    C5     both   own checks       -0.6 flat   -               +14.4 flat   -         -          -             ``lp_repair.rst``
    H4     both   hand-off views   -           -               -            -         -          -             ``lp_repair.rst``
    M1     lane   mutant probe     -           -               -            -         -          -             ``lp_repair.rst``
+   B9     top    swaps, buffers   +3.1        0               +4.5         0         0          8,795.4       ``lp_repair.rst``
+   G10    top    whole sign-off   +8.6        -               +4.5         -         0          8,799.8       ``lp_repair.rst``
+   C6     both   own checks       +3.1 flat   -               +2.8 flat    -         -          -             ``lp_repair.rst``
+   H5     both   hand-off views   -           -               -            -         -          -             ``lp_repair.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -356,10 +360,16 @@ repaired top's run (SIGNOFF FAIL on ``electrical``, ``port_buffers``, with
 ``ebd21dd`` (passed in 3,161 s, beside G6 and G7). B8 is the scripted
 ECO that buffers the top's logic-driven outputs on B6, followed by the
 spare stage. G8 was stopped after its ``electrical`` check failed on the
-stale pending row alone, and G9, on commit ``5d7694b``, is the repaired
-top's run of record (SIGNOFF OPEN, ``levels`` open through the lane). C5
+stale pending row alone, and G9 signed off B8 (SIGNOFF OPEN, ``levels`` open through the
+lane). C5
 is ``make -k lp-checks`` on B8 (C4 ran while G8 held the sign-off folder
 and is not counted), H4 the hand-off of both levels, and M1 a probe bench
 of the lane for its mutant survivors, kept out of the tree. R16 is
 ``.ci/run`` on a clean checkout of commit ``7d3049b`` (passed in 3,347 s,
-beside G9).
+beside G9). B9 adds flavour swaps on the path to ``wr2_addr[36]``, which
+missed the block's flat timing by 0.6 ps in C5, ahead of the output
+buffers. G10, on commit ``970f3e7``, is the repaired top's run of record
+(SIGNOFF OPEN, ``levels`` open through the lane), C6 the own checks on B9
+and H5 its hand-off. R18 is ``.ci/run`` on a clean checkout of commit
+``970f3e7`` (passed in 3,623 s, beside G10); R17 on the document commit
+before it was stopped for R18.
