@@ -256,8 +256,12 @@ stage:
    Standard cell area              8,795.2 um2     8,795.4 um2     8,795.4 um2
    Spare clusters, worst reach     45, 29.9 um     45, 29.9 um     45, 29.9 um
    Router violations               0               0               0
-   GDS                             ``2bc4bea2``    ``85d3a72d``    ``87ddb3a7``
+   GDS                             ``2bc4bea2``    ``3ff9511b``    ``6c10f3a8``
    ==============================  ==============  ==============  ==============
+
+GDS sums are the first digits of SHA-256. B8's is that of CI run R16's
+clean build of commit ``7d3049b``, since B9 replaced B8 in the build
+folder; B9's is the same in the build folder and in R18's clean build.
 
 G8, the first sign-off of B8, passed ``port_buffers``, and its
 ``electrical`` check failed only because the pending row of G7 had
