@@ -229,8 +229,9 @@ it. The table gives each case with the test or run that shows it.
                                                                                                                ``flag_next_only`` caught
    MO2   A term without the read's acceptance flips    medium    the stall term enters through the gate's      bench test ``stalled``:
          ``axil_rdata[5]`` while a held read waits               ``ID`` term, which the read acceptance        back-to-back reads behind
-         and a later address selects ``STATUS``                  gates (``eco1_net078``); sign-off's ``equiv`` held responses with random
-                                                                 on the rewired database before routing        ``rready``; ``equiv`` of run Q5;
+         and a later address selects ``STATUS``                  gates (``eco1_net078``); sign-off's           held responses with random
+                                                                 ``equiv`` on the rewired database before      ``rready``; ``equiv`` of run Q5;
+                                                                 routing
                                                                                                                mutant
                                                                                                                ``bit5_loaded_unaccepted``
    MO3   Each spare stage adds 20 to 35 ps to a read   medium    budgets from the 1.2 slack of each D pin;     stage run E1 (rewired and

@@ -303,18 +303,18 @@ The straps are given in the following table.
 
 .. table:: Top straps (each a VDD and VSS pair)
 
-   =====================  ====  ==========  ============  ==========  =========
-   Layer                  Dir   Width (um)  Spacing (um)  Pitch (um)  Cut pitch
-   =====================  ====  ==========  ============  ==========  =========
+   =====================  ====  ==========  ============  ============  =========
+   Layer                  Dir   Width (um)  Spacing (um)  Pitch (um)    Cut pitch
+   =====================  ====  ==========  ============  ============  =========
    M5, top logic          V     0.120       0.072         5.40
    M6, top logic          H     0.288       0.096         5.40
-   M7, outside lanes      V     0.544       0.192         10.80       0.078 (V6)
-   M7, lane centre        V     0.544       0.192         VSS-VDD-VSS 0.078 (V6)
-   M7, over lanes         V     0.544       0.192         10.80       0.078 (V6)
+   M7, outside lanes      V     0.544       0.192         10.80         0.078 (V6)
+   M7, lane centre        V     0.544       0.192         VSS-VDD-VSS   0.078 (V6)
+   M7, over lanes         V     0.544       0.192         10.80         0.078 (V6)
    M8, outside lanes      H     1.600       3.800         10.80
    M8, over lanes         H     1.600       1.000         5.40
-   M9                     V     1.600       3.800         10.80       0.114 (V8)
-   =====================  ====  ==========  ============  ==========  =========
+   M9                     V     1.600       3.800         10.80         0.114 (V8)
+   =====================  ====  ==========  ============  ============  =========
 
 The top is fed at the points where the chip's grid drops onto the M9
 straps, once every 21.6 um along each strap (Integration Notes, section

@@ -651,7 +651,8 @@ the read data holds while a read is held, as ECO 1's terms do.
    ===========================  ========  ===============================================  ==========================
    ``spare_c8r1_oai22_0``       OAI22     NOT(``_16660_`` AND (``eco1_net114`` OR          ``eco2_stall_status_n``
                                           ``eco1_net207``)), A2 left on its tie net
-   ``spare_c8r1_nand2_0``       NAND2     NOT(``eco1_net084`` AND ``eco2_stall_status_n``)  ``eco2_id_or_stalled``
+   ``spare_c8r1_nand2_0``       NAND2     NOT(``eco1_net084`` AND                          ``eco2_id_or_stalled``
+                                          ``eco2_stall_status_n``)
    ===========================  ========  ===============================================  ==========================
 
 Both roles are held twice in every cluster, and the second OAI22 and NAND2
@@ -704,17 +705,17 @@ its own margins.
 
 .. table:: New wires of ECO 2, estimated from the 1.2 DEF
 
-   ==========================  ==========================  =============
-   Net                         From, to                    Length (um)
-   ==========================  ==========================  =============
-   ``_16660_``                 ``_38179_``, OAI22          13.9
-   ``eco1_net114``             ``eco1_321``, OAI22         12.4
-   ``eco1_net207``             ``eco1_414``, OAI22         42.2
-   ``eco1_net084``             ``eco1_261``, NAND2         28.1
-   ``eco2_stall_status_n``     OAI22, NAND2                1.0
-   ``eco2_id_or_stalled``      NAND2, ``eco1_268``         5.9
-   ``_16814_``                 ``remap9663``, ``eco1_265``  5.0
-   ==========================  ==========================  =============
+   ==========================  ============================  =============
+   Net                         From, to                      Length (um)
+   ==========================  ============================  =============
+   ``_16660_``                 ``_38179_``, OAI22            13.9
+   ``eco1_net114``             ``eco1_321``, OAI22           12.4
+   ``eco1_net207``             ``eco1_414``, OAI22           42.2
+   ``eco1_net084``             ``eco1_261``, NAND2           28.1
+   ``eco2_stall_status_n``     OAI22, NAND2                  1.0
+   ``eco2_id_or_stalled``      NAND2, ``eco1_268``           5.9
+   ``_16814_``                 ``remap9663``, ``eco1_265``   5.0
+   ==========================  ============================  =============
 
 .. table:: Slack of the changed D pins, stage run E1 (ps)
 

@@ -83,7 +83,8 @@ Two ways of passing sign-off's rule to the flow were run:
    ====  ===================================  ===========  ==========  ===========  ===============
    m2    (``fef78fc``)                        -33.5        +3.8        12,176.5     F3: -2.1 / -0.6
    m3a   outline, gap off output budgets      -0.2         +4.0        11,998.8     S10a: -3.6 / +2.1
-   m3b   arrivals, no re-read at global route +0.9         -0.1        11,998.8     not run
+   m3b   arrivals, no re-read at global       +0.9         -0.1        11,998.8     not run
+         route
    m3    arrivals re-read, ECO margin 3 ps    +2.8         +2.8        11,998.8     S10: +5.8 / +1.9
    ====  ===================================  ===========  ==========  ===========  ===============
 
