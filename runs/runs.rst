@@ -372,4 +372,6 @@ buffers. G10, on commit ``970f3e7``, is the repaired top's run of record
 (SIGNOFF OPEN, ``levels`` open through the lane), C6 the own checks on B9
 and H5 its hand-off. R18 is ``.ci/run`` on a clean checkout of commit
 ``970f3e7`` (passed in 3,623 s, beside G10); R17 on the document commit
-before it was stopped for R18.
+before it was stopped for R18. R20 is ``.ci/run`` on a clean checkout of
+the document commit ``910ae69``, the first with the machine to itself
+(passed in 2,930 s).

@@ -24,7 +24,8 @@ only `levels` open through the lane. Both power goals are met: 31.5 mW against 5
 272.1 mW against 430.2 mW for the block. The saving rests on the register
 files' typical-only views, which charge a disabled clock edge in full, so
 silicon would save less. CI run R18 passed on `970f3e7` in 3,623 s, beside
-a sign-off run, against an aim of 30 minutes. Releases 1.3 (`93705f2`), 1.2
+a sign-off run, and R20 on the later document commit `910ae69` in 2,930 s
+with the machine to itself, against an aim of 30 minutes. Releases 1.3 (`93705f2`), 1.2
 (`c6e5225`), 1.1 (`7bd4b2f`) and 1.0 (`8003b2a`) stay as released, with the
 defects above where they apply (Interface Specification, introduction); no
 release is tagged. Figures that rest on the register files' typical-only
@@ -143,6 +144,12 @@ Still open for release 1.4:
   flat (C5). The flat check binds: after the swaps its worst output is
   `wr2_addr[6]` at +6.8 ps, and 36 output paths are within 20 ps (a probe
   of the flat run on B9).
+- The design description of the repaired top (`designs/plc_top_lp.json`)
+  still gives the common `constraints/plc_top_func.sdc` as its flow SDC,
+  while the repaired top is built and signed off with
+  `constraints/lp_top_func.sdc`; sign-off notes the mismatch (G10) and
+  passes. It was seen after G10 and left, so that the description stays
+  the one signed off.
 - The lane's static drop with the register files at the specification's
   power fails, 1.026% against 1.0% (C6, C5 and C3; 1.029% in C2), at the early macro branch's north row
   buffer between the register files (Power Analysis, section 10.6); moving
@@ -168,9 +175,10 @@ Still open for release 1.4:
   global route (LW1, LW2) and are not in the flow.
 - The 1.2 top's cluster windows: 100 of 110 checked after LF1 and LF2; 10
   stay unchecked.
-- CI misses its aim of 30 minutes: R18 took 3,623 s on commit `970f3e7`,
-  beside the sign-off run G10 (R16 took 3,347 s on `7d3049b`, R15 3,161 s
-  on `ebd21dd`, R13 3,425 s on the first build); it was not timed alone. The flow gate of every routed level adds about
+- CI misses its aim of 30 minutes: R20 took 2,930 s on commit `910ae69`
+  with the machine to itself, and R18 3,623 s on `970f3e7` beside the
+  sign-off run G10 (R16 took 3,347 s on `7d3049b`, R15 3,161 s on
+  `ebd21dd`, R13 3,425 s on the first build). The flow gate of every routed level adds about
   34 s (CG2 to CG5), so no level is left ungated for time. CI does not run
   the function checks of the 1.0 top and the ECO 1 top, whose RTL is
   locked and unchanged; their release targets still run them.
