@@ -211,7 +211,7 @@ SIGNOFF_SCRIPTS += equivalence
 # SIGNOFF_FLAGS on (a core count, -j N, as well).
 SIGNOFF_FLAGS ?=
 SIGNOFF_BUILDS := $(foreach level,$(LEVELS) $(ECO_LEVEL) $(ECO_LOGIC) $(SPARE_LANE) $(SPARE_TOP) $(ECO2_LEVEL) \
-                    $(LP_LANE) $(LP_TOP),$(BUILD)/$(level)) $(BUILD)/eco_view $(BUILD)/spare_view \
+                    $(LP_LANE) $(LP_LANE_PLAN) $(LP_TOP),$(BUILD)/$(level)) $(BUILD)/eco_view $(BUILD)/spare_view \
                     $(BUILD)/eco2_view $(BUILD)/eco2_rewired_view $(LP_BUILD)
 
 signoff:

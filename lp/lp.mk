@@ -92,6 +92,17 @@ LP_LANE_VIEWS := $(LP_LANE_BUILD)/plc_lane.lef \
 LP_TOP_VIEWS  := $(LP_TOP_BUILD)/plc_top.lef \
                  $(foreach corner,SS TT FF,$(LP_TOP_BUILD)/plc_top_$(corner).lib)
 
+# The top is laid out against the lane's views from before the row buffer
+# stage (7_2_rows): the spare stage and views of the lane on 7_eco, written
+# in a folder of their own. That stage moves only the macro branch's two
+# row buffers and changes the lane's register-file clock by under 2 ps, so
+# the top keeps its layout, and its sign-off and hand-off time it with the
+# final lane's views.
+LP_LANE_PLAN       := plc_lane_lp_plan
+LP_LANE_PLAN_BUILD := $(BUILD)/$(LP_LANE_PLAN)
+LP_LANE_PLAN_VIEWS := $(LP_LANE_PLAN_BUILD)/plc_lane.lef \
+                      $(foreach corner,SS TT FF,$(LP_LANE_PLAN_BUILD)/plc_lane_$(corner).lib)
+
 # The repaired top reads constraints of its own, which bound the reset
 # ports' paths only up to the synchroniser inputs
 LP_TOP_SDC                  := constraints/lp_top_func.sdc
@@ -109,11 +120,11 @@ LP_RELEASED_$(LP_TOP_FLOW)  := $(BUILD)/plc_top
 
 # Views and inputs that every stage of a folder depends on
 LP_LEFS_$(LP_LANE_FLOW)    := $(FLOW_LEFS_plc_lane)
-LP_LEFS_$(LP_TOP_FLOW)     := $(TECH_LEF) $(CELL_LEFS) $(LP_LANE_BUILD)/plc_lane.lef
+LP_LEFS_$(LP_TOP_FLOW)     := $(TECH_LEF) $(CELL_LEFS) $(LP_LANE_PLAN_BUILD)/plc_lane.lef
 lp_libs_$(LP_LANE_FLOW)     = $(call flow_libs_plc_lane,$(1))
-lp_libs_$(LP_TOP_FLOW)      = $(LIBS_$(1)) $(LP_LANE_BUILD)/plc_lane_$(1).lib
+lp_libs_$(LP_TOP_FLOW)      = $(LIBS_$(1)) $(LP_LANE_PLAN_BUILD)/plc_lane_$(1).lib
 LP_INPUTS_$(LP_LANE_FLOW)  := $(MACRO_LEFS_plc_lane)
-LP_INPUTS_$(LP_TOP_FLOW)   := $(LP_LANE_VIEWS)
+LP_INPUTS_$(LP_TOP_FLOW)   := $(LP_LANE_PLAN_VIEWS)
 
 lp_env = $(call flow_env,$(LP_BASE_$(1))) BUILD_DIR=$(1) \
          $(if $(SDC_FILE_$(1)),SDC_FILE=$(SDC_FILE_$(1))) \
@@ -255,6 +266,30 @@ $(LP_LANE_FLOW)/7_eco.odb $(LP_LANE_FLOW)/7_eco.def &: $(LP_LANE_FLOW)/7_eco.sta
 
 .SECONDARY: $(LP_LANE_FLOW)/7_eco.stamp
 
+# The macro branch's two row buffers are moved along their rows to straddle
+# the nearest core M5 strap pair, with every other cell locked, and only
+# their nets are routed again (flow/row_buffers_eco.tcl). At the centre of
+# their gates the north buffer put the lane's static drop at the
+# specification's register-file power over its 1.0% (Power Analysis,
+# section 10.6).
+LP_LANE_ROW_SCRIPTS := flow/row_buffers_eco.tcl flow/timing.tcl
+
+$(LP_LANE_FLOW)/7_2_rows.stamp: FORCE | $(LP_LANE_FLOW)/7_eco.odb
+	$(call update_stamp,$@,$(LP_LANE_FLOW)/7_eco.odb $(SDC_plc_lane) $(FLOW_COMMON) $(LP_LANE_ROW_SCRIPTS) \
+	  $(LP_INPUTS_$(LP_LANE_FLOW)),$(FLOW_THREADS_plc_lane))
+
+$(LP_LANE_FLOW)/7_2_rows.odb $(LP_LANE_FLOW)/7_2_rows.def &: $(LP_LANE_FLOW)/7_2_rows.stamp
+	@echo "row buffers of $(LP_LANE_FLOW): $(LP_LANE_FLOW)/7_2_rows.log, $(LP_LANE_FLOW)/reports/7_2_rows.rpt"
+	@$(call lp_env,$(LP_LANE_FLOW)) START_DB=$(LP_LANE_FLOW)/7_eco.odb \
+	  $(call lp_run,$(LP_LANE_FLOW)) flow/row_buffers_eco.tcl > $(LP_LANE_FLOW)/7_2_rows.log 2>&1 \
+	  || { tail -20 $(LP_LANE_FLOW)/7_2_rows.log; rm -f $(LP_LANE_FLOW)/7_2_rows.odb; exit 1; }
+	@sed -n 's/^summary: //p' $(LP_LANE_FLOW)/7_2_rows.log
+	@violations=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(LP_LANE_FLOW)/7_2_rows.log | tail -1); \
+	  echo "detailed route violations: $${violations:-none}"; \
+	  [ "$$violations" = 0 ] || { rm -f $(LP_LANE_FLOW)/7_2_rows.odb; exit 1; }
+
+.SECONDARY: $(LP_LANE_FLOW)/7_2_rows.stamp
+
 # -----------------------------------------------------------------------------
 # Output port buffers on the routed top
 # -----------------------------------------------------------------------------
@@ -309,14 +344,19 @@ $(LP_TOP_FLOW)/7_eco.odb $(LP_TOP_FLOW)/7_eco.def &: $(LP_TOP_FLOW)/7_eco.stamp
 # of 1.2. The top takes the views of the gated-clock lane.
 SPARE_BASE_$(LP_LANE)  := plc_lane
 SPARE_BASE_$(LP_TOP)   := plc_top
-SPARE_START_$(LP_LANE) := $(LP_LANE_FLOW)/7_eco
+SPARE_START_$(LP_LANE) := $(LP_LANE_FLOW)/7_2_rows
+SPARE_START_$(LP_LANE_PLAN) := $(LP_LANE_FLOW)/7_eco
 SPARE_START_$(LP_TOP)  := $(LP_TOP_FLOW)/7_eco
 SPARE_GRID_$(LP_LANE)  := $(SPARE_GRID_$(SPARE_LANE))
+SPARE_GRID_$(LP_LANE_PLAN) := $(SPARE_GRID_$(SPARE_LANE))
 SPARE_GRID_$(LP_TOP)   := $(SPARE_GRID_$(SPARE_TOP))
+SPARE_BASE_$(LP_LANE_PLAN) := plc_lane
 
 FLOW_LEFS_$(LP_LANE)  := $(LP_LEFS_$(LP_LANE_FLOW))
 FLOW_LEFS_$(LP_TOP)   := $(LP_LEFS_$(LP_TOP_FLOW))
+FLOW_LEFS_$(LP_LANE_PLAN) := $(LP_LEFS_$(LP_LANE_FLOW))
 spare_libs_$(LP_LANE)  = $(call lp_libs_$(LP_LANE_FLOW),$(1))
+spare_libs_$(LP_LANE_PLAN) = $(call lp_libs_$(LP_LANE_FLOW),$(1))
 spare_libs_$(LP_TOP)   = $(call lp_libs_$(LP_TOP_FLOW),$(1))
 GDS_BLOCKS_$(LP_LANE) :=
 GDS_BLOCKS_$(LP_TOP)  := $(LP_LANE_BUILD)/6_final.gds
@@ -325,6 +365,7 @@ GDS_FILES_$(LP_TOP)   := $(GDS_FILES_plc_lane) $(GDS_BLOCKS_$(LP_TOP))
 
 # The spare stage of spare.mk with a cluster file for each level
 LP_SPARE_CLUSTER_$(LP_LANE) := flow/spare_cluster_lp.txt
+LP_SPARE_CLUSTER_$(LP_LANE_PLAN) := flow/spare_cluster_lp.txt
 LP_SPARE_CLUSTER_$(LP_TOP)  := $(SPARE_CLUSTER)
 
 define lp_spare_level
@@ -355,7 +396,8 @@ $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $
 endef
 
 $(eval $(call lp_spare_level,$(LP_LANE),))
-$(eval $(call lp_spare_level,$(LP_TOP),$(LP_LANE_VIEWS)))
+$(eval $(call lp_spare_level,$(LP_LANE_PLAN),))
+$(eval $(call lp_spare_level,$(LP_TOP),$(LP_LANE_PLAN_VIEWS)))
 
 # The spare checks judge each level against its own cluster file; for every
 # other level that is the 1.2 cluster, as before
@@ -363,6 +405,7 @@ spare_distance = python3 checks/spare_distance.py --def $(BUILD)/$(1)/6_final.de
                    --lef $(SPARE_CHECK_LEFS_$(1)) --cluster $(or $(LP_SPARE_CLUSTER_$(1)),$(SPARE_CLUSTER)) \
                    --level $(1)
 $(eval $(call spare_views,$(LP_LANE),$(LP_LANE_VIEWS)))
+$(eval $(call spare_views,$(LP_LANE_PLAN),$(LP_LANE_PLAN_VIEWS)))
 $(eval $(call spare_views,$(LP_TOP),$(LP_TOP_VIEWS)))
 
 # The spares join no chain, so each level keeps its flow folder's record
