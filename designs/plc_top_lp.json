@@ -93,7 +93,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/plc_top_func.sdc"
+      "constraints/lp_top_func.sdc"
     ]
   },
   "goal": null,

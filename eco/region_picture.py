@@ -99,7 +99,7 @@ def main():
     parser.add_argument("--region", nargs=4, type=float, required=True, help="x0 y0 x1 y1 in um")
     parser.add_argument("--margin", type=float, default=6.0)
     parser.add_argument("--new", nargs="+", required=True, help="name patterns of the new cells")
-    parser.add_argument("--clock", default="clkbuf_eco1_clk")
+    parser.add_argument("--clock", default="clkbuf_eco1_clk", help="name pattern of the clock buffers")
     parser.add_argument("--rewired", nargs="*", default=[], help="name patterns of cells whose pins changed")
     parser.add_argument("--nets", nargs="*", default=[], help="nets whose routed wires are drawn")
     parser.add_argument("--scale", type=float, default=12.0, help="pixels per um")
@@ -127,7 +127,7 @@ def main():
         w, h = sizes[master]
         if x + w < left or x > right or y + h < bottom or y > top:
             continue
-        kind = "clock" if name == args.clock else \
+        kind = "clock" if fnmatch.fnmatchcase(name, args.clock) else \
             "new" if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.new) else \
             "rewired" if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.rewired) else "old"
         counts[kind] += 1
@@ -147,7 +147,7 @@ def main():
         fill(ax, ay, bx, by, COLOURS["edge"])
     write_png(args.output, width, height, pixels)
     rewired = f"{counts['rewired']} rewired cells, " if args.rewired else ""
-    print(f"region_picture: {counts['new']} new cells, {counts['clock']} clock buffer, {rewired}"
+    print(f"region_picture: {counts['new']} new cells, {counts['clock']} clock buffers, {rewired}"
           f"{counts['old']} release 1.0 cells drawn in {args.output}")
 
 
