@@ -290,9 +290,11 @@ equivalence-%: $$(LAST_NETLIST_$$*) $(BUILD)/%/1_synth.v FORCE
 CI_DIR := $(BUILD)/ci
 
 # The function checks of the lane, the ECO 2 top and both gated-clock levels
-# run beside the layout of both 1.0 levels and the ECO top, and the ECO top's
-# early run and equivalence beside the 1.0 checks, each with its own log;
-# each run's exit status is kept and judged at the end. The levels with
+# start first and run beside every later step, each with its own log; their
+# exit codes are awaited and judged at the end. The layout of both 1.0
+# levels and the ECO top goes first, then the ECO top's early run and
+# equivalence beside the 1.0 checks, each run's exit status kept and judged
+# when its step ends. The levels with
 # spares are then built through routing, and their design and early runs go
 # beside the spare distance check and equivalence. Next, the ECO 2 stage runs
 # on the top with spares, and its design and early runs go beside the spare
@@ -316,6 +318,15 @@ ci_judge      = for run in $(1); do \
                   echo "== $$run"; grep -v 'note: survivor' $(CI_DIR)/$$run.log; \
                   [ "$$(cat $(CI_DIR)/$$run.rc 2>/dev/null)" = 0 ] || { echo "CI run $$run failed"; status=1; }; \
                 done
+# Runs started in an earlier recipe line are not children of a later one:
+# wait for each one's exit code file, for at most CI_WAIT_S seconds
+CI_WAIT_S    ?= 7200
+ci_await      = waited=0; \
+                for run in $(1); do \
+                  while [ ! -f $(CI_DIR)/$$run.rc ] && [ $$waited -lt $(CI_WAIT_S) ]; do sleep 10; waited=$$((waited + 10)); done; \
+                  [ -f $(CI_DIR)/$$run.rc ] || { echo "CI run $$run wrote no exit code in $(CI_WAIT_S) s"; status=1; }; \
+                done
+CI_FUNCTION_RUNS = plc_lane_function $(ECO2_LEVEL)_function $(LP_LANE)_function $(LP_TOP)_function
 
 ci:
 	$(MAKE) test
@@ -327,8 +338,6 @@ ci:
 	$(call ci_background,$(LP_LANE),--only $(CI_FUNCTION),$(LP_LANE)_function) \
 	$(call ci_background,$(LP_TOP),--only $(CI_FUNCTION),$(LP_TOP)_function) \
 	$(MAKE) lane top eco || status=1; \
-	wait; \
-	$(call ci_judge,plc_lane_function $(ECO2_LEVEL)_function $(LP_LANE)_function $(LP_TOP)_function); \
 	exit $$status
 	status=0; \
 	$(call ci_background,$(ECO_LEVEL),--early $(BUILD)/$(ECO_LEVEL)/eco1_final.def,$(ECO_LEVEL)_early) \
@@ -382,6 +391,10 @@ ci:
 	$(MAKE) test-lp || status=1; \
 	wait; \
 	$(call ci_judge,$(foreach level,$(LP_LANE) $(LP_TOP),$(level)_early)); \
+	exit $$status
+	status=0; \
+	$(call ci_await,$(CI_FUNCTION_RUNS)); \
+	$(call ci_judge,$(CI_FUNCTION_RUNS)); \
 	exit $$status
 
 # -----------------------------------------------------------------------------
