@@ -278,9 +278,10 @@ that shows it.
                                                                                                                ``slack`` (G2)
    PW3   With gated clocks a register file's Liberty   medium    static drop also estimated with each          ``check-ir-estimate`` of both
          power can fall below the specification's                register file at 2.0 and 1.2 mW at both       1.4 levels and their
-         2.0 mW, so sign-off's drop is no longer the             levels, as a pass-or-fail own check           self-tests, which fail at
-         conservative figure                                                                                   raised macro power; C2: lane
-                                                                                                               1.029% (fails), top 0.842%
+         2.0 mW, so sign-off's drop is no longer the             levels, as a pass-or-fail own check; the      self-tests, which fail at
+         conservative figure                                     lane's macro-branch row buffers stand under   raised macro power; C7: lane
+                                                                 a core strap pair                             0.766%, top 1.161% (C2:
+                                                                                                               lane 1.029%, fails)
    PW4   A goal 30% below 1.3 was within reach of a    medium    goals 40% below 1.3 (52.2 and 430.2 mW);      ``power_mw`` of both 1.4
          lane busy on every cycle, and left the top              standard-cell power reported at each level    sign-off runs (G2 31.9 mW,
          little for its own cells                                with an aim of 10% below 1.3                  G3 275.8 mW) and the Power

@@ -616,9 +616,11 @@ Own check run C2 estimates the static drop with each register file at the
 specification's 2.0 and 1.2 mW (design review case PW3). The lane reads
 1.029% against its 1.0% and fails: its worst point is the north row buffer
 of the hand-built early macro branch, ``early_macro_north`` at (59.3,
-98.6) um, which stands between the register files at the centre of its
-gates, where the lane's grid is farthest from its supply pins. The same
-estimate on the 1.3 lane read 0.696% (LA4), whose cells there are fewer.
-Moving the row buffers toward the logic band would answer it; it was not
-done in this release. The top reads 0.842% against its 2.0% and passes
+98.6) um, which stands in a channel between the register files at the
+centre of its gates, 2.8 um along the row's rails from the nearest core M5
+strap pair. The same estimate on the 1.3 lane read 0.696% (LA4), whose
+cells there are fewer. The top reads 0.842% against its 2.0% and passes
 (C2). Each self-test failed at raised register-file power, as it must.
+A later stage on the routed lane moves both row buffers under their nearest
+core strap pair, and the lane then reads 0.766% (C7, Run record: Static
+Drop of the Gated-Clock Lane at the Stated Power).

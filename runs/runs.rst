@@ -177,6 +177,19 @@ A record of each decision stands beside this table.
    G10    top    whole sign-off   +8.6        -               +4.5         -         0          8,799.8       ``lp_repair.rst``
    C6     both   own checks       +3.1 flat   -               +2.8 flat    -         -          -             ``lp_repair.rst``
    H5     both   hand-off views   -           -               -            -         -          -             ``lp_repair.rst``
+   B10    all    clean rebuild    -           -               -            -         -          -             ``lp_static_drop.rst``
+   S11    top    ``frozen`` only  -           -               -            -         -          -             ``lp_static_drop.rst``
+   S12    lane   ``power`` only   -           -               -            -         -          -             ``lp_static_drop.rst``
+   N1     lane   drop estimate    -           -               -            -         -          -             ``lp_static_drop.rst``
+   N2     lane   drop estimate    -           -               -            -         -          -             ``lp_static_drop.rst``
+   N3     lane   drop estimate    -           -               -            -         -          -             ``lp_static_drop.rst``
+   B11    lane   row buffers      +0.7        0               +2.8         -         0          4,652.2       ``lp_static_drop.rst``
+   B11    top    flavour swaps    -0.8        -               +5.0         0         0          8,703.1       ``lp_static_drop.rst``
+   B12    top    spare stage      +3.1        0               +4.5         0         0          8,795.4       ``lp_static_drop.rst``
+   G11    lane   whole sign-off   +4.7        -               +1.9         -         0          4,684.9       ``lp_static_drop.rst``
+   G12    top    whole sign-off   +8.6        -               +4.5         -         0          8,799.8       ``lp_static_drop.rst``
+   C7     both   own checks       +3.1 flat   -               +3.0 flat    -         -          -             ``lp_static_drop.rst``
+   H6     both   hand-off views   -           -               -            -         -          -             ``lp_static_drop.rst``
    =====  =====  ===============  ==========  ==============  ===========  ========  =========  ============  ===============================
 
 L4 stopped at its global route (three overflows), L6 at its detailed route,
@@ -375,3 +388,18 @@ and H5 its hand-off. R18 is ``.ci/run`` on a clean checkout of commit
 before it was stopped for R18. R20 is ``.ci/run`` on a clean checkout of
 the document commit ``910ae69``, the first with the machine to itself
 (passed in 2,930 s).
+B10 rebuilt every level from committed files on a new machine, with all
+eight GDS sums as released. S11 and S12 are sign-off subsets: ``frozen`` on
+the ECO 2 top, run to try its tool item again (unchanged), and ``power`` on
+the B10 lane, whose per-instance power the static drop estimates N1 to N3
+read on copies of the lane's DEF with its macro branch's row buffers moved.
+B11 is the row buffer stage on the routed lane (``flow/row_buffers_eco.tcl``)
+with its spare stage; its top, laid out against the changed lane views,
+stopped at the flavour-swap plan and was not used. B12 lays the top out
+against the lane's views from before the stage and gives B10's top DEF.
+G11 and G12 sign off the B11 lane and the B12 top, C7 is ``make -k
+lp-checks`` on them and H6 their hand-off. R21 is ``.ci/run`` on a clean
+checkout of commit ``147aee1`` (passed in 3,450 s, beside G12), and R22 on
+commit ``efd3e79``, whose CI awaits the function runs at the end (passed in 3,213 s, beside
+C7 and H6 for its first 25 minutes).
+

@@ -22,13 +22,13 @@ plc_lane_lp,core_area_um2,11069.1
 plc_lane_lp,die_area_um2,11998.8
 plc_lane_lp,excepted_endpoints,0
 plc_lane_lp,exceptions,1
-plc_lane_lp,hold_slack_ns,0.001867
+plc_lane_lp,hold_slack_ns,0.001869
 plc_lane_lp,period_ns,0.69
-plc_lane_lp,power_mw,31.4578
-plc_lane_lp,setup_slack_ns,0.004422
+plc_lane_lp,power_mw,31.4585
+plc_lane_lp,setup_slack_ns,0.004673
 plc_lane_lp,synth_cells,19807
 plc_lane_lp,timed_endpoints,32890
-plc_lane_lp,wire_length_um,216953
+plc_lane_lp,wire_length_um,216958
 plc_lane_spare,bench_farthest_lane_latency,5
 plc_lane_spare,bench_records_per_kcycle,8000
 plc_lane_spare,bench_words_per_kcycle,4000
@@ -107,7 +107,7 @@ plc_top_lp,exceptions,3
 plc_top_lp,hold_slack_ns,0.00453
 plc_top_lp,max_delays_ns,0.69
 plc_top_lp,period_ns,0.69
-plc_top_lp,power_mw,272.137
+plc_top_lp,power_mw,272.143
 plc_top_lp,setup_slack_ns,0.008645
 plc_top_lp,synth_cells,35777
 plc_top_lp,timed_endpoints,62144

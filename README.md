@@ -11,42 +11,45 @@ register-file macros in each lane (80 in all).
 ![plc_top, routed](doc/images/plc_top.png)
 
 **Status: release 1.4 (gated register-file clocks, `plc_lane_lp` and
-`plc_top_lp`) with its repair is commit `970f3e7`.** The repair mends four
+`plc_top_lp`) with its repair is commit `efd3e79`.** The repair mends four
 defects of the first 1.4 build (commit `4b9ce95`): the AXI4-Lite reset
 reached the core through logic, `axil_aresetn` rose one `axil_aclk` edge
 early after a short `rst_n` pulse, `STATUS.BUSY` had two holes, and the
-design's assertions fired in mode `shift`. The lane's netlist and layout are
-unchanged; the top is a new layout with two scripted ECOs, flavour swaps
-on one output path and a buffer before each logic-driven output. Neither
-1.4 level is SIGNOFF PASS: the lane is SIGNOFF OPEN (G6) with its mutant
-score on the pending list, and the top SIGNOFF OPEN (G10, 29 passed) with
-only `levels` open through the lane. Both power goals are met: 31.5 mW against 52.2 mW a lane,
-272.1 mW against 430.2 mW for the block. The saving rests on the register
-files' typical-only views, which charge a disabled clock edge in full, so
-silicon would save less. CI run R18 passed on `970f3e7` in 3,623 s, beside
-a sign-off run, and R20 on the later document commit `910ae69` in 2,930 s
-with the machine to itself, against an aim of 30 minutes. Releases 1.3 (`93705f2`), 1.2
-(`c6e5225`), 1.1 (`7bd4b2f`) and 1.0 (`8003b2a`) stay as released, with the
-defects above where they apply (Interface Specification, introduction); no
-release is tagged. Figures that rest on the register files' typical-only
-views are estimates. The tools are given in `tools/README.rst`.
+design's assertions fired in mode `shift`. The lane's netlist is unchanged
+by the repair; a scripted stage on the routed lane moves its macro branch's
+two row buffers under a core strap pair, which brings the lane's static
+drop at the specification's register-file power to 0.766% from 1.026%. The
+top is a new layout with two scripted ECOs, flavour swaps on one output
+path and a buffer before each logic-driven output, laid out against the
+lane's views from before the row buffer stage. Neither 1.4 level is
+SIGNOFF PASS: the lane is SIGNOFF OPEN (G11) with its mutant score on the
+pending list, and the top SIGNOFF OPEN (G12, 29 passed) with only `levels`
+open through the lane. Both power goals are met: 31.5 mW against 52.2 mW a
+lane, 272.1 mW against 430.2 mW for the block. The saving rests on the
+register files' typical-only views, which charge a disabled clock edge in
+full, so silicon would save less. CI run R22 passed on `efd3e79` in 3,213 s, beside
+own checks for part of its run, against an aim of 30 minutes. Releases 1.3 (`93705f2`), 1.2 (`c6e5225`), 1.1 (`7bd4b2f`)
+and 1.0 (`8003b2a`) stay as released, with the defects above where they
+apply (Interface Specification, introduction); no release is tagged.
+Figures that rest on the register files' typical-only views are estimates.
+The tools are given in `tools/README.rst`.
 
 ## Release 1.4 (gated register-file clocks)
 
 | Item | Content |
 |---|---|
-| Commit | `970f3e7`, the repaired release; the later commits change documents and run records. The first 1.4 build is commit `4b9ce95` (release run RL1) |
+| Commit | `efd3e79`, the repaired release with the lane's row buffer stage; the later commits change documents and run records. The repair alone was commit `970f3e7` (G6, G10), the first 1.4 build commit `4b9ce95` (release run RL1) |
 | Function | revision 3; the third RTL patch `lp/rtl.patch` puts every register file's `rclk` and `wclk` behind its own `ICGx4` gate (20 a lane), enabled from registers, with `scan_en` as test enable, and issues no state read for a record whose tile the forwarding paths serve (Interface Specification, section 6.1; Lane Microarchitecture, sections 2.3 and 10.1). The fourth, `lp/rtl_fix.patch`, is the repair below |
-| Gated-clock lane | SIGNOFF OPEN, 28 passed, mutants open on the pending list (G6, `--record`, on the final repaired RTL; G4 on its first version gave the same); setup +4.4 ps, hold +1.9 ps, as in G2, since the layout is unchanged |
-| Gated-clock top | repaired layout B6 with its flavour swaps and output buffers (B9): SIGNOFF OPEN, 29 passed, `levels` open because the lane's run is open (G10, `--record`); setup +8.6 ps, hold +4.5 ps. G7 on B6 alone had failed `port_buffers` on three masked outputs |
-| Power, workload at TT | lane 31.5 mW (goal 52.2, 1.3: 87.0); block 272.1 mW (goal 430.2, 1.3: 717.0), each lane at its own run's 31.46 mW by sign-off's link (G6, G10) |
-| Standard-cell power | lane 6.846 mW (1.3: 7.587, 9.8% less); top's own 20.475 mW (1.3: 21.004, 2.5% less); the aim of 10% less is missed at both (G6, G10, power less the register files or the lanes) |
-| Pending list | `plc_lane_lp:mutants:all` (25 of 30 caught; two survivors change only power, and a lane probe, M1, found the other three reachable only by traffic the top never sends) and the 1.3 tool item `plc_top_eco2:frozen:layer/M1` |
+| Gated-clock lane | layout of the first build with the row buffer stage (B11): SIGNOFF OPEN, 28 passed, mutants open on the pending list (G11, `--record`); setup +4.7 ps, hold +1.9 ps (G6 before the stage: +4.4, +1.9 ps) |
+| Gated-clock top | repaired layout B6 with its flavour swaps and output buffers (B9), built again as B12 with the same DEF and the new lane's GDS: SIGNOFF OPEN, 29 passed, `levels` open because the lane's run is open (G12, `--record`); setup +8.6 ps, hold +4.5 ps, as in G10. G7 on B6 alone had failed `port_buffers` on three masked outputs |
+| Power, workload at TT | lane 31.5 mW (goal 52.2, 1.3: 87.0); block 272.1 mW (goal 430.2, 1.3: 717.0), each lane at its own run's 31.46 mW by sign-off's link (G11, G12) |
+| Standard-cell power | lane 6.847 mW (1.3: 7.587, 9.8% less); top's own 20.475 mW (1.3: 21.004, 2.5% less); the aim of 10% less is missed at both (G11, G12, power less the register files or the lanes) |
+| Pending list | `plc_lane_lp:mutants:all` (25 of 30 caught; two survivors change only power, and a lane probe, M1, found the other three reachable only by traffic the top never sends) and the 1.3 tool item `plc_top_eco2:frozen:layer/M1` (tried again with signoff 1.6d in S11: the same nine VIA12 changes) |
 | Bench | the locked bench passes all 12 runs on the repaired RTL with the figures of revision 3 (8,000 records and 4,000 words a kcycle, latency 5), and on the RTL before the repair with every line of revision 3 (T2); the repair's own bench passes 12 runs and each of its defect tests fails before the repair (LB3 to LB5) |
-| Own checks | every 1.3 own check and the reset path check on both levels pass but one (C6): the lane's static drop at the stated register-file power, 1.026% against 1.0%. Flat timing, which missed by 0.6 ps on `wr2_addr[36]` before the top's flavour swaps (C3, C5), passes |
-| Hand-off | `make handoff` writes `build/handoff/` from both 1.4 levels with `power_breakdown.rst` (H5 on the repaired release, from G6 and G10; H1 on the first build); `make handoff-1.3` gives the 1.3 set |
-| GDS | gated-clock lane `32f25ef4...`, repaired top `6c10f3a8...` (B9, G10, also in the clean build of CI run R18; `2bc4bea2...` before the ECOs, B6, G7); first 1.4 top `b1dc0b12...` (RL1); lane `15bfbf14...`, 1.0 top `782a7daf...`, ECO top `597e26f9...`, lane with spares `d5d1a9b6...`, top with spares `516f0360...` and ECO 2 top `80dccccc...` as released, also when rebuilt on the changed common constraints (B2) |
-| Run records | `runs/lp_repair.rst`, `runs/lp_repair_bench.rst`, `runs/ci_flow_gate.rst`; for the first build `runs/power.rst` (section 10), `runs/lp_layout.rst`, `runs/lp_bench.rst`, `runs/lp_signoff.rst` |
+| Own checks | every 1.3 own check, the reset path check and the static drop at the stated register-file power pass on both levels (C7); the lane's drop, 1.026% in C6, reads 0.766% since its row buffer stage. Flat timing, which missed by 0.6 ps on `wr2_addr[36]` before the top's flavour swaps (C3, C5), passes |
+| Hand-off | `make handoff` writes `build/handoff/` from both 1.4 levels with `power_breakdown.rst` (H6, from G11 and G12; H5 before the row buffer stage, H1 on the first build); `make handoff-1.3` gives the 1.3 set |
+| GDS | gated-clock lane `1014dc04...` and repaired top `f07d2166...` (B11, B12, G11, G12, H6); before the row buffer stage lane `32f25ef4...` and top `6c10f3a8...` (B9, B10, G10; `2bc4bea2...` before the top's ECOs, B6, G7); first 1.4 top `b1dc0b12...` (RL1); lane `15bfbf14...`, 1.0 top `782a7daf...`, ECO top `597e26f9...`, lane with spares `d5d1a9b6...`, top with spares `516f0360...` and ECO 2 top `80dccccc...` as released, also when rebuilt on the changed common constraints (B2) |
+| Run records | `runs/lp_static_drop.rst`, `runs/lp_repair.rst`, `runs/lp_repair_bench.rst`, `runs/ci_flow_gate.rst`; for the first build `runs/power.rst` (section 10), `runs/lp_layout.rst`, `runs/lp_bench.rst`, `runs/lp_signoff.rst` |
 
 Each register file's clock pins now see an edge only in a cycle that may
 access it: a state macro's read clock on the issue stage's valid, operation
@@ -57,7 +60,15 @@ stalled cycle costs one edge. Each gate is fixed beside its pin before
 placement and hangs on a hand-built early branch that gives the register
 files their 1.3 arrival (177.3 ps at SS, 64 ps ahead of the flops). The
 last setup miss of the lane (G1, -3.8 ps on `scan_in[3]`) was fixed by a
-scripted flavour swap on the routed lane (`lp/lane_eco.tsv`).
+scripted flavour swap on the routed lane (`lp/lane_eco.tsv`). A second
+scripted stage on the routed lane (`flow/row_buffers_eco.tcl`) moves the
+branch's two row buffers from the centre of their gates to the nearest
+core M5 strap pair, since at the centre the north one drew its current
+2.8 um along the row's rails and put the lane's static drop at the stated
+register-file power over its 1.0%; the register files' clock arrives
+1.6 ps later (178.9 ps at SS). The top is laid out against the lane's
+views from before that stage (`build/plc_lane_lp_plan`), so its layout is
+unchanged, and its sign-off and hand-off take the final lane's views.
 
 ![plc_lane_lp, gates in red](doc/images/plc_lane_lp.png)
 
@@ -84,8 +95,8 @@ bench's lines after a BUSY poll move (its figures do not); the register
 side leaves reset two `clk` edges after `axil_aresetn`, so a first access
 is taken one `axil_aclk` cycle later than before; and the Interface
 Specification names where releases 1.0 to 1.3 differ. The lane's part of
-the repair changes assertions alone, so its netlist and layout are those of
-the first build. The top was laid out anew (B6) with soft placement
+the repair changes assertions alone, so its netlist is that of the first
+build, and its layout too but for the row buffer stage above. The top was laid out anew (B6) with soft placement
 blockages over the channels between stacked lanes, since the first repaired
 layout put cells there that no spare cluster reached. Two scripted ECOs
 then run on the routed top. Flavour swaps of the same footprint
@@ -97,35 +108,36 @@ driven straight by their masking gates, which sign-off's `port_buffers`
 failed in G7. No ECO script became unneeded: the lane's flavour swap still
 runs.
 
-The table gives the figures of sign-off runs G6 and G10 and own-check run C6
-on the builds of commit `970f3e7` (lane layout of the first build, top
-layout B9), against the first 1.4 build (G2, G3, C2) and release 1.3 (W6,
-W11, C15).
+The table gives the figures of sign-off runs G11 and G12 and own-check run
+C7 on the builds of commit `147aee1` (lane B11: the first build's layout
+with the row buffer stage; top B12: the layout of B9), against the first
+1.4 build (G2, G3, C2) and release 1.3 (W6, W11, C15). Commit `efd3e79`
+changes only CI's order of steps.
 
 | Target | Limit | 1.4 repaired | 1.4 first build | 1.3 | Run |
 |---|---|---|---|---|---|
-| Lane power | <= 52.2 mW | 31.5 mW | 31.9 mW | 87.0 mW | G6 |
-| Block power | <= 430.2 mW | 272.1 mW | 275.8 mW | 717.0 mW | G10 |
-| Register files of a lane | recorded | 24.61 mW | 24.98 mW | 79.41 mW | G6 |
-| Lane setup, hold | >= 0 | +4.4, +1.9 ps | +4.4, +1.9 ps | +5.7, +1.9 ps | G6 |
-| Top setup, hold | >= 0 | +8.6, +4.5 ps | +8.5, +3.4 ps | +3.9, +3.7 ps | G10 |
-| Top port buffers | a buffer at every switching port | passed (3 outputs without in B6, G7) | passed | passed | G10 |
-| Flat timing | >= 0 | setup +3.1 ps (SS), hold +2.8 ps (FF); -0.6 ps on `wr2_addr[36]` before the swaps (C5) | setup +2.7 ps, hold +1.4 ps | +1.8, +1.4 ps | C6 |
-| Gate enables, setup at SS | >= 0 | as the first build (lane unchanged) | +0.4 ps placed, +36.2 ps routed (flow) | n/a | LL9 |
-| Clock skew, block | <= 120 ps | 86.4 ps | 90.1 ps | | C6 |
-| Hold cells, SLVT | < 7%, <= 35% | block 2.04%, 10.40% | 2.10%, 10.04% | 2.10%, 11.47% | C6 |
-| Spare distance by role | <= 30 um | lane 27.2 um, top 27.9 um | 27.2 um, 27.5 um | 28.8 um | C6 |
-| Static drop, Liberty power | <= 1.0%, 2.0% | lane 0.84%, top 1.12% | 0.84%, 0.80% | | G6, G10 |
-| Static drop, stated register-file power | <= 1.0%, 2.0% | lane 1.026% (fails), top 1.161% | 1.029% (fails), 0.842% | | C6 |
-| Reset paths | none but to the named pins | 0 (13 bounded, 14 to masked outputs) | n/a | 306 (self-test) | C6 |
-| Outline, pins, pin order | as 1.3 | unchanged | unchanged | | G6, G10 (`frozen`) |
-| Mutants | bars of the limits | lane 25 of 30 (pending), top passes | the same | | G6, G10 |
+| Lane power | <= 52.2 mW | 31.5 mW | 31.9 mW | 87.0 mW | G11 |
+| Block power | <= 430.2 mW | 272.1 mW | 275.8 mW | 717.0 mW | G12 |
+| Register files of a lane | recorded | 24.61 mW | 24.98 mW | 79.41 mW | G11 |
+| Lane setup, hold | >= 0 | +4.7, +1.9 ps | +4.4, +1.9 ps | +5.7, +1.9 ps | G11 |
+| Top setup, hold | >= 0 | +8.6, +4.5 ps | +8.5, +3.4 ps | +3.9, +3.7 ps | G12 |
+| Top port buffers | a buffer at every switching port | passed (3 outputs without in B6, G7) | passed | passed | G12 |
+| Flat timing | >= 0 | setup +3.1 ps (SS), hold +3.0 ps (FF); -0.6 ps on `wr2_addr[36]` before the swaps (C5) | setup +2.7 ps, hold +1.4 ps | +1.8, +1.4 ps | C7 |
+| Gate enables, setup at SS | >= 0 | +38.6 ps routed (flow, B11) | +0.4 ps placed, +36.2 ps routed (flow) | n/a | LL9, B11 |
+| Clock skew, block | <= 120 ps | 83.4 ps | 90.1 ps | | C7 |
+| Hold cells, SLVT | < 7%, <= 35% | block 2.04%, 10.40% | 2.10%, 10.04% | 2.10%, 11.47% | C7 |
+| Spare distance by role | <= 30 um | lane 27.2 um, top 27.9 um | 27.2 um, 27.5 um | 28.8 um | C7 |
+| Static drop, Liberty power | <= 1.0%, 2.0% | lane 0.62% (0.84% before the row buffer stage, G6), top 1.12% | 0.84%, 0.80% | | G11, G12 |
+| Static drop, stated register-file power | <= 1.0%, 2.0% | lane 0.766% (1.026% before the row buffer stage, C6), top 1.161% | 1.029% (fails), 0.842% | | C7 |
+| Reset paths | none but to the named pins | 0 (13 bounded, 14 to masked outputs) | n/a | 306 (self-test) | C7 |
+| Outline, pins, pin order | as 1.3 | unchanged | unchanged | | G11, G12 (`frozen`) |
+| Mutants | bars of the limits | lane 25 of 30 (pending), top passes | the same | | G11, G12 |
 
 Still open for release 1.4:
 
 - No release run (`make signoff SIGNOFF_FLAGS=--release`) was made on the
   repaired release; it cannot exit 0 while an item is pending. The
-  hand-off was written (H5).
+  hand-off was written (H6).
 - The lane's mutant score, 25 of 30 against 26: two survivors are the
   gating's own and change only power (a gate's test enable stuck high, a
   state read issued for a forwarded record), and three survived in 1.3.
@@ -144,16 +156,13 @@ Still open for release 1.4:
   flat (C5). The flat check binds: after the swaps its worst output is
   `wr2_addr[6]` at +6.8 ps, and 36 output paths are within 20 ps (a probe
   of the flat run on B9).
-- The design description of the repaired top (`designs/plc_top_lp.json`)
-  still gives the common `constraints/plc_top_func.sdc` as its flow SDC,
-  while the repaired top is built and signed off with
-  `constraints/lp_top_func.sdc`; sign-off notes the mismatch (G10) and
-  passes. It was seen after G10 and left, so that the description stays
-  the one signed off.
-- The lane's static drop with the register files at the specification's
-  power fails, 1.026% against 1.0% (C6, C5 and C3; 1.029% in C2), at the early macro branch's north row
-  buffer between the register files (Power Analysis, section 10.6); moving
-  the row buffers toward the logic band was not done.
+- The top is laid out against the lane's views from before its row buffer
+  stage, which differ from the final views by up to 2.9 ps on the lane's
+  earliest clock path (`min_clock_tree_path`) and 0.6 ps on the
+  `cfg_head_base` arcs. Sign-off (G12) and the flat timing (C7) time the top
+  with the final views and pass; the flow's own top reports use the
+  earlier ones. The row buffers stand one row off their strap pair and up
+  to 1.06 um from its centre, where the legalizer found free sites.
 - The project's equivalence proves the memory wrappers and the top before
   the repair equal to revision 3 (first build, LV11), but not the lane:
   with the register files as boxes the gated clock pins differ by design,
@@ -175,10 +184,11 @@ Still open for release 1.4:
   global route (LW1, LW2) and are not in the flow.
 - The 1.2 top's cluster windows: 100 of 110 checked after LF1 and LF2; 10
   stay unchecked.
-- CI misses its aim of 30 minutes: R20 took 2,930 s on commit `910ae69`
-  with the machine to itself, and R18 3,623 s on `970f3e7` beside the
-  sign-off run G10 (R16 took 3,347 s on `7d3049b`, R15 3,161 s on
-  `ebd21dd`, R13 3,425 s on the first build). The flow gate of every routed level adds about
+- CI misses its aim of 30 minutes: R22 took 3,213 s on `efd3e79`, after CI was changed to
+  run its four function sign-off runs beside every later step; R21 took
+  3,450 s on `147aee1` beside the sign-off run G12 with the earlier order,
+  and R20 2,930 s on `910ae69` with the machine to itself (R18 3,623 s on
+  `970f3e7` beside G10, R13 3,425 s on the first build). The flow gate of every routed level adds about
   34 s (CG2 to CG5), so no level is left ungated for time. CI does not run
   the function checks of the 1.0 top and the ECO 1 top, whose RTL is
   locked and unchanged; their release targets still run them.
@@ -568,7 +578,7 @@ equivalence tools, their versions and the step that each runs are given in
 | `make check-reset-paths`, `make self-test-reset-paths` | every path from `rst_n` and `axil_rst_n`, set and clear arcs timed, must end at a synchroniser input or a reset-masked output that the constraints name; the self-test runs it on the 1.3 top and must fail |
 | `make lp-checks` | every own check on the 1.4 levels, with the static drop at the stated register-file power (`check-ir-estimate-LEVEL`) and the gates' test enable (`check-gate-test-enable`) |
 | `make power-breakdown-1.3`, `make power-breakdown-1.4` | the power tables of the run record from the sign-off runs |
-| `make ci` | what CI runs on every landing: function checks of the lane, the ECO 2 top and both 1.4 levels, the layouts of every level through 1.4, early and design sign-off runs, the flow gate of every routed level, the spare checks, equivalence, the 1.4 bench, the repair's bench and the reset path check (3,623 s in run R18, beside a sign-off run) |
+| `make ci` | what CI runs on every landing: function checks of the lane, the ECO 2 top and both 1.4 levels, the layouts of every level through 1.4, early and design sign-off runs, the flow gate of every routed level, the spare checks, equivalence, the 1.4 bench, the repair's bench and the reset path check (3,213 s in run R22, beside own checks for part of it) |
 | `make eco-drc-coverage` | the DRC windows that the ECO touched and which of them the runs in `ECO_DRC_RUNS` checked |
 
 ## Documents
