@@ -155,4 +155,6 @@ the end. R22 on that commit passed in 3,213 s, beside C7 and H6 for its
 first 25 minutes: the function runs ended 15 minutes in, and the later
 steps, which shared the cores with them, took longer than in R21, so the
 saving was about 4 minutes. CI stays over its aim of 30 minutes.
+R22's clean build gave the lane and top GDS sums of B11 and B12 and the
+six earlier levels' sums as released, and the same top DEF.
 

@@ -48,7 +48,7 @@ The tools are given in `tools/README.rst`.
 | Bench | the locked bench passes all 12 runs on the repaired RTL with the figures of revision 3 (8,000 records and 4,000 words a kcycle, latency 5), and on the RTL before the repair with every line of revision 3 (T2); the repair's own bench passes 12 runs and each of its defect tests fails before the repair (LB3 to LB5) |
 | Own checks | every 1.3 own check, the reset path check and the static drop at the stated register-file power pass on both levels (C7); the lane's drop, 1.026% in C6, reads 0.766% since its row buffer stage. Flat timing, which missed by 0.6 ps on `wr2_addr[36]` before the top's flavour swaps (C3, C5), passes |
 | Hand-off | `make handoff` writes `build/handoff/` from both 1.4 levels with `power_breakdown.rst` (H6, from G11 and G12; H5 before the row buffer stage, H1 on the first build); `make handoff-1.3` gives the 1.3 set |
-| GDS | gated-clock lane `1014dc04...` and repaired top `f07d2166...` (B11, B12, G11, G12, H6); before the row buffer stage lane `32f25ef4...` and top `6c10f3a8...` (B9, B10, G10; `2bc4bea2...` before the top's ECOs, B6, G7); first 1.4 top `b1dc0b12...` (RL1); lane `15bfbf14...`, 1.0 top `782a7daf...`, ECO top `597e26f9...`, lane with spares `d5d1a9b6...`, top with spares `516f0360...` and ECO 2 top `80dccccc...` as released, also when rebuilt on the changed common constraints (B2) |
+| GDS | gated-clock lane `1014dc04...` and repaired top `f07d2166...` (B11, B12, G11, G12, H6, and the clean build of CI run R22, whose other six sums were as released); before the row buffer stage lane `32f25ef4...` and top `6c10f3a8...` (B9, B10, G10; `2bc4bea2...` before the top's ECOs, B6, G7); first 1.4 top `b1dc0b12...` (RL1); lane `15bfbf14...`, 1.0 top `782a7daf...`, ECO top `597e26f9...`, lane with spares `d5d1a9b6...`, top with spares `516f0360...` and ECO 2 top `80dccccc...` as released, also when rebuilt on the changed common constraints (B2) |
 | Run records | `runs/lp_static_drop.rst`, `runs/lp_repair.rst`, `runs/lp_repair_bench.rst`, `runs/ci_flow_gate.rst`; for the first build `runs/power.rst` (section 10), `runs/lp_layout.rst`, `runs/lp_bench.rst`, `runs/lp_signoff.rst` |
 
 Each register file's clock pins now see an edge only in a cycle that may
